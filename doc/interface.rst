@@ -231,24 +231,26 @@ Addresses are byte addresses of 32-bit registers, and ``reg_addr[1:0]`` is
 ignored. A read of an unused address returns zero. A write to an unused
 address or to a read-only register changes nothing.
 
-==================  ======  ========  =======================================
-Address             Access  Reset     Register
-==================  ======  ========  =======================================
-``0x0000``          RO      \         ``CONFIG``: [5:0] F, [11:8] hosts (4),
-                                      [24:16] buffer cells (256)
-``0x0004``          RW      0         ``ENABLE``: bit h enables host h
-``0x0008``          RO      0         ``BAD_FRAMES``: bad frames taken
-``0x000C``          WO      \         ``CLEAR``: bit h clears host h's drop
-                                      counters and ``CUTOFFS_h``, bit 4
-                                      clears ``BAD_FRAMES``; reads zero
-``0x0010 + 4h``     RW      248       ``THRESHOLD_h``: [8:0] lag threshold;
-                                      a value over 248 is stored as 248
-``0x0020 + 4h``     RO      0         ``CUTOFFS_h``: cut-offs of host h
-``0x1000 + 0x100h   RO      0         ``CREDIT_h_f``: [11:0] credits in ring
-+ 4f``                                f of host h
-``0x2000 + 0x100h   RO      0         ``DROPS_h_f``: copies for ring f of
-+ 4f``                                host h dropped or cut short
-==================  ======  ========  =======================================
+=======================  ======  =====  ==================================
+Address                  Access  Reset  Register
+=======================  ======  =====  ==================================
+``0x0000``               RO      \      ``CONFIG``: [5:0] F, [11:8] hosts
+                                        (4), [24:16] buffer cells (256)
+``0x0004``               RW      0      ``ENABLE``: bit h enables host h
+``0x0008``               RO      0      ``BAD_FRAMES``: bad frames taken
+``0x000C``               WO      \      ``CLEAR``: bit h clears host h's
+                                        drop counters and ``CUTOFFS_h``,
+                                        bit 4 clears ``BAD_FRAMES``; reads
+                                        zero
+``0x0010 + 4h``          RW      248    ``THRESHOLD_h``: [8:0] lag
+                                        threshold; a value over 248 is
+                                        stored as 248
+``0x0020 + 4h``          RO      0      ``CUTOFFS_h``: cut-offs of host h
+``0x1000+0x100h+4f``     RO      0      ``CREDIT_h_f``: [11:0] credits in
+                                        ring f of host h
+``0x2000+0x100h+4f``     RO      0      ``DROPS_h_f``: copies for ring f
+                                        of host h dropped or cut short
+=======================  ======  =====  ==================================
 
 ``CREDIT_h_f`` and ``DROPS_h_f`` exist for ``f < F``. Counters are 32 bits
 wide, wrap at 2^32 and are cleared only through ``CLEAR`` or by

@@ -1,0 +1,223 @@
+Tabor-BFU design review
+=======================
+
+The plan of Tabor-BFU was reviewed before design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it,
+recomputed its budgets and reported only faults they could show. Each
+finding below gives the failing case, its severity, the fix now in the
+Tabor-BFU specification or the reason for none, and the test or run that
+covers it. Runs of the testbench are named by their plusargs. A run marked
+planned does not exist yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lag was tested only at admission. A 1,500-byte frame taken by all 16
+       functions of host 0 at lag 0 needs 16 x 49 = 784 beats, while line-rate
+       frames for host 1 bring W to the frame start plus 256 near cycle 256.
+       The writer then overwrites cells that later copies read, or ingress
+       stalls for about 530 cycles. A host that holds dma0_tready low after
+       admission fails the same way.
+     - high
+     - The cut-off C = 248 is tested in every cycle. It ends the copy in
+       flight, drops and counts the other copies, returns their credits and
+       moves R_h to W. The terminating beat rule was narrowed by R2-3.
+     - +test=dr1_cutoff (planned), that case and dma0_tready low for 2,000
+       cycles, with ing_tready never low, host 1 losing nothing, counters
+       equal to the model and W minus the free pointer below 256.
+   * - DR-2
+     - All four readers fetched the metadata cell from one bank. With writer
+       priority and round robin the grants fell in cycles 3, 4, 6 and 7, the
+       fourth header came in cycle 10, and the wake-up of the host regions
+       made it 12.
+     - high
+     - Admission pushes a descriptor into a queue of 16 per host in u_admit,
+       and the header is built from it, four cycles after the accept.
+     - +test=latency (planned), header_latency_cycles from an idle block with
+       the gates closed, for 64-byte and 1,500-byte frames on all hosts.
+   * - DR-3
+     - Readers found frames by reading each metadata cell, three cycles a
+       read. Back-to-back minimum frames, each for one function of host
+       i mod 4, left each R_h a third of a cell per cycle behind W, and all
+       hosts dropped after about 190 cycles with no slow host.
+     - high
+     - The descriptor queues of DR-2, so readers read payload cells only.
+     - +test=dr3_rotation (planned), 20,000 cycles of that rotation and of a
+       one-in-16 mix, with no drops.
+   * - DR-4
+     - Back-to-back 64-byte frames for every function re-read one payload
+       cell for each 3-beat copy, so four hosts asked one bank for 1.33 reads
+       per cycle against 0.75 free, which gave 0.56 beats per cycle. With
+       metadata reads, one function per host needed 3.67 of 4 accesses.
+     - high
+     - Payload-only reads, one access for requests to the same cell in a
+       cycle, and a two-cell buffer that keeps a frame of one or two cells
+       for all of its copies.
+     - +test=workload (planned), host_beats_per_cycle of 1.0 over broadcast
+       frames of 64 to 576 bytes, 320 included, with one and with all
+       functions per host.
+   * - DR-5
+     - The host gate followed enable and admitted work. Clearing the enable
+       of host 2 in mid-copy stopped its clock with dmaH_tvalid high, the
+       write queue took the same beat every cycle, no tlast came, and R_2
+       held the free pointer. A minimum frame also lost its clock after its
+       last read, with three beats still owed.
+     - high
+     - The gate stays open while dmaH_tvalid is high or the reader holds
+       work, the enable only blocks admission, and a disable takes the
+       cut-off steps. Its credit handling was changed by R2-4.
+     - +test=dr5_disable (planned), enables cleared at random beats with
+       tready high and toggling, a checker that counts each beat once and one
+       tlast per copy, other hosts and ingress undisturbed, and the next frame
+       after re-enable intact.
+   * - DR-6
+     - With depth 8 and both Gray pointers at 13, rst_pcie_n alone zeroed
+       the write pointer while crdH_tready stayed high. Credits sent during
+       the reset were lost, and the clk_core side then saw three entries and
+       applied them twice, which let copies into full rings. rst_core_n alone
+       failed the other way.
+     - high
+     - Either reset clears the whole FIFO, both pointers stay at zero until
+       both sides are out of reset, crdH_tready needs both sides out of
+       reset, and the interface states what each reset does to the ring
+       counters.
+     - +test=resets (planned), each reset alone while credits stream to all
+       hosts, then a credit in the first clk_pcie cycle after release, with
+       counters read over the register port equal to the model.
+   * - DR-7
+     - A frame stating 1,518 bytes with tlast on its second payload beat was
+       followed at once by the metadata of frame B in cell 3. Readers that
+       delivered 24 cells sent B and later frames into the ring of A and then
+       parsed payload as metadata. A stated length of 16,384 bytes claimed
+       the whole buffer.
+     - high
+     - The span is fixed at admission from the length clamped to L_MAX,
+       extra beats are discarded, W moves to the end of the span on an early
+       tlast, written flags mark skipped cells (sent as zeros), and every copy
+       ends with dmaH_tuser.
+     - +test=dr7_bad_frames (planned), tlast 1 and 22 beats early, 1 beat
+       late, length 0 and over L_MAX, among back-to-back minimum frames, with
+       ing_tready high and the neighbouring frames intact at every host.
+       The model tests cover each kind of bad frame.
+   * - DR-8
+     - An SRAM clock tap 50 to 70 ps early at FF is 85 to 130 ps early at SS,
+       because a BUFx4 stage goes from 27 to 52 ps, so the macros alone broke
+       the 80 ps skew target, and reporting them apart would relax it.
+       Ingress flip-flops 60 ps early left SRAM hold near -28 ps.
+     - high
+     - Skew counts every clk_core sink at SS and FF, an SRAM offset must fit
+       inside it, SRAM inputs are launched by buffer-region registers at the
+       macro faces, and hold cells there are budgeted at up to two a pin.
+     - Clock report with the macro pins at both corners (planned), and FF
+       hold on the SRAM inputs with 5% OCV in the sign-off timing check
+       (planned).
+   * - DR-9
+     - Sixteen chains that each stay in one domain cannot be balanced within
+       10%, because clk_reg has 40 to 90 flip-flops against a mean chain of
+       about 1,000.
+     - medium
+     - Chains are balanced within each domain, and the clk_reg flip-flops
+       join a clk_pcie chain behind a lock-up latch, which works because all
+       roots run on scan_clk in shift mode.
+     - Scan chain check (planned) and the scan shift simulation through
+       every chain (planned).
+   * - DR-10
+     - A count of 512 wires per bank row over the macros. The hi write bus
+       crosses the macro block once, through a channel, so a row carries only
+       the 256 lo read wires, about 35% of its 731 M6 tracks before straps.
+     - note
+     - None, because the count was wrong. The crossing is judged at global
+       route.
+     - Global-route congestion map of the first placement (planned).
+
+The reviewers also recomputed these figures and found them sound: eight
+macros of 12,449 um2 fit the outline (four rows of 46.8 um with channels in
+228 um, the back-to-back pair in 72 um), 2,112 SRAM input pins, 218 ps
+clock-to-output and 50 ps setup and hold in the typical-only SRAM view, the
+808, 470, 433 and 393 ps budgets, the SRAM read path and the grant and
+steering path within one cycle, an insertion delay of 310 to 330 ps with LVT clock
+cells, gate arrivals at the hub, pin counts per edge, about 5,650 free
+vertical tracks in the east strip against 2,048 crossbar wires, the 14 mV IR
+limit, and about 54,000 placed instances at F = 16.
+
+Second review
+-------------
+
+A second review of the plan worked the admission, lag and disable rules
+through four more cases. In two of them a reference model written from the
+plan agrees with the fault, and in a third the throughput figures still
+pass. The fixes are therefore stated in the specification, and the model
+tests check them against expected values worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - R2-1
+     - An idle host had no descriptor, so nothing moved its read pointer.
+       With host 1 idle at T_1 = 128 and 150 cells of frames for host 0 only,
+       W - R_1 = 150 and the next frame for host 1 was dropped, though its
+       rings had credits. Without such a frame host 1 was cut off at 248. A
+       lightly subscribed host lost about half of its frames.
+     - high
+     - The lag of a host with no queued or active descriptor is zero. R_h
+       equals W for such a host and moves to the start cell of the next
+       descriptor, or to W, when the copies of a frame finish (section
+       Admission).
+     - +test=review_cases (planned), model case idle_host_lag and
+       test_idle_host_is_not_lagging.
+   * - R2-2
+     - Host 0 alone, ready, 16 functions with ample credits, 576-byte frames
+       at line rate. The first frame needs 304 beats and holds R_0. Later
+       frames, dropped at T_0, were still written, so W gained a cell per
+       cycle and host 0 was cut off near cycle 248 with 12 copies done, the
+       13th truncated and three lost, the same functions each time. With
+       1,518-byte frames about five copies finished.
+     - high
+     - A frame that no host admits writes no cell and leaves W unchanged.
+       The copy loop starts one function later for each descriptor, so
+       remaining cut-offs fall on different functions (section Admission).
+     - +test=review_cases (planned), model case unadmitted_frames and
+       test_copy_order_rotates_per_frame.
+   * - R2-3
+     - Host 0 held tready low while its port showed the tlast beat of a
+       copy, and the lag reached C. The plan followed the held beat with a
+       terminating beat, which formed a new one-beat write whose header was
+       undefined. With tready low for another 248 cells the terminating beat
+       was itself held, and a second one followed it.
+     - high
+     - A terminating beat is sent only when a write has shown its header
+       and not its tlast beat. A cut-off or disable at any other time adds
+       no beat (section Cut-off and disable).
+     - +test=review_cases (planned), model case held_last_beat and
+       test_no_beat_after_finished_write.
+   * - R2-4
+     - Ring 0 of host 1 has eight buffers, and its counter and reserved
+       credits total eight. The host crashes and is disabled, its reserved
+       credits return, and after a reboot it posts eight credits again, so
+       the counter holds 16 and a burst of 16 frames overruns the ring. No
+       register cleared the counters, and both resets that reach the tracker
+       are shared by all hosts.
+     - high
+     - Disabling a host clears its ring counters, cancels its reserved
+       credits and discards credits that arrive while it is disabled. The
+       host posts all of its credits after it is enabled again (section
+       Cut-off and disable, and the same section of the Tabor-BFU
+       interface).
+     - +test=review_cases and +test=dr5_disable (planned), model case
+       disable_credits and test_disable_discards_credits_until_enabled.
