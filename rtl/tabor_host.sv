@@ -1,0 +1,608 @@
+// Host reader
+
+module tabor_host #(
+    parameter int F = 16
+) (
+    input  logic             clk,
+    input  logic             reset,
+    output logic             dma_tvalid,
+    input  logic             dma_tready,
+    output logic [255:0]     dma_tdata,
+    output logic [31:0]      dma_tkeep,
+    output logic             dma_tlast,
+    output logic             dma_tuser,
+    input  logic [8:0]       write_pointer,
+    input  logic [8:0]       committed_pointer,
+    input  logic [4:0]       queue_tail,
+    input  logic [4:0]       push_count,
+    input  logic             drain,
+    output logic [4:0]       copy_index,
+    input  logic             copy_meta_odd,
+    input  logic [10:0]      copy_length,
+    input  logic             copy_error,
+    input  logic [F-1:0]     copy_mask,
+    output logic [4:0]       fetch_index,
+    input  logic [8:0]       fetch_start,
+    input  logic [10:0]      fetch_length,
+    input  logic [F-1:0]     fetch_mask,
+    output logic             frame_done,
+    output logic             abort_valid,
+    output logic             abort_held,
+    output logic [4:0]       abort_held_function,
+    output logic             abort_rest_valid,
+    output logic [F-1:0]     abort_rest,
+    output logic             abort_done,
+    output logic             busy,
+    output logic [3:0]       read_issue,
+    output logic [5:0]       read_address,
+    input  logic [3:0]       read_grant,
+    input  logic [4*512-1:0] read_data,
+    input  logic [3:0]       read_skip,
+    input  logic [3:0]       read_bad
+);
+
+    function automatic int width_for(int count);
+        int bits;
+        bits = 1;
+        while ((1 << bits) < count) begin
+            bits++;
+        end
+        return bits;
+    endfunction
+
+    localparam int KEEP_CELLS    = 4;
+    localparam int FUNCTION_BITS = width_for(F);
+
+    typedef enum logic [1:0] {
+        SLOT_EMPTY,
+        SLOT_WAIT,
+        SLOT_FULL
+    } slot_state_t;
+
+    // Hold two slots for even cells and two for odd cells
+    slot_state_t  slot_state     [4];
+    logic         slot_bank_high [4];
+    logic [511:0] slot_data      [4];
+    logic         slot_skip      [4];
+    logic         slot_bad       [4];
+    logic [3:0]   slot_capture;
+    logic [3:0]   slot_waiting;
+    logic [3:0]   slot_used;
+
+    logic         fetch_active;
+    logic [8:0]   fetch_first;
+    logic [8:0]   fetch_cell;
+    logic [4:0]   fetch_cells;
+    logic [4:0]   fetch_left;
+    logic         fetch_cells_left;
+    logic         fetch_kept;
+    logic [F-1:0] fetch_copies;
+    logic [F-1:0] fetch_copies_after;
+    logic [1:0]   fetch_toggle;
+    logic [8:0]   write_seen;
+    logic [8:0]   fetch_distance;
+    logic         fetch_readable;
+    logic [1:0]   fetch_slot;
+    logic [1:0]   fetch_other;
+    logic         fetch_bank_busy;
+    logic         fetch_slot_free;
+    logic         fetch_pass_end;
+    logic         fetch_more;
+    logic         fetch_load;
+    logic [4:0]   fetch_entry_cells;
+    logic         issue;
+    logic [8:0]   issue_margin;
+
+    logic         active_valid;
+    logic [10:0]  active_length;
+    logic         active_bad;
+    logic         active_empty;
+    logic         active_kept;
+    logic         active_odd;
+    logic [F-1:0] active_left;
+    logic [F-1:0] left_after_header;
+    logic         active_single;
+    logic [F-2:0] active_from;
+    logic [5:0]   active_last_beat;
+    logic [31:1]  active_last_keep;
+    logic         writing;
+    logic [FUNCTION_BITS-1:0] write_function;
+    logic [5:0]   write_beat;
+    logic         zero_fill;
+    logic [1:0]   take_toggle;
+    logic [1:0]   take_toggle_next;
+    logic [1:0]   frame_toggle;
+    logic [FUNCTION_BITS-1:0] first_function;
+    logic         next_valid;
+    logic         next_odd;
+    logic [10:0]  next_length;
+    logic         next_bad;
+    logic [F-1:0] next_mask;
+    logic [4:0]   next_cells;
+    logic [5:0]   next_beats;
+    logic         next_take;
+    logic         next_fill;
+
+    logic [F-1:0] pick_source;
+    logic [F-1:0] pick_onehot;
+    logic [FUNCTION_BITS-1:0] pick_function;
+    logic [1:0]   header_slot;
+    logic         header_ready;
+    logic         beat_parity;
+    logic [1:0]   beat_slot;
+    logic         last_beat;
+    logic         cell_end;
+    logic         cell_free;
+    logic         zero_now;
+    logic         space;
+    logic         blocked;
+    logic         send_header;
+    logic         send_payload;
+    logic         push;
+    logic         copy_end;
+    logic         frame_end;
+
+    logic [255:0] beat_data;
+    logic [255:0] payload_half;
+    logic [31:0]  beat_keep;
+    logic         beat_last;
+    logic         beat_user;
+    logic [FUNCTION_BITS-1:0] beat_function;
+
+    logic         output_free;
+    logic         output_from_hold;
+    logic         output_valid;
+    logic [255:0] output_data;
+    logic [31:0]  output_keep;
+    logic         output_last;
+    logic         output_user;
+    logic [FUNCTION_BITS-1:0] output_next;
+    logic         output_open;
+    logic [FUNCTION_BITS-1:0] output_function;
+    logic         hold_valid;
+    logic [255:0] hold_data;
+    logic [31:1]  hold_keep;
+    logic         hold_last;
+    logic         hold_user;
+    logic [FUNCTION_BITS-1:0] hold_function;
+    logic [FUNCTION_BITS-1:0] held_function;
+    logic         hold_header;
+    logic         term_pending;
+    logic         term_due;
+
+    logic         aborting;
+    logic         abort_start;
+
+    // See the write pointer one cycle late
+    // This equals the committed pointer, below which every cell is in its
+    // write register when the request reaches the bank.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_seen <= 9'd0;
+        end else begin
+            write_seen <= write_pointer;
+        end
+    end
+
+    // Decide the next request
+    assign fetch_distance  = write_seen - fetch_cell;
+    assign fetch_readable  = fetch_distance != 9'd0 && !fetch_distance[8];
+    assign fetch_slot      = {fetch_cell[0], fetch_toggle[fetch_cell[0]]};
+    assign fetch_other     = {fetch_cell[0], !fetch_toggle[fetch_cell[0]]};
+
+    // Reuse a slot and a bank as early as is safe
+    // A slot whose last beat leaves this cycle can take a request now, since
+    // its new data lands two edges later. A bank whose return is taken this
+    // cycle has already cleared the request, so it can take the next one.
+    assign fetch_slot_free = slot_state[fetch_slot] == SLOT_EMPTY || (send_payload && cell_free && beat_slot == fetch_slot);
+    assign fetch_bank_busy = slot_waiting[fetch_other] && !slot_capture[fetch_other]
+                          && slot_bank_high[fetch_other] == fetch_cell[1];
+
+    assign issue = fetch_active && fetch_cells_left && fetch_readable && fetch_slot_free && !fetch_bank_busy
+                && !drain && !aborting;
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            read_issue[bank] = issue && fetch_cell[1:0] == 2'(bank);
+        end
+    end
+
+    assign read_address = fetch_cell[7:2];
+
+    // Move to the next pass or frame
+    // A frame of up to four cells is fetched once and kept for all of its
+    // copies. A longer one is fetched again for each copy.
+    assign fetch_copies_after = fetch_copies & (fetch_copies - F'(1));
+    assign fetch_pass_end     = fetch_active && !fetch_cells_left;
+    assign fetch_more         = !fetch_kept && fetch_copies_after != '0;
+    assign fetch_load         = (!fetch_active || (fetch_pass_end && !fetch_more)) && fetch_index != queue_tail
+                             && !drain && !aborting;
+    assign fetch_entry_cells  = fetch_length[10:6] + {4'd0, fetch_length[5:0] != 6'd0};
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            fetch_active <= 1'b0;
+            fetch_index  <= 5'd0;
+            fetch_toggle <= 2'd0;
+        end else if (abort_start || aborting) begin
+            fetch_active <= 1'b0;
+            fetch_index  <= queue_tail;
+            fetch_toggle <= 2'd0;
+        end else begin
+            if (issue) begin
+                fetch_toggle[fetch_cell[0]] <= !fetch_toggle[fetch_cell[0]];
+            end
+            if (fetch_load) begin
+                fetch_active <= 1'b1;
+                fetch_index  <= fetch_index + 5'd1;
+            end else if (fetch_pass_end && !fetch_more) begin
+                fetch_active <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fetch_load) begin
+            fetch_first      <= fetch_start + 9'd1;
+            fetch_cell       <= fetch_start + 9'd1;
+            fetch_cells      <= fetch_entry_cells;
+            fetch_left       <= fetch_entry_cells;
+            fetch_cells_left <= fetch_entry_cells != 5'd0;
+            fetch_kept       <= fetch_entry_cells <= 5'(KEEP_CELLS);
+            fetch_copies     <= fetch_mask;
+        end else if (issue) begin
+            fetch_cell       <= fetch_cell + 9'd1;
+            fetch_left       <= fetch_left - 5'd1;
+            fetch_cells_left <= fetch_left != 5'd1;
+        end else if (fetch_pass_end && fetch_more) begin
+            fetch_cell       <= fetch_first;
+            fetch_left       <= fetch_cells;
+            fetch_cells_left <= 1'b1;
+            fetch_copies     <= fetch_copies_after;
+        end
+    end
+
+    // Take returned cells
+    // Each slot waits on one bank of its parity, and a reader keeps at most
+    // one request at a bank, so every return has exactly one slot to go to.
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+        localparam int PARITY = slot / 2;
+
+        logic [1:0] bank;
+
+        assign bank               = {slot_bank_high[slot], 1'(PARITY)};
+        assign slot_waiting[slot] = slot_state[slot] == SLOT_WAIT;
+        assign slot_used[slot]    = slot_state[slot] != SLOT_EMPTY;
+        assign slot_capture[slot] = slot_waiting[slot] && read_grant[bank];
+
+        always_ff @(posedge clk) begin
+            if (slot_capture[slot]) begin
+                slot_data[slot] <= read_data[512*bank +: 512];
+                slot_skip[slot] <= read_skip[bank];
+                slot_bad[slot]  <= read_bad[bank];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                slot_state[slot] <= SLOT_EMPTY;
+            end else if (abort_start || aborting) begin
+                if (slot_state[slot] == SLOT_FULL || slot_capture[slot]) begin
+                    slot_state[slot] <= SLOT_EMPTY;
+                end
+            end else if (issue && fetch_slot == 2'(slot)) begin
+                slot_state[slot] <= SLOT_WAIT;
+            end else if (slot_capture[slot]) begin
+                slot_state[slot] <= SLOT_FULL;
+            end else if (send_payload && cell_free && beat_slot == 2'(slot)) begin
+                slot_state[slot] <= SLOT_EMPTY;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (issue && fetch_slot == 2'(slot)) begin
+                slot_bank_high[slot] <= fetch_cell[1];
+            end
+        end
+    end
+
+    // Pick the next function
+    // The loop starts at the descriptor's first function and wraps at F.
+    always_comb begin
+        pick_source   = (active_left & {1'b1, active_from}) != '0 ? (active_left & {1'b1, active_from}) : active_left;
+        pick_onehot   = '0;
+        pick_function = '0;
+        for (int function_number = F - 1; function_number >= 0; function_number--) begin
+            if (pick_source[function_number]) begin
+                pick_onehot                  = '0;
+                pick_onehot[function_number] = 1'b1;
+                pick_function                = FUNCTION_BITS'(function_number);
+            end
+        end
+    end
+
+    // Decide the next beat
+    // A header waits until the first payload cell is held or arriving, so
+    // that a write never pauses between its beats.
+    assign header_slot  = {active_odd, take_toggle[active_odd]};
+    assign header_ready = active_empty || slot_state[header_slot] == SLOT_FULL || slot_capture[header_slot];
+    assign beat_parity  = active_odd ^ write_beat[1];
+    assign beat_slot    = {beat_parity, take_toggle[beat_parity]};
+    assign last_beat    = write_beat == active_last_beat;
+    assign cell_end     = write_beat[0] || last_beat;
+    assign cell_free    = cell_end && (!active_kept || active_left == '0);
+    assign zero_now     = zero_fill || (!write_beat[0] && slot_skip[beat_slot]);
+    assign space        = !hold_valid;
+    assign blocked      = drain || aborting || term_pending;
+    assign send_header  = active_valid && !writing && space && !blocked && header_ready;
+    assign send_payload = active_valid && writing && space && !blocked && slot_state[beat_slot] == SLOT_FULL;
+    assign push         = send_header || send_payload;
+    assign copy_end     = (send_header && active_empty) || (send_payload && last_beat);
+    assign frame_end    = copy_end && (send_header ? active_single : active_left == '0);
+    assign frame_done   = frame_end;
+
+    // Build the beat
+    assign payload_half = write_beat[0] ? slot_data[beat_slot][511:256] : slot_data[beat_slot][255:0];
+
+    always_comb begin
+        if (send_header) begin
+            beat_data        = 256'd0;
+            beat_data[13:0]  = {3'd0, active_length};
+            beat_data[16 +: FUNCTION_BITS] = pick_function;
+            beat_keep        = 32'hffff_ffff;
+            beat_last        = active_empty;
+            beat_user        = active_empty;
+            beat_function    = pick_function;
+        end else begin
+            beat_data     = zero_now ? 256'd0 : payload_half;
+            beat_keep     = last_beat ? {active_last_keep, 1'b1} : 32'hffff_ffff;
+            beat_last     = last_beat;
+            beat_user     = last_beat && (active_bad || slot_bad[beat_slot]);
+            beat_function = write_function;
+        end
+    end
+
+    // Step the copy loop
+    // Keep a flag for one function left, so that a header-only write can end
+    // the frame without waiting for the pick.
+    assign left_after_header = active_left & ~pick_onehot;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            writing       <= 1'b0;
+            active_left   <= '0;
+            active_single <= 1'b0;
+        end else if (abort_start || aborting) begin
+            writing <= 1'b0;
+        end else if (next_take) begin
+            writing       <= 1'b0;
+            active_left   <= next_mask;
+            active_single <= (next_mask & (next_mask - F'(1))) == '0;
+        end else if (send_header) begin
+            writing       <= !active_empty;
+            active_left   <= left_after_header;
+            active_single <= (left_after_header & (left_after_header - F'(1))) == '0;
+        end else if (send_payload && last_beat) begin
+            writing <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (send_header) begin
+            write_function <= pick_function;
+            write_beat     <= 6'd0;
+            zero_fill      <= 1'b0;
+        end else if (send_payload) begin
+            write_beat <= write_beat + 6'd1;
+            zero_fill  <= zero_now;
+        end
+    end
+
+    // Follow the cells in the order they were fetched
+    // A kept frame returns to its first cells for each copy but the last.
+    always_comb begin
+        take_toggle_next = take_toggle;
+        if (send_payload && cell_end) begin
+            take_toggle_next[beat_parity] = !take_toggle[beat_parity];
+        end
+        if (send_payload && last_beat && active_kept && active_left != '0) begin
+            take_toggle_next = frame_toggle;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || abort_start || aborting) begin
+            take_toggle <= 2'd0;
+        end else begin
+            take_toggle <= take_toggle_next;
+        end
+    end
+
+    // Prefetch the next descriptor
+    // The queue read only feeds this register, and the frame is decoded on
+    // its way to the active registers.
+    assign next_take = (!active_valid || frame_end) && next_valid && !drain && !aborting;
+    assign next_fill = (!next_valid || next_take) && copy_index != queue_tail && !drain && !aborting;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            next_valid <= 1'b0;
+            copy_index <= 5'd0;
+        end else if (abort_start || aborting) begin
+            next_valid <= 1'b0;
+            copy_index <= queue_tail;
+        end else if (next_fill) begin
+            next_valid <= 1'b1;
+            copy_index <= copy_index + 5'd1;
+        end else if (next_take) begin
+            next_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (next_fill) begin
+            next_odd    <= !copy_meta_odd;
+            next_length <= copy_length;
+            next_bad    <= copy_error;
+            next_mask   <= copy_mask;
+        end
+    end
+
+    assign next_cells = next_length[10:6] + {4'd0, next_length[5:0] != 6'd0};
+    assign next_beats = next_length[10:5] + {5'd0, next_length[4:0] != 5'd0};
+
+    // Start the next frame
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            active_valid   <= 1'b0;
+            first_function <= '0;
+        end else if (abort_start || aborting) begin
+            active_valid   <= 1'b0;
+            first_function <= push_count[FUNCTION_BITS-1:0];
+        end else if (next_take) begin
+            active_valid   <= 1'b1;
+            first_function <= (first_function == FUNCTION_BITS'(F - 1)) ? '0 : first_function + 1'b1;
+        end else if (frame_end) begin
+            active_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (next_take) begin
+            active_length    <= next_length;
+            active_bad       <= next_bad;
+            active_empty     <= next_length == 11'd0;
+            active_kept      <= next_cells <= 5'(KEEP_CELLS);
+            active_odd       <= next_odd;
+            active_last_beat <= next_beats - 6'd1;
+            frame_toggle     <= take_toggle_next;
+            for (int function_number = 0; function_number < F - 1; function_number++) begin
+                active_from[function_number] <= FUNCTION_BITS'(function_number) >= first_function;
+            end
+            for (int byte_number = 1; byte_number < 32; byte_number++) begin
+                active_last_keep[byte_number] <= next_length[4:0] == 5'd0 || 5'(byte_number) < next_length[4:0];
+            end
+        end
+    end
+
+    // Drive the output register beside the pins
+    // Only the load enables of the output and hold valid bits see
+    // dmaH_tready. Everything else pushes on the registered hold state, so a
+    // beat is never taken twice.
+    assign output_free = !dma_tvalid || dma_tready;
+    assign abort_start = drain && !aborting;
+    assign term_due    = term_pending || (abort_start && output_open);
+
+    always_comb begin
+        output_from_hold = hold_valid && !abort_start;
+        output_valid     = output_from_hold || push || term_due;
+        if (output_from_hold) begin
+            output_data     = hold_data;
+            output_keep     = {hold_keep, 1'b1};
+            output_last     = hold_last;
+            output_user     = hold_user;
+            output_next     = hold_function;
+        end else if (push) begin
+            output_data     = beat_data;
+            output_keep     = beat_keep;
+            output_last     = beat_last;
+            output_user     = beat_user;
+            output_next     = beat_function;
+        end else begin
+            output_data     = 256'd0;
+            output_keep     = 32'd0;
+            output_last     = term_due;
+            output_user     = term_due;
+            output_next     = output_function;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            dma_tvalid   <= 1'b0;
+            output_open  <= 1'b0;
+            hold_valid   <= 1'b0;
+            term_pending <= 1'b0;
+        end else begin
+            if (output_free) begin
+                dma_tvalid <= output_valid;
+            end
+            if (abort_start) begin
+                output_open <= 1'b0;
+            end else if (output_free && output_valid) begin
+                output_open <= !output_last;
+            end
+            hold_valid   <= !abort_start && !output_free && (hold_valid || push);
+            term_pending <= term_due && !output_free;
+        end
+    end
+
+    // Load the beat on the same enable
+    // These bits need no reset of their own. Once reset has cleared the
+    // valid bit, the next edge loads the idle source, which is all zeros.
+    always_ff @(posedge clk) begin
+        if (output_free) begin
+            dma_tdata       <= output_data;
+            dma_tkeep       <= output_keep;
+            dma_tlast       <= output_last;
+            dma_tuser       <= output_user;
+            output_function <= output_next;
+        end
+    end
+
+    // Load the hold register on every push
+    // It is only marked valid when the output register is busy, so its load
+    // needs no dmaH_tready.
+    always_ff @(posedge clk) begin
+        if (push) begin
+            hold_data     <= beat_data;
+            hold_keep     <= beat_keep[31:1];
+            hold_last     <= beat_last;
+            hold_user     <= beat_user;
+            hold_function <= beat_function;
+            hold_header   <= send_header;
+        end
+    end
+
+    // Report what a cut-off or disable drops
+    // The held copy is either the write cut short in the output register or
+    // a header still behind it, never both. The rest are the active frame's
+    // functions not started.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            aborting    <= 1'b0;
+            abort_valid <= 1'b0;
+        end else if (abort_start) begin
+            aborting    <= 1'b1;
+            abort_valid <= 1'b1;
+        end else if (aborting && !drain) begin
+            aborting    <= 1'b0;
+            abort_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (abort_start) begin
+            abort_held          <= output_open || (hold_valid && hold_header);
+            held_function       <= output_open ? output_function : hold_function;
+            abort_rest_valid    <= active_valid;
+            abort_rest          <= active_left;
+        end
+    end
+
+    assign abort_held_function = 5'(held_function);
+    assign abort_done          = aborting && slot_waiting == 4'd0;
+    assign busy       = active_valid || next_valid || fetch_active || slot_used != 4'd0 || dma_tvalid || hold_valid
+                     || term_pending || aborting;
+
+    // Check requests against the committed pointer
+    assign issue_margin = committed_pointer - fetch_cell;
+
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            assert (!issue || (issue_margin != 9'd0 && !issue_margin[8]));
+            assert ({1'b0, push_count} < 6'(F));
+        end
+    end
+
+endmodule
