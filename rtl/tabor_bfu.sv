@@ -1,7 +1,7 @@
 // Tabor-BFU top
 
 module tabor_bfu #(
-    parameter int FUNCTIONS_PER_HOST = 16
+    parameter int FUNCTIONS_PER_HOST = 8
 ) (
     input  logic         clk_core,
     input  logic         clk_pcie,

@@ -1,0 +1,165 @@
+# Tabor-BFU build
+
+TOP := tabor_bfu
+BUILD_DIR ?= build
+FUNCTIONS_PER_HOST ?= 8
+
+include tools/flow.mk
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Sources and constraints
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/tabor_bfu_func.sdc
+SHIFT_SDC := constraints/tabor_bfu_shift.sdc
+
+# Cells
+# The first library read sets the time unit, so the SRAM view, which is in ns, comes last.
+VT := LVT RVT
+SLOW_LIBS := $(foreach vt,$(VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+    $(LIB_DIR)/fakeram7_64x256.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Build folders
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR := $(BUILD_DIR)/flow
+FLOW_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/base
+FLOW_LOGS := $(FLOW_DIR)/logs/asap7/$(TOP)/base
+FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
+CHECK_DIR := $(BUILD_DIR)/checks
+EQUIV_DIR := $(BUILD_DIR)/equivalence
+
+.PHONY: all ci ci-flow synth floorplan place equivalence picture check-floorplan flow-checks clean
+
+all: place
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+	@echo "synth: $(TOP) with FUNCTIONS_PER_HOST=$(FUNCTIONS_PER_HOST)"
+	@mkdir -p $(SYNTH_DIR)
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(DONT_USE)" \
+	FUNCTIONS_PER_HOST=$(FUNCTIONS_PER_HOST) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
+
+# Floorplan to placement
+# The flow copies the netlist and constraints into its results. Both are
+# seeded here with -o so that the flow does not synthesize again, and a new
+# netlist starts the flow from an empty folder.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_DIR)) FLOW_VARIANT=base \
+    OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(PNR_THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+    -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+FLOW_SOURCES := $(SYNTH_NETLIST) $(FUNC_SDC) $(wildcard flow/*.mk flow/*.tcl flow/*.py)
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_SOURCES)
+	rm -rf $(FLOW_DIR)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) floorplan
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) 3_3_place_gp
+
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) place
+
+# Flow checks
+# The flow through global placement fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+CHECK_DEF ?= $(FLOW_RESULTS)/3_3_place_gp.def
+CHECK_SDC ?= $(FUNC_SDC) $(SHIFT_SDC)
+CHECK_LOGS ?= $(SYNTH_DIR)/synth.log $(sort $(FLOW_LOGS)/3_3_place_gp.log $(wildcard $(FLOW_LOGS)/*.log))
+
+ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@$(MAKE) --no-print-directory flow-checks
+
+flow-checks:
+	@rm -rf $(CHECK_DIR)
+	@mkdir -p $(CHECK_DIR)
+	@echo "flow checks: $(CHECK_DEF)"
+	@status=0; \
+	for sdc in $(CHECK_SDC); do \
+	    log=$(CHECK_DIR)/$$(basename $$sdc .sdc).log; \
+	    echo "flow checks: layout and endpoints under $$sdc"; \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$$sdc CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" \
+	        $(PNR) scripts/check_flow.tcl > $$log 2>&1 || status=1; \
+	    grep -E "^check:" $$log; \
+	    grep -qE "^check: .* under " $$log || { echo "check: FAIL the check session stopped:"; tail -3 $$log; status=1; }; \
+	done; \
+	for log in $(CHECK_LOGS) $(CHECK_DIR)/*.log; do \
+	    test -s $$log || { echo "check: FAIL log $$log is missing or empty"; status=1; continue; }; \
+	    if grep -E '$(UNMATCHED_PATTERN)' $$log > $(CHECK_DIR)/unmatched.txt; then \
+	        echo "check: FAIL a constraint matches nothing in $$log:"; sed 's/^/    /' $(CHECK_DIR)/unmatched.txt; status=1; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "flow checks: PASS"; else echo "flow checks: FAIL"; fi; \
+	exit $$status
+
+# Equivalence of the last netlist of the flow with the RTL
+EQUIV_STAGE ?= 3_3_place_gp
+EQUIV_LIBS := $(SLOW_LIBS)
+
+equivalence: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST)
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@echo "equivalence: reference from the RTL"
+	@$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@echo "equivalence: netlist of $(EQUIV_STAGE)"
+	@EQUIV_ODB=$(FLOW_RESULTS)/$(EQUIV_STAGE).odb EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
+	    $(PNR) $(EQUIV_NETLIST_SCRIPT) > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
+	@libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
+	    sed -e "s|@LIBERTY@|[$${libs%, }]|" -e "s|@BUDGET@|$(EQUIV_TIME)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence: proving the netlist equal to the RTL"
+	@cd -P $(EQUIV_DIR) && $(EQUIV) job.yaml > equivalence.log 2>&1; status=$$?; tail -15 equivalence.log; \
+	    echo "equivalence: exit $$status"; exit $$status
+
+# Pictures and floorplan checks
+PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+picture: $(FLOW_RESULTS)/3_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_DEF) IMAGE_FILE=$(BUILD_DIR)/$(TOP)_place.png IMAGE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Keep-outs hold only once the cells are legalized, so this check reads the detailed placement.
+FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) --config flow/config.mk
+
+# Continuous integration
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equivalence
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory check-floorplan
+	tests/run_flow_check_faults.sh
+	tests/run_floorplan_check_faults.sh $(FLOORPLAN_DEF)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(EQUIV_DIR)

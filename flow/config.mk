@@ -1,0 +1,66 @@
+# Tabor-BFU flow configuration
+
+export DESIGN_NAME = tabor_bfu
+export PLATFORM = asap7
+
+DESIGN_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(DESIGN_FLOW_DIR)/..)
+export DESIGN_FLOW_DIR
+
+# Design inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/tabor_bfu.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/tabor_bfu_func.sdc
+
+# Libraries
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+export ASAP7_USE_VT ?= LVT RVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so the list
+# is set with override. DFFHQx4 is barred because it has no scan twin, and
+# the scan flops are left free so that repair can size them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 47
+export FLOORPLAN_ASPECT_RATIO = 1.2
+export FLOORPLAN_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(DESIGN_FLOW_DIR)/pins.tcl
+
+# Macros and keep-outs
+# The pin-face halo fills the macro block's 72 um beside the two macros
+# (2 x 33.25 um). The row halo is half the channel, so that the channels
+# between bank rows keep no rows.
+export MACRO_BLOCK_X = 25 97
+export MACRO_CHANNEL = 7.0
+export MACRO_PLACE_HALO = 2.75 3.5
+export MACRO_PLACEMENT_TCL = $(DESIGN_FLOW_DIR)/macros.tcl
+
+# Taps and power grid
+export TAP_DISTANCE = 25
+export TAPCELL_TCL = $(DESIGN_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_FLOW_DIR)/save_floorplan.tcl
+
+# Placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/save_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_FLOW_DIR)/supply_rc.tcl

@@ -1,0 +1,3 @@
+# target: def
+# expect: channels
+0,/^ *- PLACEMENT RECT /{/^ *- PLACEMENT RECT /d}

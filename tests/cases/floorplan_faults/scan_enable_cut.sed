@@ -1,0 +1,3 @@
+# target: def
+# expect: scan
+0,/( [^ ]* SE ) /{/( [^ ]* SE ) /s/( [^ ]* SE ) //}
