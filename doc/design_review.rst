@@ -6,8 +6,8 @@ only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults they could show. Each
 finding below gives the failing case, its severity, the fix now in the
 Tabor-BFU specification or the reason for none, and the test or run that
-covers it. Runs of the testbench are named by their plusargs. A run marked
-planned does not exist yet.
+covers it. Runs of the testbench are named by their plusargs, and the model
+tests by their names. A run marked planned does not exist yet.
 
 Plan review
 -----------
@@ -32,9 +32,12 @@ Plan review
      - The cut-off C = 248 is tested in every cycle. It ends the copy in
        flight, drops and counts the other copies, returns their credits and
        moves R_h to W. The terminating beat rule was narrowed by R2-3.
-     - +test=dr1_cutoff (planned), that case and dma0_tready low for 2,000
-       cycles, with ing_tready never low, host 1 losing nothing, counters
-       equal to the model and W minus the free pointer below 256.
+     - +test=cutoff, that case with dma0_tready low for 2,000 cycles and
+       then high, beside line-rate frames for hosts 1 to 3. Ingress never
+       waits, hosts 1 to 3 lose nothing and the counters read over the
+       register port match the expected values. An assertion in the RTL
+       keeps the end of the written cells within 252 cells of the read
+       pointer of every host with work that is not being drained.
    * - DR-2
      - All four readers fetched the metadata cell from one bank. With writer
        priority and round robin the grants fell in cycles 3, 4, 6 and 7, the
@@ -42,9 +45,12 @@ Plan review
        made it 12.
      - high
      - Admission pushes a descriptor into a queue of 16 per host in u_admit,
-       and the header is built from it, four cycles after the accept.
-     - +test=latency (planned), header_latency_cycles from an idle block with
-       the gates closed, for 64-byte and 1,500-byte frames on all hosts.
+       and the header is built from it. As built, the header waits for the
+       first payload cell and comes 7 cycles after the accept (Tabor-BFU
+       specification, section Latency).
+     - +test=latency, header_latency_cycles from an idle block with the
+       gates closed, for 64-byte and 1,500-byte frames on all hosts, with one
+       and with every function.
    * - DR-3
      - Readers found frames by reading each metadata cell, three cycles a
        read. Back-to-back minimum frames, each for one function of host
@@ -52,8 +58,9 @@ Plan review
        hosts dropped after about 190 cycles with no slow host.
      - high
      - The descriptor queues of DR-2, so readers read payload cells only.
-     - +test=dr3_rotation (planned), 20,000 cycles of that rotation and of a
-       one-in-16 mix, with no drops.
+     - +test=rotation, 5,000 back-to-back minimum frames in that rotation
+       and 5,000 for one function chosen at random, about 20,000 cycles, with
+       no drops.
    * - DR-4
      - Back-to-back 64-byte frames for every function re-read one payload
        cell for each 3-beat copy, so four hosts asked one bank for 1.33 reads
@@ -61,11 +68,13 @@ Plan review
        metadata reads, one function per host needed 3.67 of 4 accesses.
      - high
      - Payload-only reads, one access for requests to the same cell in a
-       cycle, and a two-cell buffer that keeps a frame of one or two cells
-       for all of its copies.
-     - +test=workload (planned), host_beats_per_cycle of 1.0 over broadcast
-       frames of 64 to 576 bytes, 320 included, with one and with all
-       functions per host.
+       cycle, and a cell buffer in each reader. As built, the buffer holds
+       four cells, because two leave no slack at a read latency of three
+       cycles, and it keeps a frame of up to four payload cells for all of
+       its copies (Tabor-BFU specification, section Host readers).
+     - +test=workload, host_beats_per_cycle of 1.0 over broadcast frames of
+       64 to 576 bytes, 320 included, with one and with all functions per
+       host.
    * - DR-5
      - The host gate followed enable and admitted work. Clearing the enable
        of host 2 in mid-copy stopped its clock with dmaH_tvalid high, the
@@ -76,10 +85,10 @@ Plan review
      - The gate stays open while dmaH_tvalid is high or the reader holds
        work, the enable only blocks admission, and a disable takes the
        cut-off steps. Its credit handling was changed by R2-4.
-     - +test=dr5_disable (planned), enables cleared at random beats with
-       tready high and toggling, a checker that counts each beat once and one
-       tlast per copy, other hosts and ingress undisturbed, and the next frame
-       after re-enable intact.
+     - +test=disable, the enable of host 2 cleared at random beats with its
+       tready toggling, a checker that counts each beat once and one tlast
+       per copy, other hosts and ingress undisturbed, credits posted while
+       disabled discarded, and the next frame after re-enable intact.
    * - DR-6
      - With depth 8 and both Gray pointers at 13, rst_pcie_n alone zeroed
        the write pointer while crdH_tready stayed high. Credits sent during
@@ -91,9 +100,10 @@ Plan review
        both sides are out of reset, crdH_tready needs both sides out of
        reset, and the interface states what each reset does to the ring
        counters.
-     - +test=resets (planned), each reset alone while credits stream to all
-       hosts, then a credit in the first clk_pcie cycle after release, with
-       counters read over the register port equal to the model.
+     - +test=resets, each reset alone in mid-traffic while credits stream to
+       all hosts and a register access is in progress, then an access on the
+       port in its first cycle after the reset, with counters read over the
+       register port equal to the expected values.
    * - DR-7
      - A frame stating 1,518 bytes with tlast on its second payload beat was
        followed at once by the metadata of frame B in cell 3. Readers that
@@ -103,12 +113,14 @@ Plan review
      - high
      - The span is fixed at admission from the length clamped to L_MAX,
        extra beats are discarded, W moves to the end of the span on an early
-       tlast, written flags mark skipped cells (sent as zeros), and every copy
-       ends with dmaH_tuser.
-     - +test=dr7_bad_frames (planned), tlast 1 and 22 beats early, 1 beat
-       late, length 0 and over L_MAX, among back-to-back minimum frames, with
-       ing_tready high and the neighbouring frames intact at every host.
-       The model tests cover each kind of bad frame.
+       tlast, skipped cells are sent as zeros, and every copy ends with
+       dmaH_tuser. As built, a skip flag on the first skipped cell and a bad
+       flag on the last cell of the span come back with the read (Tabor-BFU
+       specification, section Bad frames).
+     - +test=badframes, tlast 1 and 22 beats early, 1 beat late, lengths 0,
+       2,000, 16,384 and 65,535, among back-to-back minimum frames, with
+       ing_tready high and the neighbouring frames intact at every host. The
+       model tests cover each kind of bad frame.
    * - DR-8
      - An SRAM clock tap 50 to 70 ps early at FF is 85 to 130 ps early at SS,
        because a BUFx4 stage goes from 27 to 52 ps, so the macros alone broke
@@ -118,9 +130,9 @@ Plan review
      - Skew counts every clk_core sink at SS and FF, an SRAM offset must fit
        inside it, SRAM inputs are launched by buffer-region registers at the
        macro faces, and hold cells there are budgeted at up to two a pin.
-     - Clock report with the macro pins at both corners (planned), and FF
-       hold on the SRAM inputs with 5% OCV in the sign-off timing check
-       (planned).
+     - Clock report with the macro pins at both corners (planned, because
+       the clock tree is not built yet), and FF hold on the SRAM inputs with
+       5% OCV in the sign-off timing check (planned).
    * - DR-9
      - Sixteen chains that each stay in one domain cannot be balanced within
        10%, because clk_reg has 40 to 90 flip-flops against a mean chain of
@@ -129,8 +141,11 @@ Plan review
      - Chains are balanced within each domain, and the clk_reg flip-flops
        join a clk_pcie chain behind a lock-up latch, which works because all
        roots run on scan_clk in shift mode.
-     - Scan chain check (planned) and the scan shift simulation through
-       every chain (planned).
+     - The floorplan check of the placement, which finds every flip-flop
+       swapped for a scan cell with its SE pin on the scan_en tree (22,159
+       at F = 16). The chain balance check and the scan shift simulation
+       through every chain are planned, because the chains are not stitched
+       yet.
    * - DR-10
      - A count of 512 wires per bank row over the macros. The hi write bus
        crosses the macro block once, through a channel, so a row carries only
@@ -138,17 +153,23 @@ Plan review
      - note
      - None, because the count was wrong. The crossing is judged at global
        route.
-     - Global-route congestion map of the first placement (planned).
+     - Global route of the placement at F = 16, which finds 151 gcell edges
+       over their adjusted capacity by 156 tracks in all, each with free
+       tracks left. The tightest, at 102%, is where the middle channel meets
+       the east face of the hi macros, and the overflow is mostly
+       horizontal. The congestion map after the clock tree is planned.
 
 The reviewers also recomputed these figures and found them sound: eight
 macros of 12,449 um2 fit the outline (four rows of 46.8 um with channels in
 228 um, the back-to-back pair in 72 um), 2,112 SRAM input pins, 218 ps
 clock-to-output and 50 ps setup and hold in the typical-only SRAM view, the
 808, 470, 433 and 393 ps budgets, the SRAM read path and the grant and
-steering path within one cycle, an insertion delay of 310 to 330 ps with LVT clock
-cells, gate arrivals at the hub, pin counts per edge, about 5,650 free
-vertical tracks in the east strip against 2,048 crossbar wires, the 14 mV IR
-limit, and about 54,000 placed instances at F = 16.
+steering path within one cycle, an insertion delay of 310 to 330 ps with
+LVT clock cells, gate arrivals at the hub, pin counts per edge, about 5,650
+free vertical tracks in the east strip against 2,048 crossbar wires, the
+14 mV IR limit, and about 54,000 placed instances at F = 16. That last
+figure proved low once the RTL was synthesized, and the block is built at
+F = 8 (Tabor-BFU specification, section Outline).
 
 Second review
 -------------
@@ -179,7 +200,7 @@ tests check them against expected values worked by hand.
        equals W for such a host and moves to the start cell of the next
        descriptor, or to W, when the copies of a frame finish (section
        Admission).
-     - +test=review_cases (planned), model case idle_host_lag and
+     - +test=review, model case idle_host_lag and
        test_idle_host_is_not_lagging.
    * - R2-2
      - Host 0 alone, ready, 16 functions with ample credits, 576-byte frames
@@ -192,7 +213,7 @@ tests check them against expected values worked by hand.
      - A frame that no host admits writes no cell and leaves W unchanged.
        The copy loop starts one function later for each descriptor, so
        remaining cut-offs fall on different functions (section Admission).
-     - +test=review_cases (planned), model case unadmitted_frames and
+     - +test=review, model case unadmitted_frames and
        test_copy_order_rotates_per_frame.
    * - R2-3
      - Host 0 held tready low while its port showed the tlast beat of a
@@ -204,7 +225,7 @@ tests check them against expected values worked by hand.
      - A terminating beat is sent only when a write has shown its header
        and not its tlast beat. A cut-off or disable at any other time adds
        no beat (section Cut-off and disable).
-     - +test=review_cases (planned), model case held_last_beat and
+     - +test=review, model case held_last_beat and
        test_no_beat_after_finished_write.
    * - R2-4
      - Ring 0 of host 1 has eight buffers, and its counter and reserved
@@ -219,5 +240,5 @@ tests check them against expected values worked by hand.
        host posts all of its credits after it is enabled again (section
        Cut-off and disable, and the same section of the Tabor-BFU
        interface).
-     - +test=review_cases and +test=dr5_disable (planned), model case
-       disable_credits and test_disable_discards_credits_until_enabled.
+     - +test=review and +test=disable, model case disable_credits and
+       test_disable_discards_credits_until_enabled.

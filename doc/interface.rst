@@ -290,7 +290,7 @@ Resets
 ------
 
 Each reset is active low and may be asserted at any time. Hold it low for at
-least 16 cycles of its own clock and of clk_core. While a reset is low, and
+least 16 cycles of its own clock and of clk_core, with those clocks running, because every flip-flop resets synchronously. While a reset is low, and
 for a few cycles after it rises, no port behind it takes a transfer:
 ``ing_tready``, every ``dmaH_tvalid`` and ``reg_ack`` are low while the
 clk_core logic is in reset, every ``crdH_tready`` is low while either the

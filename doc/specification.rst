@@ -9,15 +9,23 @@ other hosts.
 
 The block is one flat level, the module ``tabor_bfu``, in ASAP7 at 1.2 GHz
 at the slow corner (SS, 0.63 V, 100 C). It contains eight fakeram7_64x256
-macros and about 54,000 placed instances at the planned size. Because there
-is only one level, timing is signed off flat, no timing across a hierarchy
-is needed, and the whole IR-drop limit belongs to this block.
+macros. Because there is only one level, timing is signed off flat, no
+timing across a hierarchy is needed, and the whole IR-drop limit belongs to
+this block.
 
-The size parameter is ``FUNCTIONS_PER_HOST`` (F below), 16 as planned and
-accepted from 8 to 32. Each function owns one receive ring, so a host has F
-rings. The ports, registers and their visible behaviour are given in the
-Tabor-BFU interface, which you should read first. This document describes
-the structure behind them and derives the sizes and budgets.
+The size parameter is ``FUNCTIONS_PER_HOST`` (F below), accepted from 8 to
+32. Each function owns one receive ring, so a host has F rings. The plan
+sized the block at F = 16 for about 50,000 placed instances. The design as
+built is larger than that estimate, so the block is built at F = 8, the
+nearest size in the range, and F = 8 is the default of the top module and of
+the build (section Outline).
+
+The ports, registers and their visible behaviour are given in the Tabor-BFU
+interface, which you should read first. This document describes the
+structure behind them and derives the sizes and budgets. Where the design as
+built departs from the plan, the reason is given where the departure is
+described. What chip integration needs is collected in the Tabor-BFU
+integration notes.
 
 Units
 -----
@@ -27,16 +35,16 @@ Unit                           Instance          Clock region      Contents
 =============================  ================  ================  ============================================
 ingress writer                 ``u_ingress``     ingress gate      beat capture, metadata check, write bus
 release and isolation control  ``u_admit``       buffer gate       W and R_h, lag and cut-off, admission,
-                                                                   descriptor queues, written flags, free
-                                                                   pointer, drop counters
+                                                                   descriptor queues, drop counters
 ring-credit tracker            ``u_credit0..3``  buffer gate and   credit FIFO from clk_pcie, one counter per
                                                  clk_pcie          ring
 bank                           ``u_bank0..3``    buffer gate       arbiter for five requesters with same-cell
                                                                    merge, address steering, write registers at
-                                                                   both macro faces, two SRAM wrappers
-host reader                    ``u_host0..3``    host h gate       crossbar mux, two-cell buffer, copy loop,
-                                                                   header and beat formatting, DMA output
-                                                                   register
+                                                                   both macro faces, cell flags, two SRAM
+                                                                   wrappers
+host reader                    ``u_host0..3``    host h gate       crossbar mux, four-cell buffer, fetch and
+                                                                   copy sides, header and beat formatting, DMA
+                                                                   output and hold registers
 register block                 ``u_regs``        clk_reg and       handshake between clk_reg and clk_core,
                                                  ungated clk_core  control registers, counter reads
 clocking                       ``u_clocks``      trunk             scan clock muxes, six regional gates, gate
@@ -60,8 +68,9 @@ hi with bits 511:256. The write pointer W and the four read pointers R_h are
 are taken modulo 512.
 
 A frame takes one metadata cell and then P = ceil(min(length, L_MAX) / 64)
-payload cells, so its span is 1 + P cells. Each cell has a written flag,
-which is clear for a cell that an early tlast skipped.
+payload cells, so its span is 1 + P cells. Beside its macros each bank keeps
+a skip flag and a bad flag for every address (64 x 2 flip-flops), and every
+read returns both flags with the cell (section Bad frames).
 
 L_MAX is 1536 bytes. The largest Ethernet frame is 1518 bytes, which needs
 1518 / 64 = 23.7 cells, rounded up to 24 cells or 1536 bytes. A 1522-byte
@@ -70,14 +79,17 @@ frame with a VLAN tag also fits. The longest span is therefore 25 cells.
 Admission
 ~~~~~~~~~
 
-Admission runs one cycle after ingress captures a metadata beat, for each
-host separately, by the rules of the Tabor-BFU interface, section
-Admission. It keeps a descriptor queue and R_h for each host.
+Ingress captures each beat in a register beside the pins. Admission runs in
+the cycle in which the metadata beat sits in that register, one cycle after
+the beat is taken, and works from registers only. It follows the rules of
+the Tabor-BFU interface, section Admission, for each host separately. W
+and the end of the span are updated at the end of that cycle. u_admit keeps
+a descriptor queue and R_h for each host.
 
 The lag of host h is W - R_h. R_h is the start cell (the metadata cell) of
 the oldest descriptor in the host's queue, or W when the queue is empty. A
-descriptor stays in the queue until the last beat of its last copy is loaded
-into the DMA output register. R_h then moves to the start cell of the next
+descriptor stays in the queue until the reader pushes the last beat of its
+last copy toward the port. R_h then moves to the start cell of the next
 descriptor, or to W. A host with no queued and no active descriptor thus has
 a lag of zero, so an idle host is not dropped or cut off for lag, however
 far other hosts let W run ahead.
@@ -88,25 +100,34 @@ A host that admits at least one copy gets a descriptor:
 Field               Bits        Meaning
 ==================  ==========  =============================================
 start cell          9           metadata cell of the frame
-cell count          5           span, 1 to 25
+length              11          delivered length, min(length, L_MAX)
+error flag          1           length of 0 or over L_MAX, or tlast on the
+                                metadata beat
 admitted mask       F           one bit per admitted function
-error flag          1           the frame is bad
-first function      5           where the copy loop starts
 ==================  ==========  =============================================
 
-A descriptor is 20 + F bits, 36 at F = 16. A host that admits no copy gets
-no descriptor. When no host admits a frame, the frame is not stored. No
-cell is written, W does not move, and ingress takes and discards its beats.
-Otherwise the metadata cell is written at W with the admitted masks, and W
-advances over the span as the payload is written. Readers do not parse
-metadata cells.
+A descriptor is 21 + F bits, 29 at F = 8. The reader derives the cell count
+from the length. A host that admits no copy gets no descriptor. When no host
+admits a frame, the frame is not stored. No cell is written, W does not
+move, and ingress takes and discards its beats. Otherwise the metadata cell
+is written at W with the admitted masks, and W advances over the span as the
+payload is written. Readers do not parse metadata cells.
 
-The first function of a descriptor is n mod F, where n counts the
-descriptors pushed for that host since rst_core_n. The reader visits the
-admitted functions in increasing number from the first function and wraps at
-F. A stream of frames that all F functions take is sent in the order 0 to
-F-1, then 1 to F-1 and 0, and so on, so that repeated cut-offs do not always
-fall on the same functions.
+The credit that admission takes is reserved through a register, so it
+reaches the ring counter one cycle after admission. A ring with a
+reservation still in flight therefore needs two credits to admit the next
+frame. This happens only after a frame of one beat, whose tlast is on its
+metadata beat.
+
+The first function of a frame is n mod F, where n counts the descriptors
+pushed for that host since rst_core_n. The reader visits the admitted
+functions in increasing number from the first function and wraps at F. A
+stream of frames that all F functions take is sent in the order 0 to F-1,
+then 1 to F-1 and 0, and so on, so that repeated cut-offs do not always fall
+on the same functions. The first function is not stored in the descriptor.
+u_admit counts the pushes, and the reader keeps its own count, which steps
+as it starts each frame. After a cut-off or disable the reader takes the
+count from u_admit again, because the dropped descriptors were never started.
 
 Each host queue holds 16 descriptors, counting the one being copied. It sits
 in u_admit, so it fills while the host region sleeps. With 16 entries a host
@@ -114,29 +135,53 @@ can hold 16 frames of s cells, 16s cells in all. For frames of 16 cells and
 more (897 bytes and up) this reaches the cut-off before the queue fills, so
 only shorter frames can be dropped for a full queue. Covering minimum frames
 of 2 cells up to the cut-off would need 124 entries, and the 16 entries
-already cost 4 x 16 x 36 = 2,304 flip-flops.
+already cost 4 x 16 x 29 = 1,856 flip-flops at F = 8.
 
 Host readers
 ~~~~~~~~~~~~
 
-A reader takes the head descriptor of its queue and sends one DMA write per
-admitted function, as the Tabor-BFU interface (section DMA write stream)
-describes. A write is a header beat and then two beats per payload cell,
-less one when the length leaves the second half of the last cell empty. The
-reader reads only payload cells, at most one in two cycles, and no cell at
-or beyond W. A cell whose written flag is clear is sent as zeros
-without a read.
+A reader has a fetch side and a copy side. The fetch side takes descriptors
+in order and requests their payload cells in order, at most one per cycle.
+It never requests a cell at or beyond the value that W had one cycle
+earlier, because every cell below that value is at least in the write
+registers of its bank when the request arrives. The copy side sends one DMA
+write per admitted function, as the Tabor-BFU interface (section DMA write
+stream) describes. A write is a header beat and then two beats per payload
+cell, less one when the length leaves the second half of the last cell
+empty.
 
-The reader keeps two cells in its own buffer. A frame of one or two payload
-cells is read once and served from the buffer for all of its copies. For
-longer frames the buffer prefetches, which rides over bank conflicts, and
-each copy reads the frame again from the first payload cell.
+A read takes three cycles from the request decision to the cell being
+usable. The request is registered at the bank, the grant is registered with
+the macro read, and the cell is then captured into the reader's buffer.
 
-At each bank the writer has fixed priority, because ingress must not
-wait. Readers share the bank round robin, and requests for the same cell in
-the same cycle are served by one access whose data all requesting hosts
-take. Requests are registered, and grant and address steering reach the
-macro pins within the next cycle.
+The reader holds four cells. Two slots take even-numbered cells and two take
+odd-numbered cells, and each slot selects between the two banks of its
+parity. This departs from the plan's buffer of two cells. A cell lasts two
+output cycles, so with a read latency of three cycles a pool of S cells
+leaves 2S - 4 cycles of slack, which is none for two cells. One slot per
+bank is not enough either, because in a frame of 5, 9 or 13 payload cells
+(320 bytes is 5 cells) the last cell and the first cell of the next copy lie
+in the same bank. Four slots keep at least two cycles of slack at every copy
+and frame boundary. They cost about 1,000 flip-flops per host more than the
+plan.
+
+A frame of up to four payload cells is read once and kept in the buffer for
+all of its copies. A longer frame is read again from its first payload cell
+for each copy, and the buffer prefetches it, which rides over bank
+conflicts.
+
+Each host has one request register per bank, set when the reader issues and
+cleared on the grant, and a reader keeps at most one request at a bank. The
+writer has fixed priority at each bank, because ingress must not wait.
+Readers share the bank round robin, and every request for the cell of the
+winning request is granted by the same access, whose data all those hosts
+take. The arbitration and address steering reach the macro pins in the cycle
+after the request register.
+
+The header of a write waits until the first payload cell of the frame is in
+the buffer or arriving, so that a write never pauses after its header. The
+output register sits beside the pins with one hold register behind it, and
+dmaH_tready drives only their load enables.
 
 Bytes of the last beat past the delivered length are not defined. The
 testbench and the reference model compare only bytes whose dmaH_tkeep bit is
@@ -145,14 +190,25 @@ set.
 Bad frames
 ~~~~~~~~~~
 
-The writer discards beats past the span. On an early tlast it moves W to
-the end of the span and leaves the written flags of the skipped cells clear.
-A length of 0 or over L_MAX sets the error flag of the descriptors at
-admission. An error in the tlast position sets it before W passes the end of
-the span, and because a reader does not read at or beyond W, the last beat
-of each copy sees the final flag and carries dmaH_tuser. BAD_FRAMES counts
-each bad frame that ingress takes, whether or not a host admits it. Ingress
-does not wait on a bad frame.
+The writer discards beats past the span. On an early tlast it moves W to the
+end of the span at once. The skipped cells are never written, and only the
+first of them gets a flag, the skip flag. A reader that reads a cell with
+the skip flag set sends zeros from that cell to the end of the copy. The
+later skipped cells are still read, but their data is not used. One flag per
+frame avoids setting up to 24 flags in one cycle, which would need a range
+decoder over 256 flags.
+
+The bad flag sits on the last cell of the span. A length of 0 or over L_MAX
+and a tlast on the metadata beat set the error flag of the descriptors at
+admission. An error in the tlast position is known when the span is
+complete, because the last beat of a span without tlast marks a late tlast.
+The writer then sets the bad flag with the write of that last cell. A reader
+reads a cell only after its write, so the last beat of each copy sees the
+final flag and carries dmaH_tuser. A copy's last beat may therefore leave
+before a late tlast arrives, and the beats up to that tlast are discarded.
+
+BAD_FRAMES counts each bad frame that ingress takes, whether or not a host
+admits it. Ingress does not wait on a bad frame.
 
 Cut-off and disable
 ~~~~~~~~~~~~~~~~~~~
@@ -171,6 +227,13 @@ steps:
    rings.
 4. The queue is emptied, so R_h = W, and CUTOFFS_h is incremented.
 
+The reader stops issuing requests and discards every cell that it holds.
+Requests already waiting at a bank are not withdrawn. They complete, and
+their data is discarded. u_admit then empties the queue, one entry per
+cycle, and counts the drops as it goes. The drain does not wait for the held
+beat to be taken. An owed terminating beat stays owed and blocks every later
+beat of that host until it has been sent.
+
 A host whose tready stays low can be cut off again. Frames admitted after
 the first cut-off wait behind the held beat without a header, so a second
 cut-off drops them and sends no beat.
@@ -187,29 +250,37 @@ credits.
 
 C is derived from the hazard it prevents. The writer reaches the slot of
 cell R_h again when W passes R_h + 256, and it adds one cell per cycle and
-cannot be stopped. The cut-off must therefore cancel the host's reads before
-that, and C is 256 less the cells that can be written between the decision
-and the last read it can no longer cancel, less a margin.
+cannot be stopped. The cut-off must therefore stop the host's reads before
+that, and C is 256 less the pipeline depth D from the decision to the last
+macro read that the host can still start, less a margin.
 
 ================================================================  ======
 Step after the lag reaches C                                      Cycles
 ================================================================  ======
-lag compare on registered W and R_h, result registered            1
-cut-off flag registered at the reader, waiting request withdrawn  1
-request registered before the flag is granted and steered         1
+lag compare on registered W and R_h, drain flag registered        1
+drain flag seen at the reader, no further request issued          1
+request issued before the flag granted and steered                1
 macro read at the end of that cycle                               1
 pipeline depth D                                                  4
 ================================================================  ======
 
 C = 256 - D - margin = 256 - 4 - 4 = 248. The margin of four cells, one turn
 of the four banks, allows one more register stage on either path without a
-change of C. The writer counts a cell at W two cycles before the cell
-reaches its macro, which only adds to the margin.
+change of C. As built, the drain flag reaches the reader one cycle after the
+compare, and the reader discards the data of every read that completes
+after that, so every cell that reaches the port was read before the compare.
+The writer also counts a cell at W two cycles before the cell reaches its
+macro. Both only add to the margin.
 
-The free pointer is the oldest R_h of the four hosts. Because R_h = W for a
-host without work, the minimum needs no test of which hosts have work. W minus the free pointer
-stays at or below C + D = 252 cells, which is below 256, so ingress never
-waits for space.
+The free pointer is the oldest R_h of the hosts that are not being drained.
+Because R_h = W for a host without work, the minimum needs no test of which
+hosts have work. The end of the written cells minus the free pointer stays
+at or below C + D = 252 cells, which is below 256, so ingress never waits
+for space. The bound holds for the end of the written cells and not for W
+itself, because an early tlast moves W by up to 24 cells over skipped cells
+that are never written. The next cell that is written comes after the
+cut-off has acted. An assertion in u_admit checks this bound for every host
+with work that is not being drained.
 
 THRESHOLD_h ranges from 0 to C. A larger value could not be reached,
 because the cut-off sets the lag back to zero at C, so it is stored as 248.
@@ -220,22 +291,43 @@ own frames can carry it to the cut-off.
 Latency
 ~~~~~~~
 
-=====  ================================================================
-Cycle  Step toward the first header beat
-=====  ================================================================
-0      metadata beat accepted (ing_tvalid and ing_tready high)
-1      admission, descriptor pushed, host gate enable registered
-2      metadata cell moves to the write register at the macro face, and
-       the host gate passes its first edge at the end of the cycle
-3      reader takes the descriptor and builds the header into the DMA
-       output register
-4      dmaH_tvalid high with the header beat
-=====  ================================================================
+The header latency on an idle block is 7 cycles, against the plan's 4 and
+the limit of 10. The difference comes from the rule that a header waits for
+the first payload cell (section Host readers). The table follows a frame
+whose first payload beat is taken in the cycle after the metadata beat, with
+the host regions asleep at the start. Cycle 0 is the cycle in which the
+metadata beat is taken.
 
-Against the limit of 10 cycles this leaves six cycles of margin. The
-ingress and buffer gates open together on a registered ing_tvalid, so
-ing_tready stays low until the ingress region is clocked, and the count
-starts at the accept.
+=====  ====================================================  ================================================
+Cycle  Ingress, u_admit and banks                            Host h
+=====  ====================================================  ================================================
+0      metadata beat taken (ing_tvalid and ing_tready        region clock stopped
+       high)
+1      metadata beat in the capture register, admission
+       from registers, descriptor pushed and W advanced
+       at the end, first payload beat taken
+2      metadata cell on the write bus and into the bank      registered not-empty flag of the queue wakes
+       write registers at the end, first payload beat in     the host, gate enable registered at the end
+       the capture register and W advanced at the end
+3      metadata cell written into its macro at the end,      gate passes its first edge at the end, where
+       first payload cell into the bank write registers      the reader takes the descriptor and samples W
+4      first payload cell written into its macro at the      read request decided and registered at the bank
+       end                                                   at the end, descriptor made active
+5      grant and macro read at the end
+6                                                            cell arriving, header loaded into the DMA output
+                                                             register at the end
+7                                                            dmaH_tvalid high with the header beat
+=====  ====================================================  ================================================
+
+The host wakes from the registered not-empty flag of its queue, not from the
+admission cycle itself. Waking a cycle earlier would not help, because the
+reader can request the first payload cell no earlier than cycle 4. The
+latency is the same
+for every host and frame length, because one read serves every host that
+asks for the cell in the same cycle. The ingress and buffer gates open
+together on a registered ing_tvalid, so ing_tready stays low until the
+ingress region is clocked, and the count starts at the accept. The 7
+cycles leave 3 cycles of margin against the limit.
 
 Credits
 -------
@@ -246,9 +338,9 @@ Credits are counted when they leave the FIFO, which is the point where a
 disabled host discards them.
 
 Twelve bits hold 4,095 credits, enough for a ring of 4,096 entries, which
-keeps one entry empty to tell full from empty. At line rate 4,095 minimum frames for one ring arrive in
-4,095 x 2 x 0.833 ns = 6.8 us, so a host can take that long to return
-credits before a ring runs dry.
+keeps one entry empty to tell full from empty. At line rate 4,095 minimum
+frames for one ring arrive in 4,095 x 2 x 0.833 ns = 6.8 us, so a host can
+take that long to return credits before a ring runs dry.
 
 The FIFO is 8 entries deep. A beat taken at a clk_pcie edge frees its entry
 for the writer only after the pointer round trip below, counted at the worst
@@ -331,12 +423,15 @@ Resets
 ~~~~~~
 
 Each reset pin is asynchronous at the pin and is synchronized into every
-domain that it clears. Behind the synchronizer, flip-flops reset
-synchronously. rst_core_n clears the clk_core logic and both sides of the
-credit FIFOs, rst_pcie_n clears the credit FIFOs, and rst_reg_n clears the
-clk_reg side of the register port. The gate enables are held high during a
-reset, so the regions see the reset edges. What each reset alone does at the
-ports and registers is given in the Tabor-BFU interface, section Resets.
+domain that it clears. The synchronizers are two-flop chains without an
+asynchronous reset, because the scan flip-flops of the kit have none, so a
+reset takes effect only while its clocks run. Behind the synchronizer,
+flip-flops reset synchronously. rst_core_n clears the clk_core logic and
+both sides of the credit FIFOs, rst_pcie_n clears the credit FIFOs, and
+rst_reg_n clears the clk_reg side of the register port. The gate enables are
+held high during a reset, so the regions see the reset edges. What each
+reset alone does at the ports and registers is given in the Tabor-BFU
+interface, section Resets.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -390,53 +485,90 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is sized at F = 16 for 47% utilization, counting standard
-cells and macros over the core, with height over width 1.2.
+The floorplan sizes the outline from the synthesized netlist on every run.
+It adds the area of the standard cells, with each flip-flop counted at the
+size of its scan twin, to the area of the macros, divides the sum by a
+utilization of 47%, and takes a core with height over width 1.2. The width
+is snapped to whole site pairs (0.108 um), which keeps the core edge on the
+M1 track grid, and the height to whole rows (0.270 um). The die adds 2.16 um
+(8 rows) on each side.
 
-The eight macros are 8 x 33.25 x 46.8 = 12,449 um2. The instance count is
-about 42,400 + 725 F, because each unit of F adds 4 x (32 + 12) counter bits
-and 4 x 16 descriptor mask bits, 240 flip-flops with their incrementers and
-read muxes. At F = 16 that is about 54,000. The mean instance area comes
-from an estimate of the flip-flops:
+The plan estimated about 42,400 + 725 F placed instances, 54,000 at F = 16,
+from about 15,000 flip-flops at F = 16 taken as SDFHx1 cells (0.365 um2)
+and the rest of the instances at about 0.06 um2, for a mean of 0.145 um2.
+The eight macros are 8 x 33.25 x 46.8 = 12,449 um2. The first synthesis at
+F = 16 gave 75,013 cells with 20,604 registers. The synthesis now keeps every
+register as written, which the scan swap and the checks that pair registers
+with the RTL need, and at F = 16 it gives 85,279 cells with 22,159
+registers. The scan swap replaces flip-flops one for one, so the placed
+netlist has the same count, not counting taps and end caps.
 
-===============================================  ===========
-Structure                                        Flip-flops
-===============================================  ===========
-host cell buffers, 4 x 1,024                     4,096
-DMA output registers, 4 x 290                    1,160
-SRAM write registers, 8 x 264                    2,112
-ingress capture and write bus, 2 x 580           1,160
-descriptor queues, 4 x 16 x 36                   2,304
-drop and credit counters, 64 x 44                2,816
-control, pointers, credit FIFOs and registers    1,350
-total                                            about 15,000
-===============================================  ===========
+=========================================  ================  ===========================
+Quantity                                   Plan estimate     Measured
+=========================================  ================  ===========================
+placed instances at F = 16                 54,000            85,279 after the scan swap
+mean instance area at F = 16               0.145 um2         0.172 um2
+standard-cell area at F = 16               7,830 um2         14,683 um2, 1,615 of them
+                                                             from the scan swap
+macro area                                 12,449 um2        12,449 um2
+core area at F = 16                        43,150 um2        57,744 um2
+core at F = 16                             190 x 228 um      219.35 x 263.25 um
+die at F = 16                              194.3 x 232.3 um  223.67 x 267.57 um
+utilization at F = 16                      46.8%             47.0% at the floorplan,
+                                                             48.26% after placement
+placed instances, core and die at F = 8    48,200 instances  see the runs table
+                                                             (filled from the
+                                                             placement run)
+=========================================  ================  ===========================
 
-As SDFHx1 cells (1.350 x 0.270 um) these take 15,000 x 0.365 = 5,470 um2.
-The other 39,000 instances are small logic, buffers and hold cells at about
-0.06 um2 each (a NAND2xp5 is 0.058 um2, a BUFx2 0.073 um2), 2,340 um2. The
-mean is 7,810 / 54,000 = 0.145 um2.
+As a check of the steps, (14,683 + 12,449) / 0.47 = 57,728 um2 and
+sqrt(57,728 / 1.2) = 219.3 um, which snaps to the core of 219.35 x 263.25
+um above.
 
-=============================================  ================  ==============
-Quantity                                       Estimate          Measured
-=============================================  ================  ==============
-placed instances at F = 16                     54,000            not yet
-mean instance area                             0.145 um2         not yet
-standard-cell area (54,000 x 0.145)            7,830 um2         not yet
-macro area                                     12,449 um2        12,449 um2
-core area, (7,830 + 12,449) / 0.47             43,150 um2        not yet
-core width, sqrt(43,150 / 1.2)                 189.6 um          not yet
-core, rounded                                  190 x 228 um      not yet
-die, 2.16 um (8 rows) on each side             194.3 x 232.3 um  not yet
-=============================================  ================  ==============
+Synthesis at SS with LVT and RVT cells gives these counts for three sizes:
 
-This table is provisional. The measured column is filled in from the first
-synthesis, and the outline is then sized again by the same steps. At
-190 x 228 um (43,320 um2) the estimate gives 46.8% utilization. The same
-outline gives 44.9% at F = 8 (48,200 instances) and 50.7% at F = 32 (65,600
-instances). The floorplan snaps the core width to whole site pairs
-(0.108 um), which keeps the core edge on the M1 track grid, and the height
-to whole rows (0.270 um).
+====  ========  =========  ======================
+F     Cells     Registers  Area, macros included
+====  ========  =========  ======================
+8     72,860    19,855     23,502 um2
+16    85,279    22,159     25,207 um2
+32    111,103   26,743     28,693 um2
+====  ========  =========  ======================
+
+That is about 60,000 + 1,600 F cells, with about 290 registers for each step
+of F, against the plan's 725 instances and 240 flip-flops. The count is high
+for four reasons:
+
+* Each reader holds four cells instead of two (section Host readers), about
+  1,000 flip-flops per host more than the plan.
+* The descriptor queues hold 4 x 16 x (21 + F) flip-flops, and every entry
+  has read multiplexers to both sides of its reader.
+* Each of the 4 x F drop counters has 32 bits, an incrementer and a path to
+  the register read multiplexer.
+* Synthesis keeps every register, so none is merged with an equal,
+  complementary or constant one.
+
+No F from 8 to 32 comes near 50,000 placed instances. F = 8 is the nearest,
+so it is the default of the top module and of the build, and its outline
+follows from the same steps.
+
+Macro block
+~~~~~~~~~~~
+
+The eight macros form four bank rows in the macro block, which spans x = 25
+to 97 um from the west edge of the core, with bank 0 north. In each row the
+lo macro is placed in R0 with its pins facing west and the hi macro in MY
+with its pins facing east, back to back. The pair is 2 x 33.25 = 66.5 um
+wide, and a halo of 2.75 um on each pin face fills the rest of the 72 um.
+
+The rows are 46.8 um high at a pitch of 53.8 um, which leaves channels of
+7.0 um. Each macro has a halo of 3.5 um to the north and south, half a
+channel, and a hard placement blockage covers each channel. The channels
+therefore keep no cells and stay open for the hi write bus. The four rows
+and three channels take 208.2 um and are centred in the core height, with
+each row on the M4 track pitch (0.048 um) so that the macro pins land on
+tracks. At F = 16 the rows start at y = 191.1, 137.3, 83.5 and 29.7 um for
+banks 0 to 3.
 
 Regions
 ~~~~~~~
@@ -446,28 +578,32 @@ Region                  Placement
 ======================  =======================================================
 ingress                 west strip about 25 um wide, input pins in bit order
                         along the west edge
-macro block             x from 25 to 97 um, four bank rows with bank 0 north and
-                        channels of 6 to 8 um between rows, lo macro in R0 with
-                        its pins facing west, hi macro in MY with its pins
-                        facing east, back to back
+macro block             x from 25 to 97 um, as above
 buffer logic            against the macro faces, with write registers, steering
                         and hold cells for lo on the west face and for hi on the
                         east face, and u_admit beside the hub
-hosts and crossbar      east strip about 90 um wide, four bands with host 0
+hosts and crossbar      east strip, the rest of the core east of the macro
+                        block (122 um wide at F = 16), four bands with host 0
                         north, credit FIFOs at the east edge of each band
 register block          north end of the east strip, under the register pins
 clock hub               middle of the east face of the macro block, fed from
                         the south clock pins
 ======================  =======================================================
 
-The back-to-back pair is 2 x 33.25 = 66.5 um wide in a 72 um block, which
-leaves 2.75 um of pin access on each face. Four rows of 46.8 um with three
-channels of 7 um take 208.2 um of the 228 um core height.
+Only the macros, their halos and the channel blockages are fixed. The other
+regions describe where the data flow puts the logic, and the placer is free
+to move it (section Placement).
 
-Ingress pins are on the west edge. Host ports and credit ports are on the
-east edge in the band of their host, host 0 northmost. The register port is
-on the north edge. Clock and reset pins are at mid-south, where the DPU
-clock spine arrives, and the scan pins are on the south edge.
+The pins follow the data flow. Ingress is on the west edge, with the low
+half of ing_tdata south of the middle, the controls at the middle, level
+with the middle channel, and the high half and ing_tkeep north of it. The
+host ports and credit ports are on the east edge in the band of their host,
+host 0 northmost. The register port is on the north edge over the middle of
+the east strip. Clocks, resets, scan_mode and scan_en are at the middle of
+the south edge, with clk_core in the centre, and the scan chain pins are in
+pairs along the rest of the south edge. West and east pins are on M4, and
+north and south pins on M5. The order and the count of each edge are given
+in the Tabor-BFU integration notes, section Ports by edge.
 
 Routing
 ~~~~~~~
@@ -480,22 +616,79 @@ block on M6, 256 wires in each bank row against 46.8 / 0.064 = 731 M6
 tracks, which is 35% before the straps.
 
 The crossbar carries four 512-bit buses north and south in the east strip,
-2,048 wires across its middle. Over 90 um, M3, M5 and M7 have
-2,500 + 1,875 + 1,406 = 5,781 vertical tracks, and about 4,900 remain after
-the M5 straps and pin access (an estimate of 15%), so the buses take about
-42%. Judge this at global route with the congestion map before you change
-the floorplan.
+2,048 wires across its middle. Over the 90 um of the plan, M3, M5 and M7
+have 2,500 + 1,875 + 1,406 = 5,781 vertical tracks, and about 4,900 remain
+after the M5 straps and pin access (an estimate of 15%), so the buses take
+about 42%. The strip as built is wider, which only adds tracks.
+
+Placement
+~~~~~~~~~
+
+Placement is timing-driven and routability-driven at a density of 0.65. On
+one netlist at F = 16, densities from 0.55 to 0.70 gave the following, and
+0.65 has the fewest overflowing gcell edges at a WNS within 4 ps of the best:
+
+=======  ==========  ===========  =========================
+Density  WNS         TNS          Overflowing gcell edges
+=======  ==========  ===========  =========================
+0.55     -34.0 ps    -678.6 ps    130
+0.60     -17.2 ps    -169.3 ps    157
+0.65     -6.4 ps     -6.4 ps      127
+0.70     -3.0 ps     -3.0 ps      207
+=======  ==========  ===========  =========================
+
+The placement of the netlist with every register kept, at F = 16, has a WNS
+of -18.4 ps and a TNS of -155.2 ps at SS in func mode. The failing paths
+start at the dmaH_tready inputs, whose budget leaves 393 ps inside the
+block. Each fans out through a buffer tree of five stages to the load
+enables of about 290 output flip-flops, ahead of an OA332 multiplexer.
+Internal paths meet, the tightest being u_admit.write_pointer[8] at +19.7 ps
+and u_admit.bad_cell at +24.7 ps.
+
+A global route after placement finds 151 gcell edges over their adjusted
+capacity, by 156 tracks in all, and every one of them still has free tracks.
+The tightest is at 102%, at (101.5, 133.4) um, where the middle channel
+meets the east face of the hi macros. The overflow is mostly horizontal.
+
+The placement has one open weakness. The placer does not keep the hosts in
+their bands. It mixes the four host readers in the south and middle of the
+east strip, and the DMA output registers of a host land about 100 um from
+its pins, which lengthens the dmaH_tready paths above. A fence for each band
+needs the unit name on every cell of the netlist. A fence on the DMA output
+registers alone gave a WNS of -12.1 ps and a TNS of -15.5 ps, but 564
+overflowing gcell edges, so it is not used.
 
 Power grid and IR analysis
 --------------------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and a mesh on M8 and M9.
-Macros are joined by M5 straps over their M4 pins. Static IR drop is at most
-2% of 0.7 V, 14 mV per rail, at the typical corner.
+The grid is drawn over the whole core:
 
-The analysis feeds each rail where the DPU bumps would be, not over all
-straps. Each rail has bumps on a 50 um square grid, and the two grids are
-offset by 25 um in x. Measured from the lower-left corner of the core:
+======  ================================================  ========  ========
+Layer   Use                                               Width     Pitch
+======  ================================================  ========  ========
+M1, M2  rails along every row                             0.018 um  0.27 um
+M5      straps, also joining the SRAM supply pins on M4   0.12 um   5.4 um
+M6      straps                                            0.288 um  5.4 um
+M8      mesh, each strap between two pairs of M6 straps   1.6 um    10.8 um
+M9      mesh, with the block pins                         1.6 um    10.8 um
+======  ================================================  ========  ========
+
+The M8 straps lie in the gaps between M6 pairs, so that the M5 to M8 vias
+pass through M6 where no strap of the other net lies. The cuts above M6 are
+spaced by hand, at 0.078 um from M5 to M8 and 0.114 um from M8 to M9,
+because the generated via arrays break the via spacing of the rule deck
+there. The macro halos keep the rails off the macro pin faces.
+
+Tap cells, which also serve as end caps, are placed every 25 um, and the
+rows are cut at the macro halos. At F = 16 the placement has 2,320 taps and
+1,950 end caps.
+
+Static IR drop is at most 2% of 0.7 V, 14 mV per rail, at the typical
+corner. The analysis feeds each rail where the DPU bumps would be, not over
+all straps. Each rail has bumps on a 50 um square grid, and the two grids are
+offset by 25 um in x. Every bump inside the core is used. Measured from the
+lower-left corner of the core, a core from 187.5 to 212.5 um wide and from
+225 to 275 um high has these points:
 
 ======  ===================================  =========================  ======
 Rail    x (um)                               y (um)                     Points
@@ -514,12 +707,24 @@ Test
 
 The block has 16 scan chains of SDFH flip-flops, stitched by location.
 Chains stay within one clock domain and are balanced within 10% among the
-chains of that domain. With about 15,000 clk_core flip-flops against about
-600 on clk_pcie, clk_core gets 15 chains and clk_pcie one. The few
-clk_reg flip-flops join the clk_pcie chain behind a lock-up latch (DLLx1),
-which shift mode allows because all roots then run on scan_clk. ASAP7
-scan flip-flops have no asynchronous reset, so each flip-flop resets
+chains of that domain. With about 19,000 clk_core flip-flops at F = 8
+against about 600 on clk_pcie, clk_core gets 15 chains and clk_pcie one.
+The few clk_reg flip-flops join the clk_pcie chain behind a lock-up latch
+(DLLx1), which shift mode allows because all roots then run on scan_clk.
+ASAP7 scan flip-flops have no asynchronous reset, so each flip-flop resets
 synchronously behind the reset synchronizer of its domain.
+
+After the floorplan each DFFHQN flip-flop is replaced by the SDFH cell of
+the same drive and threshold voltage, its scan twin. Both drive QN only, so
+the swap keeps the polarity. DFFHQx4 has no twin and is not used. At F = 16 the swap replaced 22,159 flip-flops and added 1,615 um2.
+Every SE pin is on scan_en, through a buffer tree that repair builds.
+
+Until the chains are stitched, after a first global placement, each SI pin
+is tied to the QN of its own flip-flop, and the RTL drives scan_out low.
+That tie stands in for the short hop from the previous flip-flop of a chain
+and leaves the data nets without a second load. Tying SI to D instead gave a
+WNS of -22.4 ps and a TNS of -688.8 ps, against -6.4 ps and -6.4 ps on the
+same netlist.
 
 The self-checking testbench prints three figures, which the sign-off limits
 hold:
@@ -544,41 +749,24 @@ each host.
 Budgets
 -------
 
-Every port is driven by BUFx4_ASAP7_75t_R and loaded with 10 fF. Budgets
-count from the mean clock arrival at the registers, and the time left is
-the period less setup uncertainty less the external delay.
+The port budgets, and the time that each leaves inside the block, are given
+in the Tabor-BFU integration notes, section Port budgets. The internal paths
+are budgeted as follows:
 
-====================  =========  =======  =======  =====================================
-Interface             Clock      Input    Output   Time left inside the block
-====================  =========  =======  =======  =====================================
-ingress               clk_core   375 ps   375 ps   808 - 375 = 433 ps, first register
-                                                   beside the pin
-DMA write stream      clk_core   415 ps   415 ps   808 - 415 = 393 ps, last register
-                                                   beside the pin
-credit stream         clk_pcie   500 ps   500 ps   1000 - 30 - 500 = 470 ps
-register port         clk_reg    2.0 ns   2.0 ns   5000 - 150 - 2000 = 2850 ps
-all ports, shift      scan_clk   3.0 ns   3.0 ns   10000 - 300 - 3000 = 6700 ps
-====================  =========  =======  =======  =====================================
-
-The output budgets of ing_tready and crdH_tready are a choice of this
-design, because the requirements give their inputs only. The DMA write
-queues are dual-clock and across the channel, hence the large external
-delay on that interface.
-
-========================  =========================================================
-Internal path at SS       Budget against 833 - 25 = 808 ps
-========================  =========================================================
-SRAM read to host         clock-to-output 218 ps plus 10% derate of the typical-only
-capture                   view (240 ps), 200 ps of wire, 40 ps of mux and 30 ps of
-                          setup, 510 ps in all, 298 ps to spare
-grant and steering        after the request register, 100 ps of arbitration and
-                          same-cell compare, 60 ps of mux, 120 ps of wire and 55 ps
-                          of SRAM setup, 335 ps in all, 473 ps for clock-to-output,
-                          hold cells and skew
-SRAM input hold at FF     50 ps plus 8 ps uncertainty and OCV, from the hold cells at
-                          the macro faces
-gate enable               608 ps, derived above
-========================  =========================================================
+==========================  =========================================================
+Internal path at SS         Budget against 833 - 25 = 808 ps
+==========================  =========================================================
+SRAM read to host capture   clock-to-output 218 ps plus 10% derate of the typical-only
+                            view (240 ps), 200 ps of wire, 40 ps of mux and 30 ps of
+                            setup, 510 ps in all, 298 ps to spare
+grant and steering          after the request register, 100 ps of arbitration and
+                            same-cell compare, 60 ps of mux, 120 ps of wire and 55 ps
+                            of SRAM setup, 335 ps in all, 473 ps for clock-to-output,
+                            hold cells and skew
+SRAM input hold at FF       50 ps plus 8 ps uncertainty and OCV, from the hold cells at
+                            the macro faces
+gate enable                 608 ps, derived above
+==========================  =========================================================
 
 The SRAM figures rest on a typical-only model and are estimates. SLVT cells
 are at most 25% of cells and LVT is unrestricted. Utilization, insertion
@@ -591,10 +779,10 @@ signed off by the sign-off command.
 RTL freeze
 ----------
 
-The RTL is not frozen, and neither is the outline. Until the first
-synthesis the outline above rests on estimated counts. At RTL freeze it is
-sized again from the measured area, fixed, and added to the sign-off limits
-of the block.
+The RTL is not frozen yet, and neither is the outline. Until then the
+floorplan sizes the outline from the netlist of each run. At RTL freeze the
+outline at F = 8 is fixed from the measured area and added to the sign-off
+limits of the block.
 
 References
 ----------
