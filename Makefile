@@ -8,6 +8,7 @@ include tools/flow.mk
 
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
@@ -142,6 +143,7 @@ PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
 picture: $(FLOW_RESULTS)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_DEF) IMAGE_FILE=$(BUILD_DIR)/$(TOP)_place.png IMAGE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON) flow/shrink_picture.py $(BUILD_DIR)/$(TOP)_place.png $(BUILD_DIR)/$(TOP)_place_small.png 3
 
 # Keep-outs hold only once the cells are legalized, so this check reads the detailed placement.
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
