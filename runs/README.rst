@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the
+slow corner (SS) in func mode, in ps, from ideal clocks until a clock tree
+exists. Overflow is the global-route estimate taken at placement. Area is the
+standard-cell area from the flow's design-area report, without the eight
+SRAM macros (12,449 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+   * - P1 (F = 16)
+     - dd5f605
+     - detailed placement
+     - -18.4
+     - -155.2
+     - not run
+     - 156 tracks on 151 edges
+     - not run
+     - 14,683 um2 at the floorplan
+   * - P2 (F = 8)
+     - dd5f605
+     - detailed placement
+     - +1.1
+     - 0.0
+     - -5.1 (a)
+     - 116 tracks on 113 edges
+     - not run
+     - 13,645 um2
+
+(a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
+
+The records:
+
+* `Trial placement <trial-placement.rst>`_ (P1, P2)
