@@ -1,0 +1,2 @@
+# Swap every RVT standard cell for its SLVT twin
+/^COMPONENTS/,/^END COMPONENTS/ s/^\( *- [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)R /\1SL /
