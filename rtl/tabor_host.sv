@@ -52,6 +52,8 @@ module tabor_host #(
 
     localparam int KEEP_CELLS    = 4;
     localparam int FUNCTION_BITS = width_for(F);
+    localparam int PARITY_SLOTS  = 3;
+    localparam int SLOTS         = 2 * PARITY_SLOTS;
 
     typedef enum logic [1:0] {
         SLOT_EMPTY,
@@ -59,15 +61,16 @@ module tabor_host #(
         SLOT_FULL
     } slot_state_t;
 
-    // Hold two slots for even cells and two for odd cells
-    slot_state_t  slot_state     [4];
-    logic         slot_bank_high [4];
-    logic [511:0] slot_data      [4];
-    logic         slot_skip      [4];
-    logic         slot_bad       [4];
-    logic [3:0]   slot_capture;
-    logic [3:0]   slot_waiting;
-    logic [3:0]   slot_used;
+    // Hold three slots for even cells and three for odd cells
+    slot_state_t  slot_state     [SLOTS];
+    logic         slot_bank_high [SLOTS];
+    logic         slot_data_high [SLOTS];
+    logic [511:0] slot_data      [SLOTS];
+    logic         slot_skip      [SLOTS];
+    logic         slot_bad       [SLOTS];
+    logic [SLOTS-1:0] slot_capture;
+    logic [SLOTS-1:0] slot_waiting;
+    logic [SLOTS-1:0] slot_used;
 
     logic         fetch_active;
     logic [8:0]   fetch_first;
@@ -78,12 +81,11 @@ module tabor_host #(
     logic         fetch_kept;
     logic [F-1:0] fetch_copies;
     logic [F-1:0] fetch_copies_after;
-    logic [1:0]   fetch_toggle;
+    logic [1:0]   fetch_turn [2];
     logic [8:0]   write_seen;
     logic [8:0]   fetch_distance;
     logic         fetch_readable;
-    logic [1:0]   fetch_slot;
-    logic [1:0]   fetch_other;
+    logic [2:0]   fetch_slot;
     logic         fetch_bank_busy;
     logic         fetch_slot_free;
     logic         fetch_pass_end;
@@ -97,6 +99,7 @@ module tabor_host #(
     logic [10:0]  active_length;
     logic         active_bad;
     logic         active_empty;
+    logic         active_one_cell;
     logic         active_kept;
     logic         active_odd;
     logic [F-1:0] active_left;
@@ -109,9 +112,9 @@ module tabor_host #(
     logic [FUNCTION_BITS-1:0] write_function;
     logic [5:0]   write_beat;
     logic         zero_fill;
-    logic [1:0]   take_toggle;
-    logic [1:0]   take_toggle_next;
-    logic [1:0]   frame_toggle;
+    logic [1:0]   take_turn      [2];
+    logic [1:0]   take_turn_next [2];
+    logic [1:0]   frame_turn     [2];
     logic [FUNCTION_BITS-1:0] first_function;
     logic         next_valid;
     logic         next_odd;
@@ -126,10 +129,13 @@ module tabor_host #(
     logic [F-1:0] pick_source;
     logic [F-1:0] pick_onehot;
     logic [FUNCTION_BITS-1:0] pick_function;
-    logic [1:0]   header_slot;
+    logic [2:0]   header_slot;
+    logic [2:0]   second_slot;
+    logic         first_ready;
+    logic         second_ready;
     logic         header_ready;
     logic         beat_parity;
-    logic [1:0]   beat_slot;
+    logic [2:0]   beat_slot;
     logic         last_beat;
     logic         cell_end;
     logic         cell_free;
@@ -139,6 +145,7 @@ module tabor_host #(
     logic         send_header;
     logic         send_payload;
     logic         push;
+    logic         pushed;
     logic         copy_end;
     logic         frame_end;
 
@@ -173,6 +180,14 @@ module tabor_host #(
     logic         aborting;
     logic         abort_start;
 
+    function automatic logic [2:0] slot_number(logic parity, logic [1:0] turn);
+        return parity ? 3'(PARITY_SLOTS) + {1'b0, turn} : {1'b0, turn};
+    endfunction
+
+    function automatic logic [1:0] turn_after(logic [1:0] turn);
+        return (turn == 2'(PARITY_SLOTS - 1)) ? 2'd0 : turn + 2'd1;
+    endfunction
+
     // See the write pointer one cycle late
     // This equals the committed pointer, below which every cell is in its
     // write register when the request reaches the bank.
@@ -187,16 +202,23 @@ module tabor_host #(
     // Decide the next request
     assign fetch_distance  = write_seen - fetch_cell;
     assign fetch_readable  = fetch_distance != 9'd0 && !fetch_distance[8];
-    assign fetch_slot      = {fetch_cell[0], fetch_toggle[fetch_cell[0]]};
-    assign fetch_other     = {fetch_cell[0], !fetch_toggle[fetch_cell[0]]};
+    assign fetch_slot      = slot_number(fetch_cell[0], fetch_turn[fetch_cell[0]]);
 
     // Reuse a slot and a bank as early as is safe
     // A slot whose last beat leaves this cycle can take a request now, since
     // its new data lands two edges later. A bank whose return is taken this
     // cycle has already cleared the request, so it can take the next one.
     assign fetch_slot_free = slot_state[fetch_slot] == SLOT_EMPTY || (send_payload && cell_free && beat_slot == fetch_slot);
-    assign fetch_bank_busy = slot_waiting[fetch_other] && !slot_capture[fetch_other]
-                          && slot_bank_high[fetch_other] == fetch_cell[1];
+
+    always_comb begin
+        fetch_bank_busy = 1'b0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (slot / PARITY_SLOTS == int'(fetch_cell[0]) && slot_waiting[slot] && !slot_capture[slot]
+                && slot_bank_high[slot] == fetch_cell[1]) begin
+                fetch_bank_busy = 1'b1;
+            end
+        end
+    end
 
     assign issue = fetch_active && fetch_cells_left && fetch_readable && fetch_slot_free && !fetch_bank_busy
                 && !drain && !aborting;
@@ -221,16 +243,18 @@ module tabor_host #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            fetch_active <= 1'b0;
-            fetch_index  <= 5'd0;
-            fetch_toggle <= 2'd0;
+            fetch_active  <= 1'b0;
+            fetch_index   <= 5'd0;
+            fetch_turn[0] <= 2'd0;
+            fetch_turn[1] <= 2'd0;
         end else if (abort_start || aborting) begin
-            fetch_active <= 1'b0;
-            fetch_index  <= queue_tail;
-            fetch_toggle <= 2'd0;
+            fetch_active  <= 1'b0;
+            fetch_index   <= queue_tail;
+            fetch_turn[0] <= 2'd0;
+            fetch_turn[1] <= 2'd0;
         end else begin
             if (issue) begin
-                fetch_toggle[fetch_cell[0]] <= !fetch_toggle[fetch_cell[0]];
+                fetch_turn[fetch_cell[0]] <= turn_after(fetch_turn[fetch_cell[0]]);
             end
             if (fetch_load) begin
                 fetch_active <= 1'b1;
@@ -265,21 +289,29 @@ module tabor_host #(
     // Take returned cells
     // Each slot waits on one bank of its parity, and a reader keeps at most
     // one request at a bank, so every return has exactly one slot to go to.
-    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-        localparam int PARITY = slot / 2;
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        localparam int PARITY = slot / PARITY_SLOTS;
 
         logic [1:0] bank;
+        logic [1:0] data_bank;
+        logic       data_load;
 
         assign bank               = {slot_bank_high[slot], 1'(PARITY)};
         assign slot_waiting[slot] = slot_state[slot] == SLOT_WAIT;
         assign slot_used[slot]    = slot_state[slot] != SLOT_EMPTY;
         assign slot_capture[slot] = slot_waiting[slot] && read_grant[bank];
 
+        // Load the cell on a copy of the bank bit
+        // The copy drives the 512-bit select and load enable, so that the
+        // header and fetch decisions see a lightly loaded bank bit.
+        assign data_bank = {slot_data_high[slot], 1'(PARITY)};
+        assign data_load = slot_waiting[slot] && read_grant[data_bank];
+
         always_ff @(posedge clk) begin
-            if (slot_capture[slot]) begin
-                slot_data[slot] <= read_data[512*bank +: 512];
-                slot_skip[slot] <= read_skip[bank];
-                slot_bad[slot]  <= read_bad[bank];
+            if (data_load) begin
+                slot_data[slot] <= read_data[512*data_bank +: 512];
+                slot_skip[slot] <= read_skip[data_bank];
+                slot_bad[slot]  <= read_bad[data_bank];
             end
         end
 
@@ -290,18 +322,19 @@ module tabor_host #(
                 if (slot_state[slot] == SLOT_FULL || slot_capture[slot]) begin
                     slot_state[slot] <= SLOT_EMPTY;
                 end
-            end else if (issue && fetch_slot == 2'(slot)) begin
+            end else if (issue && fetch_slot == 3'(slot)) begin
                 slot_state[slot] <= SLOT_WAIT;
             end else if (slot_capture[slot]) begin
                 slot_state[slot] <= SLOT_FULL;
-            end else if (send_payload && cell_free && beat_slot == 2'(slot)) begin
+            end else if (send_payload && cell_free && beat_slot == 3'(slot)) begin
                 slot_state[slot] <= SLOT_EMPTY;
             end
         end
 
         always_ff @(posedge clk) begin
-            if (issue && fetch_slot == 2'(slot)) begin
+            if (issue && fetch_slot == 3'(slot)) begin
                 slot_bank_high[slot] <= fetch_cell[1];
+                slot_data_high[slot] <= fetch_cell[1];
             end
         end
     end
@@ -322,12 +355,17 @@ module tabor_host #(
     end
 
     // Decide the next beat
-    // A header waits until the first payload cell is held or arriving, so
-    // that a write never pauses between its beats.
-    assign header_slot  = {active_odd, take_toggle[active_odd]};
-    assign header_ready = active_empty || slot_state[header_slot] == SLOT_FULL || slot_capture[header_slot];
+    // A header from an idle reader also waits for the second payload cell.
+    // Its request goes out one cycle after the first, which would leave it a
+    // single cycle to ride over a bank conflict. A header right behind a beat
+    // finds its frame prefetched and waits for the first cell only.
+    assign header_slot  = slot_number(active_odd, take_turn[active_odd]);
+    assign second_slot  = slot_number(!active_odd, take_turn[!active_odd]);
+    assign first_ready  = slot_state[header_slot] == SLOT_FULL || slot_capture[header_slot];
+    assign second_ready = active_one_cell || pushed || slot_state[second_slot] == SLOT_FULL || slot_capture[second_slot];
+    assign header_ready = active_empty || (first_ready && second_ready);
     assign beat_parity  = active_odd ^ write_beat[1];
-    assign beat_slot    = {beat_parity, take_toggle[beat_parity]};
+    assign beat_slot    = slot_number(beat_parity, take_turn[beat_parity]);
     assign last_beat    = write_beat == active_last_beat;
     assign cell_end     = write_beat[0] || last_beat;
     assign cell_free    = cell_end && (!active_kept || active_left == '0);
@@ -342,10 +380,13 @@ module tabor_host #(
     assign frame_done   = frame_end;
 
     // Build the beat
+    // The beat is used only when it is pushed, and a header is pushed only
+    // outside a write, so the registered writing bit picks its kind. This
+    // keeps the header's late ready off the select of the 256 data bits.
     assign payload_half = write_beat[0] ? slot_data[beat_slot][511:256] : slot_data[beat_slot][255:0];
 
     always_comb begin
-        if (send_header) begin
+        if (!writing) begin
             beat_data        = 256'd0;
             beat_data[13:0]  = {3'd0, active_length};
             beat_data[16 +: FUNCTION_BITS] = pick_function;
@@ -401,20 +442,21 @@ module tabor_host #(
     // Follow the cells in the order they were fetched
     // A kept frame returns to its first cells for each copy but the last.
     always_comb begin
-        take_toggle_next = take_toggle;
+        take_turn_next = take_turn;
         if (send_payload && cell_end) begin
-            take_toggle_next[beat_parity] = !take_toggle[beat_parity];
+            take_turn_next[beat_parity] = turn_after(take_turn[beat_parity]);
         end
         if (send_payload && last_beat && active_kept && active_left != '0) begin
-            take_toggle_next = frame_toggle;
+            take_turn_next = frame_turn;
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset || abort_start || aborting) begin
-            take_toggle <= 2'd0;
+            take_turn[0] <= 2'd0;
+            take_turn[1] <= 2'd0;
         end else begin
-            take_toggle <= take_toggle_next;
+            take_turn <= take_turn_next;
         end
     end
 
@@ -472,10 +514,11 @@ module tabor_host #(
             active_length    <= next_length;
             active_bad       <= next_bad;
             active_empty     <= next_length == 11'd0;
+            active_one_cell  <= next_cells == 5'd1;
             active_kept      <= next_cells <= 5'(KEEP_CELLS);
             active_odd       <= next_odd;
             active_last_beat <= next_beats - 6'd1;
-            frame_toggle     <= take_toggle_next;
+            frame_turn       <= take_turn_next;
             for (int function_number = 0; function_number < F - 1; function_number++) begin
                 active_from[function_number] <= FUNCTION_BITS'(function_number) >= first_function;
             end
@@ -497,23 +540,33 @@ module tabor_host #(
         output_from_hold = hold_valid && !abort_start;
         output_valid     = output_from_hold || push || term_due;
         if (output_from_hold) begin
-            output_data     = hold_data;
-            output_keep     = {hold_keep, 1'b1};
             output_last     = hold_last;
             output_user     = hold_user;
-            output_next     = hold_function;
         end else if (push) begin
-            output_data     = beat_data;
-            output_keep     = beat_keep;
             output_last     = beat_last;
             output_user     = beat_user;
-            output_next     = beat_function;
         end else begin
-            output_data     = 256'd0;
-            output_keep     = 32'd0;
             output_last     = term_due;
             output_user     = term_due;
-            output_next     = output_function;
+        end
+    end
+
+    // Select data, keep and function without the push
+    // Data and keep matter only under a valid beat, so a cycle without a
+    // push may load the waiting beat. A terminating beat and an idle reader
+    // load zeros. The function matters only while a write is open, and then
+    // the waiting beat belongs to that write.
+    always_comb begin
+        output_next = output_from_hold ? hold_function : beat_function;
+        if (output_from_hold) begin
+            output_data = hold_data;
+            output_keep = {hold_keep, 1'b1};
+        end else if (term_due || !active_valid) begin
+            output_data = 256'd0;
+            output_keep = 32'd0;
+        end else begin
+            output_data = beat_data;
+            output_keep = beat_keep;
         end
     end
 
@@ -523,7 +576,9 @@ module tabor_host #(
             output_open  <= 1'b0;
             hold_valid   <= 1'b0;
             term_pending <= 1'b0;
+            pushed       <= 1'b0;
         end else begin
+            pushed       <= push;
             if (output_free) begin
                 dma_tvalid <= output_valid;
             end
@@ -591,8 +646,8 @@ module tabor_host #(
     end
 
     assign abort_held_function = 5'(held_function);
-    assign abort_done          = aborting && slot_waiting == 4'd0;
-    assign busy       = active_valid || next_valid || fetch_active || slot_used != 4'd0 || dma_tvalid || hold_valid
+    assign abort_done          = aborting && slot_waiting == '0;
+    assign busy       = active_valid || next_valid || fetch_active || slot_used != '0 || dma_tvalid || hold_valid
                      || term_pending || aborting;
 
     // Check requests against the committed pointer
