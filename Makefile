@@ -39,7 +39,8 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow synth floorplan place equivalence picture check-floorplan flow-checks clean
+.PHONY: all ci ci-flow synth floorplan place cts route gds signoff clock-report own-checks equivalence picture \
+    check-floorplan flow-checks clean
 
 all: place
 
@@ -64,7 +65,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
     -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
-FLOW_SOURCES := $(SYNTH_NETLIST) $(FUNC_SDC) $(wildcard flow/*.mk flow/*.tcl flow/*.py)
+# Scripts of the stages after placement restart the flow only from their own stage
+CTS_SOURCES := $(wildcard flow/clock_*.tcl flow/clock_*.py)
+ROUTE_SOURCES := $(wildcard flow/route_*.tcl)
+FINISH_SOURCES := $(wildcard flow/final_*.tcl)
+FLOW_SOURCES := $(SYNTH_NETLIST) $(FUNC_SDC) \
+    $(filter-out $(CTS_SOURCES) $(ROUTE_SOURCES) $(FINISH_SOURCES),$(wildcard flow/*.mk flow/*.tcl flow/*.py))
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_SOURCES)
 	rm -rf $(FLOW_DIR)
@@ -84,6 +90,23 @@ place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) place
+
+# Clock tree, routing and GDS
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SOURCES)
+	$(ORFS) do-cts
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SOURCES)
+	$(ORFS) do-route
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINISH_SOURCES)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # Flow checks
 # The flow through global placement fails on an unconstrained endpoint, a
@@ -162,6 +185,28 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	tests/run_flow_check_faults.sh
 	tests/run_floorplan_check_faults.sh $(FLOORPLAN_DEF)
+
+# Sign-off
+# One whole run at a time: it takes about half an hour and most of the memory.
+SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
+SIGNOFF_THREADS := 4
+
+signoff: $(FLOW_RESULTS)/6_final.gds
+	@status=0; \
+	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
+	exit $$status
+
+clock-report: $(FLOW_RESULTS)/6_final.gds
+	@test -f scripts/clock_report.py || { echo "clock-report: FAIL scripts/clock_report.py is missing"; exit 1; }
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) $(PYTHON) scripts/clock_report.py
+
+own-checks: $(FLOW_RESULTS)/6_final.gds
+	@test -f scripts/own_checks.sh || { echo "own-checks: FAIL scripts/own_checks.sh is missing"; exit 1; }
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) bash scripts/own_checks.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(EQUIV_DIR)

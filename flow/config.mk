@@ -10,6 +10,9 @@ export DESIGN_FLOW_DIR
 # Design inputs
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/tabor_bfu.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/tabor_bfu_func.sdc
+# The flow drops SDC_FILE after placement, and the clock tree step reads the
+# constraints again, so they are kept under a second name.
+export FUNC_SDC_FILE := $(SDC_FILE)
 
 # Libraries
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -57,6 +60,16 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_finish.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -41,8 +41,9 @@ if { abs($block_east - $block_x1) > 0.01 } {
   utl::error FLW 524 "Macro pair and halos end at x $block_east, the block at $block_x1."
 }
 
-# Centre the four bank rows in the core, bank 0 north. Rows start on the M4
-# track pitch so that the macro pins land on tracks.
+# Centre the four bank rows in the core, bank 0 north. Each row starts on
+# the M4 track pitch so that the macro pins land on tracks, which moves a
+# channel by up to half a track from its nominal height.
 set channel $::env(MACRO_CHANNEL)
 set bank_pitch [expr { $sram_height + $channel }]
 set span [expr { 4 * $sram_height + 3 * $channel }]
@@ -50,11 +51,15 @@ if { $span + 2 * $row_halo > $core_height } {
   utl::error FLW 525 "Bank rows need $span um, the core is $core_height um high."
 }
 set track 0.048
-set y_south [expr { round(($core_y0 + ($core_height - $span) / 2.0) / $track) * $track }]
+set y_south [expr { $core_y0 + ($core_height - $span) / 2.0 }]
+set row_y [dict create]
+foreach bank $banks {
+  dict set row_y $bank [expr { round(($y_south + (3 - $bank) * $bank_pitch) / $track) * $track }]
+}
 set halo_dbu [list [expr { round($face_halo * $dbu) }] [expr { round($row_halo * $dbu) }]]
 
 foreach bank $banks {
-  set y [expr { $y_south + (3 - $bank) * $bank_pitch }]
+  set y [dict get $row_y $bank]
   set lo [dict get $srams $bank lo]
   set hi [dict get $srams $bank hi]
   place_macro -macro_name [$lo getName] -location [list $x_lo $y] -orientation R0 -exact
@@ -72,8 +77,8 @@ foreach bank $banks {
 # short of the cut, where the end caps of the rows beside it stand.
 set site_pair 0.108
 for { set bank 0 } { $bank < 3 } { incr bank } {
-  set channel_y1 [expr { $y_south + (3 - $bank) * $bank_pitch }]
-  set channel_y0 [expr { $channel_y1 - $channel }]
+  set channel_y1 [dict get $row_y $bank]
+  set channel_y0 [expr { [dict get $row_y [expr { $bank + 1 }]] + $sram_height }]
   create_blockage -region [list \
     [expr { $core_x0 + $block_x0 + $site_pair }] $channel_y0 \
     [expr { $core_x0 + $block_x1 - $site_pair }] $channel_y1]

@@ -1,3 +1,5 @@
-# Global placement DEF
+# Scan chains and global placement DEF
+
+source $::env(DESIGN_FLOW_DIR)/scan_stitch.tcl
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
