@@ -79,6 +79,15 @@ set_input_delay {*}$reg_reference -min 0 $register_inputs
 set_output_delay {*}$reg_reference -max 2000 $register_outputs
 set_output_delay {*}$reg_reference -min 0 $register_outputs
 
+# Scan outputs
+# Each scan output shows the last flop of its chain in func mode too. Nothing samples it there, so it is held to one period of that flop's clock with no outside delay. Chain 15 ends on clk_pcie.
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core_reference -max 0 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_output_delay {*}$pcie_reference -max 0 [get_ports {scan_out[15]}]
+set_output_delay {*}$pcie_reference -min 0 [get_ports {scan_out[15]}]
+
 # Resets
 # The resets are asynchronous at the pins and reach only the reset synchronizers, so they get a one-period bound and no hold check.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n rst_pcie_n rst_reg_n}]
@@ -103,3 +112,8 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # The acknowledge returns through a synchronizer, with the read data held until the request falls.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# clk_reg to clk_pcie
+# Only the scan chain's lock-up latch joins these clocks, at an SI pin that scan_en leaves unused in func mode, so the path gets the same bound as the real crossings.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pcie]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pcie]
