@@ -3,10 +3,14 @@ include = "signoff/tabor_bfu.limits.toml"
 design = "design.json"
 patience = 3
 
+# the build folder, which make signoff passes with -D build=
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/tabor_bfu.v"
-def = "build/flow/results/asap7/tabor_bfu/base/6_final.def"
-gds = "build/flow/results/asap7/tabor_bfu/base/6_final.gds"
+synth = "$build/synth/tabor_bfu.v"
+def = "$build/flow/results/asap7/tabor_bfu/base/6_final.def"
+gds = "$build/flow/results/asap7/tabor_bfu/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -59,9 +63,31 @@ what = "unread_input"
 names = ["ing_tkeep"]
 reason = "the metadata beat's length decides which ingress bytes count"
 
+# the lock-up latch between the clk_reg and clk_pcie parts of scan chain 15
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lock-up latch on clk_reg, open while that clock is low, so that the chain's step into clk_pcie holds in shift mode"
+
 # clock and reset pins in func mode have no port budget, only the driver and load
 [[timing.port]]
 name = "*"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# DPU bumps on a 50 um grid from the core's lower-left corner, VSS offset by
+# 25 um in x, each fed on the nearest M9 strap of its rail at the bump's y
+[power]
+sources.VDD = [
+    ["M9", 10.26, 27.16], ["M9", 10.26, 77.16], ["M9", 10.26, 127.16], ["M9", 10.26, 177.16], ["M9", 10.26, 227.16],
+    ["M9", 64.26, 27.16], ["M9", 64.26, 77.16], ["M9", 64.26, 127.16], ["M9", 64.26, 177.16], ["M9", 64.26, 227.16],
+    ["M9", 118.26, 27.16], ["M9", 118.26, 77.16], ["M9", 118.26, 127.16], ["M9", 118.26, 177.16], ["M9", 118.26, 227.16],
+    ["M9", 161.46, 27.16], ["M9", 161.46, 77.16], ["M9", 161.46, 127.16], ["M9", 161.46, 177.16], ["M9", 161.46, 227.16],
+]
+sources.VSS = [
+    ["M9", 37.26, 27.16], ["M9", 37.26, 77.16], ["M9", 37.26, 127.16], ["M9", 37.26, 177.16], ["M9", 37.26, 227.16],
+    ["M9", 91.26, 27.16], ["M9", 91.26, 77.16], ["M9", 91.26, 127.16], ["M9", 91.26, 177.16], ["M9", 91.26, 227.16],
+    ["M9", 139.86, 27.16], ["M9", 139.86, 77.16], ["M9", 139.86, 127.16], ["M9", 139.86, 177.16], ["M9", 139.86, 227.16],
+    ["M9", 188.46, 27.16], ["M9", 188.46, 77.16], ["M9", 188.46, 127.16], ["M9", 188.46, 177.16], ["M9", 188.46, 227.16],
+]
