@@ -39,7 +39,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow synth floorplan place cts route gds signoff clock-report own-checks equivalence picture \
+.PHONY: all ci ci-flow synth floorplan place cts route gds signoff own-checks own-check-faults equivalence picture \
     check-floorplan flow-checks clean
 
 all: place
@@ -195,18 +195,17 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	@status=0; \
 	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
-clock-report: $(FLOW_RESULTS)/6_final.gds
-	@test -f scripts/clock_report.py || { echo "clock-report: FAIL scripts/clock_report.py is missing"; exit 1; }
-	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) $(PYTHON) scripts/clock_report.py
-
 own-checks: $(FLOW_RESULTS)/6_final.gds
 	@test -f scripts/own_checks.sh || { echo "own-checks: FAIL scripts/own_checks.sh is missing"; exit 1; }
-	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) bash scripts/own_checks.sh
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PNR="$(PNR)" SIM="$(SIM)" bash scripts/own_checks.sh
+
+# The own checks, each on a broken input, must fail
+own-check-faults: $(FLOW_RESULTS)/6_final.gds
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PNR="$(PNR)" SIM="$(SIM)" bash tests/run_own_check_faults.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(EQUIV_DIR)

@@ -530,7 +530,7 @@ def simulate(netlist_path, models, masters, figures, work, timeout):
     print(f"scan shift: simulating, log {log}", flush=True)
     try:
         with open(log, "w") as handle:
-            process = subprocess.Popen(tool_command("SIM") + ["-f", str(file_list)] + plusargs,
+            process = subprocess.Popen(tool_command("SIM") + ["-f", str(file_list.resolve())] + plusargs,
                                        cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             for line in process.stdout:
                 handle.write(line)

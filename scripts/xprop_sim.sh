@@ -17,6 +17,8 @@ if [ -z "${SIM:-}" ]; then
 fi
 rm -rf "$work"
 mkdir -p "$work"
+# The simulator runs inside the work folder, so every path it gets is absolute
+work=$(cd "$work" && pwd)
 
 # Run the testbench on one file list and judge its log
 run_bench() {

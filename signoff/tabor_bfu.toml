@@ -63,6 +63,16 @@ what = "unread_input"
 names = ["ing_tkeep"]
 reason = "the metadata beat's length decides which ingress bytes count"
 
+[[allow]]
+what = "unread_input"
+names = ["crd0_tdata", "crd1_tdata", "crd2_tdata", "crd3_tdata"]
+reason = "a credit beat carries the ring in bits 4:0 and the count in bits 27:16, the rest is ignored, and rings above FUNCTIONS_PER_HOST - 1 do not exist"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr", "reg_wdata"]
+reason = "registers are 32-bit words, so reg_addr bits 1:0 are ignored, and no register holds more than 9 bits, so reg_wdata bits 31:9 are ignored"
+
 # the lock-up latch between the clk_reg and clk_pcie parts of scan chain 15
 [[allow]]
 what = "latch"
