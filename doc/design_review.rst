@@ -45,8 +45,8 @@ Plan review
        made it 12.
      - high
      - Admission pushes a descriptor into a queue of 16 per host in u_admit,
-       and the header is built from it. As built, the header waits for the
-       first payload cell and comes 7 cycles after the accept (Tabor-BFU
+       and the header is built from it. As built, a header from an idle
+       reader waits for the first two payload cells and comes 8 cycles after the accept (Tabor-BFU
        specification, section Latency).
      - +test=latency, header_latency_cycles from an idle block with the
        gates closed, for 64-byte and 1,500-byte frames on all hosts, with one
@@ -69,8 +69,9 @@ Plan review
      - high
      - Payload-only reads, one access for requests to the same cell in a
        cycle, and a cell buffer in each reader. As built, the buffer holds
-       four cells, because two leave no slack at a read latency of three
-       cycles, and it keeps a frame of up to four payload cells for all of
+       six cells, because two leave no slack at a read latency of three
+       cycles and four lost a cycle to a bank conflict at a copy boundary, and
+       it keeps a frame of up to four payload cells for all of
        its copies (Tabor-BFU specification, section Host readers).
      - +test=workload, host_beats_per_cycle of 1.0 over broadcast frames of
        64 to 576 bytes, 320 included, with one and with all functions per

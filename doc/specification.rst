@@ -154,16 +154,23 @@ A read takes three cycles from the request decision to the cell being
 usable. The request is registered at the bank, the grant is registered with
 the macro read, and the cell is then captured into the reader's buffer.
 
-The reader holds four cells. Two slots take even-numbered cells and two take
-odd-numbered cells, and each slot selects between the two banks of its
+The reader holds six cells. Three slots take even-numbered cells and three
+take odd-numbered cells, and each slot selects between the two banks of its
 parity. This departs from the plan's buffer of two cells. A cell lasts two
 output cycles, so with a read latency of three cycles a pool of S cells
 leaves 2S - 4 cycles of slack, which is none for two cells. One slot per
 bank is not enough either, because in a frame of 5, 9 or 13 payload cells
 (320 bytes is 5 cells) the last cell and the first cell of the next copy lie
-in the same bank. Four slots keep at least two cycles of slack at every copy
-and frame boundary. They cost about 1,000 flip-flops per host more than the
-plan.
+in the same bank. Four slots left two cycles of slack, which a bank conflict
+at a copy boundary used up, and the host then lost a cycle on short frames.
+Six slots keep at least four cycles of slack at every copy and frame
+boundary, and every bench run holds one beat per cycle. They cost about
+1,500 flip-flops per host more than the plan.
+
+A header from an idle reader waits for the first two payload cells. The
+second request goes out one cycle after the first, and without the wait it
+would have a single cycle to ride over a bank conflict. A header that
+follows a beat finds its frame prefetched and waits for the first cell only.
 
 A frame of up to four payload cells is read once and kept in the buffer for
 all of its copies. A longer frame is read again from its first payload cell
@@ -291,9 +298,9 @@ own frames can carry it to the cut-off.
 Latency
 ~~~~~~~
 
-The header latency on an idle block is 7 cycles, against the plan's 4 and
-the limit of 10. The difference comes from the rule that a header waits for
-the first payload cell (section Host readers). The table follows a frame
+The header latency on an idle block is 8 cycles, against the plan's 4 and
+the limit of 10. The difference comes from the rule that a header from an
+idle reader waits for the first two payload cells (section Host readers). The table follows a frame
 whose first payload beat is taken in the cycle after the metadata beat, with
 the host regions asleep at the start. Cycle 0 is the cycle in which the
 metadata beat is taken.
@@ -314,9 +321,10 @@ Cycle  Ingress, u_admit and banks                            Host h
 4      first payload cell written into its macro at the      read request decided and registered at the bank
        end                                                   at the end, descriptor made active
 5      grant and macro read at the end
-6                                                            cell arriving, header loaded into the DMA output
-                                                             register at the end
-7                                                            dmaH_tvalid high with the header beat
+6                                                            first cell arriving, second read granted
+7                                                            second cell arriving, header loaded into the
+                                                             DMA output register at the end
+8                                                            dmaH_tvalid high with the header beat
 =====  ====================================================  ================================================
 
 The host wakes from the registered not-empty flag of its queue, not from the
@@ -326,8 +334,9 @@ latency is the same
 for every host and frame length, because one read serves every host that
 asks for the cell in the same cycle. The ingress and buffer gates open
 together on a registered ing_tvalid, so ing_tready stays low until the
-ingress region is clocked, and the count starts at the accept. The 7
-cycles leave 3 cycles of margin against the limit.
+ingress region is clocked, and the count starts at the accept. The 8
+cycles leave 2 cycles of margin against the limit, and the bench's latency
+run measures 8.
 
 Credits
 -------
@@ -535,12 +544,16 @@ F     Cells     Registers  Area, macros included
 32    111,103   26,743     28,693 um2
 ====  ========  =========  ======================
 
-That is about 60,000 + 1,600 F cells, with about 290 registers for each step
+These counts were taken with four-cell readers. With the six-cell readers
+now built, F = 8 gives 89,244 cells with 24,047 registers and 26,137 um2,
+and the placed and routed layout holds 119,092 instances, taps and end caps
+included (run R1 in the runs table). The four-cell counts give about
+60,000 + 1,600 F cells, with about 290 registers for each step
 of F, against the plan's 725 instances and 240 flip-flops. The count is high
 for four reasons:
 
-* Each reader holds four cells instead of two (section Host readers), about
-  1,000 flip-flops per host more than the plan.
+* Each reader holds six cells instead of two (section Host readers), about
+  1,500 flip-flops per host more than the plan.
 * The descriptor queues hold 4 x 16 x (21 + F) flip-flops, and every entry
   has read multiplexers to both sides of its reader.
 * Each of the 4 x F drop counters has 32 bits, an incrementer and a path to

@@ -37,9 +37,33 @@ SRAM macros (12,449 um2).
      - 116 tracks on 113 edges
      - not run
      - 13,645 um2
+   * - P3 (F = 8, six-cell readers)
+     - 5cad6e8
+     - detailed placement
+     - -36.6
+     - -393.6
+     - not run
+     - 170 tracks on 168 edges
+     - not run
+     - 16,679 um2 (b)
+   * - R1 (F = 8)
+     - 5cad6e8
+     - GDS, whole sign-off
+     - +45.7 (c)
+     - 0.0
+     - -4.9 func FF, -66.1 shift SS
+     - 0 after routing
+     - 0 router, 538 sign-off
+     - 17,816 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
+(b) Movable area after detailed placement, with the scan flops swapped in.
+
+(c) Worst setup slack over func and shift at SS, TT and FF with propagated
+clocks and extracted parasitics, from the sign-off run.
+
 The records:
 
-* `Trial placement <trial-placement.rst>`_ (P1, P2)
+* `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
+* `First full pass <first-pass.rst>`_ (R1)

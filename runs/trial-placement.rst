@@ -86,3 +86,32 @@ What limits it
   100 um from their pins. Fences need unit names on every cell, which flat
   synthesis does not keep. This stays open.
 * Not run here: clock tree, routing, extraction, hold repair, DRC.
+
+P3: F = 8 with six-cell readers
+-------------------------------
+
+The readers grew from four to six cell slots to hold one beat per cycle on
+short frames (Tabor-BFU specification, section Host readers). Synthesis now
+gives 89,244 cells with 24,047 registers and 26,137 um2, macros included.
+The flow of 5cad6e8 also stitches the scan chains after global placement,
+so the DEF of this run carries the chains.
+
+Core 223.56 x 268.38 um, die 227.88 x 272.70 um, 49.0% after detailed
+placement. From the placed timing report::
+
+    worst slack max -36.6
+    tns max -393.6
+    u_host1.fetch_cells_left$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  776.7  813.3  -36.6 (VIOLATED)
+    u_host1.fetch_cell[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  777.0  811.1  -34.1 (VIOLATED)
+    u_host1.slot_data_high[5]$_DFFE_PP_/D (SDFHx4_ASAP7_75t_L)  763.5  797.5  -34.0 (VIOLATED)
+
+and from the congestion estimate::
+
+    [INFO GRT-9038] Overflow: 170 tracks on 168 gcell edges, 0 edges short of tracks.
+
+The slack is within the target of -42 ps. The worst paths all run in the
+fetch logic of host 1, from a slot's bank bit through the slot-free and
+bank-busy decode (14 stages) to the fetch pointer. With six slots the decode
+has three candidates per parity instead of two, and the extra level of
+AND-OR logic costs about 40 ps against P2. The clock tree stage repairs
+these paths: the routed run R1 meets setup at every corner.
