@@ -39,7 +39,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow synth floorplan place cts route gds signoff own-checks own-check-faults equivalence picture \
+.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds signoff own-checks own-check-faults equivalence picture \
     check-floorplan flow-checks clean
 
 all: place
@@ -174,11 +174,36 @@ FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) --config flow/config.mk
 
+# Testbench in the four-state simulator
+# Runs every entry of the bench in design.json, as the sign-off runs them in Verilator.
+BENCH_DIR ?= $(BUILD_DIR)/bench_sim
+BENCH_RUN_LIST ?=
+BENCH_FILES := $(RTL) $(sort $(wildcard tb/models/*.sv)) tb/tabor_bfu_tb_pkg.sv tb/tabor_bfu_scoreboard.sv tb/tabor_bfu_tb.sv
+
+bench-sim:
+	@rm -rf $(BENCH_DIR)
+	@mkdir -p $(BENCH_DIR)
+	@realpath $(BENCH_FILES) > $(BENCH_DIR)/bench.f
+	@if [ -n "$(BENCH_RUN_LIST)" ]; then cp $(BENCH_RUN_LIST) $(BENCH_DIR)/runs.txt; else \
+	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt; fi
+	@status=0; run=0; \
+	while read -r args; do \
+	    run=$$((run + 1)); log=$(abspath $(BENCH_DIR))/run$$run.log; \
+	    (cd $(BENCH_DIR) && timeout 600 $(SIM) -f bench.f $$args) > $$log 2>&1; \
+	    if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	        echo "bench: PASS $$args"; else echo "bench: FAIL $$args, see $$log"; status=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$run -gt 0 || { echo "bench: FAIL no runs listed"; status=1; }; \
+	exit $$status
+
 # Continuous integration
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(MAKE) --no-print-directory bench-sim
+	tests/run_bench_sim_faults.sh
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
