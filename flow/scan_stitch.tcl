@@ -324,3 +324,9 @@ puts "scan stitch: chain order in $chain_file"
 # The new buffers and latches join the supply nets by the rules that the
 # power grid script set up
 global_connect
+
+# Keep timing repair from taking out the port buffers
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  [$block findInst "scan_in_buffer_$chain"] setDoNotTouch 1
+  [$block findInst "scan_out_buffer_$chain"] setDoNotTouch 1
+}
