@@ -79,6 +79,15 @@ what = "latch"
 names = ["scan_lockup_15"]
 reason = "lock-up latch on clk_reg, open while that clock is low, so that the chain's step into clk_pcie holds in shift mode"
 
+# scan outputs in func mode show the last flop of each chain and nothing
+# samples them, so the SDC holds them to one period with no outside delay
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # clock and reset pins in func mode have no port budget, only the driver and load
 [[timing.port]]
 name = "*"
@@ -94,10 +103,11 @@ sources.VDD = [
     ["M9", 64.26, 27.16], ["M9", 64.26, 77.16], ["M9", 64.26, 127.16], ["M9", 64.26, 177.16], ["M9", 64.26, 227.16],
     ["M9", 118.26, 27.16], ["M9", 118.26, 77.16], ["M9", 118.26, 127.16], ["M9", 118.26, 177.16], ["M9", 118.26, 227.16],
     ["M9", 161.46, 27.16], ["M9", 161.46, 77.16], ["M9", 161.46, 127.16], ["M9", 161.46, 177.16], ["M9", 161.46, 227.16],
+    ["M9", 215.46, 27.16], ["M9", 215.46, 77.16], ["M9", 215.46, 127.16], ["M9", 215.46, 177.16], ["M9", 215.46, 227.16],
 ]
 sources.VSS = [
     ["M9", 37.26, 27.16], ["M9", 37.26, 77.16], ["M9", 37.26, 127.16], ["M9", 37.26, 177.16], ["M9", 37.26, 227.16],
     ["M9", 91.26, 27.16], ["M9", 91.26, 77.16], ["M9", 91.26, 127.16], ["M9", 91.26, 177.16], ["M9", 91.26, 227.16],
-    ["M9", 139.86, 27.16], ["M9", 139.86, 77.16], ["M9", 139.86, 127.16], ["M9", 139.86, 177.16], ["M9", 139.86, 227.16],
+    ["M9", 134.46, 27.16], ["M9", 134.46, 77.16], ["M9", 134.46, 127.16], ["M9", 134.46, 177.16], ["M9", 134.46, 227.16],
     ["M9", 188.46, 27.16], ["M9", 188.46, 77.16], ["M9", 188.46, 127.16], ["M9", 188.46, 177.16], ["M9", 188.46, 227.16],
 ]
