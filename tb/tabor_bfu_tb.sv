@@ -929,6 +929,22 @@ module tabor_bfu_tb;
     for (int h = 0; h < HOSTS; h++) tready_mode[h] = TREADY_HIGH;
     drain(40000);
     check_counters("disable", 1'b1);
+
+    // Disable behind stalled header-only writes
+    // The second header waits in the hold register while the reader has
+    // already picked the next function, so each drop must land on its own ring.
+    $display("bench: disable: host 3 disabled behind held header-only writes");
+    tready_mode[3] = TREADY_LOW;
+    for (int i = 0; i < 3; i++)
+      void'(add_frame(0, -1, mask_of(3, one_function(1) | one_function(2) | one_function(4)), 0, '0));
+    wait_ingress_idle(1000);
+    core_wait(50);
+    set_enable(4'h7);
+    core_wait(50);
+    tready_mode[3] = TREADY_HIGH;
+    drain(5000);
+    check_counters("held header-only writes", 1'b1);
+    set_enable(4'hF);
   endtask
 
   task automatic reset_traffic(input int frames_count, input bit must);
