@@ -9,32 +9,9 @@ proc fail {message} {
     exit 1
 }
 
-# Read the libraries of one corner
-# Every threshold voltage is read, so that a cell swapped by repair is still known.
-set lib_dir $platform/lib/NLDM
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach vt {LVT RVT SLVT} {
-        set files [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
-        if {![llength $files]} {
-            fail "no $group $vt library at corner $corner"
-        }
-        # The oldest release is the one that the platform uses
-        read_liberty [lindex $files 0]
-    }
-}
-read_liberty $lib_dir/fakeram7_64x256.lib
-
-# Read the layout
-if {[string match *.def $database]} {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
-        read_lef $lef
-    }
-    read_lef $platform/lef/fakeram7_64x256.lef
-    read_def $database
-} else {
-    read_db $database
-}
+source [file join [file dirname [info script]] read_layout.tcl]
+read_corner_libraries $platform $corner
+read_layout $platform $database
 
 # Read the functional constraints with the tree propagated
 set ::clock_tree_built 1
@@ -47,18 +24,8 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # Load parasitics
-source $platform/setRC.tcl
-set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
-    set parasitics "SPEF [file tail $::env(CLOCK_SPEF)]"
-} elseif {[$clock_net getWire] ne "NULL"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-    set parasitics "extracted from the routing"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from the placement"
-}
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set parasitics [load_parasitics $platform $spef]
 puts "clock: corner $corner"
 puts "clock: database [file tail $database]"
 puts "clock: parasitics $parasitics"
