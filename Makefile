@@ -205,7 +205,6 @@ ci:
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory check-floorplan
 	tests/run_flow_check_faults.sh
@@ -221,6 +220,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
