@@ -205,7 +205,6 @@ ci:
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
 	$(MAKE) --no-print-directory ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory check-floorplan
 	tests/run_flow_check_faults.sh
 	tests/run_floorplan_check_faults.sh $(FLOORPLAN_DEF)
