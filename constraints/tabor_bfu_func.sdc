@@ -80,12 +80,12 @@ set_output_delay {*}$reg_reference -max 2000 $register_outputs
 set_output_delay {*}$reg_reference -min 0 $register_outputs
 
 # Scan outputs
-# Each scan output shows the last flop of its chain in func mode too. Nothing samples it there, so it is held to one period of that flop's clock with no outside delay. Chain 15 ends on clk_pcie.
+# Each scan output shows the last flop of its chain in func mode too. Nothing samples it there, so it gets a nominal 100 ps outside delay against its flop's clock. Chain 15 ends on clk_pcie.
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay {*}$core_reference -max 0 $core_scan_outputs
+set_output_delay {*}$core_reference -max 100 $core_scan_outputs
 set_output_delay {*}$core_reference -min 0 $core_scan_outputs
-set_output_delay {*}$pcie_reference -max 0 [get_ports {scan_out[15]}]
+set_output_delay {*}$pcie_reference -max 100 [get_ports {scan_out[15]}]
 set_output_delay {*}$pcie_reference -min 0 [get_ports {scan_out[15]}]
 
 # Resets

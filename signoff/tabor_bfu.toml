@@ -80,11 +80,11 @@ names = ["scan_lockup_15"]
 reason = "lock-up latch on clk_reg, open while that clock is low, so that the chain's step into clk_pcie holds in shift mode"
 
 # scan outputs in func mode show the last flop of each chain and nothing
-# samples them, so the SDC holds them to one period with no outside delay
+# samples them, so the SDC gives them a nominal 100 ps outside delay
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
