@@ -29,6 +29,15 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 # DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Cells of the layout flow's repairs, at both corners
+# The oldest release of each group is the one that the platform reads.
+FLOW_VT_FILES = $(foreach vt,$(VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+    $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
+FLOW_SLOW_LIBS := $(call FLOW_VT_FILES,SS) $(LIB_DIR)/fakeram7_64x256.lib
+FLOW_FAST_LIBS := $(call FLOW_VT_FILES,FF) $(LIB_DIR)/fakeram7_64x256.lib
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+SHIFT_HOLD_MARGIN := 40
+
 # Build folders
 SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -94,8 +103,14 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 # Clock tree, routing and GDS
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SOURCES)
+# The tree step repairs func mode, and a second pass repairs shift-mode hold.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SOURCES) $(SHIFT_SDC)
 	$(ORFS) do-cts
+	@echo "shift hold: $@"
+	@SHIFT_DB=$(abspath $@) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
+	FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	    $(PNR) flow/clock_shift_hold.tcl > $(FLOW_LOGS)/4_2_shift_hold.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_2_shift_hold.log; exit 1; }
+	@grep -E '^worst slack' $(FLOW_LOGS)/4_2_shift_hold.log
 
 route: $(FLOW_RESULTS)/5_route.odb
 

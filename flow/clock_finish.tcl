@@ -24,8 +24,9 @@ proc clock_source_of { net } {
 }
 
 # Give each SRAM clock pin a buffer of its own, fed from the net that feeds
-# the leaf of the nearest register of its region. The buffer stands in for
-# that leaf, so the macro sees the same number of stages as the registers.
+# the region's leaf buffer nearest to the pin. The buffer stands in for that
+# leaf, so the macro sees the same stages as the registers. It is a large
+# buffer beside the pin, because the macro's clock pin loads it with 25 fF.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if { ![regexp {^SDF[HL]x} [[$inst getMaster] getName]] } {
@@ -33,10 +34,16 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   set source [clock_source_of $net]
-  if { $source ne "" } {
-    dict lappend leaves [$source getName] [list $inst $net]
+  if { $source eq "" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL" } {
+      dict set leaves [$source getName] [[$iterm getInst] getName] [$iterm getInst]
+    }
   }
 }
+set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 dict for {name region_net} $::sram_clock_nets {
   set sram [$block findInst $name]
   set region [clock_source_of [$block findNet $region_net]]
@@ -45,38 +52,26 @@ dict for {name region_net} $::sram_clock_nets {
   }
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
+  set leaf_buffer ""
   set best_distance 1e30
-  foreach leaf [dict get $leaves [$region getName]] {
-    lassign $leaf flop net
-    lassign [$flop getLocation] x y
+  foreach leaf [dict values [dict get $leaves [$region getName]]] {
+    lassign [$leaf getLocation] x y
     set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $distance < $best_distance } {
-      set best $leaf
+      set leaf_buffer $leaf
       set best_distance $distance
     }
-  }
-  lassign $best flop leaf_net
-  set leaf_buffer ""
-  foreach iterm [$leaf_net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
-  if { $leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL" } {
-    utl::error FLW 712 "The leaf of [$flop getName] has no buffer above it."
   }
   set feed_net [[$leaf_buffer findITerm A] getNet]
   set sram_net [odb::dbNet_create $block "${name}_clock"]
   $sram_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${name}_clock_buffer"]
+  set buffer [odb::dbInst_create $block $sram_master "${name}_clock_buffer"]
   [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
-  lassign [$flop getLocation] x y
-  $buffer setLocation $x $y
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "clock finish: %s on %s from %s, beside %s" $name [$buffer getName] [$feed_net getName] [$flop getName]]
+  puts [format "clock finish: %s on %s from %s, beside %s" $name [$buffer getName] [$feed_net getName] [$leaf_buffer getName]]
 }
 detailed_placement
 
@@ -89,6 +84,9 @@ report_clock_skew -digits 1
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
+
+# Match the regional latencies
+source $::env(DESIGN_FLOW_DIR)/clock_balance.tcl
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper

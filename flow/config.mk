@@ -64,12 +64,13 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
+export CTS_MAX_SLEW = 60
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_finish.tcl
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

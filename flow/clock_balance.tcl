@@ -1,0 +1,136 @@
+# Regional clock latency balancing
+
+set block [ord::get_db_block]
+set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_stage 20.0
+set changed [dict create]
+
+# Return the clock sinks below a net, through the tree's buffers and inverters
+proc branch_sinks { net } {
+  set sinks {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Return the mean, lowest and highest clock arrival over a branch's sinks
+proc branch_latency { net } {
+  set sum 0.0
+  set low 1e30
+  set high -1e30
+  set sinks [branch_sinks $net]
+  foreach iterm $sinks {
+    set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    if { ![string is double -strict $arrival] || $arrival > 1e6 } {
+      utl::error FLW 721 "No clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+    }
+    set sum [expr { $sum + $arrival }]
+    set low [expr { min($low, $arrival) }]
+    set high [expr { max($high, $arrival) }]
+  }
+  if { [llength $sinks] == 0 } {
+    utl::error FLW 722 "Clock net [$net getName] reaches no sink."
+  }
+  return [list [expr { $sum / [llength $sinks] }] $low $high [llength $sinks]]
+}
+
+# Root cell of each branch: the six regional gates and the ungated buffer
+set branches [dict create]
+foreach region {ingress buffer host0 host1 host2 host3} {
+  dict set branches $region [$block findInst u_clocks.u_${region}_gate.u_icg]
+}
+dict set branches ungated [$block findInst clock_free_root]
+dict for {region root} $branches {
+  if { $root eq "NULL" } {
+    utl::error FLW 723 "No root cell for clock branch $region."
+  }
+}
+
+proc root_net { root } {
+  foreach iterm [$root getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+}
+
+proc report_branches { branches label } {
+  dict for {region root} $branches {
+    lassign [branch_latency [root_net $root]] mean low high count
+    puts [format "clock balance: %-8s %-8s %5d sinks, mean %6.1f, min %6.1f, max %6.1f ps" \
+      $label $region $count $mean $low $high]
+  }
+}
+
+# Delay each branch toward the slowest branch's mean, one buffer at a time.
+# A buffer goes in while the branch lags by more than half of the last stage
+# that it gained, so that no branch passes the target by more than that.
+report_branches $branches before
+estimate_parasitics -placement
+set means [dict create]
+set stage_delay [dict create]
+dict for {region root} $branches {
+  dict set means $region [lindex [branch_latency [root_net $root]] 0]
+  dict set stage_delay $region $balance_stage
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "clock balance: target %.1f ps" $target]
+set added 0
+for { set round 1 } { $round <= 8 } { incr round } {
+  set inserted 0
+  dict for {region root} $branches {
+    if { $target - [dict get $means $region] <= [dict get $stage_delay $region] / 2.0 } {
+      continue
+    }
+    set net [root_net $root]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set name clock_balance_${region}_$round
+    set buffer [odb::dbInst_create $block $balance_master $name]
+    set next [odb::dbNet_create $block $name]
+    $next setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation {*}[$root getLocation]
+    $buffer setPlacementStatus PLACED
+    dict lappend changed $round $region
+    incr inserted
+    incr added
+  }
+  if { $inserted == 0 } {
+    break
+  }
+
+  # Measure what each new stage gained
+  estimate_parasitics -placement
+  foreach region [dict get $changed $round] {
+    set mean [lindex [branch_latency [root_net [dict get $branches $region]]] 0]
+    dict set stage_delay $region [expr { max(1.0, $mean - [dict get $means $region]) }]
+    dict set means $region $mean
+  }
+}
+global_connect
+estimate_parasitics -placement
+report_branches $branches after
+puts "clock balance: $added buffers added"

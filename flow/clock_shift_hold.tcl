@@ -1,0 +1,31 @@
+# Shift-mode hold repair
+
+# Read both corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(SHIFT_DB)
+
+# Time the built tree in shift mode
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+# Repair hold at both corners
+# The func repair never sees the scan inputs, which func mode holds at 0, so
+# their paths into the first flop of each chain are mended here.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+write_db $::env(SHIFT_DB)
