@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set balance_stage 20.0
+set balance_stage 25.0
 set changed [dict create]
 
 # Return the clock sinks below a net, through the tree's buffers and inverters
@@ -76,8 +76,9 @@ proc report_branches { branches label } {
 }
 
 # Delay each branch toward the slowest branch's mean, one buffer at a time.
-# A buffer goes in while the branch lags by more than half of the last stage
-# that it gained, so that no branch passes the target by more than that.
+# A buffer goes in only while the branch lags by at least the last stage that
+# it gained, so that no branch passes the slowest one and the insertion delay
+# stays that of the slowest branch.
 report_branches $branches before
 estimate_parasitics -placement
 set means [dict create]
@@ -92,7 +93,7 @@ set added 0
 for { set round 1 } { $round <= 8 } { incr round } {
   set inserted 0
   dict for {region root} $branches {
-    if { $target - [dict get $means $region] <= [dict get $stage_delay $region] / 2.0 } {
+    if { $target - [dict get $means $region] < [dict get $stage_delay $region] } {
       continue
     }
     set net [root_net $root]
@@ -103,7 +104,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
       }
     }
     set name clock_balance_${region}_$round
-    set buffer [odb::dbInst_create $block $balance_master $name]
+    set buffer [odb::dbInst_create $block $balance_master ${name}_buffer]
     set next [odb::dbNet_create $block $name]
     $next setSigType CLOCK
     foreach iterm $loads {

@@ -162,7 +162,7 @@ for { set stage 0 } { $stage <= $stages } { incr stage } {
     set x [expr { $pin_x + ($hub_x > $pin_x ? 1 : -1) * ($distance - $rise) }]
     set y $hub_y
   }
-  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
+  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$stage]
   set next [odb::dbNet_create $block clock_trunk_$stage]
   $next setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -199,8 +199,16 @@ foreach inst [concat [list $core_mux $free_buffer] $gates] {
   $inst setPlacementStatus FIRM
 }
 for { set stage 0 } { $stage <= $stages } { incr stage } {
-  [$block findInst clock_trunk_$stage] setPlacementStatus FIRM
+  [$block findInst clock_trunk_buffer_$stage] setPlacementStatus FIRM
 }
+
+# Route the trunk at triple width and double spacing. Double width is an
+# even multiple of the minimum, which the deck forbids on M6 and M7.
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
+for { set stage 0 } { $stage <= $stages } { incr stage } {
+  assign_ndr -ndr clock_trunk -net clock_trunk_$stage
+}
+assign_ndr -ndr clock_trunk -net [$root_net getName]
 
 # Build trees only under the gates, on the ungated branch and on the other
 # two clocks. The trunk is left as placed above.

@@ -75,6 +75,8 @@ export HOLD_SLACK_MARGIN = 20
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets above the leaves, the trunk among them, take M6 and M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_FLOW_DIR)/supply_rc.tcl
