@@ -494,13 +494,13 @@ Floorplan
 Outline
 ~~~~~~~
 
-The floorplan sizes the outline from the synthesized netlist on every run.
-It adds the area of the standard cells, with each flip-flop counted at the
-size of its scan twin, to the area of the macros, divides the sum by a
-utilization of 47%, and takes a core with height over width 1.2. The width
-is snapped to whole site pairs (0.108 um), which keeps the core edge on the
-M1 track grid, and the height to whole rows (0.270 um). The die adds 2.16 um
-(8 rows) on each side.
+The outline is sized from the synthesized netlist, and has been fixed since
+RTL freeze (section RTL freeze). The sizing adds the area of the standard
+cells, with each flip-flop counted at the size of its scan twin, to the area
+of the macros, divides the sum by a utilization of 47%, and takes a core
+with height over width 1.2. The width is snapped to whole site pairs (0.108
+um), which keeps the core edge on the M1 track grid, and the height to whole
+rows (0.270 um). The die adds 2.16 um (8 rows) on each side.
 
 The plan estimated about 42,400 + 725 F placed instances, 54,000 at F = 16,
 from about 15,000 flip-flops at F = 16 taken as SDFHx1 cells (0.365 um2)
@@ -792,10 +792,25 @@ signed off by the sign-off command.
 RTL freeze
 ----------
 
-The RTL is not frozen yet, and neither is the outline. Until then the
-floorplan sizes the outline from the netlist of each run. At RTL freeze the
-outline at F = 8 is fixed from the measured area and added to the sign-off
-limits of the block.
+The RTL is frozen as it stands since commit 9e31180, its last change, and
+the outline is frozen with it. At F = 8 the frozen netlist holds 15,750.9
+um2 of standard cells, each flip-flop counted at the size of its scan twin,
+and 12,448.8 um2 of macros. At 47% utilization and a height over width of
+1.2 that gives the outline below, which the flow settings now fix
+(``FLOORPLAN_CORE_SIZE``) instead of sizing it on every run. The floorplan
+step still prints the core that the netlist would give, so that a change of
+area is seen.
+
+=======  ======================
+Outline  Size
+=======  ======================
+core     223.560 x 268.380 um
+die      227.880 x 272.700 um
+=======  ======================
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test. It is made as an ECO: a patch that the build applies to a
+copy of the RTL, with the frozen RTL and scripts left as they are.
 
 References
 ----------

@@ -35,6 +35,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t
 export FLOORPLAN_UTILIZATION = 47
 export FLOORPLAN_ASPECT_RATIO = 1.2
 export FLOORPLAN_MARGIN = 2.16
+# Core fixed at RTL freeze, from the frozen netlist at 47% utilization
+export FLOORPLAN_CORE_SIZE = 223.560 268.380
 export PRE_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(DESIGN_FLOW_DIR)/pins.tcl

@@ -42,6 +42,19 @@ set site_pair 0.108
 set row_height 0.27
 set width [expr { round($width / $site_pair) * $site_pair }]
 set height [expr { round($height / $row_height) * $row_height }]
+puts [format "floorplan: netlist at %.0f%% utilization gives a core of %.3f x %.3f um" \
+  [expr { 100.0 * $utilization }] $width $height]
+
+# Take the frozen outline where one is set
+if { [info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne "" } {
+  lassign $::env(FLOORPLAN_CORE_SIZE) width height
+  foreach {size step} [list $width $site_pair $height $row_height] {
+    if { abs($size / $step - round($size / $step)) > 1e-6 } {
+      utl::error FLW 503 "Frozen core size $size um is off its grid of $step um."
+    }
+  }
+  puts [format "floorplan: frozen core %.3f x %.3f um" $width $height]
+}
 
 set margin $::env(FLOORPLAN_MARGIN)
 set core_x1 [expr { $margin + $width }]
