@@ -220,6 +220,7 @@ ci:
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
 	$(MAKE) --no-print-directory ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF) --out $(BUILD_DIR)/signoff/early
 	$(MAKE) --no-print-directory check-floorplan
 	tests/run_flow_check_faults.sh
 	tests/run_floorplan_check_faults.sh $(FLOORPLAN_DEF)
@@ -228,11 +229,13 @@ ci:
 # One whole run at a time: it takes about half an hour and most of the memory.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
 SIGNOFF_THREADS := 4
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	@status=0; \
 	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
