@@ -1142,6 +1142,25 @@ module tabor_bfu_tb;
     core_wait(50);
     tready_mode[3] = TREADY_HIGH;
     drain(40000);
+
+    // Skipped cells over old data at every buffer position
+    // Frames of 65 to 128 bytes span three cells, so the write pointer moves
+    // by three for each and 256 of them put their first skipped cell on every
+    // cell of the buffer. The long frames ahead leave payload in every cell.
+    $display("bench: bad frames: skipped cells over old payload at every buffer position");
+    for (int h = 0; h < HOSTS; h++) post_all_rings(h, 40);
+    wait_credits_landed();
+    for (int i = 0; i < 12; i++)
+      void'(add_frame(L_MAX, GOOD, mask_of(i % HOSTS, one_function(rand_main(F))), 0, 4'b1 << (i % HOSTS)));
+    for (int last_beat = -1; last_beat <= 0; last_beat++) begin
+      for (int i = 0; i < CELLS; i++)
+        void'(add_frame(65 + rand_main(64), last_beat, mask_of(i % HOSTS, one_function((i / HOSTS) % F)),
+                        (last_beat < 0) ? 1 : 0, 4'b1 << (i % HOSTS)));
+      drain(20000);
+      if (last_beat < 0) $display("bench: bad frames: tlast on the metadata beat done at every position");
+      else $display("bench: bad frames: tlast on the first payload beat done at every position");
+    end
+
     $display("bench: bad frames: %0d bad frames taken", sb.bad_model);
     check_counters("bad frames", 1'b1);
   endtask
