@@ -1271,6 +1271,35 @@ module tabor_bfu_tb;
         if (sb.frames[first + i].complete[h] != '0) fail($sformatf("ring 6 of host %0d took a copy without a credit", h));
       check_ring(h, 6);
     end
+
+    // Zero, one and two credits on every ring
+    // One more frame of one beat than the ring holds credits follows in
+    // consecutive cycles, so the last one meets the reservation of the one
+    // before and must still be dropped.
+    $display("bench: registers: zero, one and two credits on every ring of every host");
+    set_enable(4'h0);
+    set_enable(4'hF);
+    for (int credits = 0; credits <= 2; credits++) begin
+      int group [MAX_FUNCTIONS];
+      if (credits > 0) for (int h = 0; h < HOSTS; h++) post_all_rings(h, credits);
+      wait_credits_landed();
+      for (int f = 0; f < F; f++) begin
+        host_mask_t mask;
+        for (int h = 0; h < HOSTS; h++) mask[h] = one_function(f);
+        group[f] = sb.frames.size();
+        for (int i = 0; i <= credits; i++)
+          void'(add_frame(((i + f) % 2 == 0) ? 0 : 100, -1, mask, (i == 0) ? 40 : 0, (i < credits) ? 4'hF : 4'h0));
+      end
+      drain(5000);
+      for (int f = 0; f < F; f++)
+        for (int h = 0; h < HOSTS; h++)
+          if (sb.frames[group[f] + credits].complete[h] != '0)
+            fail($sformatf("ring %0d of host %0d took %0d frames in consecutive cycles on %0d credits", f, h,
+                           credits + 1, credits));
+      $display("bench: registers: %0d credits on every ring, the frame after the last credit dropped", credits);
+    end
+    for (int h = 0; h < HOSTS; h++)
+      for (int f = 0; f < F; f++) check_ring(h, f);
     post_all_rings(2, 10);
     post_all_rings(3, 10);
     wait_credits_landed();
