@@ -1500,6 +1500,31 @@ module tabor_bfu_tb;
     tready_mode[0] = TREADY_HIGH;
     check_counters("random cut-offs", 1'b0);
 
+    // Refetched copies read behind the writer
+    // A frame of five cells is read again for each copy, and the first cell
+    // of the next copy lies in the bank of the last one. An idle host 0 reads
+    // right behind the writer while the other hosts keep the banks busy, so
+    // the read of the last cell can still wait when the next copy starts.
+    $display("bench: review: two copies of five cells on host 0 beside line-rate traffic");
+    for (int h = 0; h < HOSTS; h++) post_all_rings(h, 100);
+    wait_credits_landed();
+    first = sb.frames.size();
+    for (int i = 0; i < 192; i++) begin
+      int f;
+      logic [MAX_FUNCTIONS-1:0] functions;
+      f = rand_main(F);
+      functions = one_function(f) | one_function((f + 1 + rand_main(F - 1)) % F);
+      void'(add_frame(257 + rand_main(64), GOOD, mask_of(0, functions), 0, 4'b0001));
+      line_traffic(36 + rand_main(24), 4'b1110, 4'b1110, 64, 1536);
+    end
+    while (ingress_queue.size() > 0) begin
+      core_wait(3000);
+      $display("bench: review: %0d frames taken, host 0 made %0d writes", sb.accepted_count - first,
+               sb.complete_writes[0]);
+    end
+    drain(20000);
+    check_counters("refetched copies", 1'b0);
+
     // Disable clears the rings and discards credits
     $display("bench: review: ring counters across a disable of host 3");
     set_enable(4'b0111);
