@@ -21,7 +21,8 @@ SIM = $(SIM_EXE) sim
 
 # Equivalence
 # eqcheck refuses a path through a symbolic link, so it runs in the real build folder.
-EQUIV_TIME := 3600
+# The proof takes under a minute, so the budget only bounds a run that finds no answer.
+EQUIV_TIME := 900
 EQUIV_REFERENCE = $(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
     -G FUNCTIONS_PER_HOST=$(FUNCTIONS_PER_HOST) --remove-port scan_out
 EQUIV_NETLIST_SCRIPT := tools/eqcheck/netlist.tcl
