@@ -215,11 +215,12 @@ bench-sim:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF) --out $(BUILD_DIR)/signoff/early
 	$(MAKE) --no-print-directory check-floorplan
 	tests/run_flow_check_faults.sh
