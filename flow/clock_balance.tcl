@@ -1,7 +1,8 @@
 # Regional clock latency balancing
 
 set block [ord::get_db_block]
-set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+source $::env(DESIGN_FLOW_DIR)/clock_cells.tcl
+set balance_master BUFx4_ASAP7_75t_L
 set balance_stage 25.0
 set changed [dict create]
 
@@ -97,22 +98,8 @@ for { set round 1 } { $round <= 8 } { incr round } {
       continue
     }
     set net [root_net $root]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
     set name clock_balance_${region}_$round
-    set buffer [odb::dbInst_create $block $balance_master ${name}_buffer]
-    set next [odb::dbNet_create $block $name]
-    $next setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $next
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $next
+    set buffer [buffer_loads $net $balance_master ${name}_buffer $name]
     $buffer setLocation {*}[$root getLocation]
     $buffer setPlacementStatus PLACED
     dict lappend changed $round $region

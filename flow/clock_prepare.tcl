@@ -1,6 +1,7 @@
 # Clock tree preparation
 
 set block [ord::get_db_block]
+source $::env(DESIGN_FLOW_DIR)/clock_cells.tcl
 
 # Take the SRAM clock pins off their region net. The tree builder would put
 # the macros on a tree of their own, clocked far ahead of the registers, so
@@ -85,21 +86,7 @@ dict for {root row} $mux_rows {
 
 # Buffer scan_clk at its pin, ahead of the three muxes that now sit beside it
 set scan_net [[$block findBTerm scan_clk] getNet]
-set scan_loads {}
-foreach iterm [$scan_net getITerms] {
-  if { [$iterm isInputSignal] } {
-    lappend scan_loads $iterm
-  }
-}
-set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_clk_port_buffer]
-set scan_root [odb::dbNet_create $block scan_clk_port]
-$scan_root setSigType CLOCK
-foreach iterm $scan_loads {
-  $iterm disconnect
-  $iterm connect $scan_root
-}
-[$scan_buffer findITerm A] connect $scan_net
-[$scan_buffer findITerm Y] connect $scan_root
+set scan_buffer [buffer_loads $scan_net BUFx4_ASAP7_75t_L scan_clk_port_buffer scan_clk_port]
 lassign [pin_centre scan_clk] pin_x pin_y
 put_cell $scan_buffer $pin_x [expr { $core_y0 + 2 * $row_height }]
 
