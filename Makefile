@@ -48,7 +48,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds signoff own-checks own-check-faults equivalence picture \
+.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults equivalence picture \
     check-floorplan flow-checks clean
 
 all: place
@@ -122,6 +122,22 @@ gds: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINISH_SOURCES)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, so that no
+# corner's delays leak into another's model.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+
+views: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views: corner $$corner"; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEW_DIR) \
+	    VIEW_SDC=$(FUNC_SDC) VIEW_READ_LAYOUT=scripts/read_layout.tcl \
+	        $(PNR) scripts/write_views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	    grep '^views:' $(VIEW_DIR)/views_$$corner.log; \
+	done
 
 # Flow checks
 # The flow through global placement fails on an unconstrained endpoint, a

@@ -13,11 +13,10 @@ Tabor-BFU specification.
 Outline
 -------
 
-The die is a rectangle about 1.2 high for 1 wide. The floorplan sizes the
-core from the netlist at 47% utilization and adds 2.16 um on each side
-(Tabor-BFU specification, section Outline). The outline is not frozen yet,
-so its size follows each build, and the figures of the current build are in
-the runs table. At 16 functions per host the die was 223.67 x 267.57 um.
+The die is a rectangle about 1.2 high for 1 wide, frozen with the RTL at
+227.880 x 272.700 um. The core is 223.560 x 268.380 um, 2.16 um inside the
+die on each side, which the frozen netlist fills to 47% at the floorplan
+(Tabor-BFU specification, sections Outline and RTL freeze).
 
 Ports by edge
 -------------
@@ -63,11 +62,14 @@ crossing between them is synchronized inside the block and bounded by
 set_max_delay of one clk_core period (833 ps). scan_clk (100 MHz) runs only
 in shift mode, where scan_mode selects it at all three clock roots.
 
-The clk_core tree inside the block is not built yet. Its targets are an
-insertion delay of at most 350 ps and a skew of at most 80 ps over every
-sink, SRAM clock pins included. These figures matter to the chip, because
-the port budgets below count from the mean clock arrival at the registers of
-the block, which is the arrival at the pin plus the insertion delay.
+The clk_core tree has an insertion delay of at most 350 ps and a skew of
+at most 80 ps over every sink, SRAM clock pins included. These figures
+matter to the chip, because the port budgets below count from the mean clock
+arrival at the registers of the block, which is the arrival at the pin plus
+the insertion delay. ``make own-checks`` writes the clock report, with the
+arrival at each regional gate and the insertion and skew of each region at
+SS and FF, to ``build/own_checks/clock_report.rst``. The figures of the
+latest run are in the README.
 
 Resets
 ------
@@ -204,39 +206,37 @@ scan_clk       in         shift clock, 100 MHz
 Hand-off views
 --------------
 
-==============================  ========================  ==========================
-View                            Made by                   State
-==============================  ========================  ==========================
-RTL and testbench               the repository            present, RTL not frozen
-constraints for func and shift  the two SDC files above   present
-synthesized netlist             ``make synth``            built
-placed database and DEF         ``make place``            built
-picture of the placement        ``make picture``          built
-routed database                 \                         not built yet
-final netlist                   \                         not built yet
-GDS                             \                         not built yet
-LEF abstract                    \                         not built yet
-Liberty timing views            \                         not built yet
-SPEF                            \                         not built yet
-clock report                    \                         not built yet
-IR result                       \                         not run yet
-==============================  ========================  ==========================
+The paths are below ``build/flow/results/asap7/tabor_bfu/base/`` unless
+given.
+
+==============================  ========================  ================================
+View                            Made by                   File
+==============================  ========================  ================================
+RTL and testbench               the repository            ``rtl/``, ``tb/``, frozen RTL
+constraints for func and shift  the repository            ``constraints/``
+synthesized netlist             ``make synth``            ``build/synth/tabor_bfu.v``
+routed database and DEF         ``make gds``              ``6_final.odb``, ``6_final.def``
+final netlist                   ``make gds``              ``6_final.v``
+GDS                             ``make gds``              ``6_final.gds``
+SPEF, typical extraction        ``make gds``              ``6_final.spef``
+constraints as the flow ends    ``make gds``              ``6_final.sdc``
+clock report                    ``make own-checks``       ``build/own_checks/clock_report.rst``
+IR result                       ``make signoff``          the sign-off's ``ir`` report
+LEF abstract                    ``make views``            ``build/views/tabor_bfu.lef``
+Liberty timing views            ``make views``            ``build/views/tabor_bfu_SS.lib``
+                                                          and ``_TT``, ``_FF``
+==============================  ========================  ================================
+
+Each timing model is written in a session of its own corner, from the func
+constraints without their port driving cells, so that the chip's own
+drivers are not counted twice. All three read the one SPEF of the flow's
+extraction, so they share its wire parasitics, where the sign-off extracts
+each corner on its own. The model
+writer leaves out exceptions given with ``-through`` or ``-to``, so the
+model can be tighter than the block on those paths.
 
 What is not done
 ----------------
 
-The block is not signed off, and these steps are still open:
-
-* The RTL and the outline are not frozen.
-* No clock tree is built, so insertion delay, skew and gate arrivals are not
-  measured.
-* The layout is not routed. No GDS, LEF, Liberty or SPEF exists, and the
-  Makefile has no targets for them yet.
-* The scan chains are not stitched.
-* At 16 functions per host the placement misses setup by 18.4 ps (TNS
-  -155.2 ps) on the paths from the dmaH_tready inputs, and the placer does
-  not keep the hosts in their bands (Tabor-BFU specification, section
-  Placement). The placed figures at 8 functions per host are in the runs
-  table.
-* The IR analysis has not run, and its feed points are not yet entered in
-  the sign-off configuration.
+The block is not signed off. The open items, each with its figure, are
+listed in ``signoff/pending`` and in the README.
