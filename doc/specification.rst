@@ -400,14 +400,29 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The clk_core trunk runs from its pin at mid-south through the scan clock mux
-and hand-placed buffers on M7 (double width and spacing) to a hub at the
-middle of the east face of the macro block. All six regional gates
-(ingress, buffer and four hosts) sit together at the hub on the last net of
-the trunk, so their arrivals agree within a few picoseconds. An ungated
-branch from the hub clocks what must run while the regions sleep: reset
-synchronizers, the clk_core side of synchronizers, the gate enable registers
-and the clk_core side of the register block. At least 85% of clk_core
-flip-flops are behind the six gates.
+and placed buffers to a hub at the middle of the east face of the macro
+block. The mux sits just inside the core above its pin, with a BUFx12f
+beside it, because the mux cell is too weak for a long wire. Two more
+BUFx12f stand at most 80 um apart up to the hub. The trunk nets route on M6
+and M7 at three times the minimum width and twice the spacing. Double width
+is not used, because the design rules forbid an even multiple of the
+minimum width on these layers. All six regional gates (ingress, buffer and
+four hosts) sit together at the hub on the last net of the trunk, so their
+arrivals agree within a few picoseconds. An ungated branch from the hub
+clocks what must run while the regions sleep: reset synchronizers, the
+clk_core side of synchronizers, the gate enable registers and the clk_core
+side of the register block. At least 85% of clk_core flip-flops are behind
+the six gates.
+
+The tree builder builds a tree under each gate and under the ungated
+branch's hub buffer, and leaves the trunk as placed. Each SRAM clock pin
+then gets a BUFx12f of its own beside the pin, fed from the net above the
+nearest leaf buffer of its region, so that the macro sees the same number of
+stages as the flip-flops. A balancing script then compares the mean arrival
+of each branch and adds one buffer at a time at the root of any branch that
+lags the slowest branch by at least one stage (about 25 ps at SS). No
+branch is made later than the slowest, so the insertion delay stays that of
+the slowest branch. All clock nets above the leaves route on M6 and M7.
 
 Each gate enable comes from a register on the ungated branch, placed beside
 its gate, with no logic after it. Enables are held high during any reset, so
@@ -473,6 +488,11 @@ regional latencies                      20 ps   balancing script after the tree
 spread inside a region                  40 ps   tree builder under each gate
 two sinks in different regions          80 ps   sum of the three
 ======================================  ======  ==================================
+
+The balancing script adds whole stages, so it can leave a branch up to one
+stage early, about 25 ps at SS, which is more than the 20 ps of its part.
+The skew over all sinks, which is the limit, stays far below 80 ps (30.8 ps
+at SS in run R4).
 
 A tree stage is nearly twice as slow at SS as at FF (a BUFx4 stage is
 27 ps at FF and 52 ps at SS), so an intended offset at the SRAM clock pins
