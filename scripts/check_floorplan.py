@@ -27,6 +27,13 @@ NON_SCAN_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+LOCKUP_LATCH = re.compile(r"^DLLx")
+CLOCK_GATE = re.compile(r"^ICGx")
+CLOCK_MUX = re.compile(r"^AO22x")
+SCAN_CHAINS = 16
+CHAIN_BALANCE = 0.10
+FIRST_SYNC_STAGE = re.compile(r"(sync|reset)_stage1\b")
+FUNCTIONAL_CLOCKS = ["clk_core", "clk_pcie", "clk_reg"]
 
 
 class DefError(Exception):
@@ -535,8 +542,147 @@ def main():
     check.report("scan", problems, f"{len(scan_flops)} scan flops, every SE on the scan_en tree "
                  f"of {len(parity)} nets")
 
+    check_chains(check, layout, driven_by)
+
     print(f"{check.passed} passed, {check.failed} failed")
     return 1 if check.failed else 0
+
+
+def check_chains(check, layout, driven_by):
+    """Trace each scan chain from scan_in to scan_out and check its domains."""
+    components = layout["components"]
+    net_pins = layout["net_pins"]
+    problems = []
+
+    # Find the driver of every net
+    drivers = {}
+    for net, pins in net_pins.items():
+        for instance, pin in pins:
+            if instance == "PIN" or pin in ("Y", "Q", "QN", "GCLK"):
+                drivers.setdefault(net, (instance, pin))
+
+    # Name the functional clock behind a clock pin, through buffers,
+    # inverters, the regional gates and the scan clock muxes
+    roots = {}
+
+    def clock_of(net):
+        seen = []
+        while net not in roots:
+            seen.append(net)
+            driver = drivers.get(net)
+            if driver is None or len(seen) > 64:
+                root = None
+                break
+            instance, pin = driver
+            if instance == "PIN":
+                root = pin if pin in FUNCTIONAL_CLOCKS else None
+                break
+            master = components[instance]["master"]
+            if BUFFER.match(master) or INVERTER.match(master):
+                net = driven_by.get((instance, "A"))
+            elif CLOCK_GATE.match(master):
+                net = driven_by.get((instance, "CLK"))
+            elif CLOCK_MUX.match(master):
+                net = driven_by.get((instance, "A1"))
+            else:
+                root = None
+                break
+        else:
+            root = roots[net]
+        for name in seen:
+            roots[name] = root
+        return root
+
+    # Step from a net to the next scan input, through buffers and inverters
+    def next_stage(net):
+        frontier = [net]
+        visited = set()
+        found = []
+        while frontier:
+            net = frontier.pop()
+            if net in visited or net is None:
+                continue
+            visited.add(net)
+            for instance, pin in net_pins.get(net, []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("PIN", pin))
+                    continue
+                master = components[instance]["master"]
+                if pin == "SI" and SCAN_FLOP.match(master):
+                    found.append((instance, "flop"))
+                elif pin == "D" and LOCKUP_LATCH.match(master):
+                    found.append((instance, "latch"))
+                elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+                    frontier.append(driven_by.get((instance, "Y")))
+        return found
+
+    chains = {}
+    for index in range(SCAN_CHAINS):
+        start = next((net for net, pins in net_pins.items() if ("PIN", f"scan_in[{index}]") in pins), None)
+        if start is None:
+            problems.append(f"no net reaches scan_in[{index}]")
+            continue
+        flops = []
+        domains = []
+        end = None
+        net = start
+        while True:
+            found = next_stage(net)
+            if len(found) != 1:
+                problems.append(f"chain {index} branches or stops after {len(flops)} flops")
+                break
+            instance, kind = found[0]
+            if instance == "PIN":
+                end = kind
+                break
+            if len(flops) > len(components):
+                problems.append(f"chain {index} loops")
+                break
+            if kind == "flop":
+                flops.append(instance)
+                domains.append(clock_of(driven_by.get((instance, "CLK"))))
+                net = driven_by.get((instance, "QN")) or driven_by.get((instance, "Q"))
+            else:
+                domains.append("latch")
+                net = driven_by.get((instance, "Q"))
+        if end != f"scan_out[{index}]":
+            if end is not None:
+                problems.append(f"chain {index} ends on {end}")
+            continue
+        if not flops:
+            problems.append(f"chain {index} holds no flops")
+            continue
+        if FIRST_SYNC_STAGE.search(flops[-1]):
+            problems.append(f"chain {index} ends on the synchronizer stage {flops[-1]}")
+        if None in domains:
+            problems.append(f"chain {index} has a flop whose clock reaches no functional clock pin")
+            continue
+
+        # One domain a chain, with clk_reg allowed behind a lock-up latch in a clk_pcie chain
+        segments = [domain for position, domain in enumerate(domains)
+                    if domain != "latch" and (position == 0 or domains[position - 1] != domain)]
+        main = segments[0]
+        if len(set(segments)) > 1:
+            joined = set(segments) == {"clk_pcie", "clk_reg"}
+            latches = [position for position, domain in enumerate(domains) if domain == "latch"]
+            behind_latch = all(domains[position - 1] == "clk_reg" and domains[position + 1] == "clk_pcie"
+                               for position in latches if 0 < position < len(domains) - 1)
+            if not (joined and latches and behind_latch and len(segments) == 2):
+                problems.append(f"chain {index} mixes domains {', '.join(segments)}")
+            main = "clk_pcie"
+        chains[index] = (main, len(flops))
+
+    # Balance each domain's chains
+    by_domain = {}
+    for index, (domain, length) in chains.items():
+        by_domain.setdefault(domain, []).append(length)
+    for domain, lengths in sorted(by_domain.items()):
+        if (max(lengths) - min(lengths)) > CHAIN_BALANCE * max(lengths):
+            problems.append(f"{domain} chains range from {min(lengths)} to {max(lengths)} flops, over 10%")
+    summary = ", ".join(f"{domain} {len(lengths)} chains of {min(lengths)} to {max(lengths)}"
+                        for domain, lengths in sorted(by_domain.items()))
+    check.report("chains", problems, f"{len(chains)} chains from scan_in to scan_out: {summary}")
 
 
 if __name__ == "__main__":
