@@ -55,6 +55,24 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, 538 sign-off
      - 17,816 um2
+   * - R3 (R2 rebuilt)
+     - d0e51c0
+     - GDS, whole sign-off
+     - +46.3 (c)
+     - 0.0
+     - -4.7 func FF, -38.6 shift SS
+     - 0 after routing
+     - 0 router, 542 sign-off
+     - 17,770 um2
+   * - R4 (clock trunk)
+     - f563ffa
+     - GDS, whole sign-off
+     - +35.4 (c)
+     - 0.0
+     - +10.2, both modes
+     - 0 after routing
+     - 0 router, 0 sign-off
+     - 18,121 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -67,3 +85,4 @@ The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
 * `First full pass <first-pass.rst>`_ (R1)
+* `Clock trunk and closure <clock-closure.rst>`_ (R3, R4)
