@@ -101,3 +101,9 @@ min = 1.0
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 10
+
+# the outline fixed at RTL freeze: die 227.880 x 272.700 um, core 47% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 62142
+max = 62144
