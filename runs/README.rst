@@ -73,6 +73,15 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, 0 sign-off
      - 18,121 um2
+   * - S1 (host gate sighting)
+     - 1f3db67
+     - RTL simulation (d)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -81,8 +90,12 @@ SRAM macros (12,449 um2).
 (c) Worst setup slack over func and shift at SS, TT and FF with propagated
 clocks and extracted parasitics, from the sign-off run.
 
+(d) The testbench of that commit on the frozen RTL, ``+test=random +seed=2``
+and a sweep of seeds, sizes and periods. The sighting did not reproduce.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
 * `First full pass <first-pass.rst>`_ (R1)
 * `Clock trunk and closure <clock-closure.rst>`_ (R3, R4)
+* `Host gate after a disable <host-gate-sighting.rst>`_ (S1)
