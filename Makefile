@@ -49,7 +49,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults equivalence picture \
-    check-floorplan flow-checks clean
+    check-floorplan flow-checks instance-table clean
 
 all: place
 
@@ -204,6 +204,36 @@ FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) --config flow/config.mk
+
+# Placed instance table
+# The databases are not prerequisites, so that the table of another build
+# folder's layout never starts the flow. TABLE_EXPECTED, when set, is the
+# count that the table must reach.
+TABLE_DB ?= $(FLOW_RESULTS)/6_final.odb
+TABLE_CTS_DB ?= $(FLOW_RESULTS)/4_1_cts.odb
+TABLE_SHIFT_DB ?= $(FLOW_RESULTS)/4_cts.odb
+TABLE_DIR ?= $(BUILD_DIR)/reports
+TABLE_EXPECTED ?=
+
+# The shift-mode hold stage rewrites 4_cts.odb, and 4_1_cts.odb holds the
+# tree before it, so the hold buffers new in 4_cts.odb are that stage's.
+instance-table:
+	@mkdir -p $(TABLE_DIR)
+	@echo "instance table: $(TABLE_DB)"
+	@shift_list=; \
+	if [ -s $(TABLE_CTS_DB) ] && [ -s $(TABLE_SHIFT_DB) ]; then \
+	    NAMES_DB=$(TABLE_CTS_DB) NAMES_OUT=$(TABLE_DIR)/hold_cts.txt $(PNR) scripts/hold_names.tcl > $(TABLE_DIR)/hold_names.log 2>&1 \
+	    && NAMES_DB=$(TABLE_SHIFT_DB) NAMES_OUT=$(TABLE_DIR)/hold_shift.txt $(PNR) scripts/hold_names.tcl >> $(TABLE_DIR)/hold_names.log 2>&1 \
+	    || { echo "instance table: FAIL cannot list the hold buffers, see $(TABLE_DIR)/hold_names.log"; exit 1; }; \
+	    grep '^hold names:' $(TABLE_DIR)/hold_names.log; \
+	    LC_ALL=C comm -13 $(TABLE_DIR)/hold_cts.txt $(TABLE_DIR)/hold_shift.txt > $(TABLE_DIR)/hold_shift_stage.txt; \
+	    shift_list=$(TABLE_DIR)/hold_shift_stage.txt; \
+	fi; \
+	TABLE_DB=$(TABLE_DB) TABLE_DIR=$(TABLE_DIR) TABLE_SHIFT_HOLDS=$$shift_list TABLE_EXPECTED=$(TABLE_EXPECTED) \
+	    $(PNR) scripts/instance_table.tcl > $(TABLE_DIR)/instance_table.log 2>&1; status=$$?; \
+	grep '^instance table:' $(TABLE_DIR)/instance_table.log; \
+	grep -q '^instance table: PASS' $(TABLE_DIR)/instance_table.log || status=1; \
+	exit $$status
 
 # Testbench in the four-state simulator
 # Runs every entry of the bench in design.json, as the sign-off runs them in Verilator.

@@ -1,0 +1,496 @@
+# Placed instance table
+
+set database $::env(TABLE_DB)
+set report_dir $::env(TABLE_DIR)
+set expected [expr {[info exists ::env(TABLE_EXPECTED)] ? $::env(TABLE_EXPECTED) : ""}]
+set shift_list [expr {[info exists ::env(TABLE_SHIFT_HOLDS)] ? $::env(TABLE_SHIFT_HOLDS) : ""}]
+
+proc fail {message} {
+    puts "instance table: FAIL $message"
+    exit 1
+}
+
+if {![file isfile $database]} {
+    fail "missing database $database"
+}
+puts "instance table: reading $database"
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Units and their ports
+# Bit 0 of a unit mask stands for sinks outside the units.
+set units {u_ingress u_admit u_bank0 u_bank1 u_bank2 u_bank3 u_host0 u_host1 u_host2 u_host3
+    u_credit0 u_credit1 u_credit2 u_credit3 u_regs u_clocks}
+set unit_bit [dict create]
+set bit 2
+foreach unit $units {
+    dict set unit_bit $unit $bit
+    set bit [expr {$bit << 1}]
+}
+set port_units {
+    {^ing_}           u_ingress
+    {^dma([0-3])_}    u_host
+    {^crd([0-3])_}    u_credit
+    {^reg_}           u_regs
+}
+
+# Return the unit of a port, or an empty string
+proc port_unit {name} {
+    foreach {pattern unit} $::port_units {
+        if {[regexp $pattern $name -> index]} {
+            return $unit$index
+        }
+    }
+    return ""
+}
+
+# Read the names of the buffers that the shift-mode hold repair added
+# That stage named them hold* as the func repair does until run R4, so they
+# are listed from the databases before and after it. Later runs name them
+# shift_hold*.
+set shift_holds [dict create]
+if {$shift_list ne ""} {
+    if {![file isfile $shift_list]} {
+        fail "missing list of shift-mode hold buffers $shift_list"
+    }
+    set handle [open $shift_list]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set shift_holds $name 1
+    }
+    close $handle
+    puts "instance table: [dict size $shift_holds] shift-mode hold buffers listed in $shift_list"
+} else {
+    puts "instance table: no list of shift-mode hold buffers, so every hold* buffer counts as func mode"
+}
+
+# Classes by instance name
+set name_rules {
+    {^clkbuf_}                                       clock_tree
+    {^clock_trunk_buffer_[0-9]+$}                    clock_trunk
+    {^clock_free_root$}                              clock_hub
+    {^clock_balance_}                                clock_balance
+    {^u_bank[0-9]+\.u_sram_(lo|hi)\.u_macro_clock_buffer$}  clock_sram
+    {^u_clocks\.u_[a-z0-9]+_gate\.u_icg$}            clock_gate
+    {^u_clocks\.u_[a-z]+_mux\.u_(clock_ao|select_inv)$}  clock_mux
+    {^scan_clk_port_buffer$}                         clock_port
+    {^shift_hold[0-9]+$}                             hold_shift
+    {^hold[0-9]+$}                                   hold
+    {^rebuffer[0-9]+$}                               repair_rebuffer
+    {^split[0-9]+$}                                  repair_split
+    {^wire[0-9]+$}                                   repair_wire
+    {^max_length[0-9]+$}                             repair_max_length
+    {^load_slew[0-9]+$}                              repair_load_slew
+    {^remap[0-9]+$}                                  repair_remap
+    {^input[0-9]+$}                                  port_input
+    {^output[0-9]+$}                                 port_output
+    {^scan_(in|out)_buffer_[0-9]+$}                  scan_buffer
+    {^scan_lockup_[0-9]+$}                           scan_lockup
+    {^_[0-9]+_$}                                     logic
+}
+
+# Sort every instance into one class
+set counts [dict create]
+set areas [dict create]
+proc count_in {class area} {
+    dict incr ::counts $class
+    dict set ::areas $class [expr {([dict exists $::areas $class] ? [dict get $::areas $class] : 0.0) + $area}]
+}
+set class_of [dict create]
+set unplaced {}
+set fill_count 0
+set fill_area 0.0
+set placed 0
+set unknown {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fill_count
+        set fill_area [expr {$fill_area + $area}]
+        continue
+    }
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+        lappend unplaced $name
+        continue
+    }
+    incr placed
+    set class other
+    if {[$master isBlock]} {
+        set class macro
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        set class tap
+    } else {
+        foreach {pattern rule_class} $name_rules {
+            if {[regexp $pattern $name]} {
+                set class $rule_class
+                break
+            }
+        }
+        if {$class eq "other" && [regexp {^(u_[a-z]+[0-9]*)\.} $name -> unit]
+                && [dict exists $unit_bit $unit] && [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+            set class "$unit registers"
+        }
+    }
+    if {$class eq "hold"} {
+        set class [expr {[dict exists $shift_holds $name] ? "hold_shift" : "hold_func"}]
+    }
+    if {$class eq "other"} {
+        lappend unknown "$name ([$master getName])"
+    }
+    dict set class_of $inst $class
+    if {$class ne "logic"} {
+        count_in $class $area
+    }
+}
+puts "instance table: $placed placed instances sorted, $fill_count fill and decap cells left out"
+if {[llength $unplaced]} {
+    fail "[llength $unplaced] instances are not placed, such as [lindex $unplaced 0]"
+}
+
+# Return the unit of a register, macro or clock cell pin, or an empty string
+proc pin_unit {iterm} {
+    set inst [$iterm getInst]
+    set class [dict get $::class_of $inst]
+    if {[regexp {^(u_[a-z0-9]+) registers$} $class -> unit]} {
+        return $unit
+    }
+    if {$class in {macro clock_gate clock_mux} && [regexp {^(u_[a-z]+[0-9]*)\.} [$inst getName] -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+# Return the sinks that a cell drives, each as {pin unit}, and the cells that
+# are passed through. Buffers and logic that the flow added are passed
+# through, so that a cell keeps its unit across repair.
+set transparent {logic hold_func hold_shift repair_rebuffer repair_split repair_wire repair_max_length
+    repair_load_slew repair_remap port_input port_output scan_buffer}
+proc fanout {inst} {
+    set sinks {}
+    set next {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set load_inst [$load getInst]
+            if {[dict get $::class_of $load_inst] in $::transparent} {
+                lappend next $load_inst
+            } else {
+                lappend sinks [list $load [pin_unit $load]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend sinks [list $bterm [port_unit [$bterm getName]]]
+            }
+        }
+    }
+    return [list $sinks $next]
+}
+
+# Find the units that each logic cell reaches, in one pass over the fanout
+# graph with the units of each cell kept as a bit mask
+set logic_cells {}
+dict for {inst class} $class_of {
+    if {$class eq "logic"} {
+        lappend logic_cells $inst
+    }
+}
+puts "instance table: attributing [llength $logic_cells] synthesized logic cells to units"
+set fanouts [dict create]
+set reach [dict create]
+set loops 0
+set done 0
+foreach start $logic_cells {
+    set stack [list $start]
+    while {[llength $stack]} {
+        set inst [lindex $stack end]
+        if {[dict exists $reach $inst]} {
+            set stack [lrange $stack 0 end-1]
+            continue
+        }
+        if {![dict exists $fanouts $inst]} {
+            dict set fanouts $inst [fanout $inst]
+            foreach load_inst [lindex [dict get $fanouts $inst] 1] {
+                if {![dict exists $reach $load_inst] && ![dict exists $fanouts $load_inst]} {
+                    lappend stack $load_inst
+                }
+            }
+            continue
+        }
+        lassign [dict get $fanouts $inst] sinks next
+        set mask 0
+        foreach sink $sinks {
+            set unit [lindex $sink 1]
+            set mask [expr {$mask | ($unit eq "" ? 1 : [dict get $unit_bit $unit])}]
+        }
+        foreach load_inst $next {
+            if {[dict exists $reach $load_inst]} {
+                set mask [expr {$mask | [dict get $reach $load_inst]}]
+            } else {
+                incr loops
+            }
+        }
+        dict set reach $inst $mask
+        set stack [lrange $stack 0 end-1]
+    }
+    incr done
+    if {$done % 20000 == 0} {
+        puts "instance table: $done logic cells traced"
+    }
+}
+if {$loops} {
+    fail "$loops fanouts of logic cells close a combinational loop"
+}
+
+# Return the sources that drive a cell, each as {pin unit}, and the cells
+# before it that are passed through
+proc fanin {inst} {
+    set sources {}
+    set previous {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set driver_inst [$driver getInst]
+            if {[dict get $::class_of $driver_inst] in $::transparent} {
+                lappend previous $driver_inst
+            } else {
+                lappend sources [list $driver [pin_unit $driver]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                lappend sources [list $bterm [port_unit [$bterm getName]]]
+            }
+        }
+    }
+    return [list $sources $previous]
+}
+
+# Count the distinct end pins of each unit in a cone, walking with a
+# procedure that returns {ends cells}
+proc cone_pins {start walk} {
+    set pins [dict create]
+    set seen [dict create $start 1]
+    set pending [list $start]
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        lassign [$walk $inst] ends cells
+        foreach end $ends {
+            dict set pins [lindex $end 0] [lindex $end 1]
+        }
+        foreach cell $cells {
+            if {![dict exists $seen $cell]} {
+                dict set seen $cell 1
+                lappend pending $cell
+            }
+        }
+    }
+    set totals [dict create]
+    foreach unit [dict values $pins] {
+        if {$unit ne ""} {
+            dict incr totals $unit
+        }
+    }
+    return $totals
+}
+
+# Return the units with the highest count, in table order
+proc leaders {totals candidates} {
+    set best 0
+    foreach unit $candidates {
+        if {[dict exists $totals $unit]} {
+            set best [expr {max($best, [dict get $totals $unit])}]
+        }
+    }
+    set found {}
+    foreach unit $candidates {
+        if {[dict exists $totals $unit] && [dict get $totals $unit] == $best} {
+            lappend found $unit
+        }
+    }
+    return $found
+}
+
+# Give a cell that reaches one unit to that unit. A cell that reaches
+# several goes to the unit with the most sink pins in its fanout cone. On a
+# tie it goes to the unit with the most source pins in its fanin cone, which
+# puts the inverters behind the ingress write bus registers in u_ingress and
+# not in the first bank, and failing that to the first tied unit.
+proc cone_unit {start} {
+    set tied [leaders [cone_pins $start fanout] $::units]
+    if {[llength $tied] > 1} {
+        set sources [leaders [cone_pins $start fanin] $::units]
+        if {[llength $sources] == 1} {
+            incr ::by_fanin
+            return [lindex $sources 0]
+        }
+        incr ::by_order
+    }
+    return [lindex $tied 0]
+}
+set shared [dict create]
+set by_fanin 0
+set by_order 0
+set unattributed {}
+foreach inst $logic_cells {
+    set mask [dict get $reach $inst]
+    set reached {}
+    foreach unit $units {
+        if {$mask & [dict get $unit_bit $unit]} {
+            lappend reached $unit
+        }
+    }
+    if {$mask == 0} {
+        set class unloaded
+    } elseif {[llength $reached] == 0} {
+        lappend unattributed [$inst getName]
+        set class other
+    } elseif {[llength $reached] == 1} {
+        set class "[lindex $reached 0] logic"
+    } else {
+        set class "[cone_unit $inst] logic"
+        dict incr shared $class
+    }
+    set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
+    dict set class_of $inst $class
+    count_in $class $area
+}
+puts "instance table: [tcl::mathop::+ 0 {*}[dict values $shared]] logic cells reach several units, $by_fanin of them go by their fanin and $by_order by table order"
+
+# Rows of the table, by section
+set rows {}
+foreach unit $units {
+    lappend rows [list "units" "$unit registers" "$unit registers"]
+    lappend rows [list "units" "$unit logic" "$unit logic"]
+}
+lappend rows {units unloaded "logic that drives no load"}
+lappend rows {units macro "SRAM macros"}
+foreach {key label} {
+    tap "taps and end caps"
+} {
+    lappend rows [list physical $key $label]
+}
+foreach {key label} {
+    clock_tree "tree builder buffers (clkbuf*)"
+    clock_trunk "trunk buffers (clock_trunk_buffer*)"
+    clock_hub "ungated branch root at the hub (clock_free_root)"
+    clock_balance "balancing buffers (clock_balance*)"
+    clock_sram "SRAM clock buffers (*_clock_buffer)"
+    clock_gate "regional clock gates"
+    clock_mux "scan clock muxes and their select inverters"
+    clock_port "scan clock port buffer"
+} {
+    lappend rows [list clock $key $label]
+}
+foreach {key label} {
+    hold_func "func-mode hold buffers (hold*)"
+    hold_shift "shift-mode hold buffers"
+} {
+    lappend rows [list hold $key $label]
+}
+foreach {key label} {
+    repair_rebuffer "rebuffering (rebuffer*)"
+    repair_split "load splitting (split*)"
+    repair_wire "long wires (wire*)"
+    repair_max_length "wire length (max_length*)"
+    repair_load_slew "slew (load_slew*)"
+    repair_remap "remapped logic (remap*)"
+    port_input "input port buffers (input*)"
+    port_output "output port buffers (output*)"
+} {
+    lappend rows [list repair $key $label]
+}
+foreach {key label} {
+    scan_buffer "scan port buffers"
+    scan_lockup "lock-up latches"
+} {
+    lappend rows [list scan $key $label]
+}
+lappend rows {other other "other"}
+
+# Check that the rows add up to the placed instances
+set total 0
+set total_area 0.0
+foreach row $rows {
+    set key [lindex $row 1]
+    if {[dict exists $counts $key]} {
+        incr total [dict get $counts $key]
+        set total_area [expr {$total_area + [dict get $areas $key]}]
+    }
+}
+dict for {key count} $counts {
+    if {$count != 0 && [lsearch -index 1 $rows $key] < 0} {
+        fail "class $key has $count instances and no row"
+    }
+}
+puts "instance table: rows hold $total instances, [format %.1f $total_area] um2"
+
+# Write the table
+file mkdir $report_dir
+set csv [open $report_dir/instance_table.csv w]
+puts $csv "section,row,instances,area_um2,shared_logic"
+set rst [open $report_dir/instance_table.rst w]
+set rule "==================================================  =========  ==========  ======"
+puts $rst "Placed instances of [file tail $database]"
+puts $rst [string repeat = [string length "Placed instances of [file tail $database]"]]
+puts $rst ""
+puts $rst "Written by scripts/instance_table.tcl from $database."
+puts $rst ""
+puts $rst $rule
+puts $rst [format "%-50s  %9s  %10s  %6s" Row Instances "Area (um2)" Shared]
+puts $rst $rule
+foreach row $rows {
+    lassign $row section key label
+    set count [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+    set area [expr {[dict exists $areas $key] ? [dict get $areas $key] : 0.0}]
+    set share [expr {[dict exists $shared $key] ? [dict get $shared $key] : ""}]
+    puts $csv [join [list $section "\"$label\"" $count [format %.3f $area] $share] ,]
+    puts $rst [string trimright [format "%-50s  %9d  %10.1f  %6s" $label $count $area $share]]
+    puts [format "instance table: %-9s %-50s %7d %9.1f um2" $section $label $count $area]
+}
+puts $csv [join [list total "\"placed instances\"" $total [format %.3f $total_area] ""] ,]
+puts $rst [string trimright [format "%-50s  %9d  %10.1f" "placed instances" $total $total_area]]
+puts $rst $rule
+puts $rst ""
+puts $rst "Fill and decap cells, not counted as placed instances: $fill_count, [format %.1f $fill_area] um2."
+if {$shift_list ne ""} {
+    puts $rst "Shift-mode hold buffers as listed in $shift_list."
+}
+close $csv
+close $rst
+puts "instance table: fill and decap cells $fill_count, [format %.1f $fill_area] um2, not counted"
+puts "instance table: written to $report_dir/instance_table.rst and .csv"
+
+# Judge the table
+set failures {}
+if {$total != $placed} {
+    lappend failures "the rows hold $total instances against $placed placed"
+}
+if {$expected ne "" && $placed != $expected} {
+    lappend failures "$placed placed instances against the expected $expected"
+}
+if {[llength $unknown]} {
+    lappend failures "[llength $unknown] instances fit no rule, such as [lindex $unknown 0]"
+}
+if {[llength $unattributed]} {
+    lappend failures "[llength $unattributed] logic cells reach only sinks outside the units, such as [lindex $unattributed 0]"
+}
+foreach failure $failures {
+    puts "instance table: miss $failure"
+}
+if {[llength $failures]} {
+    fail "[llength $failures] checks failed"
+}
+puts "instance table: PASS $placed placed instances"
