@@ -49,7 +49,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults equivalence picture \
-    check-floorplan flow-checks instance-table clean
+    check-floorplan flow-checks instance-table instance-table-faults clean
 
 all: place
 
@@ -234,6 +234,10 @@ instance-table:
 	grep '^instance table:' $(TABLE_DIR)/instance_table.log; \
 	grep -q '^instance table: PASS' $(TABLE_DIR)/instance_table.log || status=1; \
 	exit $$status
+
+# The table, on broken databases, must fail
+instance-table-faults:
+	BUILD_DIR=$(BUILD_DIR) TABLE_DB=$(TABLE_DB) PNR="$(PNR)" bash tests/run_instance_table_faults.sh
 
 # Testbench in the four-state simulator
 # Runs every entry of the bench in design.json, as the sign-off runs them in Verilator.
