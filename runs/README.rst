@@ -86,3 +86,4 @@ The records:
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
 * `First full pass <first-pass.rst>`_ (R1)
 * `Clock trunk and closure <clock-closure.rst>`_ (R3, R4)
+* `Placed instances of run R4 <instance-count.rst>`_ (R4)
