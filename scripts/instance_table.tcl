@@ -162,36 +162,45 @@ proc pin_unit {iterm} {
     return ""
 }
 
-# Return the sinks that a cell drives, each as {pin unit}, and the cells that
-# are passed through. Buffers and logic that the flow added are passed
-# through, so that a cell keeps its unit across repair.
+# Return the end pins beside a cell on its output side (out) or its input
+# side (in), each as {pin unit}, and the cells there that are passed
+# through. Buffers and logic that the flow added are passed through, so that
+# a cell keeps its unit across repair.
 set transparent {logic hold_func hold_shift repair_rebuffer repair_split repair_wire repair_max_length
     repair_load_slew repair_remap port_input port_output scan_buffer}
-proc fanout {inst} {
-    set sinks {}
-    set next {}
+proc neighbours {inst side} {
+    lassign [expr {$side eq "out" ? {isOutputSignal isInputSignal OUTPUT} : {isInputSignal isOutputSignal INPUT}}] \
+        own_side far_side port_type
+    set ends {}
+    set cells {}
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        if {![$iterm $own_side] || [set net [$iterm getNet]] eq "NULL"} {
             continue
         }
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} {
+        foreach far [$net getITerms] {
+            if {![$far $far_side]} {
                 continue
             }
-            set load_inst [$load getInst]
-            if {[dict get $::class_of $load_inst] in $::transparent} {
-                lappend next $load_inst
+            set far_inst [$far getInst]
+            if {[dict get $::class_of $far_inst] in $::transparent} {
+                lappend cells $far_inst
             } else {
-                lappend sinks [list $load [pin_unit $load]]
+                lappend ends [list $far [pin_unit $far]]
             }
         }
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend sinks [list $bterm [port_unit [$bterm getName]]]
+            if {[$bterm getIoType] eq $port_type} {
+                lappend ends [list $bterm [port_unit [$bterm getName]]]
             }
         }
     }
-    return [list $sinks $next]
+    return [list $ends $cells]
+}
+proc fanout {inst} {
+    return [neighbours $inst out]
+}
+proc fanin {inst} {
+    return [neighbours $inst in]
 }
 
 # Find the units that each logic cell reaches, in one pass over the fanout
@@ -247,35 +256,6 @@ foreach start $logic_cells {
 }
 if {$loops} {
     fail "$loops fanouts of logic cells close a combinational loop"
-}
-
-# Return the sources that drive a cell, each as {pin unit}, and the cells
-# before it that are passed through
-proc fanin {inst} {
-    set sources {}
-    set previous {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
-            continue
-        }
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            set driver_inst [$driver getInst]
-            if {[dict get $::class_of $driver_inst] in $::transparent} {
-                lappend previous $driver_inst
-            } else {
-                lappend sources [list $driver [pin_unit $driver]]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                lappend sources [list $bterm [port_unit [$bterm getName]]]
-            }
-        }
-    }
-    return [list $sources $previous]
 }
 
 # Count the distinct end pins of each unit in a cone, walking with a
