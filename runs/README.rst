@@ -73,6 +73,15 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, 0 sign-off
      - 18,121 um2
+   * - T1 (F = 8, equal registers free)
+     - 2b5529a, variant netlist
+     - GDS, rtl check of sign-off
+     - +29.2 (d)
+     - 0.0
+     - +8.4 func FF (d)
+     - 0 after routing
+     - 0 router, not run
+     - 17,269 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -81,9 +90,14 @@ SRAM macros (12,449 um2).
 (c) Worst setup slack over func and shift at SS, TT and FF with propagated
 clocks and extracted parasitics, from the sign-off run.
 
+(d) Worst slack in func mode, setup at SS and hold at FF, read from the
+routed database with its SPEF, not from sign-off. R4 gives +31.2 ps and
++11.8 ps there.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
 * `First full pass <first-pass.rst>`_ (R1)
 * `Clock trunk and closure <clock-closure.rst>`_ (R3, R4)
 * `Placed instances of run R4 <instance-count.rst>`_ (R4)
+* `Register optimization in synthesis <register-optimization.rst>`_ (T1)
