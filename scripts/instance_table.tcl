@@ -355,50 +355,32 @@ foreach unit $units {
     lappend rows [list "units" "$unit registers" "$unit registers"]
     lappend rows [list "units" "$unit logic" "$unit logic"]
 }
-lappend rows {units unloaded "logic that drives no load"}
-lappend rows {units macro "SRAM macros"}
-foreach {key label} {
-    tap "taps and end caps"
-} {
-    lappend rows [list physical $key $label]
+lappend rows {*}{
+    {units unloaded "logic that drives no load"}
+    {units macro "SRAM macros"}
+    {physical tap "taps and end caps"}
+    {clock clock_tree "tree builder buffers (clkbuf*)"}
+    {clock clock_trunk "trunk buffers (clock_trunk_buffer*)"}
+    {clock clock_hub "ungated branch root at the hub (clock_free_root)"}
+    {clock clock_balance "balancing buffers (clock_balance*)"}
+    {clock clock_sram "SRAM clock buffers (*_clock_buffer)"}
+    {clock clock_gate "regional clock gates"}
+    {clock clock_mux "scan clock muxes and their select inverters"}
+    {clock clock_port "scan clock port buffer"}
+    {hold hold_func "func-mode hold buffers (hold*)"}
+    {hold hold_shift "shift-mode hold buffers"}
+    {repair repair_rebuffer "rebuffering (rebuffer*)"}
+    {repair repair_split "load splitting (split*)"}
+    {repair repair_wire "long wires (wire*)"}
+    {repair repair_max_length "wire length (max_length*)"}
+    {repair repair_load_slew "slew (load_slew*)"}
+    {repair repair_remap "remapped logic (remap*)"}
+    {repair port_input "input port buffers (input*)"}
+    {repair port_output "output port buffers (output*)"}
+    {scan scan_buffer "scan port buffers"}
+    {scan scan_lockup "lock-up latches"}
+    {other other "other"}
 }
-foreach {key label} {
-    clock_tree "tree builder buffers (clkbuf*)"
-    clock_trunk "trunk buffers (clock_trunk_buffer*)"
-    clock_hub "ungated branch root at the hub (clock_free_root)"
-    clock_balance "balancing buffers (clock_balance*)"
-    clock_sram "SRAM clock buffers (*_clock_buffer)"
-    clock_gate "regional clock gates"
-    clock_mux "scan clock muxes and their select inverters"
-    clock_port "scan clock port buffer"
-} {
-    lappend rows [list clock $key $label]
-}
-foreach {key label} {
-    hold_func "func-mode hold buffers (hold*)"
-    hold_shift "shift-mode hold buffers"
-} {
-    lappend rows [list hold $key $label]
-}
-foreach {key label} {
-    repair_rebuffer "rebuffering (rebuffer*)"
-    repair_split "load splitting (split*)"
-    repair_wire "long wires (wire*)"
-    repair_max_length "wire length (max_length*)"
-    repair_load_slew "slew (load_slew*)"
-    repair_remap "remapped logic (remap*)"
-    port_input "input port buffers (input*)"
-    port_output "output port buffers (output*)"
-} {
-    lappend rows [list repair $key $label]
-}
-foreach {key label} {
-    scan_buffer "scan port buffers"
-    scan_lockup "lock-up latches"
-} {
-    lappend rows [list scan $key $label]
-}
-lappend rows {other other "other"}
 
 # Check that the rows add up to the placed instances
 set total 0
