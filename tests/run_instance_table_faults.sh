@@ -10,8 +10,10 @@ work=$build/instance_table_faults
 limit=${TABLE_TIMEOUT:-600}
 rm -rf "$work"
 mkdir -p "$work"
+label="instance table faults"
 passed=0
 failed=0
+source tests/fault_verdict.sh
 
 # Take the layout tool from the make include when it is not set
 if [ -z "${PNR:-}" ]; then
@@ -32,17 +34,7 @@ run_case() {
     echo "instance table faults: $name"
     env TABLE_DB="$db" TABLE_DIR="$work/$name" "$@" \
         timeout "$limit" $PNR scripts/instance_table.tcl > "$work/$name.out" 2>&1
-    local status=$?
-    if [ $status -ne 0 ] && grep -qF -- "$message" "$work/$name.out" \
-            && ! grep -qF -- "$message" "$work/clean.out"; then
-        grep -F -- "$message" "$work/$name.out" | head -3 | sed 's/^/    /'
-        echo "instance table faults: $name fails, as it should"
-        passed=$((passed + 1))
-    else
-        echo "instance table faults: $name gave exit $status, expected a failure with '$message'"
-        tail -20 "$work/$name.out" | sed 's/^/    /'
-        failed=$((failed + 1))
-    fi
+    fault_verdict "$name" $? "$work/$name.out" "$work/clean.out" "$message"
 }
 
 # Run the table on the unbroken database

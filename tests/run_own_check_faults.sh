@@ -11,8 +11,10 @@ limit=${OWN_TIMEOUT:-3600}
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 rm -rf "$work"
 mkdir -p "$work"
+label="own faults"
 passed=0
 failed=0
+source tests/fault_verdict.sh
 
 # Take the tool commands from the make include when they are not set
 for tool in PNR SIM; do
@@ -43,17 +45,7 @@ run_case() {
     shift 3
     echo "own faults: $name"
     timeout "$limit" "$@" > "$work/$name.out" 2>&1
-    local status=$?
-    if [ $status -ne 0 ] && grep -qF -- "$message" "$work/$name.out" \
-            && ! grep -qF -- "$message" "$work/clean_$clean.out"; then
-        grep -F -- "$message" "$work/$name.out" | head -3 | sed 's/^/    /'
-        echo "own faults: $name fails, as it should"
-        passed=$((passed + 1))
-    else
-        echo "own faults: $name gave exit $status, expected a failure with '$message'"
-        tail -20 "$work/$name.out" | sed 's/^/    /'
-        failed=$((failed + 1))
-    fi
+    fault_verdict "$name" $? "$work/$name.out" "$work/clean_$clean.out" "$message"
 }
 
 # Find the newest database after the clock tree and write its views
