@@ -46,9 +46,9 @@ proc port_unit {name} {
 }
 
 # Read the names of the buffers that the shift-mode hold repair added
-# That stage named them hold* as the func repair does until run R4, so they
-# are listed from the databases before and after it. Later runs name them
-# shift_hold*.
+# In run R4 that stage named its buffers hold*, as the func repair does, so
+# they are listed from the databases before and after it. Buffers named
+# shift_hold* need no list.
 set shift_holds [dict create]
 if {$shift_list ne ""} {
     if {![file isfile $shift_list]} {
