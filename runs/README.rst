@@ -82,6 +82,15 @@ SRAM macros (12,449 um2).
      - not run
      - not run
      - not run
+   * - T1 (F = 8, equal registers free)
+     - 2b5529a, variant netlist
+     - GDS, rtl check of sign-off
+     - +29.2 (e)
+     - 0.0
+     - +8.4 func FF (e)
+     - 0 after routing
+     - 0 router, not run
+     - 17,269 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -92,6 +101,9 @@ clocks and extracted parasitics, from the sign-off run.
 
 (d) The testbench of that commit on the frozen RTL, ``+test=random +seed=2``
 and a sweep of seeds, sizes and periods. The sighting did not reproduce.
+(e) Worst slack in func mode, setup at SS and hold at FF, read from the
+routed database with its SPEF, not from sign-off. R4 gives +31.2 ps and
++11.8 ps there.
 
 The records:
 
@@ -99,3 +111,5 @@ The records:
 * `First full pass <first-pass.rst>`_ (R1)
 * `Clock trunk and closure <clock-closure.rst>`_ (R3, R4)
 * `Host gate after a disable <host-gate-sighting.rst>`_ (S1)
+* `Placed instances of run R4 <instance-count.rst>`_ (R4)
+* `Register optimization in synthesis <register-optimization.rst>`_ (T1)
