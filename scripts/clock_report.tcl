@@ -1,8 +1,9 @@
-# clk_core tree arrivals
+# Clock tree arrivals
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CLOCK_CORNER)
 set database $::env(CLOCK_DB)
+set clocks $::env(CLOCK_NAMES)
 
 proc fail {message} {
     puts "clock: error $message"
@@ -13,7 +14,11 @@ source [file join [file dirname [info script]] read_layout.tcl]
 read_corner_libraries $platform $corner
 read_layout $platform $database
 
-# Read the functional constraints with the tree propagated
+# Load parasitics ahead of the constraints
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set parasitics [load_parasitics $platform $spef]
+
+# Read the constraints of the mode with the tree propagated
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
@@ -23,102 +28,168 @@ set_propagated_clock [all_clocks]
 # about 10% of the insertion delay to every spread here.
 unset_timing_derate
 
-# Load parasitics
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-set parasitics [load_parasitics $platform $spef]
 puts "clock: corner $corner"
 puts "clock: database [file tail $database]"
 puts "clock: parasitics $parasitics"
 
-# Walk the clk_core network from its pin
-# Combinational cells such as buffers and the scan clock mux pass the clock
-# on, a clock gate starts its region, and a register or SRAM clock pin ends
-# the walk as a sink.
-set gates {}
-set sinks {}
-set pending [list [list [get_nets -of_objects [get_ports clk_core]] ungated]]
-while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net region
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set inst [get_cells -of_objects $pin]
-        set name [get_full_name $inst]
-        if {[get_property $inst is_clock_gate]} {
-            if {![regexp {^u_clocks\W+u_(ingress|buffer|host[0-3])_gate\W} $name -> gate]} {
-                fail "clock gate $name is not one of the regional gates"
-            }
-            if {$region ne "ungated"} {
-                fail "clock gate $name sits behind the $region gate"
-            }
-            if {[dict exists $gates $gate]} {
-                fail "two clock gates for region $gate"
-            }
-            dict set gates $gate $pin
-            set output [get_pins -of_objects $inst -filter "direction == output"]
-            lappend pending [list [get_nets -of_objects $output] $gate]
-        } elseif {[get_property $pin is_register_clock]} {
-            set kind [expr {[[[sta::sta_to_db_inst $inst] getMaster] isBlock] ? "sram" : "flop"}]
-            lappend sinks [list $pin $region $kind]
-        } elseif {[get_property $inst is_sequential] || [get_property $inst is_memory]} {
-            fail "clk_core reaches data pin [get_full_name $pin]"
-        } else {
-            foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-                set next [get_nets -quiet -of_objects $output]
-                if {$next ne ""} {
-                    lappend pending [list $next $region]
+# Walk one clock's network from its pin
+# Combinational cells such as buffers and the scan clock muxes pass the
+# clock on, a scan clock mux names the root that it feeds, a clock gate
+# starts its region, and a register or SRAM clock pin ends the walk as a
+# sink. Each item carries the driver pins that led to its net.
+proc walk_clock {clock} {
+    set gates {}
+    set roots {}
+    set sinks {}
+    set trunks {}
+    set pending [list [list [get_nets -of_objects [get_ports $clock]] "" "" {}]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net root region trail
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {[get_property $inst is_clock_gate]} {
+                if {![regexp {^u_clocks\W+u_(ingress|buffer|host[0-3])_gate\W} $name -> gate]} {
+                    fail "clock gate $name is not one of the regional gates"
+                }
+                if {$region ne ""} {
+                    fail "clock gate $name sits behind the $region gate"
+                }
+                if {[dict exists $gates $gate]} {
+                    fail "two clock gates for region $gate"
+                }
+                dict set gates $gate $pin
+                dict set trunks $gate $trail
+                set output [get_pins -of_objects $inst -filter "direction == output"]
+                lappend pending [list [get_nets -of_objects $output] $root $gate [concat $trail [list $output]]]
+            } elseif {[get_property $pin is_register_clock]} {
+                set kind [expr {[[[sta::sta_to_db_inst $inst] getMaster] isBlock] ? "sram" : "flop"}]
+                if {$region ne ""} {
+                    set sink_region $region
+                } elseif {$root in {"" core}} {
+                    set sink_region ungated
+                } else {
+                    set sink_region $root
+                }
+                lappend sinks [list $pin $sink_region $kind]
+            } elseif {[get_property $inst is_sequential] || [get_property $inst is_memory]} {
+                fail "$clock reaches data pin [get_full_name $pin]"
+            } else {
+                set next_root $root
+                if {[regexp {^u_clocks\W+u_(core|pcie|reg)_mux\W} $name -> mux_root]} {
+                    set next_root $mux_root
+                }
+                foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+                    set next [get_nets -quiet -of_objects $output]
+                    if {$next eq ""} {
+                        continue
+                    }
+                    if {$next_root ne $root} {
+                        dict set roots $next_root $output
+                    }
+                    lappend pending [list $next $next_root $region [concat $trail [list $output]]]
                 }
             }
         }
     }
+    return [list $gates $roots $sinks $trunks]
 }
 
-# Compare with the registers that the timer clocks by clk_core
-set timed [llength [all_registers -clock clk_core -clock_pins]]
-if {$timed != [llength $sinks]} {
-    fail "the walk found [llength $sinks] sinks, the timer clocks $timed registers by clk_core"
-}
-foreach gate {ingress buffer host0 host1 host2 host3} {
-    if {![dict exists $gates $gate]} {
-        fail "no clock gate for region $gate"
+# Read a rising-edge arrival of the clock, which must reach the pin
+# The arrival property also counts data arrivals, such as an input delay on
+# another clock pin, so the pin's clocks are checked first.
+proc arrival {pin} {
+    set clock $::current_clock
+    if {$clock ni [lmap one [get_property $pin clocks] {get_name $one}]} {
+        fail "$clock does not reach [get_full_name $pin]"
     }
-}
-
-# Report the arrival at each regional gate
-dict for {gate pin} $gates {
-    puts [format "clock: gate %s %s %.1f" $gate [get_full_name $pin] [get_property $pin arrival_max_rise]]
-}
-
-# Collect the sink arrivals by region
-set regions {}
-set listing ""
-if {[info exists ::env(CLOCK_SINKS)]} {
-    set listing [open $::env(CLOCK_SINKS) w]
-}
-foreach sink $sinks {
-    lassign $sink pin region kind
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival > 1e6} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || $value > 1e6} {
         fail "no clock arrival at [get_full_name $pin]"
     }
-    dict update regions $region entry {
-        if {![info exists entry]} {
-            set entry [dict create flop 0 sram 0 min $arrival max $arrival]
-        }
-        dict incr entry $kind
-        dict set entry min [expr {min([dict get $entry min], $arrival)}]
-        dict set entry max [expr {max([dict get $entry max], $arrival)}]
+    return $value
+}
+
+set listing ""
+if {[info exists ::env(CLOCK_SINKS)] && $::env(CLOCK_SINKS) ne ""} {
+    set listing [open $::env(CLOCK_SINKS) w]
+}
+
+foreach clock $clocks {
+    if {[llength [get_clocks -quiet $clock]] != 1} {
+        fail "the constraints define no clock $clock"
     }
-    if {$listing ne ""} {
-        puts $listing [format "%s %s %s %.1f" $region $kind [get_full_name $pin] $arrival]
+    set ::current_clock $clock
+    lassign [walk_clock $clock] gates roots sinks trunks
+    puts "clock: clock $clock"
+
+    # Compare with the registers that the timer clocks by this clock
+    set timed [llength [all_registers -clock $clock -clock_pins]]
+    if {$timed != [llength $sinks]} {
+        fail "the walk found [llength $sinks] sinks of $clock, the timer clocks $timed registers by it"
+    }
+    if {$clock eq "clk_core"} {
+        foreach gate {ingress buffer host0 host1 host2 host3} {
+            if {![dict exists $gates $gate]} {
+                fail "no clock gate for region $gate"
+            }
+        }
+    }
+
+    # Report the mux outputs that the clock passes
+    dict for {root pin} $roots {
+        puts [format "clock: root %s %s %.1f" $root [get_full_name $pin] [arrival $pin]]
+    }
+
+    # Report the trunk up to the gates and the arrival at each gate
+    # Every gate must hang on the same trunk, so the first one's trail is it.
+    if {[dict size $trunks]} {
+        set trunk [lindex [dict values $trunks] 0]
+        dict for {gate trail} $trunks {
+            if {$trail ne $trunk} {
+                fail "the $gate gate is not on the same trunk as the others"
+            }
+        }
+        foreach pin $trunk {
+            puts [format "clock: trunk %s %.1f" [get_full_name $pin] [arrival $pin]]
+        }
+    }
+    dict for {gate pin} $gates {
+        puts [format "clock: gate %s %s %.1f" $gate [get_full_name $pin] [arrival $pin]]
+    }
+
+    # Collect the sink arrivals by region
+    set regions {}
+    foreach sink $sinks {
+        lassign $sink pin region kind
+        set time [arrival $pin]
+        dict update regions $region entry {
+            if {![info exists entry]} {
+                set entry [dict create flop 0 sram 0 min $time max $time sum 0.0]
+            }
+            dict incr entry $kind
+            dict set entry min [expr {min([dict get $entry min], $time)}]
+            dict set entry max [expr {max([dict get $entry max], $time)}]
+            dict set entry sum [expr {[dict get $entry sum] + $time}]
+        }
+        if {$kind eq "sram"} {
+            puts [format "clock: sram %s %s %.1f" $region [get_full_name $pin] $time]
+        }
+        if {$listing ne ""} {
+            puts $listing [format "%s %s %s %s %.1f" $clock $region $kind [get_full_name $pin] $time]
+        }
+    }
+
+    # Report each region
+    dict for {region entry} $regions {
+        set count [expr {[dict get $entry flop] + [dict get $entry sram]}]
+        puts [format "clock: region %s flops %d srams %d min %.1f max %.1f mean %.1f" $region \
+            [dict get $entry flop] [dict get $entry sram] [dict get $entry min] [dict get $entry max] \
+            [expr {[dict get $entry sum] / $count}]]
     }
 }
 if {$listing ne ""} {
     close $listing
-}
-
-# Report each region
-dict for {region entry} $regions {
-    puts [format "clock: region %s flops %d srams %d min %.1f max %.1f" $region \
-        [dict get $entry flop] [dict get $entry sram] [dict get $entry min] [dict get $entry max]]
 }
 puts "clock: done"
