@@ -48,7 +48,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults equivalence picture \
+.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     check-floorplan flow-checks clean
 
 all: place
@@ -124,20 +124,17 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINISH_SOURCES)
 	$(ORFS) do-gds
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own, so that no
-# corner's delays leak into another's model.
+# The views are taken from the routed layout and the sign-off run on it, so
+# they are built after the sign-off. VIEW_RUN names that run, and
+# VIEW_LAYOUT_COMMIT the commit of its layout when that is not this checkout.
 VIEW_DIR := $(BUILD_DIR)/views
-VIEW_CORNERS := SS TT FF
+VIEW_RUN ?=
+VIEW_LAYOUT_COMMIT ?=
 
 views: $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(VIEW_DIR)
-	@for corner in $(VIEW_CORNERS); do \
-	    echo "views: corner $$corner"; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEW_DIR) \
-	    VIEW_SDC=$(FUNC_SDC) VIEW_READ_LAYOUT=scripts/read_layout.tcl \
-	        $(PNR) scripts/write_views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
-	    grep '^views:' $(VIEW_DIR)/views_$$corner.log; \
-	done
+	@BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_DIR=$(SIGNOFF_DIR) VIEW_DIR=$(VIEW_DIR) \
+	VIEW_WORK=$(BUILD_DIR)/views_work PLATFORM_DIR=$(PLATFORM_DIR) PNR="$(PNR)" \
+	VIEW_RUN="$(VIEW_RUN)" VIEW_LAYOUT_COMMIT="$(VIEW_LAYOUT_COMMIT)" bash scripts/views.sh
 
 # Flow checks
 # The flow through global placement fails on an unconstrained endpoint, a
@@ -255,6 +252,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
@@ -265,6 +263,11 @@ own-checks: $(FLOW_RESULTS)/6_final.gds
 # The own checks, each on a broken input, must fail
 own-check-faults: $(FLOW_RESULTS)/6_final.gds
 	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PNR="$(PNR)" SIM="$(SIM)" bash tests/run_own_check_faults.sh
+
+# The hand-off scripts, each on a broken input, must fail
+handoff-faults: $(FLOW_RESULTS)/6_final.gds
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_DIR=$(SIGNOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PNR="$(PNR)" bash tests/run_handoff_faults.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(EQUIV_DIR)

@@ -1,0 +1,2 @@
+# Take the ir check out of the sign-off report
+s/^  "ir": {/  "ir_not_run": {/
