@@ -29,7 +29,7 @@ export PNR
 commit=$(git rev-parse --short HEAD 2>/dev/null) || fail "not in a git checkout"
 [ -z "$(git status --porcelain --untracked-files=no)" ] || commit=$commit-dirty
 layout_commit=${layout_commit:-$commit}
-run_name=${run:-the run in $build}
+run_name="run ${run:-in $build}"
 echo "views: layout of $run_name (commit $layout_commit), views by commit $commit"
 
 # Check every input before writing anything
