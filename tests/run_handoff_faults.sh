@@ -105,6 +105,20 @@ manifest=(python3 scripts/view_manifest.py --origins "$work/origins.tsv" --commi
 # Views
 run_clean views "${views[@]}" SIGNOFF_DIR="$signoff" VIEW_DIR="$work/views" VIEW_WORK="$work/views_work" \
     bash scripts/views.sh
+
+# Integration note tables, from the unbroken views
+cp doc/integration.rst "$work/doc_clean.rst"
+sed -f "$cases/doc_without_ports.sed" doc/integration.rst > "$work/doc_without_ports.rst"
+cmp -s doc/integration.rst "$work/doc_without_ports.rst" && stop "doc_without_ports changes nothing"
+mkdir -p "$work/model_without_setup"
+cp "$work/views/clock_report.json" "$work/views/ir_result.json" "$work/model_without_setup/" \
+    || stop "the unbroken views lack their reports"
+sed -f "$cases/model_without_setup.sed" "$work/views/tabor_bfu_SS.lib" > "$work/model_without_setup/tabor_bfu_SS.lib"
+run_clean tables python3 scripts/handoff_tables.py --views "$work/views" --doc "$work/doc_clean.rst"
+run_case tables_doc_without_ports tables "needs exactly one '.. ports: begin'" \
+    python3 scripts/handoff_tables.py --views "$work/views" --doc "$work/doc_without_ports.rst"
+run_case tables_model_without_setup tables "the model has no setup or hold arc from clk_core on ing_* inputs" \
+    python3 scripts/handoff_tables.py --views "$work/model_without_setup" --doc "$work/doc_clean.rst"
 rm -rf "$work/views"
 run_case views_missing_layout views "missing input $work/empty/6_final.odb" \
     "${views[@]}" FLOW_RESULTS="$work/empty" SIGNOFF_DIR="$signoff" VIEW_DIR="$work/views_missing" \
