@@ -10,13 +10,66 @@ needed inside it. The behaviour at the ports and registers is specified in
 the Tabor-BFU interface, and the structure, floorplan and budgets in the
 Tabor-BFU specification.
 
+The views are those of run R4, the routed layout of commit f563ffa, which
+the whole sign-off passed (SIGNOFF PASS) in both modes at SS, TT and FF.
+You do not need the RTL to integrate the block. Everything below is read
+from the views or from the sign-off of that run.
+
 Outline
 -------
 
 The die is a rectangle about 1.2 high for 1 wide, frozen with the RTL at
 227.880 x 272.700 um. The core is 223.560 x 268.380 um, 2.16 um inside the
 die on each side, which the frozen netlist fills to 47% at the floorplan
-(Tabor-BFU specification, sections Outline and RTL freeze).
+(Tabor-BFU specification, sections Outline and RTL freeze). Coordinates in
+these notes count from the lower-left corner of the die.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed database into one folder,
+``build/views``. It needs the sign-off run on the same layout, so
+``make signoff`` runs it last. The views are built and never committed.
+``MANIFEST.txt`` in the folder lists each file with its size, SHA-256, the
+commit that wrote the views, the run and commit of the layout, and the
+verdict of that run's sign-off. ``make views`` refuses a layout whose DEF or
+GDS is not the one that the sign-off report names.
+
+======================  ==============================================================
+File                    Contents
+======================  ==============================================================
+``tabor_bfu.gds``       merged GDS, with the standard cells and the SRAM macros' GDS
+``tabor_bfu.lef``       abstract, with pins and the occupied layers as obstructions
+``tabor_bfu_SS.lib``    timing model at SS, and ``_TT`` and ``_FF`` alike
+``tabor_bfu_lvs.v``     netlist with every cell, taps, end caps, fill and decap included,
+                        and the VDD and VSS connections, for LVS
+``tabor_bfu.v``         netlist with the logic cells and SRAMs only, without supplies,
+                        for simulation
+``tabor_bfu.spef``      parasitics of the routed layout, for every corner
+``parasitics.txt``      which extraction the SPEF is and which RC each corner uses
+``tabor_bfu_func.sdc``  func mode constraints as signed off, and ``_shift`` for shift
+``tabor_bfu.odb``       routed database
+``tabor_bfu.def``       routed DEF
+``clock_report.rst``    clock trees at SS and FF (section Figures)
+``ir_result.rst``       static IR drop, an estimate, with its map ``ir_result.png``
+``worst_paths.rst``     three worst setup and hold paths of each clock, mode and corner
+======================  ==============================================================
+
+Each timing model is written in a session of its own, with the libraries of
+that corner alone, because a session with several corners gives the fast
+model the slow clock-to-output and hides hold at the chip level. The models
+are written from the func constraints with the ``set_driving_cell`` lines
+removed, so that the chip's own drivers are not counted twice, and with the
+routed parasitics read before the constraints. The model writer leaves out
+exceptions given with ``-through`` or ``-to``, so the model can be tighter
+than the block on those paths. There is no model for shift mode, whose
+budgets are given below.
+
+ASAP7 has one set of RC rules, so SS, TT and FF use the same parasitics. The
+SPEF handed over is the one that the sign-off extracted from the routed
+layout and timed every corner with. The flow's own ``6_final.spef`` is not
+handed over. In run R4 it held 231.5 pF of wire capacitance against the
+sign-off's 213.9 pF, and nothing in the sign-off read it.
 
 Ports by edge
 -------------
@@ -49,27 +102,49 @@ south, sides    32     scan_in[i] and scan_out[i] in pairs, chains 0 to 7 west o
                        middle
 ==============  =====  ==========================================================
 
-The block has 2,135 pins in all. The clock and reset pins are at the middle
-of the south edge because the DPU clock spine arrives there.
+The block has 2,135 signal pins, and VDD and VSS on the M9 straps. The clock
+and reset pins are at the middle of the south edge because the DPU clock
+spine arrives there.
 
 Clocks
 ------
 
 The block takes four clocks, whose periods and uncertainties are given in
 the Tabor-BFU specification, section Clocks. clk_pcie (1.0 GHz) and clk_reg
-(200 MHz) need no phase or frequency relation to clk_core (1.2 GHz). Every
-crossing between them is synchronized inside the block and bounded by
-set_max_delay of one clk_core period (833 ps). scan_clk (100 MHz) runs only
-in shift mode, where scan_mode selects it at all three clock roots.
+(200 MHz) need no phase or frequency relation to clk_core (1.2 GHz).
+scan_clk (100 MHz) runs only in shift mode, where scan_mode selects it at
+all three clock roots.
 
-The clk_core tree has an insertion delay of at most 350 ps and a skew of
-at most 80 ps over every sink, SRAM clock pins included. These figures
-matter to the chip, because the port budgets below count from the mean clock
-arrival at the registers of the block, which is the arrival at the pin plus
-the insertion delay. ``make own-checks`` writes the clock report, with the
-arrival at each regional gate and the insertion and skew of each region at
-SS and FF, to ``build/own_checks/clock_report.rst``. The figures of the
-latest run are in the README.
+clk_core runs from its pin through the scan clock mux and three buffers of a
+placed trunk to a hub beside the macro block. Six regional clock gates
+(ingress, buffer and four hosts) and one ungated branch start at the hub.
+clk_pcie and clk_reg have their own trees from their pins. The clk_core tree
+has an insertion delay of at most 350 ps and a skew of at most 80 ps over
+every sink, SRAM clock pins included. These figures matter to the chip,
+because the port budgets below count from the mean clock arrival at the
+registers of the block, which is the arrival at the pin plus the mean
+insertion delay. The measured trees are in the section Figures.
+
+Every crossing between the clocks is synchronized inside the block and
+bounded by set_max_delay of one clk_core period (833 ps), without clock
+latency and without a hold check:
+
+=========================  ===========================  ======================================
+Crossing                   Scheme                       Registers
+=========================  ===========================  ======================================
+clk_pcie to clk_core, and  asynchronous FIFO per host,  ``u_creditH`` pointers ``write_gray``
+back                       8 entries, Gray pointers     and ``read_gray``, two-flop
+                           through two-flop             synchronizers, FIFO words read only
+                           synchronizers                once the write pointer shows them
+clk_reg to clk_core, and   four-phase request and       ``u_regs.request_level`` and
+back                       acknowledge, address, data   ``ack_level`` through two-flop
+                           and read data held           synchronizers
+resets into each domain    two-flop synchronizer per    ``rst_core_n``, ``rst_pcie_n``,
+                           domain                       ``rst_reg_n``
+=========================  ===========================  ======================================
+
+The only other path between clocks is the lock-up latch of scan chain 15,
+from clk_reg to clk_pcie, which is used in shift mode only.
 
 Resets
 ------
@@ -115,30 +190,70 @@ minimum delay of every port is 0 ps against the same reference, so data may
 change as soon as the clock reaches the registers of the block, and the
 block meets hold from there.
 
-====================  =========  =======  =======  ====================================
-Interface             Clock      Input    Output   Time left inside the block
-====================  =========  =======  =======  ====================================
-ingress               clk_core   375 ps   375 ps   808 - 375 = 433 ps, first register
-                                                   beside the pin
-DMA write stream      clk_core   415 ps   415 ps   808 - 415 = 393 ps, last register
-                                                   beside the pin
-credit stream         clk_pcie   500 ps   500 ps   1000 - 30 - 500 = 470 ps
-register port         clk_reg    2.0 ns   2.0 ns   5000 - 150 - 2000 = 2,850 ps
-all ports, shift      scan_clk   3.0 ns   3.0 ns   10000 - 300 - 3000 = 6,700 ps
-====================  =========  =======  =======  ====================================
+====================  =========  ====  =======  =======  ====================================
+Interface             Clock      Mode  Input    Output   Time left inside the block
+====================  =========  ====  =======  =======  ====================================
+ingress               clk_core   func  375 ps   375 ps   808 - 375 = 433 ps, first register
+                                                         beside the pin
+DMA write stream      clk_core   func  415 ps   415 ps   808 - 415 = 393 ps, last register
+                                                         beside the pin
+credit stream         clk_pcie   func  500 ps   500 ps   1000 - 30 - 500 = 470 ps
+register port         clk_reg    func  2.0 ns   2.0 ns   5000 - 150 - 2000 = 2,850 ps
+scan outputs          clk_core,  func           100 ps   nominal, nothing samples them
+                      clk_pcie
+every port            scan_clk   shift 3.0 ns   3.0 ns   10000 - 300 - 3000 = 6,700 ps
+====================  =========  ====  =======  =======  ====================================
 
 The output budgets of ing_tready and crdH_tready are a choice of this
 design, because the requirements give budgets for their inputs only. The DMA
 write queues are dual-clock and across the channel, hence the large external
-delay on that interface. The clock and reset pins have no port budget. The
-reset pins are bounded by set_max_delay of 833 ps instead.
+delay on that interface. In func mode every scan output shows the last
+flip-flop of its chain, and chain 15 ends on clk_pcie. The clock and reset
+pins have no port budget. The reset pins are bounded by set_max_delay of
+833 ps instead.
+
+The SS timing model states the same ports against the clock pin. The table
+below sets its figures beside the budgets, at 20 ps of clock and data slew
+and a 10 fF load. For an input, the latest arrival after the clock edge at
+the pin is the mean clock arrival plus the input delay by the budget, and
+the period less the model's worst setup by the model. For an output, the
+budget asks for data by the period plus the mean clock arrival less the
+output delay, and the model states its latest clock-to-output. The model's
+setup times carry the clock uncertainty of the constraints but not their
+OCV derates, so on inputs it is looser than the sign-off. Where the two
+disagree the budget holds, because the sign-off timed the block against it.
+
+.. ports: begin
+
+.. Written by scripts/handoff_tables.py from the views of run R4.
+
+These figures come from the views of run R4, commit f563ffa.
+
+=================  ===  ====  ========  ======  ================  ===========  ===============  ======================
+Interface          Dir  Pins  Clock     Budget  Latest by budget  Model setup  Latest by model  Model hold or earliest
+=================  ===  ====  ========  ======  ================  ===========  ===============  ======================
+ingress            in   578   clk_core  375     703               -35          868              hold 274
+ingress            out  1     clk_core  375     786                            520              earliest 498
+DMA write streams  in   4     clk_core  415     743               17           816              hold 231
+DMA write streams  out  1164  clk_core  415     746                            606              earliest 447
+credit streams     in   260   clk_pcie  500     732               141          859              hold 153
+credit streams     out  4     clk_pcie  500     732                            498              earliest 381
+register port      in   50    clk_reg   2000    2210              197          4803             hold 121
+register port      out  33    clk_reg   2000    3210                           514              earliest 446
+scan outputs       out  16    clk_core  100     1061                           597              earliest 501
+=================  ===  ====  ========  ======  ================  ===========  ===============  ======================
+
+.. ports: end
+
+Times in the table are in ps. The input pin counts leave out the clock,
+reset and scan pins, whose ports have no budget in func mode.
 
 Constraints
 -----------
 
-Each mode has its own SDC file, ``constraints/tabor_bfu_func.sdc`` for
-functional mode and ``constraints/tabor_bfu_shift.sdc`` for scan shift. The
-functional constraints contain:
+Each mode has its own SDC file, ``tabor_bfu_func.sdc`` for functional mode
+and ``tabor_bfu_shift.sdc`` for scan shift, as signed off. The functional
+constraints contain:
 
 * clk_core, clk_pcie and clk_reg on their pins, at 833, 1,000 and 5,000 ps,
   with a setup uncertainty of 3% of the period and a hold uncertainty of
@@ -150,7 +265,8 @@ functional constraints contain:
   its clock,
 * set_max_delay of 833 ps, without clock latency and without a hold check,
   from the three reset pins and in each direction between clk_pcie and
-  clk_core and between clk_reg and clk_core.
+  clk_core and between clk_reg and clk_core, and from clk_reg to clk_pcie
+  for the lock-up latch.
 
 The shift constraints define scan_clk at 10,000 ps with a setup uncertainty
 of 300 ps, hold scan_mode and scan_en at 1, and time every port at 3.0 ns in
@@ -160,9 +276,12 @@ exception in both files has its reason written beside it.
 Both files set propagated clocks once the clock tree is built, which a flow
 tells them through the Tcl variable ``clock_tree_built``. They take the mean
 clock arrival from the SDC procedures that the sign-off command provides,
-which they source. Before the clock tree is built the reference is the clock
-itself, and after it a reference pin is added at each corner. A chip flow
-without those procedures must put its own reference in their place.
+which they source from ``/opt/signoff/sdc.tcl``. Before the clock tree is
+built the reference is the clock itself, and after it a reference pin is
+added at each corner. Read the SPEF before the SDC, because the reference
+pin is picked by its clock arrival. A chip flow without those procedures
+must put its own reference in their place, such as the mean arrival of the
+section Figures.
 
 Supply and power grid
 ---------------------
@@ -176,67 +295,164 @@ Tabor-BFU specification, section Power grid and IR analysis.
 Static IR drop inside the block is at most 2% of 0.7 V, 14 mV per rail, at
 the typical corner, measured from the M9 pins. The drop of the chip grid
 and bumps up to those pins adds to it, so the chip must budget its own share
-apart from the block's 14 mV. The analysis of the block feeds each rail at
-points that model the DPU bumps, on a 50 um grid for each rail, with the VDD
-and VSS grids offset by 25 um. It assumes 3 mW for each SRAM macro, 24 mW
-for the eight, because the macro models carry no power data. The IR result
-is therefore an estimate.
+apart from the block's 14 mV. The analysis of the block feeds each rail only
+at points that model the DPU bumps, on a 50 um grid for each rail with the
+VSS grid offset by 25 um in x, each on the nearest M9 strap of its rail:
+
+======  ================================  ================================  ======
+Rail    x (um)                            y (um)                            Points
+======  ================================  ================================  ======
+VDD     10.26, 64.26, 118.26, 161.46,     27.16, 77.16, 127.16, 177.16,     25
+        215.46                            227.16
+VSS     37.26, 91.26, 134.46, 188.46      27.16, 77.16, 127.16, 177.16,     20
+                                          227.16
+======  ================================  ================================  ======
+
+The power that the drop rests on comes from the sign-off's power check on
+the testbench's sustained workload run on the routed netlist, at the
+typical corner. The SRAM macros are fakeram models without measured power,
+so each macro is assumed to draw 3 mW on top of what its model states. The
+IR result is therefore an estimate. Its figures are in the section Figures,
+and ``runs/ir-map.png`` shows the drop of run R4 across the die, VDD on the
+left and VSS on the right, drawn by ``scripts/ir_result.py`` from the
+terminal voltages of the sign-off's IR check. It is coloured from no drop
+(blue) to the 14 mV limit (red), white squares are the supply points and
+the magenta cross is the worst terminal.
 
 Scan
 ----
 
-The block is planned with 16 scan chains, stitched by location after a
-first global placement. clk_core has 15 of them. The sixteenth is on
-clk_pcie and also carries the clk_reg flip-flops behind a lock-up latch.
-Every flip-flop is already a scan cell with its SE pin on scan_en, but the
-chains are not stitched yet. Until they are, each SI pin is tied to the
-output of its own flip-flop, and scan_out[15:0] is driven low.
+The block has 16 scan chains of SDFH flip-flops, stitched by location. Each
+chain stays in one clock domain, and all run on scan_clk in shift mode. The
+SDFH cells drive QN only, so each flip-flop inverts, and a chain's output is
+inverted or in phase with its input as its length is odd or even.
+
+=========  =======  ===========================================  ============
+Chains     Clock    Length                                       Output
+=========  =======  ===========================================  ============
+0 to 14    clk_core 1,557 flip-flops, 1,558 on chains 3 and 11   inverted, in
+                                                                 phase on 3
+                                                                 and 11
+15         clk_reg, 66 clk_reg flip-flops, the lock-up latch     in phase
+           clk_pcie ``scan_lockup_15`` (DLLx1, open while
+                    clk_reg is low), then 624 clk_pcie
+                    flip-flops
+=========  =======  ===========================================  ============
 
 =============  =========  ==================================================
 Port           Direction  Use
 =============  =========  ==================================================
 scan_mode      in         1 in shift mode, where it selects scan_clk at every
-                          clock root, 0 in functional mode
+                          clock root and opens every regional clock gate, 0
+                          in functional mode
 scan_en        in         1 in shift mode, 0 in functional mode
 scan_in[i]     in         input of chain i
 scan_out[i]    out        output of chain i
 scan_clk       in         shift clock, 100 MHz
 =============  =========  ==================================================
 
-Hand-off views
---------------
+In shift mode you hold scan_mode and scan_en high and clock scan_clk, which
+the block's three clock roots all take. A shift through every chain is
+simulated on the routed netlist by ``make own-checks``. The chain order of
+each flip-flop is in ``scan_chains.tsv`` of the flow's results.
 
-The paths are below ``build/flow/results/asap7/tabor_bfu/base/`` unless
-given.
-
-==============================  ========================  ================================
-View                            Made by                   File
-==============================  ========================  ================================
-RTL and testbench               the repository            ``rtl/``, ``tb/``, frozen RTL
-constraints for func and shift  the repository            ``constraints/``
-synthesized netlist             ``make synth``            ``build/synth/tabor_bfu.v``
-routed database and DEF         ``make gds``              ``6_final.odb``, ``6_final.def``
-final netlist                   ``make gds``              ``6_final.v``
-GDS                             ``make gds``              ``6_final.gds``
-SPEF, typical extraction        ``make gds``              ``6_final.spef``
-constraints as the flow ends    ``make gds``              ``6_final.sdc``
-clock report                    ``make own-checks``       ``build/own_checks/clock_report.rst``
-IR result                       ``make signoff``          the sign-off's ``ir`` report
-LEF abstract                    ``make views``            ``build/views/tabor_bfu.lef``
-Liberty timing views            ``make views``            ``build/views/tabor_bfu_SS.lib``
-                                                          and ``_TT``, ``_FF``
-==============================  ========================  ================================
-
-Each timing model is written in a session of its own corner, from the func
-constraints without their port driving cells, so that the chip's own
-drivers are not counted twice. All three read the one SPEF of the flow's
-extraction, so they share its wire parasitics, where the sign-off extracts
-each corner on its own. The model
-writer leaves out exceptions given with ``-through`` or ``-to``, so the
-model can be tighter than the block on those paths.
-
-What is not done
+SRAM timing view
 ----------------
 
-The block is not signed off. The open items, each with its figure, are
-listed in ``signoff/pending`` and in the README.
+The eight fakeram7_64x256 macros have a Liberty view at the typical corner
+only, which the sign-off reads at every corner with a 10% derate, twice that
+of the cells. Every path that starts or ends at an SRAM pin therefore rests
+on an estimate, and so do the block's timing models where such a path
+reaches a port. No SRAM pin lies on a port path of this block: every SRAM
+input is launched and every output captured by a register inside the
+block.
+
+Figures
+-------
+
+The figures below come from the views of the run named in them. The clock
+figures are rising-edge arrivals from the clock pin without OCV derates,
+from ``clock_report.rst``. Insertion is the latest arrival, skew the latest
+less the earliest over every sink, and the mean arrival is the reference of
+the port budgets.
+
+.. figures: begin
+
+.. Written by scripts/handoff_tables.py from the views of run R4.
+
+These figures come from the views of run R4, commit f563ffa.
+
+==============================  =================================================  =============
+Figure                          Value                                              Limit
+==============================  =================================================  =============
+clk_core trunk, pin to hub      120.9 ps at SS, 74.6 ps at FF                      100 ps budget
+clk_core gate arrival spread    0.4 ps at SS, 0.5 ps at FF                         20 ps
+clk_core insertion delay        344.9 ps at SS, 207.9 ps at FF                     350 ps
+clk_core skew, every sink       32.1 ps at SS, 23.1 ps at FF                       80 ps
+clk_core mean arrival           327.5 ps at SS, 195.8 ps at FF
+SRAM clock pins, latest         338.1 ps at SS, 203.6 ps at FF
+clk_pcie insertion, skew        235.7 and 7.5 ps at SS, 151.4 and 6.5 ps at FF
+clk_reg insertion, skew         219.8 and 20.7 ps at SS, 141.5 and 15.3 ps at FF
+scan_clk insertion, skew        372.4 and 146.1 ps at SS, 222.6 and 81.7 ps at FF
+clk_core tree in the SS model   295.7 to 360.4 ps, minimum period 795.3 ps
+static IR drop, VDD (estimate)  11.9 mV (1.71%) at (79.8, 55.7) um                 14 mV
+static IR drop, VSS (estimate)  11.0 mV (1.57%) at (22.5, 109.1) um                14 mV
+power for the IR analysis       76.6 mW at TT, SRAMs 38.2 mW (8 x 3 mW assumed)
+==============================  =================================================  =============
+
+.. figures: end
+
+The clk_core trunk takes more than its 100 ps share of the insertion budget
+of the Tabor-BFU specification, section Clock budget. The regional trees and
+the margin of that budget absorb it, and the insertion delay stays within
+its limit at both corners.
+
+The worst paths of each clock, mode and corner are in ``worst_paths.rst``.
+They are timed by the router's timer with the same constraints and
+parasitics, so their slacks can differ from the sign-off's by a few ps
+(29.1 ps against 35.4 ps for the worst setup path at SS in run R4, both
+from dma2_tready). The sign-off's slacks are the binding ones.
+
+What is not signed off
+----------------------
+
+The sign-off passed on run R4, and these parts stand outside it or rest on
+an estimate:
+
+* SRAM timing and power rest on the typical-only view and the assumed 3 mW,
+  so the SRAM paths and the IR result are estimates.
+* ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS
+  to the cells' pins and extracted no devices, with the SRAMs taken as
+  their LEF pins.
+* The rule deck ran on 129 of the die's 644 windows, and ASAP7 has no
+  antenna rules.
+* The crossing check is structural. Gray coding and the stability of held
+  data are covered by the testbench, not by the sign-off.
+* The timing models, the LEF abstract and both netlists are written from
+  the signed-off database but are not themselves checked by the sign-off.
+  The timing models have no shift mode.
+* The layout holds 123,513 placed instances against the plan's 50,000. The
+  Tabor-BFU specification, section Outline, gives the causes.
+
+Rebuilding
+----------
+
+``make signoff`` rebuilds the layout from a clean checkout, runs the whole
+sign-off, the own checks and the equivalence check, and then writes the
+views. On a layout and sign-off run that already exist, ``make views``
+writes them alone, for example::
+
+    make views FLOW_RESULTS=RUN/flow/results/asap7/tabor_bfu/base \
+        SIGNOFF_DIR=RUN/signoff/full VIEW_RUN=R4 VIEW_LAYOUT_COMMIT=f563ffa \
+        -o RUN/flow/results/asap7/tabor_bfu/base/6_final.gds
+
+``VIEW_RUN`` and ``VIEW_LAYOUT_COMMIT`` name the run and the commit of its
+layout in every report and in the manifest, and ``-o`` keeps make from
+rebuilding the layout. To refresh the two tables of these notes from a new
+views folder, run::
+
+    python3 scripts/handoff_tables.py --views build/views
+
+and copy the views' ``ir_result.png`` to ``runs/ir-map.png``.
+``make handoff-faults`` runs each hand-off script on a broken input, which
+must fail.
