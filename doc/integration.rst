@@ -190,19 +190,19 @@ minimum delay of every port is 0 ps against the same reference, so data may
 change as soon as the clock reaches the registers of the block, and the
 block meets hold from there.
 
-====================  =========  ====  =======  =======  ====================================
-Interface             Clock      Mode  Input    Output   Time left inside the block
-====================  =========  ====  =======  =======  ====================================
-ingress               clk_core   func  375 ps   375 ps   808 - 375 = 433 ps, first register
-                                                         beside the pin
-DMA write stream      clk_core   func  415 ps   415 ps   808 - 415 = 393 ps, last register
-                                                         beside the pin
-credit stream         clk_pcie   func  500 ps   500 ps   1000 - 30 - 500 = 470 ps
-register port         clk_reg    func  2.0 ns   2.0 ns   5000 - 150 - 2000 = 2,850 ps
-scan outputs          clk_core,  func           100 ps   nominal, nothing samples them
+====================  =========  =====  =======  =======  ====================================
+Interface             Clock      Mode   Input    Output   Time left inside the block
+====================  =========  =====  =======  =======  ====================================
+ingress               clk_core   func   375 ps   375 ps   808 - 375 = 433 ps, first register
+                                                          beside the pin
+DMA write stream      clk_core   func   415 ps   415 ps   808 - 415 = 393 ps, last register
+                                                          beside the pin
+credit stream         clk_pcie   func   500 ps   500 ps   1000 - 30 - 500 = 470 ps
+register port         clk_reg    func   2.0 ns   2.0 ns   5000 - 150 - 2000 = 2,850 ps
+scan outputs          clk_core,  func            100 ps   nominal, nothing samples them
                       clk_pcie
-every port            scan_clk   shift 3.0 ns   3.0 ns   10000 - 300 - 3000 = 6,700 ps
-====================  =========  ====  =======  =======  ====================================
+every port            scan_clk   shift  3.0 ns   3.0 ns   10000 - 300 - 3000 = 6,700 ps
+====================  =========  =====  =======  =======  ====================================
 
 The output budgets of ing_tready and crdH_tready are a choice of this
 design, because the requirements give budgets for their inputs only. The DMA
@@ -327,17 +327,17 @@ chain stays in one clock domain, and all run on scan_clk in shift mode. The
 SDFH cells drive QN only, so each flip-flop inverts, and a chain's output is
 inverted or in phase with its input as its length is odd or even.
 
-=========  =======  ===========================================  ============
-Chains     Clock    Length                                       Output
-=========  =======  ===========================================  ============
-0 to 14    clk_core 1,557 flip-flops, 1,558 on chains 3 and 11   inverted, in
-                                                                 phase on 3
-                                                                 and 11
-15         clk_reg, 66 clk_reg flip-flops, the lock-up latch     in phase
-           clk_pcie ``scan_lockup_15`` (DLLx1, open while
-                    clk_reg is low), then 624 clk_pcie
-                    flip-flops
-=========  =======  ===========================================  ============
+=========  ========  ===========================================  ============
+Chains     Clock     Length                                       Output
+=========  ========  ===========================================  ============
+0 to 14    clk_core  1,557 flip-flops, 1,558 on chains 3 and 11   inverted, in
+                                                                  phase on 3
+                                                                  and 11
+15         clk_reg,  66 clk_reg flip-flops, the lock-up latch     in phase
+           clk_pcie  ``scan_lockup_15`` (DLLx1, open while
+                     clk_reg is low), then 624 clk_pcie
+                     flip-flops
+=========  ========  ===========================================  ============
 
 =============  =========  ==================================================
 Port           Direction  Use
