@@ -5,10 +5,11 @@ import argparse
 import json
 import os
 import re
-import shlex
-import subprocess
 import sys
 from pathlib import Path
+
+from layout_session import (SessionError, add_session_options, checkout_commit, run_label, run_script,
+                            session_folder)
 
 GATE_SPREAD_PS = 20.0
 INSERTION_PS = 350.0
@@ -47,30 +48,22 @@ class ReportError(Exception):
 
 # Run the arrival script for one mode at one corner
 def run_session(args, mode, corner, work):
-    command = shlex.split(os.environ.get("PNR", ""))
-    if not command:
-        raise ReportError("PNR is not set to the layout tool's command")
     sdc = args.sdc if mode == "func" else args.shift_sdc
-    env = dict(os.environ)
-    env.update({
-        "PLATFORM_DIR": args.platform,
-        "CLOCK_CORNER": corner,
-        "CLOCK_DB": str(Path(args.db).resolve()),
-        "CLOCK_SDC": str(Path(sdc).resolve()),
-        "CLOCK_SPEF": str(Path(args.spef).resolve()) if args.spef else "",
-        "CLOCK_NAMES": " ".join(MODES[mode]),
-        "CLOCK_SINKS": str(work / f"sinks_{mode}_{corner}.txt"),
-    })
-    script = Path(__file__).with_name("clock_report.tcl")
     log = work / f"clock_{mode}_{corner}.log"
     print(f"clock report: {mode} mode at {corner}, log {log}", flush=True)
     try:
-        result = subprocess.run(command + [str(script)], env=env, stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        raise ReportError(f"{mode} {corner}: no result within {args.timeout} s")
-    log.write_text(result.stdout)
-    return parse(result.stdout, f"{mode} {corner}", corner, MODES[mode], result.returncode)
+        text, returncode = run_script(Path(__file__).with_name("clock_report.tcl"), {
+            "PLATFORM_DIR": args.platform,
+            "CLOCK_CORNER": corner,
+            "CLOCK_DB": str(Path(args.db).resolve()),
+            "CLOCK_SDC": str(Path(sdc).resolve()),
+            "CLOCK_SPEF": str(Path(args.spef).resolve()) if args.spef else "",
+            "CLOCK_NAMES": " ".join(MODES[mode]),
+            "CLOCK_SINKS": str(work / f"sinks_{mode}_{corner}.txt"),
+        }, log, args.timeout)
+    except SessionError as error:
+        raise ReportError(f"{mode} {corner}: {error}")
+    return parse(text, f"{mode} {corner}", corner, MODES[mode], returncode)
 
 
 def parse(text, label, corner, clocks, returncode):
@@ -298,37 +291,17 @@ def newest_database(results):
     raise ReportError(f"no database after the clock tree in {results}")
 
 
-# Name the commit of the scripts, marked when the checkout has changes
-def script_commit():
-    here = Path(__file__).resolve().parent
-    try:
-        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=here, text=True,
-                                stdout=subprocess.PIPE, stderr=subprocess.DEVNULL, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=here, text=True,
-                               stdout=subprocess.PIPE, stderr=subprocess.DEVNULL, check=True).stdout.strip()
-    except (OSError, subprocess.CalledProcessError):
-        return "unknown"
-    return commit + ("-dirty" if dirty else "")
-
-
 def main():
     build = os.environ.get("BUILD_DIR", "build")
     parser = argparse.ArgumentParser(description="clock tree report at SS and FF")
     parser.add_argument("--db", help="database or DEF after the clock tree (default: the newest of the flow)")
     parser.add_argument("--spef", help="parasitics of the routed layout")
-    parser.add_argument("--sdc", default="constraints/tabor_bfu_func.sdc", help="func mode constraints")
-    parser.add_argument("--shift-sdc", default="constraints/tabor_bfu_shift.sdc", help="shift mode constraints")
-    parser.add_argument("--platform", default=os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
-    parser.add_argument("--run", default="", help="name of the run that made the layout")
-    parser.add_argument("--layout-commit", default="", help="commit that the layout was built from")
     parser.add_argument("--out", default=os.path.join(build, "reports", "clock_report.rst"))
-    parser.add_argument("--work", help="folder for the session logs (default: beside the report)")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds per session")
+    add_session_options(parser)
     args = parser.parse_args()
 
     out = Path(args.out)
-    work = Path(args.work) if args.work else out.parent / (out.stem + "_sessions")
+    work = session_folder(args)
     try:
         if not args.db:
             args.db, args.spef = newest_database(
@@ -343,10 +316,8 @@ def main():
             for corner in CORNERS:
                 sessions.append(run_session(args, mode, corner, work))
                 results[corner].update(sessions[-1]["clocks"])
-        commit = script_commit()
-        run = args.run or "an unnamed run"
-        layout = f" of commit {args.layout_commit}" if args.layout_commit else ""
-        run_line = f"Layout of {run}{layout}, reported by commit {commit}."
+        commit = checkout_commit()
+        run_line = f"Layout of {run_label(args.run, args.layout_commit)}, reported by commit {commit}."
         lines, misses, summaries = build_report(results, sessions[0], run_line)
     except ReportError as error:
         print(f"clock report: FAIL {error}")

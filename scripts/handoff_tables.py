@@ -9,6 +9,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from layout_session import run_label
+
 # Interfaces of the port table, by the ports' name pattern in the sign-off settings
 INTERFACES = (
     ("ingress", "ing_*", "clk_core"),
@@ -273,10 +275,9 @@ def main():
         pins = read_model(views / "tabor_bfu_SS.lib")
         if "clk_core" not in pins:
             raise TableError("the model has no clk_core pin")
-        run = clocks.get("run") or "an unnamed run"
-        commit = clocks.get("layout_commit") or clocks.get("commit")
+        run = run_label(clocks.get("run"), clocks.get("layout_commit") or clocks.get("commit"))
         source = [f".. Written by {GENERATOR} from the views of {run}.", "",
-                  f"These figures come from the views of {run}, commit {commit}.", ""]
+                  f"These figures come from the views of {run}.", ""]
         figures = source + figure_table(clocks["clocks"], ir, pins)
         ports = source + port_table(pins, port_budgets(args.settings), clocks["clocks"])
         doc = Path(args.doc).read_text()

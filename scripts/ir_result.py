@@ -11,6 +11,8 @@ import tomllib
 import zlib
 from pathlib import Path
 
+from layout_session import run_label
+
 RAILS = ("VDD", "VSS")
 SRAM_CELL = "fakeram7_64x256"
 BIN_UM = 2.0
@@ -243,11 +245,10 @@ def main():
         return 1
 
     # Write the map
-    run = args.run or "an unnamed run"
-    layout = f" of commit {args.layout_commit}" if args.layout_commit else ""
+    layout = run_label(args.run, args.layout_commit)
     picture = out.with_suffix(".png")
     draw_map(picture, rails, die, limit_v, sources, {
-        "Title": f"Static IR drop of VDD (left) and VSS (right), {run}{layout}",
+        "Title": f"Static IR drop of VDD (left) and VSS (right), {layout}",
         "Software": "scripts/ir_result.py",
         "Comment": f"colour from 0 to {limit_v * 1e3:.0f} mV, white squares are supply points, "
                    "the magenta cross is the worst terminal",
@@ -260,7 +261,7 @@ def main():
         "Static IR drop",
         "==============",
         "",
-        f"Layout of {run}{layout}. This is an estimate, because the SRAM macros' power is",
+        f"Layout of {layout}. This is an estimate, because the SRAM macros' power is",
         f"assumed: each of the {srams} {SRAM_CELL} macros gets {macro_mw:g} mW on top of what its",
         "Liberty model states, and the model carries no measured power data.",
         "",

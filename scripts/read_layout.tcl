@@ -1,5 +1,14 @@
 # Layout and library loading for the own checks
 
+# Stop on the first input file that is missing
+proc require_inputs {files} {
+    foreach input $files {
+        if {![file isfile $input]} {
+            fail "missing input $input"
+        }
+    }
+}
+
 # Read the libraries of one corner
 # Every threshold voltage is read, so that a cell swapped by repair is still known.
 proc read_corner_libraries {platform corner} {

@@ -145,7 +145,7 @@ origin parasitics.txt "scripts/views.sh, from the sign-off report"
 # Report the clock trees
 echo "views: clock report"
 python3 scripts/clock_report.py --db "$results/6_final.odb" --spef "$spef" --platform "$PLATFORM_DIR" \
-    --run "$run_name" --layout-commit "$layout_commit" --work "$work/clock_report" \
+    --run "$run" --layout-commit "$layout_commit" --work "$work/clock_report" \
     --out "$out/clock_report.rst" > "$work/clock_report.log" 2>&1
 clock_status=$?
 grep -E '^clock report: (FAIL|miss|PASS|wrote)' "$work/clock_report.log"
@@ -156,7 +156,7 @@ origin clock_report.json "scripts/clock_report.py, the figures of clock_report.r
 
 # Report the static IR drop
 echo "views: IR result"
-python3 scripts/ir_result.py --signoff "$signoff" --run "$run_name" --layout-commit "$layout_commit" \
+python3 scripts/ir_result.py --signoff "$signoff" --run "$run" --layout-commit "$layout_commit" \
     --out "$out/ir_result.rst" > "$work/ir_result.log" 2>&1 || { tail -5 "$work/ir_result.log"; fail "no IR result"; }
 grep -E '^ir result:' "$work/ir_result.log"
 origin ir_result.rst "scripts/ir_result.py, from the sign-off's ir and power checks"
@@ -166,7 +166,7 @@ origin ir_result.json "scripts/ir_result.py, the figures of ir_result.rst"
 # Report the worst paths
 echo "views: worst paths"
 python3 scripts/worst_paths.py --db "$results/6_final.odb" --spef "$spef" --platform "$PLATFORM_DIR" \
-    --run "$run_name" --layout-commit "$layout_commit" --work "$work/worst_paths" \
+    --run "$run" --layout-commit "$layout_commit" --work "$work/worst_paths" \
     --out "$out/worst_paths.rst" > "$work/worst_paths.log" 2>&1 || { tail -5 "$work/worst_paths.log"; fail "no worst paths"; }
 grep -E '^worst paths:' "$work/worst_paths.log"
 origin worst_paths.rst "scripts/worst_paths.py on the routed layout and tabor_bfu.spef"

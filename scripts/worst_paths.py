@@ -2,12 +2,12 @@
 # Worst paths by clock, mode and corner
 
 import argparse
-import os
 import re
-import shlex
-import subprocess
 import sys
 from pathlib import Path
+
+from layout_session import (SessionError, add_session_options, checkout_commit, run_label, run_script,
+                            session_folder)
 
 CORNERS = ("SS", "FF")
 MODES = {"func": ("clk_core", "clk_pcie", "clk_reg"), "shift": ("scan_clk",)}
@@ -138,29 +138,21 @@ def summarize(label, lines, side):
 
 # Run the path script for one mode at one corner
 def run_session(args, mode, corner, work):
-    command = shlex.split(os.environ.get("PNR", ""))
-    if not command:
-        raise PathError("PNR is not set to the layout tool's command")
-    env = dict(os.environ)
-    env.update({
-        "PLATFORM_DIR": args.platform,
-        "PATHS_CORNER": corner,
-        "PATHS_MODE": mode,
-        "PATHS_DB": str(Path(args.db).resolve()),
-        "PATHS_SDC": str(Path(args.sdc if mode == "func" else args.shift_sdc).resolve()),
-        "PATHS_SPEF": str(Path(args.spef).resolve()),
-        "PATHS_COUNT": str(args.count),
-    })
-    script = Path(__file__).with_name("worst_paths.tcl")
     log = work / f"paths_{mode}_{corner}.log"
     print(f"worst paths: {mode} mode at {corner}, log {log}", flush=True)
     try:
-        result = subprocess.run(command + [str(script)], env=env, stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        raise PathError(f"{mode} {corner}: no result within {args.timeout} s")
-    log.write_text(result.stdout)
-    return parse(result.stdout, mode, corner, result.returncode)
+        text, returncode = run_script(Path(__file__).with_name("worst_paths.tcl"), {
+            "PLATFORM_DIR": args.platform,
+            "PATHS_CORNER": corner,
+            "PATHS_MODE": mode,
+            "PATHS_DB": str(Path(args.db).resolve()),
+            "PATHS_SDC": str(Path(args.sdc if mode == "func" else args.shift_sdc).resolve()),
+            "PATHS_SPEF": str(Path(args.spef).resolve()),
+            "PATHS_COUNT": str(args.count),
+        }, log, args.timeout)
+    except SessionError as error:
+        raise PathError(f"{mode} {corner}: {error}")
+    return parse(text, mode, corner, returncode)
 
 
 def parse(text, mode, corner, returncode):
@@ -244,36 +236,17 @@ def write_report(results, run_line, count):
     return lines
 
 
-def script_commit():
-    here = Path(__file__).resolve().parent
-    try:
-        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=here, text=True,
-                                stdout=subprocess.PIPE, stderr=subprocess.DEVNULL, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=here, text=True,
-                               stdout=subprocess.PIPE, stderr=subprocess.DEVNULL, check=True).stdout.strip()
-    except (OSError, subprocess.CalledProcessError):
-        return "unknown"
-    return commit + ("-dirty" if dirty else "")
-
-
 def main():
     parser = argparse.ArgumentParser(description="worst setup and hold paths by clock, mode and corner")
     parser.add_argument("--db", required=True, help="routed database")
     parser.add_argument("--spef", required=True, help="parasitics of the routed layout")
-    parser.add_argument("--sdc", default="constraints/tabor_bfu_func.sdc", help="func mode constraints")
-    parser.add_argument("--shift-sdc", default="constraints/tabor_bfu_shift.sdc", help="shift mode constraints")
-    parser.add_argument("--platform", default=os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--count", type=int, default=3, help="paths per clock and check")
-    parser.add_argument("--run", default="", help="name of the run that made the layout")
-    parser.add_argument("--layout-commit", default="", help="commit that the layout was built from")
     parser.add_argument("--out", required=True, help="report to write")
-    parser.add_argument("--work", help="folder for the session logs (default: beside the report)")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds per session")
+    add_session_options(parser)
     args = parser.parse_args()
 
     out = Path(args.out)
-    work = Path(args.work) if args.work else out.parent / (out.stem + "_sessions")
+    work = session_folder(args)
     try:
         for path in (args.db, args.spef, args.sdc, args.shift_sdc):
             if not Path(path).is_file():
@@ -297,9 +270,7 @@ def main():
                     worst = paths[0]
                     print(f"worst paths: {mode} {corner} {key[0]} {SIDES[key[1]]} {worst['slack']:.1f} ps "
                           f"to {worst['end']}", flush=True)
-        run = args.run or "an unnamed run"
-        layout = f" of commit {args.layout_commit}" if args.layout_commit else ""
-        run_line = f"Layout of {run}{layout}, reported by commit {script_commit()}."
+        run_line = f"Layout of {run_label(args.run, args.layout_commit)}, reported by commit {checkout_commit()}."
         lines = write_report(results, run_line, args.count)
     except PathError as error:
         print(f"worst paths: FAIL {error}")

@@ -12,13 +12,8 @@ proc fail {message} {
     exit 1
 }
 
-foreach input [list $database $spef $::env(PATHS_SDC)] {
-    if {![file isfile $input]} {
-        fail "missing input $input"
-    }
-}
-
 source [file join [file dirname [info script]] read_layout.tcl]
+require_inputs [list $database $spef $::env(PATHS_SDC)]
 read_corner_libraries $platform $corner
 read_layout $platform $database
 

@@ -12,13 +12,8 @@ proc fail {message} {
   exit 1
 }
 
-foreach input [list $database $spef $::env(VIEW_SDC)] {
-  if {![file isfile $input]} {
-    fail "missing input $input"
-  }
-}
-
 source $::env(VIEW_READ_LAYOUT)
+require_inputs [list $database $spef $::env(VIEW_SDC)]
 read_corner_libraries $platform $corner
 read_layout $platform $database
 puts "views: corner $corner, database [file tail $database]"
