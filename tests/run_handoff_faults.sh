@@ -8,53 +8,8 @@ results=${FLOW_RESULTS:-$build/flow/results/asap7/tabor_bfu/base}
 signoff=${SIGNOFF_DIR:-$build/signoff/full}
 cases=tests/cases/handoff_faults
 work=$build/handoff_faults
-limit=${OWN_TIMEOUT:-3600}
-export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
-rm -rf "$work"
-mkdir -p "$work"
-passed=0
-failed=0
-
-# Take the layout tool's command from the make include when it is not set
-if [ -z "${PNR:-}" ]; then
-    PNR=$(make -s --no-print-directory --eval 'print-%: ; @echo $($*)' print-PNR)
-fi
-export PNR
-
-stop() {
-    echo "handoff faults: FAIL $1"
-    echo "$passed passed, $((failed + 1)) failed"
-    exit 1
-}
-
-# Run one script on unbroken inputs, keeping its output for the cases
-run_clean() {
-    local name=$1
-    shift
-    echo "handoff faults: unbroken $name"
-    timeout "$limit" "$@" > "$work/clean_$name.out" 2>&1
-    echo "handoff faults: unbroken $name gave exit $?"
-}
-
-# Run one script on a broken input and expect it to fail with the message,
-# which the unbroken run must not give
-run_case() {
-    local name=$1 clean=$2 message=$3
-    shift 3
-    echo "handoff faults: $name"
-    timeout "$limit" "$@" > "$work/$name.out" 2>&1
-    local status=$?
-    if [ $status -ne 0 ] && grep -qF -- "$message" "$work/$name.out" \
-            && ! grep -qF -- "$message" "$work/clean_$clean.out"; then
-        grep -F -- "$message" "$work/$name.out" | head -3 | sed 's/^/    /'
-        echo "handoff faults: $name fails, as it should"
-        passed=$((passed + 1))
-    else
-        echo "handoff faults: $name gave exit $status, expected a failure with '$message'"
-        tail -20 "$work/$name.out" | sed 's/^/    /'
-        failed=$((failed + 1))
-    fi
-}
+label="handoff faults"
+source tests/fault_cases.sh
 
 # Check the unbroken inputs
 for input in "$results/6_final.odb" "$signoff/report.json" "$signoff/parasitics/SS.spef" "$signoff/ir/VDD.voltage.csv"; do
