@@ -71,6 +71,7 @@ def summarize(label, lines, side):
         if first is None:
             raise PathError(f"{label}: the startpoint {start} has no output in the report")
     launch_latency = launch[first - 1]["numbers"][-1]
+    external = launch[first]["numbers"][0] if from_port else 0.0
     data = [r for r in launch[first:] if r["text"] not in ("input external delay",)]
     data_arrival = rows[arrival]["numbers"][-1]
 
@@ -90,7 +91,7 @@ def summarize(label, lines, side):
     wires = [r for r in data if len(r["numbers"]) == 3]
     longest_wire = max(wires, key=lambda r: r["numbers"][1], default=None)
     wire_delay = longest_wire["numbers"][1] if longest_wire else 0.0
-    data_delay = data_arrival - launch_latency
+    data_delay = data_arrival - launch_latency - external
     srams = sorted({pin_name(r) for r in data if f"({SRAM_CELL})" in r["text"]})
     skew = capture_latency - launch_latency
     penalty = -skew if side == "max" else skew
@@ -132,6 +133,7 @@ def summarize(label, lines, side):
         "limits": limits,
         "excerpt": excerpt,
         "from_port": from_port,
+        "external": external,
         "to_port": to_port,
     }
 
@@ -225,7 +227,9 @@ def write_report(results, run_line, count):
                         lines += [
                             f"{rank}. Slack {path['slack']:.1f} ps, from ``{path['start']}`` to ``{path['end']}``.",
                             f"   {launch} {path['launch']:.1f}, {capture} {path['capture']:.1f} "
-                            f"(skew {path['skew']:+.1f}), data path {path['data']:.1f} through {cells},",
+                            f"(skew {path['skew']:+.1f}), "
+                            + (f"input delay {path['external']:.1f}, " if path["from_port"] else "")
+                            + f"data path {path['data']:.1f} through {cells},",
                             f"   longest wire {path['wire']:.1f}. Limited by " + ", ".join(path["limits"]) + ".",
                             "",
                             "   ::",
