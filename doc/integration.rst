@@ -225,9 +225,9 @@ disagree the budget holds, because the sign-off timed the block against it.
 
 .. ports: begin
 
-.. Written by scripts/handoff_tables.py from the views of run R4.
+.. Written by scripts/handoff_tables.py from the views of run R4 of commit f563ffa.
 
-These figures come from the views of run R4, commit f563ffa.
+These figures come from the views of run R4 of commit f563ffa.
 
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 Interface          Dir  Pins  Clock     Budget  Latest by budget  Model setup  Latest by model  Model hold or earliest
@@ -378,9 +378,9 @@ the port budgets.
 
 .. figures: begin
 
-.. Written by scripts/handoff_tables.py from the views of run R4.
+.. Written by scripts/handoff_tables.py from the views of run R4 of commit f563ffa.
 
-These figures come from the views of run R4, commit f563ffa.
+These figures come from the views of run R4 of commit f563ffa.
 
 ==============================  =================================================  =============
 Figure                          Value                                              Limit
