@@ -1,4 +1,4 @@
-# Fault case helpers, sourced by the fault scripts of the layout checks
+# Shared steps of the fault scripts
 # The sourcing script sets label and work, and counts in passed and failed.
 
 limit=${OWN_TIMEOUT:-3600}
