@@ -284,15 +284,18 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	@status=0; \
 	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
+# Within make signoff the own checks read the sign-off's extraction, which
+# has one RC set for every corner.
 own-checks: $(FLOW_RESULTS)/6_final.gds
 	@test -f scripts/own_checks.sh || { echo "own-checks: FAIL scripts/own_checks.sh is missing"; exit 1; }
-	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PNR="$(PNR)" SIM="$(SIM)" bash scripts/own_checks.sh
+	@test -z "$(OWN_SPEF)" || test -s "$(OWN_SPEF)" || { echo "own-checks: FAIL no parasitics at $(OWN_SPEF)"; exit 1; }
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) OWN_SPEF="$(OWN_SPEF)" PNR="$(PNR)" SIM="$(SIM)" bash scripts/own_checks.sh
 
 # The own checks, each on a broken input, must fail
 own-check-faults: $(FLOW_RESULTS)/6_final.gds
