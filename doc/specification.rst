@@ -720,13 +720,13 @@ Static IR drop is at most 2% of 0.7 V, 14 mV per rail, at the typical
 corner. The analysis feeds each rail where the DPU bumps would be, not over
 all straps. Each rail has bumps on a 50 um square grid, and the two grids are
 offset by 25 um in x. Every bump inside the core is used. Measured from the
-lower-left corner of the core, a core from 187.5 to 212.5 um wide and from
-225 to 275 um high has these points:
+lower-left corner of the core, the frozen core (223.560 um wide and
+268.380 um high) has these points:
 
 ======  ===================================  =========================  ======
 Rail    x (um)                               y (um)                     Points
 ======  ===================================  =========================  ======
-VDD     12.5, 62.5, 112.5, 162.5             25, 75, 125, 175, 225      20
+VDD     12.5, 62.5, 112.5, 162.5, 212.5      25, 75, 125, 175, 225      25
 VSS     37.5, 87.5, 137.5, 187.5             25, 75, 125, 175, 225      20
 ======  ===================================  =========================  ======
 
