@@ -211,14 +211,18 @@ TABLE_CTS_DB ?= $(FLOW_RESULTS)/4_1_cts.odb
 TABLE_SHIFT_DB ?= $(FLOW_RESULTS)/4_cts.odb
 TABLE_DIR ?= $(BUILD_DIR)/reports
 TABLE_EXPECTED ?=
+TABLE_PLACES ?=
+TABLE_OUTLINE ?=
 
+# TABLE_PLACES, when set, names a file that takes every placed instance with
+# its unit and box, and TABLE_OUTLINE one that takes the die and core.
 # The shift-mode hold stage rewrites 4_cts.odb, and 4_1_cts.odb holds the
 # tree before it, so the hold buffers new in 4_cts.odb are that stage's.
 instance-table:
 	@mkdir -p $(TABLE_DIR)
 	@echo "instance table: $(TABLE_DB)"
 	@shift_list=; \
-	if [ -s $(TABLE_CTS_DB) ] && [ -s $(TABLE_SHIFT_DB) ]; then \
+	if [ -s "$(TABLE_CTS_DB)" ] && [ -s "$(TABLE_SHIFT_DB)" ]; then \
 	    NAMES_DB=$(TABLE_CTS_DB) NAMES_OUT=$(TABLE_DIR)/hold_cts.txt $(PNR) scripts/hold_names.tcl > $(TABLE_DIR)/hold_names.log 2>&1 \
 	    && NAMES_DB=$(TABLE_SHIFT_DB) NAMES_OUT=$(TABLE_DIR)/hold_shift.txt $(PNR) scripts/hold_names.tcl >> $(TABLE_DIR)/hold_names.log 2>&1 \
 	    || { echo "instance table: FAIL cannot list the hold buffers, see $(TABLE_DIR)/hold_names.log"; exit 1; }; \
@@ -227,7 +231,7 @@ instance-table:
 	    shift_list=$(TABLE_DIR)/hold_shift_stage.txt; \
 	fi; \
 	TABLE_DB=$(TABLE_DB) TABLE_DIR=$(TABLE_DIR) TABLE_SHIFT_HOLDS=$$shift_list TABLE_EXPECTED=$(TABLE_EXPECTED) \
-	    $(PNR) scripts/instance_table.tcl > $(TABLE_DIR)/instance_table.log 2>&1; status=$$?; \
+	TABLE_PLACES=$(TABLE_PLACES) TABLE_OUTLINE=$(TABLE_OUTLINE) $(PNR) scripts/instance_table.tcl > $(TABLE_DIR)/instance_table.log 2>&1; status=$$?; \
 	grep '^instance table:' $(TABLE_DIR)/instance_table.log; \
 	grep -q '^instance table: PASS' $(TABLE_DIR)/instance_table.log || status=1; \
 	exit $$status

@@ -149,9 +149,8 @@ if {[llength $unplaced]} {
     fail "[llength $unplaced] instances are not placed, such as [lindex $unplaced 0]"
 }
 
-# Return the unit of a register, macro or clock cell pin, or an empty string
-proc pin_unit {iterm} {
-    set inst [$iterm getInst]
+# Return the unit of a register, macro or clock cell, or an empty string
+proc end_unit {inst} {
     set class [dict get $::class_of $inst]
     if {[regexp {^(u_[a-z0-9]+) registers$} $class -> unit]} {
         return $unit
@@ -160,6 +159,9 @@ proc pin_unit {iterm} {
         return $unit
     }
     return ""
+}
+proc pin_unit {iterm} {
+    return [end_unit [$iterm getInst]]
 }
 
 # Return the end pins beside a cell on its output side (out) or its input
@@ -434,6 +436,40 @@ close $csv
 close $rst
 puts "instance table: fill and decap cells $fill_count, [format %.1f $fill_area] um2, not counted"
 puts "instance table: written to $report_dir/instance_table.rst and .csv"
+
+# Write every placed instance with its unit and box
+# end_unit leaves out logic cells, because the cone walks must not end at
+# them, so the unit of a logic cell is read from its class here.
+set places [expr {[info exists ::env(TABLE_PLACES)] ? $::env(TABLE_PLACES) : ""}]
+set outline [expr {[info exists ::env(TABLE_OUTLINE)] ? $::env(TABLE_OUTLINE) : ""}]
+if {$places ne "" && $outline eq ""} {
+    fail "TABLE_PLACES is set without TABLE_OUTLINE"
+}
+if {$places ne ""} {
+    set handle [open $places w]
+    puts $handle "name,unit,class,x_um,y_um,width_um,height_um"
+    dict for {inst class} $class_of {
+        set unit [end_unit $inst]
+        regexp {^(u_[a-z0-9]+) logic$} $class -> unit
+        set box [$inst getBBox]
+        puts $handle [format {"%s",%s,%s,%.3f,%.3f,%.3f,%.3f} [$inst getName] $unit $class \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+    }
+    close $handle
+    puts "instance table: [dict size $class_of] instances with unit and box written to $places"
+
+    # Write the die and core
+    set handle [open $outline w]
+    puts $handle "area,x_um,y_um,width_um,height_um"
+    foreach {area box} [list die [$block getDieArea] core [$block getCoreArea]] {
+        puts $handle [format {%s,%.3f,%.3f,%.3f,%.3f} $area \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+    }
+    close $handle
+    puts "instance table: die and core written to $outline"
+}
 
 # Judge the table
 set failures {}
