@@ -48,7 +48,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
+.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture unit-picture unit-picture-faults \
     check-floorplan flow-checks instance-table instance-table-faults clean
 
 all: place
@@ -195,6 +195,26 @@ picture: $(FLOW_RESULTS)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_DEF) IMAGE_FILE=$(BUILD_DIR)/$(TOP)_place.png IMAGE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 	$(PYTHON) flow/shrink_picture.py $(BUILD_DIR)/$(TOP)_place.png $(BUILD_DIR)/$(TOP)_place_small.png 3
+
+# Placement by unit
+# The units are those of the instance table, run here on the picture's
+# layout. The database is not a prerequisite, so that a picture of another
+# build folder's layout never starts the flow.
+PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
+UNIT_PICTURE_DIR ?= $(BUILD_DIR)/unit_picture
+
+unit-picture:
+	@$(MAKE) --no-print-directory instance-table TABLE_DB=$(PICTURE_DB) TABLE_DIR=$(UNIT_PICTURE_DIR) \
+	    TABLE_CTS_DB= TABLE_EXPECTED= TABLE_PLACES=$(UNIT_PICTURE_DIR)/instance_places.csv \
+	    TABLE_OUTLINE=$(UNIT_PICTURE_DIR)/layout_outline.csv
+	@$(PYTHON) scripts/unit_picture.py --places $(UNIT_PICTURE_DIR)/instance_places.csv \
+	    --outline $(UNIT_PICTURE_DIR)/layout_outline.csv --table $(UNIT_PICTURE_DIR)/instance_table.csv \
+	    --image $(UNIT_PICTURE_DIR)/$(TOP)_units.png --small $(UNIT_PICTURE_DIR)/$(TOP)_units_small.png \
+	    --title "$(TOP) $(basename $(notdir $(PICTURE_DB)))" --source $(PICTURE_DB)
+
+# The picture, on broken instance files, must fail
+unit-picture-faults:
+	BUILD_DIR=$(BUILD_DIR) PICTURE_DB=$(PICTURE_DB) PNR="$(PNR)" PYTHON=$(PYTHON) bash tests/run_unit_picture_faults.sh
 
 # Keep-outs hold only once the cells are legalized, so this check reads the detailed placement.
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def

@@ -1,0 +1,2 @@
+# Leave out the first instance
+NR != 2 { print }
