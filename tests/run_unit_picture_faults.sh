@@ -3,15 +3,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=${BUILD_DIR:-build}
-database=${PICTURE_DB:-$build/flow/results/asap7/tabor_bfu/base/3_place.odb}
-cases=tests/cases/unit_picture_faults
-work=$build/unit_picture_faults
 label="unit picture faults"
+work=${BUILD_DIR:-build}/unit_picture_faults
 source tests/fault_cases.sh
-table=$work/table
 
 # Sort the unbroken layout into units
+database=${PICTURE_DB:-${BUILD_DIR:-build}/flow/results/asap7/tabor_bfu/base/3_place.odb}
+table=$work/table
 [ -s "$database" ] || stop "missing database $database"
 echo "$label: instance table of $database"
 mkdir -p "$table"
@@ -27,7 +25,7 @@ grep -q '^unit picture: PASS' "$work/clean_picture.out" || stop "the unbroken pi
 
 # Break a copy of the instance file for each case
 for fault in outside_die unknown_unit dropped_row; do
-    awk -f "$cases/$fault.awk" "$table/instance_places.csv" > "$work/$fault.csv"
+    awk -f "tests/cases/unit_picture_faults/$fault.awk" "$table/instance_places.csv" > "$work/$fault.csv"
 done
 
 run_case missing_places picture "missing input $work/missing.csv" \
