@@ -108,3 +108,51 @@ clock tree 644 with its gates and muxes.
 
 The standard-cell area of the routed layout, without taps and macros, is
 18,120.8 um2, the 18,121 um2 of the runs table.
+
+Placement by unit
+-----------------
+
+``make unit-picture`` draws a placed layout with every unit in its own
+colour. It runs the instance table on ``PICTURE_DB``, by default the detailed
+placement ``3_place.odb`` of the build folder, with ``TABLE_PLACES`` and
+``TABLE_OUTLINE`` set, so that the table also writes each placed instance
+with its unit and box, and the die and core. ``scripts/unit_picture.py``
+then draws these files into ``unit_picture/tabor_bfu_units.png`` of the
+build folder and a small copy, so the colours follow exactly the rules of the Units section above.
+
+Hold buffers, repair and port buffers, scan cells and taps are grey,
+because the table counts them in rows of their own and not in a unit. The
+clock gates and scan clock muxes of u_clocks are black, as is the clock
+tree of a layout that has one. Each SRAM macro is outlined and tinted with
+the colour of its bank. The picture fails on a missing input, on an
+instance outside the die or in a unit without a colour, and when its
+instance file does not hold the table's count. ``make unit-picture-faults``
+shows each of these failures on a broken copy of the instance file. The
+picture holds no unit to its region of the floorplan.
+
+.. image:: r4-units-place.png
+   :alt: Detailed placement of run R4 with each unit in its own colour
+
+``r4-units-place.png`` and ``r4-units-place-small.png`` were drawn by
+``make unit-picture`` from ``3_place.odb`` of run R4, whose table holds
+107,863 placed instances. Their PNG text names the generator and the
+database. The ingress strip, the bank logic at the macro faces and u_regs
+at the north end of the east strip lie where the floorplan puts them.
+The others do not. The cells of u_admit lie in the north of the east strip
+(80% of them between y = 191 and 257 um) and not beside the clock hub at
+the middle of the macro block. The four credit FIFOs lie beside u_admit and
+not at the east edge of their bands. The four host readers do not keep to
+their bands, as the Tabor-BFU specification, section Placement, already
+states for an earlier netlist, and their registers are interleaved over the
+east strip:
+
+=========  ===========================  ================
+Unit       Registers, 10% to 90% of y   Median y
+=========  ===========================  ================
+u_host0    53 to 186 um                 116 um
+u_host1    53 to 180 um                 117 um
+u_host2    48 to 162 um                 105 um
+u_host3    34 to 160 um                 94 um
+=========  ===========================  ================
+
+The core spans y from 2.2 to 270.5 um, so each band is about 67 um high.
