@@ -48,7 +48,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
+.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture unit-picture unit-picture-faults \
     check-floorplan flow-checks instance-table instance-table-faults clean
 
 all: place
@@ -196,6 +196,26 @@ picture: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 	$(PYTHON) flow/shrink_picture.py $(BUILD_DIR)/$(TOP)_place.png $(BUILD_DIR)/$(TOP)_place_small.png 3
 
+# Placement by unit
+# The units are those of the instance table, run here on the picture's
+# layout. The database is not a prerequisite, so that a picture of another
+# build folder's layout never starts the flow.
+PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
+UNIT_PICTURE_DIR ?= $(BUILD_DIR)/unit_picture
+
+unit-picture:
+	@$(MAKE) --no-print-directory instance-table TABLE_DB=$(PICTURE_DB) TABLE_DIR=$(UNIT_PICTURE_DIR) \
+	    TABLE_CTS_DB= TABLE_EXPECTED= TABLE_PLACES=$(UNIT_PICTURE_DIR)/instance_places.csv \
+	    TABLE_OUTLINE=$(UNIT_PICTURE_DIR)/layout_outline.csv
+	@$(PYTHON) scripts/unit_picture.py --places $(UNIT_PICTURE_DIR)/instance_places.csv \
+	    --outline $(UNIT_PICTURE_DIR)/layout_outline.csv --table $(UNIT_PICTURE_DIR)/instance_table.csv \
+	    --image $(UNIT_PICTURE_DIR)/$(TOP)_units.png --small $(UNIT_PICTURE_DIR)/$(TOP)_units_small.png \
+	    --title "$(TOP) $(basename $(notdir $(PICTURE_DB)))" --source $(PICTURE_DB)
+
+# The picture, on broken instance files, must fail
+unit-picture-faults:
+	BUILD_DIR=$(BUILD_DIR) PICTURE_DB=$(PICTURE_DB) PNR="$(PNR)" PYTHON=$(PYTHON) bash tests/run_unit_picture_faults.sh
+
 # Keep-outs hold only once the cells are legalized, so this check reads the detailed placement.
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 
@@ -211,14 +231,18 @@ TABLE_CTS_DB ?= $(FLOW_RESULTS)/4_1_cts.odb
 TABLE_SHIFT_DB ?= $(FLOW_RESULTS)/4_cts.odb
 TABLE_DIR ?= $(BUILD_DIR)/reports
 TABLE_EXPECTED ?=
+TABLE_PLACES ?=
+TABLE_OUTLINE ?=
 
+# TABLE_PLACES, when set, names a file that takes every placed instance with
+# its unit and box, and TABLE_OUTLINE one that takes the die and core.
 # The shift-mode hold stage rewrites 4_cts.odb, and 4_1_cts.odb holds the
 # tree before it, so the hold buffers new in 4_cts.odb are that stage's.
 instance-table:
 	@mkdir -p $(TABLE_DIR)
 	@echo "instance table: $(TABLE_DB)"
 	@shift_list=; \
-	if [ -s $(TABLE_CTS_DB) ] && [ -s $(TABLE_SHIFT_DB) ]; then \
+	if [ -s "$(TABLE_CTS_DB)" ] && [ -s "$(TABLE_SHIFT_DB)" ]; then \
 	    NAMES_DB=$(TABLE_CTS_DB) NAMES_OUT=$(TABLE_DIR)/hold_cts.txt $(PNR) scripts/hold_names.tcl > $(TABLE_DIR)/hold_names.log 2>&1 \
 	    && NAMES_DB=$(TABLE_SHIFT_DB) NAMES_OUT=$(TABLE_DIR)/hold_shift.txt $(PNR) scripts/hold_names.tcl >> $(TABLE_DIR)/hold_names.log 2>&1 \
 	    || { echo "instance table: FAIL cannot list the hold buffers, see $(TABLE_DIR)/hold_names.log"; exit 1; }; \
@@ -227,7 +251,7 @@ instance-table:
 	    shift_list=$(TABLE_DIR)/hold_shift_stage.txt; \
 	fi; \
 	TABLE_DB=$(TABLE_DB) TABLE_DIR=$(TABLE_DIR) TABLE_SHIFT_HOLDS=$$shift_list TABLE_EXPECTED=$(TABLE_EXPECTED) \
-	    $(PNR) scripts/instance_table.tcl > $(TABLE_DIR)/instance_table.log 2>&1; status=$$?; \
+	TABLE_PLACES=$(TABLE_PLACES) TABLE_OUTLINE=$(TABLE_OUTLINE) $(PNR) scripts/instance_table.tcl > $(TABLE_DIR)/instance_table.log 2>&1; status=$$?; \
 	grep '^instance table:' $(TABLE_DIR)/instance_table.log; \
 	grep -q '^instance table: PASS' $(TABLE_DIR)/instance_table.log || status=1; \
 	exit $$status
