@@ -49,7 +49,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults equivalence picture \
-    check-floorplan flow-checks instance-table instance-table-faults clean
+    check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults clean
 
 all: place
 
@@ -238,6 +238,49 @@ instance-table:
 # The table, on broken databases, must fail
 instance-table-faults:
 	BUILD_DIR=$(BUILD_DIR) TABLE_DB=$(TABLE_DB) PNR="$(PNR)" bash tests/run_instance_table_faults.sh
+
+# Func-mode hold buffers
+# The func repair's buffers are those of the routed layout less the ones
+# that the shift-mode stage added to 4_cts.odb. The repair after global
+# routing added those missing from 4_cts.odb. HOLD_RESULTS names the flow
+# results of another build folder.
+HOLD_RESULTS ?= $(FLOW_RESULTS)
+HOLD_DIR ?= $(BUILD_DIR)/hold_buffers
+HOLD_SAMPLE := 200
+HOLD_RUN = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_SDC=$(FUNC_SDC) $(PNR) scripts/hold_buffers.tcl
+
+hold-buffers:
+	@rm -rf $(HOLD_DIR)
+	@mkdir -p $(HOLD_DIR)
+	@for stage in 4_1_cts 4_cts 6_final; do \
+	    NAMES_DB=$(HOLD_RESULTS)/$$stage.odb NAMES_OUT=$(HOLD_DIR)/names_$$stage.txt \
+	        $(PNR) scripts/hold_names.tcl >> $(HOLD_DIR)/names.log 2>&1 \
+	        || { echo "hold buffers: FAIL cannot list the buffers of $$stage, see $(HOLD_DIR)/names.log"; exit 1; }; \
+	done
+	@grep '^hold names:' $(HOLD_DIR)/names.log
+	@cd $(HOLD_DIR) && LC_ALL=C comm -13 names_4_1_cts.txt names_4_cts.txt > shift_stage.txt \
+	    && LC_ALL=C comm -23 names_6_final.txt shift_stage.txt > func.txt \
+	    && LC_ALL=C comm -23 func.txt names_4_cts.txt > route_stage.txt
+	@echo "hold buffers: $$(wc -l < $(HOLD_DIR)/func.txt) func-mode buffers, $$(wc -l < $(HOLD_DIR)/route_stage.txt) of them after global routing"
+	@HOLD_CORNER=FF HOLD_DB=$(HOLD_RESULTS)/4_1_cts.odb HOLD_OUT=$(HOLD_DIR)/estimated_FF \
+	    HOLD_NAMES=$(HOLD_DIR)/names_4_1_cts.txt HOLD_WORST=$(HOLD_SAMPLE) \
+	    $(HOLD_RUN) > $(HOLD_DIR)/estimated_FF.log 2>&1; status=$$?; \
+	grep '^hold buffers:' $(HOLD_DIR)/estimated_FF.log; exit $$status
+	@for corner in FF SS; do \
+	    HOLD_CORNER=$$corner HOLD_DB=$(HOLD_RESULTS)/6_final.odb HOLD_SPEF=$(HOLD_RESULTS)/6_final.spef \
+	    HOLD_OUT=$(HOLD_DIR)/routed_$$corner HOLD_NAMES=$(HOLD_DIR)/func.txt HOLD_LATE_NAMES=$(HOLD_DIR)/route_stage.txt \
+	    HOLD_ENDPOINTS=$(HOLD_DIR)/estimated_FF/worst.txt \
+	        $(HOLD_RUN) > $(HOLD_DIR)/routed_$$corner.log 2>&1; status=$$?; \
+	    grep '^hold buffers:' $(HOLD_DIR)/routed_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+	@$(PYTHON) scripts/hold_buffer_tables.py --routed-fast $(HOLD_DIR)/routed_FF --routed-slow $(HOLD_DIR)/routed_SS \
+	    --estimated $(HOLD_DIR)/estimated_FF --sample $(HOLD_DIR)/estimated_FF/worst.txt \
+	    --expected $$(wc -l < $(HOLD_DIR)/func.txt) --out $(HOLD_DIR)/hold_buffers.rst
+
+# The hold buffer scripts, on broken inputs, must fail
+hold-buffer-faults:
+	BUILD_DIR=$(BUILD_DIR) HOLD_RESULTS=$(HOLD_RESULTS) PNR="$(PNR)" bash tests/run_hold_buffer_faults.sh
 
 # Testbench in the four-state simulator
 # Runs every entry of the bench in design.json, as the sign-off runs them in Verilator.
