@@ -82,6 +82,15 @@ SRAM macros (12,449 um2).
      - not run
      - not run
      - not run
+   * - H1 (hold buffers of R4)
+     - 2ebe12a, layout of R4
+     - timing of the routed layout (f)
+     - not run
+     - not run
+     - +11.8 func FF (e)
+     - not run
+     - not run
+     - 18,121 um2 (R4)
    * - T1 (F = 8, equal registers free)
      - 2b5529a, variant netlist
      - GDS, rtl check of sign-off
@@ -105,6 +114,10 @@ and a sweep of seeds, sizes and periods. The sighting did not reproduce.
 routed database with its SPEF, not from sign-off. R4 gives +31.2 ps and
 +11.8 ps there.
 
+(f) Hold paths of the 9,811 func-mode hold buffers, at FF on the tree
+database with estimated parasitics and at FF and SS on the routed database
+with its SPEF. No layout was rebuilt.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
@@ -113,3 +126,4 @@ The records:
 * `Host gate after a disable <host-gate-sighting.rst>`_ (S1)
 * `Placed instances of run R4 <instance-count.rst>`_ (R4)
 * `Register optimization in synthesis <register-optimization.rst>`_ (T1)
+* `Func-mode hold buffers of run R4 <hold-buffers.rst>`_ (H1)
