@@ -94,7 +94,7 @@ proc endpoint_kind {pin} {
     return "logic $port"
 }
 
-# Follow each hold buffer forward through buffers to its endpoints
+# Follow each hold buffer forward through buffers and inverters to its endpoints
 set buffers [read_list [optional HOLD_NAMES]]
 set late [dict create]
 foreach name [read_list [optional HOLD_LATE_NAMES]] {
@@ -125,8 +125,8 @@ foreach name $buffers {
             } elseif {[get_property $cell is_sequential] || [get_property $cell is_memory]} {
                 lappend reached $load
             } else {
-                # Logic between a hold buffer and its endpoint: take the
-                # endpoint of the worst hold path through the logic pin
+                # Take the endpoint of the worst hold path through logic
+                # that follows the buffers
                 set through [find_timing_paths -path_delay min -through $load]
                 if {![llength $through]} {
                     fail "no hold path through [get_full_name $load] after $name"
