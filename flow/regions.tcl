@@ -12,29 +12,28 @@ set core_y1 [expr { double([$core yMax]) / $dbu }]
 # A unit is a top-level instance (u_host0, u_credit2, u_bank1); generate
 # blocks inside it do not count.
 set logic_cells {}
-set unit_registers [dict create]
-set kind [dict create]
+set ::region_registers [dict create]
+set ::region_kind [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   if { [$master getType] eq "BLOCK" || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master_name] } {
-    dict set kind [$inst getName] register
+    dict set ::region_kind [$inst getName] register
     if { [regexp {^u_([a-z]+[0-9]*)\.} [$inst getName] -> unit] } {
-      dict lappend unit_registers $unit $inst
+      dict lappend ::region_registers $unit $inst
     }
   } elseif { [$master getType] eq "CORE" && ![regexp {^TAP} $master_name] } {
-    dict set kind [$inst getName] logic
+    dict set ::region_kind [$inst getName] logic
     lappend logic_cells $inst
   }
 }
-puts "regions: [llength $logic_cells] logic cells, registers in [dict size $unit_registers] units"
+puts "regions: [llength $logic_cells] logic cells, registers in [dict size $::region_registers] units"
 
 # Mark the logic that each unit's registers read, back to the next register or port
 # The clock pins are left out, so that the clock cells of u_clocks reach
 # no unit's region.
-array set reaches {}
+array set ::region_reaches {}
 proc mark_fanin { unit start_iterms } {
-  global reaches kind
   set pending $start_iterms
   while { [llength $pending] } {
     set pending [lassign $pending iterm]
@@ -48,13 +47,13 @@ proc mark_fanin { unit start_iterms } {
       }
       set inst [$driver getInst]
       set name [$inst getName]
-      if { ![dict exists $kind $name] || [dict get $kind $name] ne "logic" } {
+      if { ![dict exists $::region_kind $name] || [dict get $::region_kind $name] ne "logic" } {
         continue
       }
-      if { [info exists reaches($name)] && $unit in $reaches($name) } {
+      if { [info exists ::region_reaches($name)] && $unit in $::region_reaches($name) } {
         continue
       }
-      lappend reaches($name) $unit
+      lappend ::region_reaches($name) $unit
       foreach input [$inst getITerms] {
         if { [$input isInputSignal] } {
           lappend pending $input
@@ -64,7 +63,7 @@ proc mark_fanin { unit start_iterms } {
   }
 }
 
-dict for {unit registers} $unit_registers {
+dict for {unit registers} $::region_registers {
   set inputs {}
   foreach inst $registers {
     foreach iterm [$inst getITerms] {
@@ -87,8 +86,8 @@ foreach bterm [$block getBTerms] {
     if { [$iterm isOutputSignal] } {
       mark_fanin host$host [list $iterm]
       set name [[$iterm getInst] getName]
-      if { [dict exists $kind $name] && [dict get $kind $name] eq "logic" } {
-        lappend reaches($name) host$host
+      if { [dict exists $::region_kind $name] && [dict get $::region_kind $name] eq "logic" } {
+        lappend ::region_reaches($name) host$host
       }
     }
   }
@@ -96,7 +95,8 @@ foreach bterm [$block getBTerms] {
 
 # Make one region a band or a bank row, with the cells that serve it alone
 proc make_region { name units boxes } {
-  global reaches unit_registers block dbu
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   foreach box $boxes {
@@ -107,19 +107,19 @@ proc make_region { name units boxes } {
   set registers 0
   set logic 0
   foreach unit $units {
-    if { ![dict exists $unit_registers $unit] } {
+    if { ![dict exists $::region_registers $unit] } {
       utl::error FLW 801 "Unit u_$unit has no registers."
     }
-    foreach inst [dict get $unit_registers $unit] {
+    foreach inst [dict get $::region_registers $unit] {
       if { [[$inst getMaster] getType] ne "BLOCK" } {
         $region addInst $inst
         incr registers
       }
     }
   }
-  foreach cell [array names reaches] {
+  foreach cell [array names ::region_reaches] {
     set own 1
-    foreach unit $reaches($cell) {
+    foreach unit $::region_reaches($cell) {
       if { $unit ni $units } {
         set own 0
         break
@@ -130,7 +130,11 @@ proc make_region { name units boxes } {
       incr logic
     }
   }
-  puts [format "regions: %-7s %5d registers, %5d logic cells in %s" $name $registers $logic $boxes]
+  set corners {}
+  foreach box $boxes {
+    lappend corners [join [lmap value $box { format %.2f $value }] " "]
+  }
+  puts [format "regions: %-12s %5d registers, %5d logic cells in %s" $name $registers $logic [join $corners ", "]]
 }
 
 # Host bands on the east strip, host 0 northmost, each beside its pins
