@@ -57,10 +57,9 @@ export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_FLOW_DIR)/save_floorplan.tcl
 
 # Placement
-# Each host's reader and credit FIFO are fenced into the band beside its
-# pins, a channel east of the macro block.
+# Each host's DMA output registers are fenced into a strip beside its pins.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
-export HOST_BAND_GAP = 20
+export HOST_BAND_WIDTH = 12
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
