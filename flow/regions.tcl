@@ -94,7 +94,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Make one region a band or a bank row, with the cells that serve it alone
-proc make_region { name units boxes {pattern *} } {
+proc make_region { name units boxes } {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set region [odb::dbRegion_create $block $name]
@@ -111,13 +111,13 @@ proc make_region { name units boxes {pattern *} } {
       utl::error FLW 801 "Unit u_$unit has no registers."
     }
     foreach inst [dict get $::region_registers $unit] {
-      if { [[$inst getMaster] getType] ne "BLOCK" && [string match $pattern [$inst getName]] } {
+      if { [[$inst getMaster] getType] ne "BLOCK" } {
         $region addInst $inst
         incr registers
       }
     }
   }
-  foreach cell [expr { $pattern eq "*" ? [array names ::region_reaches] : {} }] {
+  foreach cell [array names ::region_reaches] {
     set own 1
     foreach unit $::region_reaches($cell) {
       if { $unit ni $units } {
@@ -137,12 +137,14 @@ proc make_region { name units boxes {pattern *} } {
   puts [format "regions: %-12s %5d registers, %5d logic cells in %s" $name $registers $logic [join $corners ", "]]
 }
 
-# DMA output registers of each host in a strip beside its pins
-# The rest of the host follows them by its wires.
-set band_x0 [expr { $core_x1 - $::env(HOST_BAND_WIDTH) }]
+# Host bands on the east strip, host 0 northmost, each beside its pins
+# A band holds the host's DMA reader and its credit FIFO, and starts
+# a channel east of the macro block, which keeps the hub, u_admit and the
+# hi write registers beside the macro faces.
+set band_x0 [expr { $core_x0 + [lindex $::env(MACRO_BLOCK_X) 1] + $::env(HOST_BAND_GAP) }]
 set band_height [expr { ($core_y1 - $core_y0) / 4.0 }]
 for { set host 0 } { $host < 4 } { incr host } {
   set y1 [expr { $core_y1 - $host * $band_height }]
   set y0 [expr { $y1 - $band_height }]
-  make_region host_band_$host [list host$host] [list [list $band_x0 $y0 $core_x1 $y1]] u_host$host.dma_*
+  make_region host_band_$host [list host$host credit$host] [list [list $band_x0 $y0 $core_x1 $y1]]
 }
