@@ -57,10 +57,6 @@ export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_FLOW_DIR)/save_floorplan.tcl
 
 # Placement
-# Each host's reader and credit FIFO are fenced into the band beside its
-# pins, 50 um east of the macro block, which leaves u_admit room beside the hub.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
-export HOST_BAND_GAP = 50
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -73,6 +73,33 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, 0 sign-off
      - 18,121 um2
+   * - P4 (host bands from the macros)
+     - ac89e55
+     - detailed placement
+     - -372.9
+     - -96,182
+     - not run
+     - estimate 8.9 times the target (g)
+     - not run
+     - not measured
+   * - P5 (DMA registers beside the pins)
+     - 8376bd4
+     - detailed placement
+     - -178.7
+     - -21,153
+     - not run
+     - estimate 1.0 times the target (g)
+     - not run
+     - not measured
+   * - P6 (host bands 50 um east)
+     - 1c2f7ef
+     - detailed placement
+     - -160.8
+     - -3,681
+     - not run
+     - estimate 8.1 times the target (g)
+     - not run
+     - not measured
    * - S1 (host gate sighting)
      - 1f3db67
      - RTL simulation (d)
@@ -110,6 +137,7 @@ clocks and extracted parasitics, from the sign-off run.
 
 (d) The testbench of that commit on the frozen RTL, ``+test=random +seed=2``
 and a sweep of seeds, sizes and periods. The sighting did not reproduce.
+
 (e) Worst slack in func mode, setup at SS and hold at FF, read from the
 routed database with its SPEF, not from sign-off. R4 gives +31.2 ps and
 +11.8 ps there.
@@ -124,6 +152,11 @@ The records:
 * `First full pass <first-pass.rst>`_ (R1)
 * `Clock trunk and closure <clock-closure.rst>`_ (R3, R4)
 * `Host gate after a disable <host-gate-sighting.rst>`_ (S1)
+* `Host bands in the east strip <floorplan-bands.rst>`_ (P4 to P6)
 * `Placed instances of run R4 <instance-count.rst>`_ (R4)
 * `Register optimization in synthesis <register-optimization.rst>`_ (T1)
 * `Func-mode hold buffers of run R4 <hold-buffers.rst>`_ (H1)
+
+(g) Congestion of the worst 1% of the global placement's routing estimate,
+as a multiple of its target; R4's placement gives 0.99. The record Host
+bands in the east strip compares the three.
