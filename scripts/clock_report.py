@@ -12,6 +12,7 @@ from layout_session import (SessionError, add_session_options, checkout_commit, 
                             session_folder)
 
 GATE_SPREAD_PS = 20.0
+REGION_SPLIT_PS = 20.0
 INSERTION_PS = 350.0
 SKEW_PS = 80.0
 GATED_SHARE = 0.85
@@ -230,6 +231,20 @@ def build_report(results, first, run_line):
                 misses.append(f"{region} insertion at {corner} is {high:.1f} ps, limit {INSERTION_PS:.0f} ps")
             if high - low > SKEW_PS:
                 misses.append(f"{region} skew at {corner} is {high - low:.1f} ps, limit {SKEW_PS:.0f} ps")
+    # Regional means, whose spread is the split between regional latencies
+    mean_rows = []
+    for region in REGIONS:
+        mean_rows.append([region] + [f"{core[c]['regions'][region]['mean']:.1f}" for c in CORNERS])
+    split_row = ["split"]
+    for corner in CORNERS:
+        means = [core[corner]["regions"][region]["mean"] for region in REGIONS]
+        split = max(means) - min(means)
+        split_row.append(f"{split:.1f}")
+        if split > REGION_SPLIT_PS:
+            misses.append(f"regional mean latencies at {corner} are {split:.1f} ps apart, "
+                          f"limit {REGION_SPLIT_PS:.0f} ps")
+    lines += rst_table(["Region", "SS mean", "FF mean"], mean_rows + [split_row])
+    lines += [""]
     lines += [
         f"The eight SRAM clock pins, in the buffer region, arrive between {core['SS']['sram_min']:.1f} and "
         f"{core['SS']['sram_max']:.1f} ps at SS",
@@ -274,8 +289,9 @@ def build_report(results, first, run_line):
     lines += rst_table(["Clock"] + region_header, other_rows)
     lines += [
         "",
-        f"Limits on clk_core: gate arrivals within {GATE_SPREAD_PS:.0f} ps, insertion at most "
-        f"{INSERTION_PS:.0f} ps, skew at most {SKEW_PS:.0f} ps,",
+        f"Limits on clk_core: gate arrivals within {GATE_SPREAD_PS:.0f} ps, regional means within "
+        f"{REGION_SPLIT_PS:.0f} ps, insertion at most {INSERTION_PS:.0f} ps,",
+        f"skew at most {SKEW_PS:.0f} ps,",
         f"at least {GATED_SHARE:.0%} of flip-flops gated. The other clocks have no limit of their own.",
     ]
     return lines, misses, summaries

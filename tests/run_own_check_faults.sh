@@ -30,7 +30,7 @@ $PNR "$work/layout_views.tcl" > "$work/layout_views.log" 2>&1 && [ -s "$work/lay
     || stop "cannot write the views of $db, see $work/layout_views.log"
 
 # Build the broken constraints, layouts, chain files, netlists and RTL
-for fault in clock_late_region enable_false_path enable_multicycle enable_max_delay enable_late; do
+for fault in clock_late_region clock_split_region enable_false_path enable_multicycle enable_max_delay enable_late; do
     cat constraints/tabor_bfu_func.sdc "$cases/$fault.sdc" > "$work/$fault.sdc"
 done
 for fault in cell_mix_slvt cell_mix_unplaced; do
@@ -54,6 +54,8 @@ scan_shift=(python3 scripts/scan_shift_sim.py --platform "$PLATFORM_DIR")
 run_clean clock "${clock_report[@]}" --out "$work/clean/clock_report.rst"
 run_case clock_late_region clock "miss host0 insertion at SS" \
     "${clock_report[@]}" --sdc "$work/clock_late_region.sdc" --out "$work/clock_late_region/clock_report.rst"
+run_case clock_split_region clock "regional mean latencies at SS" \
+    "${clock_report[@]}" --sdc "$work/clock_split_region.sdc" --out "$work/clock_split_region/clock_report.rst"
 run_case clock_missing_database clock "missing input" \
     python3 scripts/clock_report.py --db "$work/missing.odb" --out "$work/clock_missing/clock_report.rst"
 
