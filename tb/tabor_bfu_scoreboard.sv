@@ -41,6 +41,7 @@ package tabor_bfu_scoreboard_pkg;
     int cutoff_exact [HOSTS];
     int bad_model = 0;
     longint last_disable_cycle [HOSTS];
+    longint disable_flush_cycle [HOSTS];
     logic [HOSTS-1:0] host_quiet = '0;
     longint quiet_from [HOSTS];
 
@@ -76,6 +77,7 @@ package tabor_bfu_scoreboard_pkg;
         cut_unexplained[h] = 0;
         cutoff_exact[h] = -1;
         last_disable_cycle[h] = -1000000;
+        disable_flush_cycle[h] = -1;
         quiet_from[h] = 0;
         write_length[h] = 0;
         write_function[h] = 0;
@@ -282,6 +284,7 @@ package tabor_bfu_scoreboard_pkg;
             credit_slack[h][f] = 0;
           end
           credit_clear_cycle[h] = cycle;
+          disable_flush_cycle[h] = cycle;
           host_quiet[h] = 1'b1;
           quiet_from[h] = cycle + 2;
         end else begin
@@ -503,6 +506,12 @@ package tabor_bfu_scoreboard_pkg;
     function void dma_shown(int host);
       if (!in_write[host] && host_quiet[host] && cycle >= quiet_from[host])
         fail($sformatf("host %0d started a write while disabled", host));
+
+      // A disable empties the queue, so a write shown after it belongs to a
+      // frame taken after it. Header-only writes carry no payload to tell
+      // their frame, and without this they match older dropped frames.
+      if (!in_write[host] && disable_flush_cycle[host] > flushed_before[host])
+        flushed_before[host] = disable_flush_cycle[host];
     endfunction
 
     // Check one DMA beat as it is taken
