@@ -384,9 +384,11 @@ package tabor_bfu_scoreboard_pkg;
     function int match_write(int host);
       int f;
       int first_fit;
+      int out_of_order;
       f = write_function[host];
       first_fit = -1;
       latest_fit = -1;
+      out_of_order = -1;
       for (int j = cur_frame[host]; j < frames.size(); j++) begin
         if (!frames[j].accepted || frames[j].accept_cycle >= write_start[host]) break;
         if (frames[j].abandoned || frames[j].enable[host] == HOST_OFF) continue;
@@ -394,9 +396,22 @@ package tabor_bfu_scoreboard_pkg;
         if (!frames[j].mask[host][f] || frames[j].taken[host][f]) continue;
         if (frames[j].delivered != write_length[host]) continue;
         if (!payload_matches(host, j, write_beats[host])) continue;
+
+        // A write without payload that cannot be the next copy of the
+        // current frame in rotated order starts a later frame where one
+        // fits. Only when none does is it judged against the current frame.
+        if (write_beats[host] == 0 && j == cur_frame[host] && cur_copies[host] > 0 &&
+            rotated(f, first_function[host]) <= rotated(prev_function[host], first_function[host])) begin
+          out_of_order = j;
+          continue;
+        end
         if (first_fit < 0) first_fit = j;
         latest_fit = j;
         if (write_beats[host] > 0) break;
+      end
+      if (first_fit < 0) begin
+        first_fit = out_of_order;
+        latest_fit = out_of_order;
       end
       return first_fit;
     endfunction
