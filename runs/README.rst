@@ -82,6 +82,15 @@ SRAM macros (12,449 um2).
      - not run
      - not run
      - not run
+   * - S2 (random seeds)
+     - 7e0837c
+     - RTL simulation (f)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - T1 (F = 8, equal registers free)
      - 2b5529a, variant netlist
      - GDS, rtl check of sign-off
@@ -105,11 +114,17 @@ and a sweep of seeds, sizes and periods. The sighting did not reproduce.
 routed database with its SPEF, not from sign-off. R4 gives +31.2 ps and
 +11.8 ps there.
 
+(f) The testbench of that commit on the frozen RTL, random seeds 1 to 150 at
+F = 8, 16 and 32 in the four-state simulator and 1 to 1000 at F = 8 in
+Verilator. Two scoreboard faults are fixed, and 19 seeds in Verilator and
+three in the four-state simulator still miss a beat.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
 * `First full pass <first-pass.rst>`_ (R1)
 * `Clock trunk and closure <clock-closure.rst>`_ (R3, R4)
 * `Host gate after a disable <host-gate-sighting.rst>`_ (S1)
+* `Random seeds outside the bench list <bench-seeds.rst>`_ (S2)
 * `Placed instances of run R4 <instance-count.rst>`_ (R4)
 * `Register optimization in synthesis <register-optimization.rst>`_ (T1)
