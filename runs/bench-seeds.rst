@@ -73,7 +73,10 @@ check compares as before. For a header-only write the frame is now the
 earliest in ingress order that was taken after the last disable or cut
 before the write, has the write's function subscribed and not yet taken at
 the same delivered length, and keeps the rotated order of the current frame.
-Writes with payload are matched as before, by their bytes.
+Writes with payload are matched as before, by their bytes. A copy of the
+RTL whose reader keeps its prefetched descriptor across a drain, and so
+sends a dropped frame, fails six of the twelve listed runs with the same
+messages before and after the change.
 
 Missed beats
 ------------
