@@ -118,6 +118,15 @@ SRAM macros (12,449 um2).
      - not run
      - not run
      - 18,121 um2 (R4)
+   * - S2 (random seeds)
+     - 7e0837c
+     - RTL simulation (h)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - T1 (F = 8, equal registers free)
      - 2b5529a, variant netlist
      - GDS, rtl check of sign-off
@@ -146,6 +155,15 @@ routed database with its SPEF, not from sign-off. R4 gives +31.2 ps and
 database with estimated parasitics and at FF and SS on the routed database
 with its SPEF. No layout was rebuilt.
 
+(g) Congestion of the worst 1% of the global placement's routing estimate,
+as a multiple of its target; R4's placement gives 0.99. The record Host
+bands in the east strip compares the three.
+
+(h) The testbench of that commit on the frozen RTL, random seeds 1 to 150 at
+F = 8, 16 and 32 in the four-state simulator and 1 to 1000 at F = 8 in
+Verilator. Two scoreboard faults are fixed, and 19 seeds in Verilator and
+three in the four-state simulator still miss a beat.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
@@ -153,10 +171,7 @@ The records:
 * `Clock trunk and closure <clock-closure.rst>`_ (R3, R4)
 * `Host gate after a disable <host-gate-sighting.rst>`_ (S1)
 * `Host bands in the east strip <floorplan-bands.rst>`_ (P4 to P6)
+* `Random seeds outside the bench list <bench-seeds.rst>`_ (S2)
 * `Placed instances of run R4 <instance-count.rst>`_ (R4)
 * `Register optimization in synthesis <register-optimization.rst>`_ (T1)
 * `Func-mode hold buffers of run R4 <hold-buffers.rst>`_ (H1)
-
-(g) Congestion of the worst 1% of the global placement's routing estimate,
-as a multiple of its target; R4's placement gives 0.99. The record Host
-bands in the east strip compares the three.

@@ -41,6 +41,7 @@ package tabor_bfu_scoreboard_pkg;
     int cutoff_exact [HOSTS];
     int bad_model = 0;
     longint last_disable_cycle [HOSTS];
+    longint disable_flush_cycle [HOSTS];
     logic [HOSTS-1:0] host_quiet = '0;
     longint quiet_from [HOSTS];
 
@@ -76,6 +77,7 @@ package tabor_bfu_scoreboard_pkg;
         cut_unexplained[h] = 0;
         cutoff_exact[h] = -1;
         last_disable_cycle[h] = -1000000;
+        disable_flush_cycle[h] = -1;
         quiet_from[h] = 0;
         write_length[h] = 0;
         write_function[h] = 0;
@@ -282,6 +284,7 @@ package tabor_bfu_scoreboard_pkg;
             credit_slack[h][f] = 0;
           end
           credit_clear_cycle[h] = cycle;
+          disable_flush_cycle[h] = cycle;
           host_quiet[h] = 1'b1;
           quiet_from[h] = cycle + 2;
         end else begin
@@ -381,9 +384,11 @@ package tabor_bfu_scoreboard_pkg;
     function int match_write(int host);
       int f;
       int first_fit;
+      int out_of_order;
       f = write_function[host];
       first_fit = -1;
       latest_fit = -1;
+      out_of_order = -1;
       for (int j = cur_frame[host]; j < frames.size(); j++) begin
         if (!frames[j].accepted || frames[j].accept_cycle >= write_start[host]) break;
         if (frames[j].abandoned || frames[j].enable[host] == HOST_OFF) continue;
@@ -391,9 +396,22 @@ package tabor_bfu_scoreboard_pkg;
         if (!frames[j].mask[host][f] || frames[j].taken[host][f]) continue;
         if (frames[j].delivered != write_length[host]) continue;
         if (!payload_matches(host, j, write_beats[host])) continue;
+
+        // A write without payload that cannot be the next copy of the
+        // current frame in rotated order starts a later frame where one
+        // fits. Only when none does is it judged against the current frame.
+        if (write_beats[host] == 0 && j == cur_frame[host] && cur_copies[host] > 0 &&
+            rotated(f, first_function[host]) <= rotated(prev_function[host], first_function[host])) begin
+          out_of_order = j;
+          continue;
+        end
         if (first_fit < 0) first_fit = j;
         latest_fit = j;
         if (write_beats[host] > 0) break;
+      end
+      if (first_fit < 0) begin
+        first_fit = out_of_order;
+        latest_fit = out_of_order;
       end
       return first_fit;
     endfunction
@@ -503,6 +521,12 @@ package tabor_bfu_scoreboard_pkg;
     function void dma_shown(int host);
       if (!in_write[host] && host_quiet[host] && cycle >= quiet_from[host])
         fail($sformatf("host %0d started a write while disabled", host));
+
+      // A disable empties the queue, so a write shown after it belongs to a
+      // frame taken after it. Header-only writes carry no payload to tell
+      // their frame, and without this they match older dropped frames.
+      if (!in_write[host] && disable_flush_cycle[host] > flushed_before[host])
+        flushed_before[host] = disable_flush_cycle[host];
     endfunction
 
     // Check one DMA beat as it is taken
