@@ -17,7 +17,8 @@ PNR_THREADS := 4
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 # Simulation
-SIM = $(SIM_EXE) sim
+SIM_THREADS := 4
+SIM = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # Equivalence
 # eqcheck refuses a path through a symbolic link, so it runs in the real build folder.
