@@ -418,11 +418,27 @@ The tree builder builds a tree under each gate and under the ungated
 branch's hub buffer, and leaves the trunk as placed. Each SRAM clock pin
 then gets a BUFx12f of its own beside the pin, fed from the net above the
 nearest leaf buffer of its region, so that the macro sees the same number of
-stages as the flip-flops. A balancing script then compares the mean arrival
-of each branch and adds one buffer at a time at the root of any branch that
-lags the slowest branch by at least one stage (about 25 ps at SS). No
-branch is made later than the slowest, so the insertion delay stays that of
-the slowest branch. All clock nets above the leaves route on M6 and M7.
+stages as the flip-flops. All clock nets above the leaves route on M6 and
+M7.
+
+Every cell on the clock paths, from the scan clock muxes through the trunk,
+the gates and the trees to the last leaf buffer, is then swapped to its
+SLVT twin, which has the same footprint. These are about 700 cells, under
+1% of the placed instances, and they take about a sixth off the insertion
+delay. Repair never chooses SLVT, so the data paths keep LVT and RVT.
+
+The gates are placed as ICGx8DC, the strongest gate of the kit, although
+the RTL instantiates ICGx4. A balancing script then matches the mean
+arrival of every branch to that of the slowest branch. It adds buffer
+stages (an SLVT BUFx4 is about 15 ps at SS) at the root of a branch that
+lags by more than 12 ps, takes a stage out again if it makes the branch
+later than the slowest, and then sizes each gate between ICGx8DC and ICGx3,
+and the ungated root between BUFx12f and BUFx3, for the mean closest to the
+target without passing it. A size moves a branch by a few picoseconds.
+Because the gates share the trunk's last net, a change of size moves every
+branch a little, so stages and sizes are chosen twice. No branch is made
+later than the slowest, so the insertion delay stays that of the slowest
+branch.
 
 Each gate enable comes from a register on the ungated branch, placed beside
 its gate, with no logic after it. Enables are held high during any reset, so
@@ -489,10 +505,9 @@ spread inside a region                  40 ps   tree builder under each gate
 two sinks in different regions          80 ps   sum of the three
 ======================================  ======  ==================================
 
-The balancing script adds whole stages, so it can leave a branch up to one
-stage early, about 25 ps at SS, which is more than the 20 ps of its part.
-The skew over all sinks, which is the limit, stays far below 80 ps (30.8 ps
-at SS in run R4).
+The balancing script closes the split between regional latencies to within
+the few picoseconds of one gate size. The project's clock report checks the
+split between the regional means against its 20 ps at SS and at FF.
 
 A tree stage is nearly twice as slow at SS as at FF (a BUFx4 stage is
 27 ps at FF and 52 ps at SS), so an intended offset at the SRAM clock pins
@@ -500,7 +515,8 @@ must fit inside the 40 ps regional spread at both corners, and a whole stage
 does not. Every SRAM input is launched by a buffer-region register at its
 macro face. The 50 ps hold of the macros on their 2,112 input pins is met by
 hold cells placed there, budgeted at up to two a pin (4,224 cells). Clock
-cells are LVT, which the insertion budget needs.
+cells are SLVT, which leaves the insertion budget its margin (section Clock
+structure).
 
 The enable path of a gate starts at a register on the ungated branch, whose
 clock arrives with the full insertion delay, and ends at the gate, whose
@@ -738,9 +754,15 @@ estimate.
 Test
 ----
 
-The block has 16 scan chains of SDFH flip-flops, stitched by location.
-Chains stay within one clock domain and are balanced within 10% among the
-chains of that domain. With about 19,000 clk_core flip-flops at F = 8
+The block has 16 scan chains of SDFH flip-flops, stitched by clock region
+and location. Chains stay within one clock domain and are balanced within
+10% among the chains of that domain. The clk_core flip-flops are taken
+region by region (ingress, buffer, ungated, host 0 to 3), in vertical
+stripes inside each region, and cut into chains of equal length, so that a
+chain passes from one regional tree to another only where its count runs
+over. A link between two regions is timed across two unshared trees and
+needs hold cells, and stitching by location alone put about 5,300 of them on
+such links (run H1). With about 19,000 clk_core flip-flops at F = 8
 against about 600 on clk_pcie, clk_core gets 15 chains and clk_pcie one.
 The few clk_reg flip-flops join the clk_pcie chain behind a lock-up latch
 (DLLx1), which shift mode allows because all roots then run on scan_clk.
@@ -751,6 +773,18 @@ After the floorplan each DFFHQN flip-flop is replaced by the SDFH cell of
 the same drive and threshold voltage, its scan twin. Both drive QN only, so
 the swap keeps the polarity. DFFHQx4 has no twin and is not used. At F = 16 the swap replaced 22,159 flip-flops and added 1,615 um2.
 Every SE pin is on scan_en, through a buffer tree that repair builds.
+
+In shift mode scan_en holds every SE pin at 1 by case analysis, so a scan
+flip-flop loads SI and never D. The Liberty of the SDFH cells conditions
+the checks of D on !SE, but also gives D an unconditioned default check,
+which the timer keeps under any case analysis. The shift constraints
+therefore switch off the CLK to D checks of the SDFH cells, and SI,
+scan_in and scan_out stay timed. The exception rests on two facts: the
+cell's next state is SI whenever SE is 1, and every SE pin is reached from
+scan_en through buffers alone, with no inversion (traced on the routed
+layout of run R4). Without it the shift-mode hold repair added 5,543
+buffers, most of them on the ing_* and dmaH/crdH input paths, where they
+cost func setup.
 
 Until the chains are stitched, after a first global placement, each SI pin
 is tied to the QN of its own flip-flop, and the RTL drives scan_out low.
