@@ -781,8 +781,8 @@ which the timer keeps under any case analysis. The shift constraints
 therefore switch off the CLK to D checks of the SDFH cells, and SI,
 scan_in and scan_out stay timed. The exception rests on two facts: the
 cell's next state is SI whenever SE is 1, and every SE pin is reached from
-scan_en through buffers alone, with no inversion (traced on the routed
-layout of run R4). Without it the shift-mode hold repair added 5,543
+scan_en with no inversion, which the floorplan check traces on every
+placement. Without it the shift-mode hold repair added 5,543
 buffers, most of them on the ing_* and dmaH/crdH input paths, where they
 cost func setup.
 
