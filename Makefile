@@ -36,7 +36,8 @@ FLOW_VT_FILES = $(foreach vt,$(VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 FLOW_SLOW_LIBS := $(call FLOW_VT_FILES,SS) $(LIB_DIR)/fakeram7_64x256.lib
 FLOW_FAST_LIBS := $(call FLOW_VT_FILES,FF) $(LIB_DIR)/fakeram7_64x256.lib
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
-SHIFT_HOLD_MARGIN := 40
+SHIFT_HOLD_MARGIN := 20
+SCAN_IN_HOLD_MARGIN := 40
 
 # Build folders
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -108,9 +109,9 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SOURCES) $(SHIFT_SD
 	$(ORFS) do-cts
 	@echo "shift hold: $@"
 	@SHIFT_DB=$(abspath $@) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
-	FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) SCAN_IN_HOLD_MARGIN=$(SCAN_IN_HOLD_MARGIN) \
 	    $(PNR) flow/clock_shift_hold.tcl > $(FLOW_LOGS)/4_2_shift_hold.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_2_shift_hold.log; exit 1; }
-	@grep -E '^worst slack' $(FLOW_LOGS)/4_2_shift_hold.log
+	@grep -E '^worst slack|^shift hold:' $(FLOW_LOGS)/4_2_shift_hold.log
 
 route: $(FLOW_RESULTS)/5_route.odb
 

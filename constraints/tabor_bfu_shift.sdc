@@ -18,6 +18,13 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan_en high keeps every scan flop on its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Scan flop data checks
+# With SE at 1 the scan flop's next state is SI alone, so shift mode never
+# loads D. The cells' Liberty conditions the D checks on !SE but also gives
+# them an unconditioned default arc, which the timer keeps, so the D checks
+# are switched off here. SI keeps its checks, and func mode times D.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*_ASAP7_75t_*]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -118,6 +118,32 @@ for { set round 1 } { $round <= 8 } { incr round } {
     dict set means $region $mean
   }
 }
+# Trim each branch toward the target by the size of its root cell
+# A stage moves a branch by about 25 ps, a size of the root cell by a few
+# ps. The roots share the trunk's last net, so the sizes are chosen twice.
+set root_sizes [dict create ICG $::env(CLOCK_GATE_SIZES) BUF $::env(CLOCK_FREE_ROOT_SIZES)]
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  dict for {region root} $branches {
+    set sizes [dict get $root_sizes [string range [[$root getMaster] getName] 0 2]]
+    set best [$root getMaster]
+    set best_mean -1e30
+    foreach size $sizes {
+      set master [[ord::get_db] findMaster $size]
+      if { $master eq "NULL" } {
+        utl::error FLW 724 "No cell $size for the root of clock branch $region."
+      }
+      $root swapMaster $master
+      set mean [lindex [branch_latency [root_net $root]] 0]
+      if { $mean <= $target + 1.0 && $mean > $best_mean } {
+        set best $master
+        set best_mean $mean
+      }
+    }
+    $root swapMaster $best
+    puts [format "clock balance: pass %d %-8s root %s, mean %.1f ps" $pass $region [$best getName] $best_mean]
+  }
+}
+
 global_connect
 estimate_parasitics -placement
 report_branches $branches after

@@ -97,11 +97,16 @@ set hub_y [expr { $core_y0 + $core_height / 2.0 }]
 # Stack the six regional gates at the hub, each with its enable register
 # beside it, so that the gates share one trunk net and each enable has no
 # wire to cross
+# The RTL's gate is a small one. The strongest gate drives the regional
+# tree's first wire, which takes about 20 ps off every region, and the
+# balancing step may size it down again.
 set regions {ingress buffer host0 host1 host2 host3}
+set gate_master [[ord::get_db] findMaster [lindex $::env(CLOCK_GATE_SIZES) 0]]
 set gates {}
 set index 0
 foreach region $regions {
   set gate [find_clock_cell u_clocks.u_${region}_gate.u_icg]
+  $gate swapMaster $gate_master
   lappend gates $gate
   set y [expr { $hub_y + ($index - 3) * $row_height }]
   put_cell $gate $hub_x $y

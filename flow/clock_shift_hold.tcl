@@ -29,9 +29,30 @@ if { [llength $scan_links] == 0 } {
 }
 set_false_path -hold -from [all_registers -edge_triggered -clock_pins] -to $scan_links
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Give the scan input ports a wider margin
+# Their wires from the south edge change most in routing: at 15 ps one
+# still missed by 3 ps after routing.
+set_false_path -hold -from [all_registers -clock_pins]
+repair_timing -hold -hold_margin $::env(SCAN_IN_HOLD_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+
+# Name the new buffers after this stage
+set added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    $inst rename shift_hold_$added
+    incr added
+  }
+}
+puts "shift hold: $added buffers added"
 
 estimate_parasitics -placement
 report_worst_slack -min -digits 1

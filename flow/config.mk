@@ -67,6 +67,11 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
+# Sizes of the regional gates and of the ungated branch's root, strongest first
+export CLOCK_GATE_SIZES = ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L \
+    ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L
+export CLOCK_FREE_ROOT_SIZES = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+    BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_finish.tcl
