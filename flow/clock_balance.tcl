@@ -76,48 +76,47 @@ proc report_branches { branches label } {
   }
 }
 
-# Delay each branch toward the slowest branch's mean, one buffer at a time.
-# A buffer goes in only while the branch lags by at least the last stage that
-# it gained, so that no branch passes the slowest one and the insertion delay
-# stays that of the slowest branch.
+# Delay each branch toward the slowest branch's mean, one buffer at a time
+# A stage that takes a branch past the slowest one is taken out again, so
+# that the insertion delay stays that of the slowest branch. The root
+# sizes below then close what is left.
 report_branches $branches before
 estimate_parasitics -placement
 set means [dict create]
-set stage_delay [dict create]
 dict for {region root} $branches {
   dict set means $region [lindex [branch_latency [root_net $root]] 0]
-  dict set stage_delay $region $balance_stage
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "clock balance: target %.1f ps" $target]
 set added 0
-for { set round 1 } { $round <= 8 } { incr round } {
-  set inserted 0
-  dict for {region root} $branches {
-    if { $target - [dict get $means $region] < [dict get $stage_delay $region] } {
-      continue
-    }
+dict for {region root} $branches {
+  for { set round 1 } { $target - [dict get $means $region] >= $balance_stage } { incr round } {
     set net [root_net $root]
     set name clock_balance_${region}_$round
     set buffer [buffer_loads $net $balance_master ${name}_buffer $name]
     $buffer setLocation {*}[$root getLocation]
     $buffer setPlacementStatus PLACED
-    dict lappend changed $round $region
-    incr inserted
+    estimate_parasitics -placement
+    set mean [lindex [branch_latency [root_net $root]] 0]
+    if { $mean > $target + 1.0 } {
+      set next [[$buffer findITerm Y] getNet]
+      foreach iterm [$next getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $next
+      estimate_parasitics -placement
+      puts [format "clock balance: %-8s a stage would reach %.1f ps, left out" $region $mean]
+      break
+    }
+    dict set means $region $mean
     incr added
   }
-  if { $inserted == 0 } {
-    break
-  }
-
-  # Measure what each new stage gained
-  estimate_parasitics -placement
-  foreach region [dict get $changed $round] {
-    set mean [lindex [branch_latency [root_net [dict get $branches $region]]] 0]
-    dict set stage_delay $region [expr { max(1.0, $mean - [dict get $means $region]) }]
-    dict set means $region $mean
-  }
 }
+
 # Trim each branch toward the target by the size of its root cell
 # A stage moves a branch by about 25 ps, a size of the root cell by a few
 # ps. The roots share the trunk's last net, so the sizes are chosen twice.
@@ -134,7 +133,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
       }
       $root swapMaster $master
       set mean [lindex [branch_latency [root_net $root]] 0]
-      if { $mean <= $target + 1.0 && $mean > $best_mean } {
+      if { $best_mean < -1e29 || ($mean <= $target + 1.0 && $mean > $best_mean) } {
         set best $master
         set best_mean $mean
       }

@@ -137,7 +137,7 @@ set rise [expr { $hub_y - $mux_y }]
 set run [expr { abs($pin_x - $hub_x) }]
 set length [expr { $rise + $run }]
 set stages [expr { int(ceil($length / 80.0)) }]
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set loads {}
 foreach iterm [$root_net getITerms] {
   if { [$iterm isInputSignal] } {
@@ -213,9 +213,9 @@ foreach root {pcie reg} {
 }
 puts "clock prepare: trees on $tree_nets"
 
-# Size the trees for clock wires on M5. The platform's default clock wire
+# Size the trees for clock wires on M6, where they are routed. The platform's default clock wire
 # has the resistance of the thin lower layers, which deepens every tree.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 # Build with LVT buffers, and keep the clock gates and muxes as they are
 set ::env(CTS_ARGS) [list \

@@ -64,7 +64,8 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
 
 # Clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
 # Sizes of the regional gates and of the ungated branch's root, strongest first
