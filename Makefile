@@ -31,11 +31,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Cells of the layout flow's repairs, at both corners
 # The oldest release of each group is the one that the platform reads.
-FLOW_VT_FILES = $(foreach vt,$(VT),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+FLOW_VT_FILES = $(foreach vt,$(VT) SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
     $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
 FLOW_SLOW_LIBS := $(call FLOW_VT_FILES,SS) $(LIB_DIR)/fakeram7_64x256.lib
 FLOW_FAST_LIBS := $(call FLOW_VT_FILES,FF) $(LIB_DIR)/fakeram7_64x256.lib
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 SHIFT_HOLD_MARGIN := 20
 SCAN_IN_HOLD_MARGIN := 40
 

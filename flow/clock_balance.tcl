@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 source $::env(DESIGN_FLOW_DIR)/clock_cells.tcl
-set balance_master BUFx4_ASAP7_75t_L
+set balance_master BUFx4_ASAP7_75t_SL
 set balance_stage 25.0
 set changed [dict create]
 

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 dict for {name region_net} $::sram_clock_nets {
   set sram [$block findInst $name]
   set region [clock_source_of [$block findNet $region_net]]
@@ -73,6 +73,50 @@ dict for {name region_net} $::sram_clock_nets {
   $buffer setPlacementStatus PLACED
   puts [format "clock finish: %s on %s from %s, beside %s" $name [$buffer getName] [$feed_net getName] [$leaf_buffer getName]]
 }
+
+# Swap every cell on the clock paths to SLVT
+# The clock cells are a few hundred of some hundred thousand, and SLVT takes
+# about a seventh off the insertion delay. Paths are followed from the clock
+# pins through buffers, gates and muxes to the registers and macros.
+set pending {}
+foreach port {clk_core clk_pcie clk_reg scan_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set seen [dict create]
+set swapped 0
+while { [llength $pending] } {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [dict exists $seen [$inst getName]] || [$master getType] eq "BLOCK"
+         || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]] } {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      set twin $master
+    } elseif { ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem] } {
+      utl::error FLW 712 "Clock cell [$inst getName] of [$master getName] has no SLVT twin."
+    } else {
+      set twin [[ord::get_db] findMaster ${stem}SL]
+      if { $twin eq "NULL" } {
+        utl::error FLW 713 "No cell ${stem}SL for clock cell [$inst getName]."
+      }
+      $inst swapMaster $twin
+      incr swapped
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "clock finish: $swapped clock cells swapped to SLVT"
 detailed_placement
 
 # Report the tree before repair

@@ -213,9 +213,9 @@ foreach root {pcie reg} {
 }
 puts "clock prepare: trees on $tree_nets"
 
-# Size the trees for clock wires on M6, where they are routed. The platform's default clock wire
+# Size the trees for clock wires on M5. The platform's default clock wire
 # has the resistance of the thin lower layers, which deepens every tree.
-set_wire_rc -clock -layer M6
+set_wire_rc -clock -layer M5
 
 # Build with LVT buffers, and keep the clock gates and muxes as they are
 set ::env(CTS_ARGS) [list \

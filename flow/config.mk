@@ -18,7 +18,9 @@ export FUNC_SDC_FILE := $(SDC_FILE)
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-export ASAP7_USE_VT ?= LVT RVT
+# SLVT is read for the clock cells alone, which are swapped to it after the
+# tree is built. Repair and the tree builder never choose it.
+export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
@@ -29,7 +31,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 # The platform assigns DONT_USE_CELLS after this file is read, so the list
 # is set with override. DFFHQx4 is barred because it has no scan twin, and
 # the scan flops are left free so that repair can size them.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 47
@@ -64,15 +66,15 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/save_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
 
 # Clock tree
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
 # Sizes of the regional gates and of the ungated branch's root, strongest first
-export CLOCK_GATE_SIZES = ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L \
-    ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L
-export CLOCK_FREE_ROOT_SIZES = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-    BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+export CLOCK_GATE_SIZES = ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL \
+    ICGx4DC_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL
+export CLOCK_FREE_ROOT_SIZES = BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+    BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_finish.tcl
