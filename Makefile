@@ -50,7 +50,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
-    check-floorplan flow-checks instance-table instance-table-faults clean
+    unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults clean
 
 all: place
 
@@ -197,6 +197,26 @@ picture: $(FLOW_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 	$(PYTHON) flow/shrink_picture.py $(BUILD_DIR)/$(TOP)_place.png $(BUILD_DIR)/$(TOP)_place_small.png 3
 
+# Placement by unit
+# The units are those of the instance table, run here on the picture's
+# layout. The database is not a prerequisite, so that a picture of another
+# build folder's layout never starts the flow.
+PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
+UNIT_PICTURE_DIR ?= $(BUILD_DIR)/unit_picture
+
+unit-picture:
+	@$(MAKE) --no-print-directory instance-table TABLE_DB=$(PICTURE_DB) TABLE_DIR=$(UNIT_PICTURE_DIR) \
+	    TABLE_CTS_DB= TABLE_EXPECTED= TABLE_PLACES=$(UNIT_PICTURE_DIR)/instance_places.csv \
+	    TABLE_OUTLINE=$(UNIT_PICTURE_DIR)/layout_outline.csv
+	@$(PYTHON) scripts/unit_picture.py --places $(UNIT_PICTURE_DIR)/instance_places.csv \
+	    --outline $(UNIT_PICTURE_DIR)/layout_outline.csv --table $(UNIT_PICTURE_DIR)/instance_table.csv \
+	    --image $(UNIT_PICTURE_DIR)/$(TOP)_units.png --small $(UNIT_PICTURE_DIR)/$(TOP)_units_small.png \
+	    --title "$(TOP) $(basename $(notdir $(PICTURE_DB)))" --source $(PICTURE_DB)
+
+# The picture, on broken instance files, must fail
+unit-picture-faults:
+	BUILD_DIR=$(BUILD_DIR) PICTURE_DB=$(PICTURE_DB) PNR="$(PNR)" PYTHON=$(PYTHON) bash tests/run_unit_picture_faults.sh
+
 # Keep-outs hold only once the cells are legalized, so this check reads the detailed placement.
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 
@@ -212,14 +232,18 @@ TABLE_CTS_DB ?= $(FLOW_RESULTS)/4_1_cts.odb
 TABLE_SHIFT_DB ?= $(FLOW_RESULTS)/4_cts.odb
 TABLE_DIR ?= $(BUILD_DIR)/reports
 TABLE_EXPECTED ?=
+TABLE_PLACES ?=
+TABLE_OUTLINE ?=
 
+# TABLE_PLACES, when set, names a file that takes every placed instance with
+# its unit and box, and TABLE_OUTLINE one that takes the die and core.
 # The shift-mode hold stage rewrites 4_cts.odb, and 4_1_cts.odb holds the
 # tree before it, so the hold buffers new in 4_cts.odb are that stage's.
 instance-table:
 	@mkdir -p $(TABLE_DIR)
 	@echo "instance table: $(TABLE_DB)"
 	@shift_list=; \
-	if [ -s $(TABLE_CTS_DB) ] && [ -s $(TABLE_SHIFT_DB) ]; then \
+	if [ -s "$(TABLE_CTS_DB)" ] && [ -s "$(TABLE_SHIFT_DB)" ]; then \
 	    NAMES_DB=$(TABLE_CTS_DB) NAMES_OUT=$(TABLE_DIR)/hold_cts.txt $(PNR) scripts/hold_names.tcl > $(TABLE_DIR)/hold_names.log 2>&1 \
 	    && NAMES_DB=$(TABLE_SHIFT_DB) NAMES_OUT=$(TABLE_DIR)/hold_shift.txt $(PNR) scripts/hold_names.tcl >> $(TABLE_DIR)/hold_names.log 2>&1 \
 	    || { echo "instance table: FAIL cannot list the hold buffers, see $(TABLE_DIR)/hold_names.log"; exit 1; }; \
@@ -228,7 +252,7 @@ instance-table:
 	    shift_list=$(TABLE_DIR)/hold_shift_stage.txt; \
 	fi; \
 	TABLE_DB=$(TABLE_DB) TABLE_DIR=$(TABLE_DIR) TABLE_SHIFT_HOLDS=$$shift_list TABLE_EXPECTED=$(TABLE_EXPECTED) \
-	    $(PNR) scripts/instance_table.tcl > $(TABLE_DIR)/instance_table.log 2>&1; status=$$?; \
+	TABLE_PLACES=$(TABLE_PLACES) TABLE_OUTLINE=$(TABLE_OUTLINE) $(PNR) scripts/instance_table.tcl > $(TABLE_DIR)/instance_table.log 2>&1; status=$$?; \
 	grep '^instance table:' $(TABLE_DIR)/instance_table.log; \
 	grep -q '^instance table: PASS' $(TABLE_DIR)/instance_table.log || status=1; \
 	exit $$status
@@ -236,6 +260,49 @@ instance-table:
 # The table, on broken databases, must fail
 instance-table-faults:
 	BUILD_DIR=$(BUILD_DIR) TABLE_DB=$(TABLE_DB) PNR="$(PNR)" bash tests/run_instance_table_faults.sh
+
+# Func-mode hold buffers
+# The func repair's buffers are those of the routed layout less the ones
+# that the shift-mode stage added to 4_cts.odb. The repair after global
+# routing added those missing from 4_cts.odb. HOLD_RESULTS names the flow
+# results of another build folder.
+HOLD_RESULTS ?= $(FLOW_RESULTS)
+HOLD_DIR ?= $(BUILD_DIR)/hold_buffers
+HOLD_SAMPLE := 200
+HOLD_RUN = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_SDC=$(FUNC_SDC) $(PNR) scripts/hold_buffers.tcl
+
+hold-buffers:
+	@rm -rf $(HOLD_DIR)
+	@mkdir -p $(HOLD_DIR)
+	@for stage in 4_1_cts 4_cts 6_final; do \
+	    NAMES_DB=$(HOLD_RESULTS)/$$stage.odb NAMES_OUT=$(HOLD_DIR)/names_$$stage.txt \
+	        $(PNR) scripts/hold_names.tcl >> $(HOLD_DIR)/names.log 2>&1 \
+	        || { echo "hold buffers: FAIL cannot list the buffers of $$stage, see $(HOLD_DIR)/names.log"; exit 1; }; \
+	done
+	@grep '^hold names:' $(HOLD_DIR)/names.log
+	@cd $(HOLD_DIR) && LC_ALL=C comm -13 names_4_1_cts.txt names_4_cts.txt > shift_stage.txt \
+	    && LC_ALL=C comm -23 names_6_final.txt shift_stage.txt > func.txt \
+	    && LC_ALL=C comm -23 func.txt names_4_cts.txt > route_stage.txt
+	@echo "hold buffers: $$(wc -l < $(HOLD_DIR)/func.txt) func-mode buffers, $$(wc -l < $(HOLD_DIR)/route_stage.txt) of them after global routing"
+	@HOLD_CORNER=FF HOLD_DB=$(HOLD_RESULTS)/4_1_cts.odb HOLD_OUT=$(HOLD_DIR)/estimated_FF \
+	    HOLD_NAMES=$(HOLD_DIR)/names_4_1_cts.txt HOLD_WORST=$(HOLD_SAMPLE) \
+	    $(HOLD_RUN) > $(HOLD_DIR)/estimated_FF.log 2>&1; status=$$?; \
+	grep '^hold buffers:' $(HOLD_DIR)/estimated_FF.log; exit $$status
+	@for corner in FF SS; do \
+	    HOLD_CORNER=$$corner HOLD_DB=$(HOLD_RESULTS)/6_final.odb HOLD_SPEF=$(HOLD_RESULTS)/6_final.spef \
+	    HOLD_OUT=$(HOLD_DIR)/routed_$$corner HOLD_NAMES=$(HOLD_DIR)/func.txt HOLD_LATE_NAMES=$(HOLD_DIR)/route_stage.txt \
+	    HOLD_ENDPOINTS=$(HOLD_DIR)/estimated_FF/worst.txt \
+	        $(HOLD_RUN) > $(HOLD_DIR)/routed_$$corner.log 2>&1; status=$$?; \
+	    grep '^hold buffers:' $(HOLD_DIR)/routed_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+	@$(PYTHON) scripts/hold_buffer_tables.py --routed-fast $(HOLD_DIR)/routed_FF --routed-slow $(HOLD_DIR)/routed_SS \
+	    --estimated $(HOLD_DIR)/estimated_FF --sample $(HOLD_DIR)/estimated_FF/worst.txt \
+	    --expected $$(wc -l < $(HOLD_DIR)/func.txt) --out $(HOLD_DIR)/hold_buffers.rst
+
+# The hold buffer scripts, on broken inputs, must fail
+hold-buffer-faults:
+	BUILD_DIR=$(BUILD_DIR) HOLD_RESULTS=$(HOLD_RESULTS) PNR="$(PNR)" bash tests/run_hold_buffer_faults.sh
 
 # Testbench in the four-state simulator
 # Runs every entry of the bench in design.json, as the sign-off runs them in Verilator.
@@ -285,15 +352,18 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	@status=0; \
 	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 
+# Within make signoff the own checks read the sign-off's extraction, which
+# has one RC set for every corner.
 own-checks: $(FLOW_RESULTS)/6_final.gds
 	@test -f scripts/own_checks.sh || { echo "own-checks: FAIL scripts/own_checks.sh is missing"; exit 1; }
-	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PNR="$(PNR)" SIM="$(SIM)" bash scripts/own_checks.sh
+	@test -z "$(OWN_SPEF)" || test -s "$(OWN_SPEF)" || { echo "own-checks: FAIL no parasitics at $(OWN_SPEF)"; exit 1; }
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) OWN_SPEF="$(OWN_SPEF)" PNR="$(PNR)" SIM="$(SIM)" bash scripts/own_checks.sh
 
 # The own checks, each on a broken input, must fail
 own-check-faults: $(FLOW_RESULTS)/6_final.gds
