@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 source $::env(DESIGN_FLOW_DIR)/clock_cells.tcl
 set balance_master BUFx4_ASAP7_75t_SL
-set balance_stage 25.0
+set balance_stage 12.0
 set changed [dict create]
 
 # Return the clock sinks below a net, through the tree's buffers and inverters
@@ -76,10 +76,11 @@ proc report_branches { branches label } {
   }
 }
 
-# Delay each branch toward the slowest branch's mean, one buffer at a time
-# A stage that takes a branch past the slowest one is taken out again, so
-# that the insertion delay stays that of the slowest branch. The root
-# sizes below then close what is left.
+# Delay each branch toward the slowest branch's mean
+# A buffer stage moves a branch by about 15 ps, a size of its root cell by
+# a few ps. A stage that takes a branch past the slowest one is taken out
+# again, so that the insertion delay stays that of the slowest branch. The
+# roots share the trunk's last net, so stages and sizes are chosen twice.
 report_branches $branches before
 estimate_parasitics -placement
 set means [dict create]
@@ -88,43 +89,44 @@ dict for {region root} $branches {
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "clock balance: target %.1f ps" $target]
-set added 0
-dict for {region root} $branches {
-  for { set round 1 } { $target - [dict get $means $region] >= $balance_stage } { incr round } {
-    set net [root_net $root]
-    set name clock_balance_${region}_$round
-    set buffer [buffer_loads $net $balance_master ${name}_buffer $name]
-    $buffer setLocation {*}[$root getLocation]
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set mean [lindex [branch_latency [root_net $root]] 0]
-    if { $mean > $target + 1.0 } {
-      set next [[$buffer findITerm Y] getNet]
-      foreach iterm [$next getITerms] {
-        if { [$iterm isInputSignal] } {
-          $iterm disconnect
-          $iterm connect $net
-        }
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $next
-      estimate_parasitics -placement
-      puts [format "clock balance: %-8s a stage would reach %.1f ps, left out" $region $mean]
-      break
-    }
-    dict set means $region $mean
-    incr added
-  }
-}
-
-# Trim each branch toward the target by the size of its root cell
-# A stage moves a branch by about 25 ps, a size of the root cell by a few
-# ps. The roots share the trunk's last net, so the sizes are chosen twice.
 set root_sizes [dict create ICG $::env(CLOCK_GATE_SIZES) BUF $::env(CLOCK_FREE_ROOT_SIZES)]
+set added 0
 for { set pass 1 } { $pass <= 2 } { incr pass } {
+
+  # Add buffer stages while a branch lags by a stage or more
+  dict for {region root} $branches {
+    set mean [lindex [branch_latency [root_net $root]] 0]
+    for { set round 1 } { $target - $mean >= $balance_stage } { incr round } {
+      set net [root_net $root]
+      set name clock_balance_${region}_${pass}_$round
+      set buffer [buffer_loads $net $balance_master ${name}_buffer $name]
+      $buffer setLocation {*}[$root getLocation]
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set staged [lindex [branch_latency [root_net $root]] 0]
+      if { $staged > $target + 1.0 } {
+        set next [[$buffer findITerm Y] getNet]
+        foreach iterm [$next getITerms] {
+          if { [$iterm isInputSignal] } {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $next
+        estimate_parasitics -placement
+        puts [format "clock balance: pass %d %-8s a stage would reach %.1f ps, left out" $pass $region $staged]
+        break
+      }
+      set mean $staged
+      incr added
+    }
+  }
+
+  # Size each root cell for the mean closest to the target without passing it
   dict for {region root} $branches {
     set sizes [dict get $root_sizes [string range [[$root getMaster] getName] 0 2]]
-    set best [$root getMaster]
+    set best ""
     set best_mean -1e30
     foreach size $sizes {
       set master [[ord::get_db] findMaster $size]
@@ -133,7 +135,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
       }
       $root swapMaster $master
       set mean [lindex [branch_latency [root_net $root]] 0]
-      if { $best_mean < -1e29 || ($mean <= $target + 1.0 && $mean > $best_mean) } {
+      if { $best eq "" || ($mean <= $target + 1.0 && $mean > $best_mean) } {
         set best $master
         set best_mean $mean
       }

@@ -80,7 +80,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_finish.tcl
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 20
+# The repair times the built tree, so skew between regions needs no margin.
+# Routed parasitics moved hold by up to 6 ps against the placement estimate
+# in run R4, and the SRAM's typical-only hold check may need 5 ps more.
+export HOLD_SLACK_MARGIN = 12
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

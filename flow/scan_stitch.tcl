@@ -51,6 +51,26 @@ proc clock_port_of { net } {
   utl::error FLW 603 "Clock net $start reaches no clock port."
 }
 
+# Return the regional clock gate above a flop's clock net, or ungated
+proc clock_region_of { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return ungated
+    }
+    set inst [$driver getInst]
+    if { [regexp {^u_clocks\W+u_(\w+)_gate\W} [$inst getName] -> region] } {
+      return $region
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      return ungated
+    }
+    set net [$input getNet]
+  }
+  return ungated
+}
+
 proc centre_of { inst } {
   set dbu [[ord::get_db_block] getDefUnits]
   set box [$inst getBBox]
@@ -157,9 +177,12 @@ if { [dict size $second_stages] > 0 } {
 }
 puts "scan stitch: $paired synchronizers kept in stage order"
 
-# Split clk_core into vertical stripes of equal flop count, one a chain.
-# Each chain runs north through the west half of its stripe and back south
-# through the east half, so that it starts and ends near its south pins.
+# Split clk_core into chains of equal flop count, region by region, and
+# each region into vertical stripes. A link between two regions is timed
+# across two unshared trees and needs hold buffers, so a chain changes
+# region at most where its count runs over. Each region's part of a chain
+# runs north through the west half of its stripe and back south through
+# the east half.
 set chain_count 0
 foreach bterm [$block getBTerms] {
   if { [string match {scan_in\[*\]} [$bterm getName]] } {
@@ -169,7 +192,22 @@ foreach bterm [$block getBTerms] {
 set core_chains [expr { $chain_count - 1 }]
 set band 1.5
 
-set core_units [lsort -real -index 1 [dict get $units clk_core]]
+set region_units [dict create]
+foreach region {ingress buffer ungated host0 host1 host2 host3} {
+  dict set region_units $region {}
+}
+foreach unit [dict get $units clk_core] {
+  set region [clock_region_of [[[lindex $unit 0 0] findITerm CLK] getNet]]
+  if { ![dict exists $region_units $region] } {
+    utl::error FLW 615 "Flop [[lindex $unit 0 0] getName] is in no known clock region ($region)."
+  }
+  dict lappend region_units $region [concat $unit [list $region]]
+}
+set core_units {}
+dict for {region members} $region_units {
+  puts [format "scan stitch: %6d units in clk_core region %s" [llength $members] $region]
+  lappend core_units {*}[lsort -real -index 1 $members]
+}
 set core_flops [llength [dict get $flops clk_core]]
 set chains {}
 set taken 0
@@ -183,11 +221,17 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
     incr taken [llength [lindex $unit 0]]
     incr index
   }
-  set stripe [lsort -real -index 1 $stripe]
-  set half [expr { [llength $stripe] / 2 }]
-  set order [concat \
-    [snake_order [lrange $stripe 0 [expr { $half - 1 }]] $band 1] \
-    [snake_order [lrange $stripe $half end] $band 0]]
+  set order {}
+  set parts [dict create]
+  foreach unit $stripe {
+    dict lappend parts [lindex $unit 3] $unit
+  }
+  dict for {region part} $parts {
+    set part [lsort -real -index 1 $part]
+    set half [expr { [llength $part] / 2 }]
+    lappend order {*}[snake_order [lrange $part 0 [expr { $half - 1 }]] $band 1] \
+      {*}[snake_order [lrange $part $half end] $band 0]
+  }
   lappend chains [list clk_core $order]
 }
 
