@@ -74,7 +74,7 @@ set name_rules {
     {^u_clocks\.u_[a-z0-9]+_gate\.u_icg$}            clock_gate
     {^u_clocks\.u_[a-z]+_mux\.u_(clock_ao|select_inv)$}  clock_mux
     {^scan_clk_port_buffer$}                         clock_port
-    {^shift_hold[0-9]+$}                             hold_shift
+    {^shift_hold_[0-9]+$}                            hold_shift
     {^hold[0-9]+$}                                   hold
     {^rebuffer[0-9]+$}                               repair_rebuffer
     {^split[0-9]+$}                                  repair_split
