@@ -80,6 +80,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_finish.tcl
 
 # Timing repair
+# Slews are repaired to 10% under the Liberty limit. Routing added up to 6%
+# to a long scan link, which then read 0.2 ps over the limit in sign-off.
+export SLEW_MARGIN = 10
 # The repair times the built tree, so skew between regions needs no margin.
 # Routed parasitics moved hold by up to 6 ps against the placement estimate
 # in run R4, and the SRAM's typical-only hold check may need 5 ps more.
