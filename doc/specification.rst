@@ -429,10 +429,11 @@ delay. Repair never chooses SLVT, so the data paths keep LVT and RVT.
 
 The gates are placed as ICGx8DC, the strongest gate of the kit, although
 the RTL instantiates ICGx4. A balancing script then matches the mean
-arrival of every branch to that of the slowest branch. It adds buffer
-stages (an SLVT BUFx4 is about 15 ps at SS) at the root of a branch that
-lags by more than 12 ps, takes a stage out again if it makes the branch
-later than the slowest, and then sizes each gate between ICGx8DC and ICGx3,
+arrival of every branch to that of the slowest branch. It adds a buffer
+stage at the root of a branch that lags by more than 12 ps, sized between
+BUFx12f and BUFx3 for the mean closest to the target without passing it,
+takes the stage out again if every size passes it, and then sizes each gate
+between ICGx8DC and ICGx3,
 and the ungated root between BUFx12f and BUFx3, for the mean closest to the
 target without passing it. A size moves a branch by a few picoseconds.
 Because the gates share the trunk's last net, a change of size moves every

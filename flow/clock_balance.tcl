@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 source $::env(DESIGN_FLOW_DIR)/clock_cells.tcl
-set balance_master BUFx4_ASAP7_75t_SL
+set balance_sizes $::env(CLOCK_FREE_ROOT_SIZES)
 set balance_stage 12.0
 set changed [dict create]
 
@@ -77,8 +77,8 @@ proc report_branches { branches label } {
 }
 
 # Delay each branch toward the slowest branch's mean
-# A buffer stage moves a branch by about 15 ps, a size of its root cell by
-# a few ps. A stage that takes a branch past the slowest one is taken out
+# A buffer stage moves a branch by 10 to 60 ps with its size, a size of its
+# root cell by a few ps. A stage that takes a branch past the slowest one is taken out
 # again, so that the insertion delay stays that of the slowest branch. The
 # roots share the trunk's last net, so stages and sizes are chosen twice.
 report_branches $branches before
@@ -94,17 +94,28 @@ set added 0
 for { set pass 1 } { $pass <= 2 } { incr pass } {
 
   # Add buffer stages while a branch lags by a stage or more
+  # Each stage takes the size whose mean comes closest to the target without
+  # passing it. A stage that passes it at every size is taken out again.
   dict for {region root} $branches {
     set mean [lindex [branch_latency [root_net $root]] 0]
     for { set round 1 } { $target - $mean >= $balance_stage } { incr round } {
       set net [root_net $root]
       set name clock_balance_${region}_${pass}_$round
-      set buffer [buffer_loads $net $balance_master ${name}_buffer $name]
+      set buffer [buffer_loads $net [lindex $balance_sizes 0] ${name}_buffer $name]
       $buffer setLocation {*}[$root getLocation]
       $buffer setPlacementStatus PLACED
       estimate_parasitics -placement
-      set staged [lindex [branch_latency [root_net $root]] 0]
-      if { $staged > $target + 1.0 } {
+      set best ""
+      set best_mean -1e30
+      foreach size $balance_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        set staged [lindex [branch_latency [root_net $root]] 0]
+        if { $staged <= $target + 1.0 && $staged > $best_mean } {
+          set best $size
+          set best_mean $staged
+        }
+      }
+      if { $best eq "" } {
         set next [[$buffer findITerm Y] getNet]
         foreach iterm [$next getITerms] {
           if { [$iterm isInputSignal] } {
@@ -115,10 +126,12 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $next
         estimate_parasitics -placement
-        puts [format "clock balance: pass %d %-8s a stage would reach %.1f ps, left out" $pass $region $staged]
+        puts [format "clock balance: pass %d %-8s a stage of any size would pass the target, left out" $pass $region]
         break
       }
-      set mean $staged
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      puts [format "clock balance: pass %d %-8s stage %s, mean %.1f ps" $pass $region $best $best_mean]
+      set mean $best_mean
       incr added
     }
   }

@@ -70,7 +70,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
-# Sizes of the regional gates and of the ungated branch's root, strongest first
+# Sizes of the regional gates, and of the ungated branch's root and the
+# balancing stages, strongest first
 export CLOCK_GATE_SIZES = ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL \
     ICGx4DC_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL
 export CLOCK_FREE_ROOT_SIZES = BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
