@@ -836,6 +836,18 @@ SRAM input hold at FF       50 ps plus 8 ps uncertainty and OCV, from the hold c
 gate enable                 608 ps, derived above
 ==========================  =========================================================
 
+Hold is repaired after the tree to a margin of 12 ps at SS and FF, in both
+modes. The repair times the built tree with propagated clocks and the
+derates of the constraints, so the skew between regions that talk to each
+other is already in the slack that it repairs and needs no margin of its
+own. What the repair cannot see is the change from the placement's parasitic
+estimate to the routed extraction, which moved hold by at most 6 ps at FF
+over the 7,776 endpoints within 25 ps of a miss in run H1, and the SRAM's
+typical-only hold check, whose 10% is 5 ps. Their sum of 11 ps is rounded
+up to 12 ps. The scan_in ports get 40 ps in shift mode, because their wires
+from the south edge change most in routing. The earlier margin of 20 ps
+bought about 3,000 buffers that no check needed (run H1).
+
 The SRAM figures rest on a typical-only model and are estimates. SLVT cells
 are at most 25% of cells and LVT is unrestricted. Utilization, insertion
 delay, skew per region, gate arrivals, the gated share of flip-flops, the
