@@ -266,13 +266,9 @@ proc place_near { inst x y } {
   $inst setPlacementStatus PLACED
 }
 
-# A chain's first flop can stand far from its pin, because the chains follow
-# the clock regions, and repair leaves the port buffer and its net alone. The
-# scan_in buffer is therefore strong enough for a wire across the core.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-set in_buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-if { $buffer_master eq "NULL" || $in_buffer_master eq "NULL" || $latch_master eq "NULL" } {
+if { $buffer_master eq "NULL" || $latch_master eq "NULL" } {
   utl::error FLW 610 "Scan buffer or lock-up latch cell is not in the libraries."
 }
 
@@ -302,10 +298,19 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   if { [llength [$in_net getITerms]] > 0 } {
     utl::error FLW 613 "scan_in\[$chain\] already has loads."
   }
-  set in_buffer [odb::dbInst_create $block $in_buffer_master "scan_in_buffer_$chain"]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
   connect_pin $in_buffer A $in_net
   place_near $in_buffer $pin_x [expr { $core_y0 + 0.3 }]
-  set previous [output_net $in_buffer Y]
+
+  # Drive the chain from a second buffer beside the port buffer
+  # A chain's first flop can stand far from its pin, because the chains
+  # follow the clock regions. Repair leaves the port buffer's net alone, so
+  # the long wire hangs on this buffer, where repair can mend its slew and
+  # hold.
+  set drive_buffer [odb::dbInst_create $block $buffer_master "scan_in_drive_$chain"]
+  connect_pin $drive_buffer A [output_net $in_buffer Y]
+  place_near $drive_buffer $pin_x [expr { $core_y0 + 0.3 }]
+  set previous [output_net $drive_buffer Y]
 
   set position 0
   set flop_count 0

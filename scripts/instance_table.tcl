@@ -84,7 +84,7 @@ set name_rules {
     {^remap[0-9]+$}                                  repair_remap
     {^input[0-9]+$}                                  port_input
     {^output[0-9]+$}                                 port_output
-    {^scan_(in|out)_buffer_[0-9]+$}                  scan_buffer
+    {^scan_(in_buffer|in_drive|out_buffer)_[0-9]+$}  scan_buffer
     {^scan_lockup_[0-9]+$}                           scan_lockup
     {^_[0-9]+_$}                                     logic
 }
@@ -379,7 +379,7 @@ lappend rows {*}{
     {repair repair_remap "remapped logic (remap*)"}
     {repair port_input "input port buffers (input*)"}
     {repair port_output "output port buffers (output*)"}
-    {scan scan_buffer "scan port buffers"}
+    {scan scan_buffer "scan port and drive buffers"}
     {scan scan_lockup "lock-up latches"}
     {other other "other"}
 }
