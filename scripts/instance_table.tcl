@@ -326,6 +326,7 @@ set shared [dict create]
 set by_fanin 0
 set by_order 0
 set unattributed {}
+set attributed [dict create]
 foreach inst $logic_cells {
     set mask [dict get $reach $inst]
     set reached {}
@@ -346,8 +347,13 @@ foreach inst $logic_cells {
         dict incr shared $class
     }
     set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
-    dict set class_of $inst $class
+    dict set attributed $inst $class
     count_in $class $area
+}
+
+# Classes change only now, so that every cone above passes through logic
+dict for {inst class} $attributed {
+    dict set class_of $inst $class
 }
 puts "instance table: [tcl::mathop::+ 0 {*}[dict values $shared]] logic cells reach several units, $by_fanin of them go by their fanin and $by_order by table order"
 
