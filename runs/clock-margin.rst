@@ -42,18 +42,20 @@ Run    Commit   Change                                      Insertion  Skew     
                                                             SS (ps)    SS (ps)  SS     buffers     buffers
 =====  =======  ==========================================  =========  =======  =====  ==========  ==========
 R4     f563ffa  as released before                          343.6      31.0     21.5   9,811       5,543
-K1     77b0caf  D checks off in shift mode, ICGx8DC gates   358.6      37.7     24.7   not counted 219
+K1     77b0caf  D checks off in shift mode, ICGx8DC gates   358.6      37.7     24.7   uncounted   219
                 trimmed by size
-K2     f3a010e  BUFx16f and BUFx24 in the trees and trunk,  358.2      48.9     29.8   not counted not counted
+K2     f3a010e  BUFx16f and BUFx24 in the trees and trunk,  358.2      48.9     29.8   uncounted   254
                 trees sized for M6, overshooting stages
                 taken out
-K3     3832908  every clock cell swapped to SLVT, R4's      283.9      40.3     33.2   not counted not counted
+K3     3832908  every clock cell swapped to SLVT, R4's      283.9      40.3     33.2   uncounted   155
                 buffers
 K4     beccc70  chains by clock region, stages of 12 ps     306.5      28.6     14.7   3,549       223
                 and sizes chosen twice, hold margin 12 ps
-K5     39629f0  slews repaired to 10% under the limit       294.9      41.5     25.8   not counted not counted
+K5     39629f0  slews repaired to 10% under the limit       294.9      41.5     25.8   uncounted   200
 K6     f52cf0a  balancing stages sized like the roots       290.3      30.7     12.5   3,841       205
 K7     d28ceba  BUFx12f scan input buffers                  299.6      27.7     9.9    3,604       173
+K8     fb2ab80  a drive buffer beside each scan input       285.1      30.5     15.2   3,908       244
+                buffer
 =====  =======  ==========================================  =========  =======  =====  ==========  ==========
 
 * K1. With the D checks off, the shift stage added 219 buffers instead of
@@ -87,7 +89,15 @@ K7     d28ceba  BUFx12f scan input buffers                  299.6      27.7     
   248 um from its pin, because the chains now follow the clock regions, and
   repair leaves the scan port buffer (a BUFx2, kept from removal) and its
   net alone.
-* K7. The scan input buffers are BUFx12f.
+* K7. The scan input buffers are BUFx12f. The slew was mended, but the
+  strong buffer made the path from scan_in[7] so fast that it missed hold
+  by 14.3 ps in shift mode at SS, and repair could not add a delay to the
+  port buffer's net either.
+* K8. The port buffer is a BUFx2 again, and a second buffer beside it, which
+  repair may size and buffer, drives the chain. Sign-off
+  (``--only slack,electrical``) passed: setup +11.3 ps at SS (a drop
+  counter of u_admit), hold +8.6 ps (scan_in[6] in shift mode at FF), no
+  slew over its limit. The flow of K8 is the one that run R5 rebuilt.
 
 The tree builder's result moves by up to 20 ps a region from one placement
 to the next (the pre-balance means of K3 and K4 differ by that much with
