@@ -73,6 +73,78 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, 0 sign-off
      - 18,121 um2
+   * - K1 (D checks off in shift, strong gates)
+     - 77b0caf
+     - GDS, slack and electrical of sign-off
+     - +49.5 (i)
+     - 0.0
+     - +8.7 (i)
+     - 0 after routing
+     - 0 router, not run
+     - 18,025 um2
+   * - K2 (stronger tree and trunk buffers)
+     - f3a010e
+     - GDS, slack and electrical of sign-off
+     - not run
+     - 0.0
+     - not run
+     - 0 after routing
+     - 0 router, not run
+     - 17,982 um2
+   * - K3 (SLVT clock cells)
+     - 3832908
+     - GDS, slack and electrical of sign-off
+     - not run (j)
+     - 0.0
+     - not run (j)
+     - 0 after routing
+     - 0 router, not run
+     - 17,596 um2
+   * - K4 (chains by region, margin 12 ps)
+     - beccc70
+     - GDS, slack and electrical of sign-off
+     - +29.9 (i)
+     - 0.0
+     - +3.8 (i)
+     - 0 after routing
+     - 0 router, not run
+     - 17,193 um2
+   * - K5 (slew margin)
+     - 39629f0
+     - GDS, slack and electrical of sign-off
+     - not run (j)
+     - 0.0
+     - not run (j)
+     - 0 after routing
+     - 0 router, not run
+     - 17,413 um2
+   * - K6 (sized balancing stages)
+     - f52cf0a
+     - GDS, slack and electrical of sign-off
+     - +36.9 (i)
+     - 0.0
+     - +9.3 (i)
+     - 0 after routing
+     - 0 router, not run
+     - 17,232 um2
+   * - K7 (BUFx12f scan input buffers)
+     - d28ceba
+     - GDS, slack and electrical of sign-off
+     - +24.0 (i)
+     - 0.0
+     - -14.3 shift SS (i)
+     - 0 after routing
+     - 0 router, not run
+     - 17,171 um2
+   * - K8 (scan input drive buffers)
+     - fb2ab80
+     - GDS, slack and electrical of sign-off
+     - +11.3 (i)
+     - 0.0
+     - +8.6 (i)
+     - 0 after routing
+     - 0 router, not run
+     - 17,222 um2
    * - P4 (host bands from the macros)
      - ac89e55
      - detailed placement
@@ -164,6 +236,12 @@ F = 8, 16 and 32 in the four-state simulator and 1 to 1000 at F = 8 in
 Verilator. Two scoreboard faults are fixed, and 19 seeds in Verilator and
 three in the four-state simulator still miss a beat.
 
+(i) Worst slack over func and shift at SS, TT and FF from
+``signoff run --only slack,electrical`` on the routed layout. K4 and K6
+failed electrical on one scan link's slew, K7 failed hold.
+
+(j) Stopped before it ended, because the next run had taken its place.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
@@ -175,3 +253,4 @@ The records:
 * `Placed instances of run R4 <instance-count.rst>`_ (R4)
 * `Register optimization in synthesis <register-optimization.rst>`_ (T1)
 * `Func-mode hold buffers of run R4 <hold-buffers.rst>`_ (H1)
+* `Clock margin and hold buffers <clock-margin.rst>`_ (K1 to K8, R5)
