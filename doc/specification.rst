@@ -539,68 +539,93 @@ with height over width 1.2. The width is snapped to whole site pairs (0.108
 um), which keeps the core edge on the M1 track grid, and the height to whole
 rows (0.270 um). The die adds 2.16 um (8 rows) on each side.
 
-The plan estimated about 42,400 + 725 F placed instances, 54,000 at F = 16,
-from about 15,000 flip-flops at F = 16 taken as SDFHx1 cells (0.365 um2)
-and the rest of the instances at about 0.06 um2, for a mean of 0.145 um2.
-The eight macros are 8 x 33.25 x 46.8 = 12,449 um2. The first synthesis at
-F = 16 gave 75,013 cells with 20,604 registers. The synthesis now keeps every
-register as written, which the scan swap and the checks that pair registers
-with the RTL need, and at F = 16 it gives 85,279 cells with 22,159
-registers. The scan swap replaces flip-flops one for one, so the placed
-netlist has the same count, not counting taps and end caps.
+Placed instances
+~~~~~~~~~~~~~~~~
 
-=========================================  ================  ===========================
-Quantity                                   Plan estimate     Measured
-=========================================  ================  ===========================
-placed instances at F = 16                 54,000            85,279 after the scan swap
-mean instance area at F = 16               0.145 um2         0.172 um2
-standard-cell area at F = 16               7,830 um2         14,683 um2, 1,615 of them
-                                                             from the scan swap
-macro area                                 12,449 um2        12,449 um2
-core area at F = 16                        43,150 um2        57,744 um2
-core at F = 16                             190 x 228 um      219.35 x 263.25 um
-die at F = 16                              194.3 x 232.3 um  223.67 x 267.57 um
-utilization at F = 16                      46.8%             47.0% at the floorplan,
-                                                             48.26% after placement
-placed instances, core and die at F = 8    48,200 instances  see the runs table
-                                                             (filled from the
-                                                             placement run)
-=========================================  ================  ===========================
+The customer's estimate for the block is about 50,000 placed instances. The
+release layout holds 111,894 at F = 8, the smallest size (run R5), not
+counting 163,294 fill and decap cells. The table sorts every one of them
+into a class. It is written by ``make instance-table`` from the routed
+database, which attributes a synthesized logic cell to the unit whose
+registers, macros or output ports it reaches through logic alone, and a cell
+that reaches several units to the unit it feeds most.
 
-As a check of the steps, (14,683 + 12,449) / 0.47 = 57,728 um2 and
-sqrt(57,728 / 1.2) = 219.3 um, which snaps to the core of 219.35 x 263.25
-um above.
+============  =========  =========  ==========
+Unit          Registers      Logic  Area (um2)
+============  =========  =========  ==========
+u_ingress         1,036        974       428.3
+u_admit           3,365     10,263     2,148.1
+u_bank0             683      1,167       342.7
+u_bank1             683      1,171       340.3
+u_bank2             683      1,179       341.3
+u_bank3             683      1,179       342.3
+u_host0           3,890     10,484     2,625.6
+u_host1           3,890     10,708     2,634.2
+u_host2           3,890     10,469     2,628.3
+u_host3           3,890     10,511     2,626.6
+u_credit0           288      1,120       220.2
+u_credit1           288      1,139       221.2
+u_credit2           288      1,133       220.8
+u_credit3           288      1,127       220.5
+u_regs              182      1,208       214.0
+u_clocks             20         73        14.3
+all units        24,047     63,905    15,568.7
+============  =========  =========  ==========
 
-Synthesis at SS with LVT and RVT cells gives these counts for three sizes:
+================================================  =========  ==========
+Other class                                       Instances  Area (um2)
+================================================  =========  ==========
+SRAM macros                                               8    12,448.8
+taps and end caps                                     6,379       186.0
+tree builder buffers (clkbuf*)                          656       143.4
+trunk buffers (clock_trunk_buffer*)                       3         0.8
+ungated branch root at the hub (clock_free_root)          1         0.1
+balancing buffers (clock_balance*)                        4         0.7
+SRAM clock buffers (*_clock_buffer)                       8         2.1
+regional clock gates                                      6         3.0
+scan clock muxes and their select inverters               6         0.6
+scan clock port buffer                                    1         0.1
+func-mode hold buffers (hold*)                        3,908       353.6
+shift-mode hold buffers                                 244        18.5
+rebuffering (rebuffer*)                              10,071       906.5
+slew (load_slew*)                                       225        23.1
+remapped logic (remap*)                                 615        64.8
+input port buffers (input*)                             585        45.5
+output port buffers (output*)                         1,182        87.6
+scan port and drive buffers                              39         2.9
+lock-up latches                                           1         0.2
+placed instances                                    111,894    29,857.2
+================================================  =========  ==========
 
-====  ========  =========  ======================
-F     Cells     Registers  Area, macros included
-====  ========  =========  ======================
-8     72,860    19,855     23,502 um2
-16    85,279    22,159     25,207 um2
-32    111,103   26,743     28,693 um2
-====  ========  =========  ======================
+The plan is corrected to about 112,000 placed instances at F = 8. The
+count follows from the design, not from the layout:
 
-These counts were taken with four-cell readers. With the six-cell readers
-now built, F = 8 gives 89,244 cells with 24,047 registers and 26,137 um2,
-and the placed and routed layout holds 119,092 instances, taps and end caps
-included (run R1 in the runs table). The four-cell counts give about
-60,000 + 1,600 F cells, with about 290 registers for each step
-of F, against the plan's 725 instances and 240 flip-flops. The count is high
-for four reasons:
+* Reader slots. Each host reader holds six cells of 512 bits, three for
+  even and three for odd cells (section Host readers), so the four readers
+  hold 12,288 slot flip-flops. The plan counted two cells a reader.
+* Return crossbar. Every slot loads from the read data of all four banks,
+  lo and hi, and every host output chooses among the six slots, which
+  takes about 10,500 logic cells per host. The four host readers are
+  57,732 instances, about half of the placed instances.
+* Write registers. Each bank keeps its own copy of the 512-bit write data
+  at its macro faces (2,048 flip-flops for the four banks), because every SRAM input is
+  launched by a register beside its pin (section Budgets). Synthesis' own
+  register optimization would merge the copies, and nothing else: at F = 8
+  it removes 1,554 equal registers, 3,594 cells and 531.5 um2 of the
+  synthesized netlist (run T1), and about 5,300 placed instances, and no
+  register is constant or unread. The setting that keeps them costs that
+  much, and it stays, for the rule above.
+* Admission. The descriptor queues, the drop counters and the cut-off
+  logic of u_admit take 13,628 cells.
+* Layout. Taps and end caps, repair and hold buffers and the clock tree add
+  23,934 instances to the 87,952 of the units. Most of the repair
+  is rebuffering of the crossbar and host output nets for setup.
 
-* Each reader holds six cells instead of two (section Host readers), about
-  1,500 flip-flops per host more than the plan.
-* The descriptor queues hold 4 x 16 x (21 + F) flip-flops, and every entry
-  has read multiplexers to both sides of its reader.
-* Each of the 4 x F drop counters has 32 bits, an incrementer and a path to
-  the register read multiplexer.
-* Synthesis keeps every register, so none is merged with an equal,
-  complementary or constant one.
-
-No F from 8 to 32 comes near 50,000 placed instances. F = 8 is the nearest,
-so it is the default of the top module and of the build, and its outline
-follows from the same steps.
+Earlier counts, for reference: the first synthesis at F = 16 gave 75,013
+cells with 20,604 registers, and the four-cell readers gave about
+60,000 + 1,600 F cells. With six-cell readers F = 8 gives 89,236 cells
+with 24,047 registers. No F from 8 to 32 comes near 50,000, so F = 8 is the
+default of the top module and of the build.
 
 Macro block
 ~~~~~~~~~~~
@@ -633,8 +658,8 @@ buffer logic            against the macro faces, with write registers, steering
                         and hold cells for lo on the west face and for hi on the
                         east face, and u_admit beside the hub
 hosts and crossbar      east strip, the rest of the core east of the macro
-                        block (122 um wide at F = 16), four bands with host 0
-                        north, credit FIFOs at the east edge of each band
+                        block, with the four readers interleaved bit by bit
+                        (section Placement)
 register block          north end of the east strip, under the register pins
 clock hub               middle of the east face of the macro block, fed from
                         the south clock pins
@@ -700,13 +725,18 @@ capacity, by 156 tracks in all, and every one of them still has free tracks.
 The tightest is at 102%, at (101.5, 133.4) um, where the middle channel
 meets the east face of the hi macros. The overflow is mostly horizontal.
 
-The placement has one open weakness. The placer does not keep the hosts in
-their bands. It mixes the four host readers in the south and middle of the
-east strip, and the DMA output registers of a host land about 100 um from
-its pins, which lengthens the dmaH_tready paths above. A fence for each band
-needs the unit name on every cell of the netlist. A fence on the DMA output
-registers alone gave a WNS of -12.1 ps and a TNS of -15.5 ps, but 564
-overflowing gcell edges, so it is not used.
+The placer does not keep the hosts in their bands. Every bit of an SRAM's
+read data feeds the reader slots of all four hosts, so the timing-driven
+placer puts bit n of the four hosts side by side near the bank face that
+drives it, and the four host readers end up in thin alternating stripes
+through the middle and south of the east strip. Fences for the bands were
+tried three ways (runs P4 to P6, record Host bands in the east strip): each
+brought the DMA output registers near their pins but sent the read data to
+four places up to 200 um apart or pushed u_admit away from the hosts, and
+the worst setup path at placement went from -21.2 ps to between -160.8 and
+-372.9 ps. The flow therefore leaves the hosts unfenced. The clock margin
+that compact regions were to give comes from the clock cells instead
+(section Clock structure).
 
 Power grid and IR analysis
 --------------------------
