@@ -572,30 +572,30 @@ u_clocks             20         73        14.3
 all units        24,047     63,905    15,568.7
 ============  =========  =========  ==========
 
-================================================  =========  ==========
-Other class                                       Instances  Area (um2)
-================================================  =========  ==========
-SRAM macros                                               8    12,448.8
-taps and end caps                                     6,379       186.0
-tree builder buffers (clkbuf*)                          656       143.4
-trunk buffers (clock_trunk_buffer*)                       3         0.8
-ungated branch root at the hub (clock_free_root)          1         0.1
-balancing buffers (clock_balance*)                        4         0.7
-SRAM clock buffers (*_clock_buffer)                       8         2.1
-regional clock gates                                      6         3.0
-scan clock muxes and their select inverters               6         0.6
-scan clock port buffer                                    1         0.1
-func-mode hold buffers (hold*)                        3,908       353.6
-shift-mode hold buffers                                 244        18.5
-rebuffering (rebuffer*)                              10,071       906.5
-slew (load_slew*)                                       225        23.1
-remapped logic (remap*)                                 615        64.8
-input port buffers (input*)                             585        45.5
-output port buffers (output*)                         1,182        87.6
-scan port and drive buffers                              39         2.9
-lock-up latches                                           1         0.2
-placed instances                                    111,894    29,857.2
-================================================  =========  ==========
+====================================================  =========  ==========
+Other class                                           Instances  Area (um2)
+====================================================  =========  ==========
+SRAM macros                                                   8    12,448.8
+taps and end caps                                         6,379       186.0
+tree builder buffers (``clkbuf*``)                          656       143.4
+trunk buffers (``clock_trunk_buffer*``)                       3         0.8
+ungated branch root at the hub (``clock_free_root``)          1         0.1
+balancing buffers (``clock_balance*``)                        4         0.7
+SRAM clock buffers (``*_clock_buffer``)                       8         2.1
+regional clock gates                                          6         3.0
+scan clock muxes and their select inverters                   6         0.6
+scan clock port buffer                                        1         0.1
+func-mode hold buffers (``hold*``)                        3,908       353.6
+shift-mode hold buffers                                     244        18.5
+rebuffering (``rebuffer*``)                              10,071       906.5
+slew (``load_slew*``)                                       225        23.1
+remapped logic (``remap*``)                                 615        64.8
+input port buffers (``input*``)                             585        45.5
+output port buffers (``output*``)                         1,182        87.6
+scan port and drive buffers                                  39         2.9
+lock-up latches                                               1         0.2
+placed instances                                        111,894    29,857.2
+====================================================  =========  ==========
 
 The plan is corrected to about 112,000 placed instances at F = 8. The
 count follows from the design, not from the layout:
