@@ -50,7 +50,8 @@ CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
-    unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults clean
+    unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
+    placement-metrics placement-metrics-faults clean
 
 all: place
 
@@ -222,6 +223,15 @@ FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) --config flow/config.mk
+
+# Placement figures for comparing floorplans
+METRICS_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+placement-metrics:
+	@METRICS_DB=$(METRICS_DB) $(PNR) scripts/placement_metrics.tcl | grep '^placement:'
+
+placement-metrics-faults:
+	BUILD_DIR=$(BUILD_DIR) METRICS_DB=$(METRICS_DB) PNR="$(PNR)" bash tests/run_placement_metrics_faults.sh
 
 # Placed instance table
 # The databases are not prerequisites, so that the table of another build
