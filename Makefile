@@ -228,7 +228,9 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 METRICS_DB ?= $(FLOW_RESULTS)/3_place.odb
 
 placement-metrics:
-	@METRICS_DB=$(METRICS_DB) $(PNR) scripts/placement_metrics.tcl | grep '^placement:'
+	@mkdir -p $(BUILD_DIR)
+	@METRICS_DB=$(METRICS_DB) $(PNR) scripts/placement_metrics.tcl > $(BUILD_DIR)/placement_metrics.log 2>&1; \
+	    status=$$?; grep '^placement:' $(BUILD_DIR)/placement_metrics.log; exit $$status
 
 placement-metrics-faults:
 	BUILD_DIR=$(BUILD_DIR) METRICS_DB=$(METRICS_DB) PNR="$(PNR)" bash tests/run_placement_metrics_faults.sh
