@@ -172,7 +172,9 @@ flow-checks:
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_STAGE ?= 3_3_place_gp
-EQUIV_LIBS := $(SLOW_LIBS)
+# The layout's repair may leave a few SLVT cells, so the checker reads SLVT too.
+EQUIV_LIBS := $(foreach vt,$(VT) SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+    $(LIB_DIR)/fakeram7_64x256.lib
 
 equivalence: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR)

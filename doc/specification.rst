@@ -425,7 +425,9 @@ Every cell on the clock paths, from the scan clock muxes through the trunk,
 the gates and the trees to the last leaf buffer, is then swapped to its
 SLVT twin, which has the same footprint. These are about 700 cells, under
 1% of the placed instances, and they take about a sixth off the insertion
-delay. Repair never chooses SLVT, so the data paths keep LVT and RVT.
+delay. The flow bars SLVT from repair, but the timing-driven global
+placement does not heed that list, and two SLVT logic cells are left in the
+data paths of run R5. The fill and decap cells are SLVT too.
 
 The gates are placed as ICGx8DC, the strongest gate of the kit, although
 the RTL instantiates ICGx4. A balancing script then matches the mean
