@@ -10,7 +10,7 @@ needed inside it. The behaviour at the ports and registers is specified in
 the Tabor-BFU interface, and the structure, floorplan and budgets in the
 Tabor-BFU specification.
 
-The views are those of run R4, the routed layout of commit f563ffa, which
+The views are those of run R5, the routed layout of commit f48ab14, which
 the whole sign-off passed (SIGNOFF PASS) in both modes at SS, TT and FF.
 You do not need the RTL to integrate the block. Everything below is read
 from the views or from the sign-off of that run.
@@ -68,8 +68,9 @@ budgets are given below.
 ASAP7 has one set of RC rules, so SS, TT and FF use the same parasitics. The
 SPEF handed over is the one that the sign-off extracted from the routed
 layout and timed every corner with. The flow's own ``6_final.spef`` is not
-handed over. In run R4 it held 231.5 pF of wire capacitance against the
-sign-off's 213.9 pF, and nothing in the sign-off read it.
+handed over. It holds about 8% more wire capacitance than the sign-off's
+extraction (231.5 pF against 213.9 pF in run R4), and nothing in the
+sign-off reads it.
 
 Ports by edge
 -------------
@@ -225,22 +226,22 @@ disagree the budget holds, because the sign-off timed the block against it.
 
 .. ports: begin
 
-.. Written by scripts/handoff_tables.py from the views of run R4 of commit f563ffa.
+.. Written by scripts/handoff_tables.py from the views of run R5 of commit f48ab14.
 
-These figures come from the views of run R4 of commit f563ffa.
+These figures come from the views of run R5 of commit f48ab14.
 
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 Interface          Dir  Pins  Clock     Budget  Latest by budget  Model setup  Latest by model  Model hold or earliest
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
-ingress            in   578   clk_core  375     703               -35          868              hold 274
-ingress            out  1     clk_core  375     786                            520              earliest 498
-DMA write streams  in   4     clk_core  415     743               17           816              hold 231
-DMA write streams  out  1164  clk_core  415     746                            606              earliest 447
-credit streams     in   260   clk_pcie  500     732               141          859              hold 153
-credit streams     out  4     clk_pcie  500     732                            498              earliest 381
-register port      in   50    clk_reg   2000    2210              197          4803             hold 121
-register port      out  33    clk_reg   2000    3210                           514              earliest 446
-scan outputs       out  16    clk_core  100     1061                           597              earliest 501
+ingress            in   578   clk_core  375     651               29           804              hold 219
+ingress            out  1     clk_core  375     734                            446              earliest 425
+DMA write streams  in   4     clk_core  415     691               89           744              hold 187
+DMA write streams  out  1164  clk_core  415     694                            558              earliest 405
+credit streams     in   260   clk_pcie  500     737               130          870              hold 169
+credit streams     out  4     clk_pcie  500     737                            452              earliest 391
+register port      in   50    clk_reg   2000    2192              197          4803             hold 114
+register port      out  33    clk_reg   2000    3192                           450              earliest 363
+scan outputs       out  16    clk_core  100     1009                           676              earliest 440
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 
 .. ports: end
@@ -313,7 +314,7 @@ the testbench's sustained workload run on the routed netlist, at the
 typical corner. The SRAM macros are fakeram models without measured power,
 so each macro is assumed to draw 3 mW on top of what its model states. The
 IR result is therefore an estimate. Its figures are in the section Figures,
-and ``runs/ir-map.png`` shows the drop of run R4 across the die, VDD on the
+and ``runs/ir-map.png`` shows the drop of run R5 across the die, VDD on the
 left and VSS on the right, drawn by ``scripts/ir_result.py`` from the
 terminal voltages of the sign-off's IR check. It is coloured from no drop
 (blue) to the 14 mV limit (red), white squares are the supply points and
@@ -378,27 +379,27 @@ the port budgets.
 
 .. figures: begin
 
-.. Written by scripts/handoff_tables.py from the views of run R4 of commit f563ffa.
+.. Written by scripts/handoff_tables.py from the views of run R5 of commit f48ab14.
 
-These figures come from the views of run R4 of commit f563ffa.
+These figures come from the views of run R5 of commit f48ab14.
 
-==============================  =================================================  =============
-Figure                          Value                                              Limit
-==============================  =================================================  =============
-clk_core trunk, pin to hub      120.9 ps at SS, 74.6 ps at FF                      100 ps budget
-clk_core gate arrival spread    0.4 ps at SS, 0.5 ps at FF                         20 ps
-clk_core insertion delay        344.9 ps at SS, 207.9 ps at FF                     350 ps
-clk_core skew, every sink       32.1 ps at SS, 23.1 ps at FF                       80 ps
-clk_core mean arrival           327.5 ps at SS, 195.8 ps at FF
-SRAM clock pins, latest         338.1 ps at SS, 203.6 ps at FF
-clk_pcie insertion, skew        235.7 and 7.5 ps at SS, 151.4 and 6.5 ps at FF
-clk_reg insertion, skew         219.8 and 20.7 ps at SS, 141.5 and 15.3 ps at FF
-scan_clk insertion, skew        372.4 and 146.1 ps at SS, 222.6 and 81.7 ps at FF
-clk_core tree in the SS model   295.7 to 360.4 ps, minimum period 795.3 ps
-static IR drop, VDD (estimate)  11.9 mV (1.71%) at (79.8, 55.7) um                 14 mV
-static IR drop, VSS (estimate)  11.0 mV (1.57%) at (22.5, 109.1) um                14 mV
-power for the IR analysis       76.6 mW at TT, SRAMs 38.2 mW (8 x 3 mW assumed)
-==============================  =================================================  =============
+==============================  ================================================  =============
+Figure                          Value                                             Limit
+==============================  ================================================  =============
+clk_core trunk, pin to hub      109.9 ps at SS, 73.4 ps at FF                     100 ps budget
+clk_core gate arrival spread    0.6 ps at SS, 0.7 ps at FF                        20 ps
+clk_core insertion delay        286.8 ps at SS, 194.2 ps at FF                    350 ps
+clk_core skew, every sink       28.4 ps at SS, 29.0 ps at FF                      80 ps
+clk_core mean arrival           275.8 ps at SS, 183.1 ps at FF
+SRAM clock pins, latest         277.0 ps at SS, 187.6 ps at FF
+clk_pcie insertion, skew        240.2 and 9.9 ps at SS, 155.2 and 7.6 ps at FF
+clk_reg insertion, skew         195.5 and 7.1 ps at SS, 134.9 and 5.7 ps at FF
+scan_clk insertion, skew        309.0 and 98.8 ps at SS, 207.6 and 65.0 ps at FF
+clk_core tree in the SS model   249.2 to 294.1 ps, minimum period 821.8 ps
+static IR drop, VDD (estimate)  11.9 mV (1.70%) at (79.8, 55.7) um                14 mV
+static IR drop, VSS (estimate)  10.9 mV (1.55%) at (27.0, 105.3) um               14 mV
+power for the IR analysis       76.0 mW at TT, SRAMs 38.2 mW (8 x 3 mW assumed)
+==============================  ================================================  =============
 
 .. figures: end
 
@@ -410,13 +411,13 @@ its limit at both corners.
 The worst paths of each clock, mode and corner are in ``worst_paths.rst``.
 They are timed by the router's timer with the same constraints and
 parasitics, so their slacks can differ from the sign-off's by a few ps
-(29.1 ps against 35.4 ps for the worst setup path at SS in run R4, both
-from dma2_tready). The sign-off's slacks are the binding ones.
+(11.2 ps against 11.3 ps for the worst setup path at SS in run R5, both
+on a drop counter of u_admit). The sign-off's slacks are the binding ones.
 
 What is not signed off
 ----------------------
 
-The sign-off passed on run R4, and these parts stand outside it or rest on
+The sign-off passed on run R5, and these parts stand outside it or rest on
 an estimate:
 
 * SRAM timing and power rest on the typical-only view and the assumed 3 mW,
@@ -431,8 +432,16 @@ an estimate:
 * The timing models, the LEF abstract and both netlists are written from
   the signed-off database but are not themselves checked by the sign-off.
   The timing models have no shift mode.
-* The layout holds 123,513 placed instances against the plan's 50,000. The
-  Tabor-BFU specification, section Outline, gives the causes.
+* The layout holds 111,894 placed instances against the first estimate of
+  about 50,000. The Tabor-BFU specification, section Outline, corrects the
+  plan to about 112,000 and gives the causes.
+* Under random traffic outside the testbench's list, a host can lose one or
+  two beats when its reads wait at a bank behind the writer and the other
+  hosts (19 of 1,000 seeds in one simulator). The listed runs all meet one
+  beat a cycle. The fix needs a change of architecture.
+* The host readers are not kept in bands beside their pins. They are
+  interleaved bit by bit through the east strip, which the placer chose
+  for the return crossbar.
 
 Rebuilding
 ----------
@@ -443,7 +452,7 @@ views. On a layout and sign-off run that already exist, ``make views``
 writes them alone, for example::
 
     make views FLOW_RESULTS=RUN/flow/results/asap7/tabor_bfu/base \
-        SIGNOFF_DIR=RUN/signoff/full VIEW_RUN=R4 VIEW_LAYOUT_COMMIT=f563ffa \
+        SIGNOFF_DIR=RUN/signoff/full VIEW_RUN=R5 VIEW_LAYOUT_COMMIT=f48ab14 \
         -o RUN/flow/results/asap7/tabor_bfu/base/6_final.gds
 
 ``VIEW_RUN`` and ``VIEW_LAYOUT_COMMIT`` name the run and the commit of its
