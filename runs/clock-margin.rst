@@ -103,3 +103,93 @@ The tree builder's result moves by up to 20 ps a region from one placement
 to the next (the pre-balance means of K3 and K4 differ by that much with
 the same clock settings), which the balancing absorbs but the insertion
 delay does not.
+
+Run R5
+------
+
+Run R5 rebuilt the flow of K8 from a clean checkout of commit f48ab14 with
+``make signoff SIGNOFF_ARGS=--record``. Its layout is the same as K8's, to
+the instance. The sign-off gave SIGNOFF PASS, 28 checks, both modes at SS,
+TT and FF, with the outline goal. The own checks passed on the sign-off's
+extraction. The equivalence step of that commit stopped (exit 3) because the
+globally placed netlist holds two SLVT logic cells that its library list
+left out. Commit 5ac6eeb adds the SLVT libraries, and the checker then
+proved R5's netlist equal to the RTL (exit 0).
+
+=================================  =============  =============
+Figure                             R4             R5
+=================================  =============  =============
+insertion delay, SS / FF           343.6 / 205.7  286.8 / 194.2
+skew, SS / FF                      31.0 / 21.9    28.4 / 29.0
+regional split, SS / FF            21.5 / 13.9    12.3 / 7.5
+gate arrival spread, SS            0.4            0.6
+trunk, pin to hub, SS              121.0          109.9
+setup slack, worst corner          +35.4          +11.3
+hold slack, both modes             +10.2          +8.6
+func-mode hold buffers             9,811          3,908
+shift-mode hold buffers            5,543          244
+placed instances                   123,513        111,894
+SLVT share of cells                0%             0.6%
+static IR drop, VDD / VSS          1.71% / 1.57%  1.70% / 1.55%
+power at TT                        76.6 mW        76.0 mW
+=================================  =============  =============
+
+R4's clock figures are from the flow's SPEF, R5's from the sign-off's
+extraction, as ``make signoff`` now runs the own checks. Times are in ps.
+The insertion margin is 63.2 ps at SS against the 25 ps asked for.
+
+Worst paths
+~~~~~~~~~~~
+
+``make views`` writes the three worst setup and hold paths of each clock,
+mode and corner to ``worst_paths.rst`` in the views folder, with the
+report lines of each. Their slacks, in ps, from the router's timer on the
+sign-off's extraction (sign-off's own figures differ by up to 3 ps):
+
+======  ========  ======  =================  ==================  ==========================================
+Mode    Clock     Corner  Setup              Hold                Limited by
+======  ========  ======  =================  ==================  ==========================================
+func    clk_core  SS      11.2, 13.2, 15.1   31.8, 32.0, 33.9    setup: a 32-bit drop counter of u_admit
+                                                                 (18 cells, 45.8 ps of skew against it),
+                                                                 then dma2_tready's port budget. Hold:
+                                                                 skew between a bank and u_admit, and
+                                                                 inside host 1
+func    clk_core  FF      187.5, 190.5,      10.8, 11.3, 11.5    hold: skew of 24 to 27 ps inside host 1
+                          191.4                                  and the banks, after repair to 12 ps
+func    clk_pcie  SS      89.3, 91.6, 94.8   40.6, 41.0, 41.2    the crdH_tvalid and crdH_tdata port
+                                                                 budgets
+func    clk_pcie  FF      259.0, 261.2,      9.9, 9.9, 10.4      hold: crd0_tdata[4] with a zero minimum
+                          264.2                                  input delay
+func    clk_reg   SS      602.8, 613.8,      53.4, 54.6, 55.4    setup: the 833 ps bound of the register
+                          616.2                                  port crossing; hold: reg_addr's budget
+func    clk_reg   FF      725.1, 728.6,      11.3, 11.4, 12.1    hold: reg_addr with a zero minimum
+                          730.6                                  input delay
+shift   scan_clk  SS      4,574, 4,592,      31.8, 32.0, 33.9    setup: the lock-up latch's half cycle;
+                          6,251                                  hold: the same links as in func mode
+shift   scan_clk  FF      4,636, 4,647,      5.8, 8.0, 8.2       hold: reg_ack and reg_rdata against the
+                          6,463                                  zero minimum output delay
+======  ========  ======  =================  ==================  ==========================================
+
+The worst path of the block, at func SS::
+
+    Startpoint: u_admit.g_drop[16].value[9]$_SDFFE_PP0P_
+    Endpoint: u_admit.g_drop[16].value[30]$_SDFFE_PP0P_
+                    39.0    3.2  291.2 ^ u_admit.g_drop[16].value[9]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+         5    4.6   75.1  122.6  413.8 v u_admit.g_drop[16].value[9]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+         4    2.6   39.1   59.7  618.6 v _105275_/Y (OR3x1_ASAP7_75t_R)
+         4    2.7   39.8   66.2  685.2 v _105278_/Y (OR3x1_ASAP7_75t_R)
+                    14.9    0.0 1046.5 v u_admit.g_drop[16].value[30]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)
+                    30.8    2.0 1078.4 ^ u_admit.g_drop[16].value[30]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+                          -25.0 1053.4   clock uncertainty
+                           22.3 1075.7   clock reconvergence pessimism
+                          -18.0 1057.7   library setup time
+                                  11.2   slack (MET)
+
+What would be tried next, in order: keep each drop counter's bits on one
+leaf of the buffer region's tree (the counter's launch and capture clocks
+are 45.8 ps apart with derates, which is all of its loss against R4);
+give the dmaH_tready inputs a stronger input buffer and fewer fanout
+stages to the 290 output registers; and agree realistic minimum input and
+output delays with chip integration for crdH_tdata, reg_addr and the
+register port outputs, which the zero minimum delays make the tightest
+hold checks at FF.
