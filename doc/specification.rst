@@ -481,15 +481,18 @@ Clock budget
 
 Insertion delay of clk_core is at most 350 ps:
 
-==================================  ======
-Part                                Budget
-==================================  ======
-trunk and scan clock mux            100 ps
-regional gate                       25 ps
-regional tree                       175 ps
-margin                              50 ps
-insertion delay                     350 ps
-==================================  ======
+==================================  ======  =================
+Part                                Budget  Run R5, SS
+==================================  ======  =================
+trunk and scan clock mux            100 ps  109.9 ps
+regional gate and tree              200 ps  176.9 ps, latest
+margin                              50 ps   63.2 ps
+insertion delay                     350 ps  286.8 ps
+==================================  ======  =================
+
+The trunk takes more than its share, because the clock pin is at the middle
+of the south edge and the hub at the middle of the core, 150 um away. The
+SLVT gates and trees leave more than the planned margin all the same.
 
 Skew is at most 80 ps over every clk_core sink, flip-flops and SRAM clock
 pins alike, at SS and at FF. In the statistical skew model of Jiang and

@@ -145,6 +145,15 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, not run
      - 17,222 um2
+   * - R5 (release rebuild of K8)
+     - f48ab14
+     - GDS, whole sign-off
+     - +11.3 (c)
+     - 0.0
+     - +8.6, both modes
+     - 0 after routing
+     - 0 router, 0 sign-off
+     - 17,222 um2
    * - P4 (host bands from the macros)
      - ac89e55
      - detailed placement
