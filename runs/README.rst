@@ -154,6 +154,15 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, 0 sign-off
      - 17,222 um2
+   * - R6 (release run of R5's flow)
+     - 5ac6eeb
+     - GDS, whole sign-off with ``--release``
+     - +11.3 (c)
+     - 0.0
+     - +8.6, both modes
+     - 0 after routing
+     - 0 router, 0 sign-off
+     - 17,222 um2
    * - P4 (host bands from the macros)
      - ac89e55
      - detailed placement
@@ -262,4 +271,4 @@ The records:
 * `Placed instances of run R4 <instance-count.rst>`_ (R4)
 * `Register optimization in synthesis <register-optimization.rst>`_ (T1)
 * `Func-mode hold buffers of run R4 <hold-buffers.rst>`_ (H1)
-* `Clock margin and hold buffers <clock-margin.rst>`_ (K1 to K8, R5)
+* `Clock margin and hold buffers <clock-margin.rst>`_ (K1 to K8, R5, R6)

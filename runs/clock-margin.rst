@@ -114,7 +114,13 @@ TT and FF, with the outline goal. The own checks passed on the sign-off's
 extraction. The equivalence step of that commit stopped (exit 3) because the
 globally placed netlist holds two SLVT logic cells that its library list
 left out. Commit 5ac6eeb adds the SLVT libraries, and the checker then
-proved R5's netlist equal to the RTL (exit 0).
+proved R5's netlist equal to the RTL (exit 0). Run R6 rebuilt commit
+5ac6eeb from a clean checkout with ``make signoff SIGNOFF_ARGS=--release``:
+SIGNOFF PASS under the release bars, 29 checks, the record check finding
+its 18 figures equal to R5's, the own checks, the equivalence check and the
+views all passing. Every own fault script (own checks 12 cases, hand-off
+10, instance table 3, unit picture 4, hold tables 4, placement figures 2)
+failed each broken input on R5's layout, as it should.
 
 =================================  =============  =============
 Figure                             R4             R5
