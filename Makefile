@@ -22,6 +22,10 @@ SHIFT_SDC := constraints/tabor_bfu_shift.sdc
 VT := LVT RVT
 SLOW_LIBS := $(foreach vt,$(VT),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
     $(LIB_DIR)/fakeram7_64x256.lib
+# The timing-driven global placement leaves a few SLVT cells, so the checks
+# of the layout read SLVT as well.
+LAYOUT_LIBS := $(foreach vt,$(VT) SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+    $(LIB_DIR)/fakeram7_64x256.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -156,7 +160,7 @@ flow-checks:
 	for sdc in $(CHECK_SDC); do \
 	    log=$(CHECK_DIR)/$$(basename $$sdc .sdc).log; \
 	    echo "flow checks: layout and endpoints under $$sdc"; \
-	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$$sdc CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$$sdc CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS)" CHECK_LIBS="$(LAYOUT_LIBS)" \
 	        $(PNR) scripts/check_flow.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^check:" $$log; \
 	    grep -qE "^check: .* under " $$log || { echo "check: FAIL the check session stopped:"; tail -3 $$log; status=1; }; \
@@ -172,9 +176,7 @@ flow-checks:
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_STAGE ?= 3_3_place_gp
-# The layout's repair may leave a few SLVT cells, so the checker reads SLVT too.
-EQUIV_LIBS := $(foreach vt,$(VT) SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
-    $(LIB_DIR)/fakeram7_64x256.lib
+EQUIV_LIBS := $(LAYOUT_LIBS)
 
 equivalence: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR)
