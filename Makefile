@@ -53,7 +53,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
+.PHONY: all ci ci-flow bench-sim bench-sweep bench-directed synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
     placement-metrics placement-metrics-faults clean
 
@@ -341,6 +341,29 @@ bench-sim:
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$run -gt 0 || { echo "bench: FAIL no runs listed"; status=1; }; \
 	exit $$status
+
+# Random seeds of the testbench
+# Every run is single-threaded and SWEEP_JOBS run side by side. BENCH_SIM
+# is verilator or four-state, and F one or more of 8, 16 and 32.
+SEEDS ?= 1-1000
+F ?= 8
+BENCH_SIM ?= verilator
+SWEEP_JOBS ?= 8
+SWEEP_TIMEOUT ?= 120
+SWEEP_BUILD ?= $(BUILD_DIR)/bench_seeds
+SWEEP_DIR ?= $(BUILD_DIR)/bench_sweep
+DIRECTED_LIST ?= tests/cases/bench_seeds/directed.txt
+DIRECTED_DIR ?= $(BUILD_DIR)/bench_directed
+SWEEP = SIM="$(SIM)" $(PYTHON) scripts/bench_sweep.py --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT) --build $(SWEEP_BUILD)
+
+bench-sweep bench-directed: SIM_THREADS = 1
+
+bench-sweep:
+	@$(SWEEP) --seeds $(SEEDS) --functions "$(F)" --simulator $(BENCH_SIM) --logs $(SWEEP_DIR)
+
+# The listed seeds failed on release 1.0
+bench-directed:
+	@$(SWEEP) --list $(DIRECTED_LIST) --logs $(DIRECTED_DIR)
 
 # Continuous integration
 SIGNOFF_CONFIG := signoff/$(TOP).toml
