@@ -53,7 +53,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
-.PHONY: all ci ci-flow bench-sim bench-sweep bench-directed synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
+.PHONY: all ci ci-flow bench-sim bench-sweep bench-directed bench-sweep-faults synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
     placement-metrics placement-metrics-faults clean
 
@@ -364,6 +364,10 @@ bench-sweep:
 # The listed seeds failed on release 1.0
 bench-directed:
 	@$(SWEEP) --list $(DIRECTED_LIST) --logs $(DIRECTED_DIR)
+
+# The sweep, on broken runs and inputs, must fail
+bench-sweep-faults:
+	BUILD_DIR=$(BUILD_DIR) bash tests/run_bench_sweep_faults.sh
 
 # Continuous integration
 SIGNOFF_CONFIG := signoff/$(TOP).toml

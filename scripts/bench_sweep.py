@@ -78,7 +78,10 @@ def read_run_list(path):
             continue
         if len(words) != 3 or not words[0].isdigit():
             raise SweepError(f"{path}:{number}: cannot read '{line.strip()}', expected seed, functions and simulator")
-        runs.append((check_simulator(words[2]), parse_sizes(words[1])[0], int(words[0])))
+        try:
+            runs.append((check_simulator(words[2]), parse_sizes(words[1])[0], int(words[0])))
+        except SweepError as error:
+            raise SweepError(f"{path}:{number}: {error}")
     if not runs:
         raise SweepError(f"run list {path} holds no runs")
     if len(set(runs)) != len(runs):
@@ -249,7 +252,7 @@ def main():
         if args.list and args.seeds:
             raise SweepError("give either --seeds or --list")
         if args.list:
-            runs = read_run_list(args.list if args.list.is_absolute() else Path.cwd() / args.list)
+            runs = read_run_list(args.list)
         elif args.seeds:
             simulator = check_simulator(args.simulator)
             runs = [(simulator, functions, seed)
