@@ -55,7 +55,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
-    placement-metrics placement-metrics-faults clean
+    placement-metrics placement-metrics-faults release-start clean
 
 all: place
 
@@ -357,6 +357,26 @@ ci:
 	tests/run_flow_check_faults.sh
 	tests/run_floorplan_check_faults.sh $(FLOORPLAN_DEF)
 
+# Release 1.0 start
+# The next release keeps the outline, pins and pin order of release 1.0, so
+# the sign-off compares its layout with the floorplan of that release. The
+# published repository carries no tags, so the release is named by its commit.
+RELEASE_COMMIT := 5ac6eeb2400b9a0c78715cb9842febc3d6bf3df1
+RELEASE_DIR := $(BUILD_DIR)/release-1.0
+RELEASE_START := $(RELEASE_DIR)/$(TOP)_floorplan.def
+
+release-start: $(RELEASE_START)
+
+# Pins and outline are set in the first step of the floorplan, and the
+# release's own floorplan stage writes its DEF after the power grid.
+$(RELEASE_START):
+	@echo "release start: floorplan of commit $(RELEASE_COMMIT)"
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/src
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/src
+	$(MAKE) --no-print-directory -C $(RELEASE_DIR)/src floorplan BUILD_DIR=build
+	cp $(RELEASE_DIR)/src/build/flow/results/asap7/$(TOP)/base/2_floorplan.def $@
+
 # Sign-off
 # One whole run at a time: it takes about half an hour and most of the memory.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
@@ -364,10 +384,10 @@ SIGNOFF_THREADS := 4
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW_RESULTS)/6_final.gds
+signoff: $(FLOW_RESULTS)/6_final.gds $(RELEASE_START)
 	@status=0; \
 	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D release=$(RELEASE_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory equivalence || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
