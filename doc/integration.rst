@@ -316,9 +316,11 @@ so each macro is assumed to draw 3 mW on top of what its model states. The
 IR result is therefore an estimate. Its figures are in the section Figures,
 and ``runs/ir-map.png`` shows the drop of run R5 across the die, VDD on the
 left and VSS on the right, drawn by ``scripts/ir_result.py`` from the
-terminal voltages of the sign-off's IR check. It is coloured from no drop
-(blue) to the 14 mV limit (red), white squares are the supply points and
-the magenta cross is the worst terminal.
+terminal voltages of the sign-off's IR check. Each panel is headed by its
+rail and worst drop. The colour runs from no drop (blue) to the limit
+(red), which is 2% of the 0.7 V supply or 14 mV, and the scale below the
+panels is labelled in percent of the supply. White squares are the supply
+points and the magenta cross is the worst terminal.
 
 Scan
 ----

@@ -12,12 +12,19 @@ import zlib
 from pathlib import Path
 
 from layout_session import run_label
+from picture_text import GLYPH_ADVANCE, GLYPHS
 
 RAILS = ("VDD", "VSS")
 SRAM_CELL = "fakeram7_64x256"
 BIN_UM = 2.0
 PIXELS_PER_BIN = 3
 MARGIN = 8
+PANEL_GAP = 32
+TITLE_SIZE = 3
+TEXT_SIZE = 2
+CAP_ROWS = 7
+PAPER_COLOUR = (255, 255, 255)
+INK_COLOUR = (0, 0, 0)
 BACKGROUND = (40, 40, 40)
 SOURCE_COLOUR = (255, 255, 255)
 WORST_COLOUR = (255, 0, 255)
@@ -128,24 +135,64 @@ def write_png(path, width, height, pixels, notes):
     path.write_bytes(data)
 
 
-# Draw both rails side by side, with the scale bar below
-def draw_map(path, rails, die, scale_v, sources, notes):
+def paint(pixels, x0, y0, size, rgb):
+    for y in range(max(y0, 0), min(y0 + size, len(pixels))):
+        for x in range(max(x0, 0), min(x0 + size, len(pixels[y]))):
+            pixels[y][x] = rgb
+
+
+def text_width(text, size):
+    return (len(text) * GLYPH_ADVANCE - 1) * size
+
+
+# Write text with its cap line at top, in glyphs of size x size pixels
+def draw_text(pixels, text, left, top, size):
+    for position, character in enumerate(text):
+        glyph = GLYPHS.get(character, GLYPHS.get(character.lower()))
+        if glyph is None:
+            raise ResultError(f"no glyph for {character!r} in the map's text")
+        for row, line in enumerate(glyph.split("|") if glyph else []):
+            for column, pixel in enumerate(line):
+                if pixel == "#":
+                    paint(pixels, left + (position * GLYPH_ADVANCE + column) * size, top + row * size, size, INK_COLOUR)
+
+
+def draw_cross(pixels, centre_x, centre_y, reach):
+    for step in range(-reach, reach + 1):
+        paint(pixels, centre_x + step, centre_y + step, 2, WORST_COLOUR)
+        paint(pixels, centre_x + step, centre_y - step, 2, WORST_COLOUR)
+
+
+# Draw both rails side by side under their names, with the scale and the key below
+def draw_map(path, rails, die, supply, limit_pct, sources, notes):
+    scale_v = limit_pct / 100 * supply
     columns = int(die[0] / BIN_UM) + 1
     rows_count = int(die[1] / BIN_UM) + 1
     panel_width = columns * PIXELS_PER_BIN
     panel_height = rows_count * PIXELS_PER_BIN
-    width = 2 * panel_width + 3 * MARGIN
-    bar_height = 12
-    height = panel_height + 3 * MARGIN + bar_height
-    pixels = [[(255, 255, 255)] * width for _ in range(height)]
-
-    def paint(x0, y0, size, rgb):
-        for y in range(max(y0, 0), min(y0 + size, height)):
-            for x in range(max(x0, 0), min(x0 + size, width)):
-                pixels[y][x] = rgb
+    width = 2 * panel_width + 2 * MARGIN + PANEL_GAP
+    cap = CAP_ROWS * TEXT_SIZE
+    panel_top = 2 * MARGIN + CAP_ROWS * TITLE_SIZE
+    bar_top = panel_top + panel_height + 2 * MARGIN
+    bar_height = 14
+    tick_length = 4
+    label_top = bar_top + bar_height + tick_length + 3
+    caption_top = label_top + cap + MARGIN
+    key_top = caption_top + cap + 2 * MARGIN
+    height = key_top + cap + 2 * MARGIN
+    pixels = [[PAPER_COLOUR] * width for _ in range(height)]
 
     for index, rail in enumerate(RAILS):
-        left = MARGIN + index * (panel_width + MARGIN)
+        left = MARGIN + index * (panel_width + PANEL_GAP)
+        worst = rails[rail]["worst"]
+
+        # Name the rail and its worst drop above the panel
+        draw_text(pixels, rail, left, MARGIN, TITLE_SIZE)
+        figure = f"worst {100 * worst['drop'] / supply:.2f}%"
+        draw_text(pixels, figure, left + panel_width - text_width(figure, TEXT_SIZE),
+                  MARGIN + CAP_ROWS * (TITLE_SIZE - TEXT_SIZE), TEXT_SIZE)
+
+        # Colour each bin by its worst terminal
         worst_bins = {}
         for x, y, drop in rails[rail]["points"]:
             key = (int(x / BIN_UM), int(y / BIN_UM))
@@ -155,22 +202,17 @@ def draw_map(path, rails, die, scale_v, sources, notes):
             for row in range(rows_count):
                 drop = worst_bins.get((column, row))
                 rgb = BACKGROUND if drop is None else colour(drop / scale_v)
-                paint(left + column * PIXELS_PER_BIN, MARGIN + (rows_count - 1 - row) * PIXELS_PER_BIN,
+                paint(pixels, left + column * PIXELS_PER_BIN, panel_top + (rows_count - 1 - row) * PIXELS_PER_BIN,
                       PIXELS_PER_BIN, rgb)
 
         # Mark the supply points and the worst terminal
         for _, x, y in sources[rail]:
-            paint(left + int(x / BIN_UM) * PIXELS_PER_BIN - 2,
-                  MARGIN + (rows_count - 1 - int(y / BIN_UM)) * PIXELS_PER_BIN - 2, 5, SOURCE_COLOUR)
-        worst = rails[rail]["worst"]
-        centre_x = left + int(worst["x"] / BIN_UM) * PIXELS_PER_BIN
-        centre_y = MARGIN + (rows_count - 1 - int(worst["y"] / BIN_UM)) * PIXELS_PER_BIN
-        for step in range(-6, 7):
-            paint(centre_x + step, centre_y + step, 2, WORST_COLOUR)
-            paint(centre_x + step, centre_y - step, 2, WORST_COLOUR)
+            paint(pixels, left + int(x / BIN_UM) * PIXELS_PER_BIN - 2,
+                  panel_top + (rows_count - 1 - int(y / BIN_UM)) * PIXELS_PER_BIN - 2, 5, SOURCE_COLOUR)
+        draw_cross(pixels, left + int(worst["x"] / BIN_UM) * PIXELS_PER_BIN,
+                   panel_top + (rows_count - 1 - int(worst["y"] / BIN_UM)) * PIXELS_PER_BIN, 6)
 
-    # Scale bar from no drop to the limit, with ticks at quarters
-    bar_top = panel_height + 2 * MARGIN
+    # Draw the scale from no drop to the limit, labelled at quarters
     bar_width = width - 2 * MARGIN
     for x in range(bar_width):
         rgb = colour(x / (bar_width - 1))
@@ -178,9 +220,31 @@ def draw_map(path, rails, die, scale_v, sources, notes):
             pixels[y][MARGIN + x] = rgb
     for quarter in range(5):
         x = MARGIN + round(quarter * (bar_width - 1) / 4)
-        for y in range(bar_top + bar_height, min(bar_top + bar_height + 4, height)):
-            pixels[y][max(x - 1, 0)] = (0, 0, 0)
-            pixels[y][x] = (0, 0, 0)
+        for y in range(bar_top + bar_height, bar_top + bar_height + tick_length):
+            pixels[y][max(x - 1, 0)] = INK_COLOUR
+            pixels[y][x] = INK_COLOUR
+        label = f"{quarter * limit_pct / 4:.1f}"
+        label_left = min(max(x - text_width(label, TEXT_SIZE) // 2, MARGIN),
+                         width - MARGIN - text_width(label, TEXT_SIZE))
+        draw_text(pixels, label, label_left, label_top, TEXT_SIZE)
+    caption = f"IR drop, % of the {supply:g} V supply (limit {limit_pct:g}%, {scale_v * 1e3:.0f} mV)"
+    draw_text(pixels, caption, (width - text_width(caption, TEXT_SIZE)) // 2, caption_top, TEXT_SIZE)
+
+    # Draw the key of the marks
+    swatch = cap
+    entries = (("supply", "supply point"), ("worst", "worst terminal"), ("empty", "no terminal"))
+    key_width = sum(swatch + TEXT_SIZE * GLYPH_ADVANCE + text_width(label, TEXT_SIZE) for _, label in entries) \
+        + (len(entries) - 1) * 4 * TEXT_SIZE * GLYPH_ADVANCE
+    left = (width - key_width) // 2
+    for mark, label in entries:
+        if mark == "worst":
+            draw_cross(pixels, left + swatch // 2, key_top + swatch // 2, swatch // 2 - 1)
+        else:
+            paint(pixels, left, key_top, swatch, INK_COLOUR)
+            paint(pixels, left + 1, key_top + 1, swatch - 2, SOURCE_COLOUR if mark == "supply" else BACKGROUND)
+        left += swatch + TEXT_SIZE * GLYPH_ADVANCE
+        draw_text(pixels, label, left, key_top, TEXT_SIZE)
+        left += text_width(label, TEXT_SIZE) + 4 * TEXT_SIZE * GLYPH_ADVANCE
     write_png(path, width, height, pixels, notes)
 
 
@@ -247,12 +311,16 @@ def main():
     # Write the map
     layout = run_label(args.run, args.layout_commit)
     picture = out.with_suffix(".png")
-    draw_map(picture, rails, die, limit_v, sources, {
-        "Title": f"Static IR drop of VDD (left) and VSS (right), {layout}",
-        "Software": "scripts/ir_result.py",
-        "Comment": f"colour from 0 to {limit_v * 1e3:.0f} mV, white squares are supply points, "
-                   "the magenta cross is the worst terminal",
-    })
+    try:
+        draw_map(picture, rails, die, supply, limit_pct, sources, {
+            "Title": f"Static IR drop of VDD (left) and VSS (right), {layout}",
+            "Software": "scripts/ir_result.py",
+            "Comment": f"colour from no drop to {limit_pct:g}% of the {supply:g} V supply ({limit_v * 1e3:.0f} mV), "
+                       "white squares are supply points, the magenta cross is the worst terminal",
+        })
+    except ResultError as error:
+        print(f"ir result: FAIL {error}")
+        return 1
     print(f"ir result: wrote {picture}")
 
     # Write the result
@@ -307,9 +375,10 @@ def main():
         "---",
         "",
         f"``{picture.name}`` shows the worst drop in each {BIN_UM:g} um square, VDD on the left and VSS on the",
-        f"right, coloured from blue (no drop) to red ({limit_v * 1e3:.0f} mV, the limit), with ticks",
-        "at quarters of the limit below. White squares are the supply points, the",
-        "magenta cross is the worst terminal, and grey has no terminal (the SRAM",
+        "right, each headed by its rail and worst drop. The colour runs from blue (no drop) to red",
+        f"({limit_pct:g}% of the {supply:g} V supply, {limit_v * 1e3:.0f} mV, the limit), and the scale below is",
+        "labelled in percent of the supply at quarters of the limit. White squares are the supply",
+        "points, the magenta cross is the worst terminal, and grey has no terminal (the SRAM",
         "macros). It is drawn from the sign-off ir check's terminal voltages.",
     ]
     out.write_text("\n".join(lines) + "\n")
