@@ -325,6 +325,21 @@ Latency and throughput
 
 From an idle block, with every regional clock stopped, a metadata beat taken
 in cycle 0 gives the first header beat on ``dmaH_tvalid`` of every
-subscribed host by cycle 10. Ingress takes one beat every cycle for as long
-as ``ing_tvalid`` is high. A backlogged host sends one beat every cycle that
-its ``dmaH_tready`` is high.
+subscribed host by cycle 10. On a busy block, where other hosts are sending,
+the header of a frame shows by cycle 12, or right after the host's previous
+write where that write ends later. Both bounds take the payload beats to
+follow the metadata beat without a gap.
+
+Ingress takes one beat every cycle for as long as ``ing_tvalid`` is high. A
+host is backlogged from cycle 12 of each frame that it has admitted until it
+has sent the frame's last write. A backlogged host sends one beat every
+cycle that its ``dmaH_tready`` is high.
+
+A frame whose ``ing_tlast`` comes early can delay a host by one cycle, because
+the write pointer skips its missing cells and the buffer's writer can then
+take one bank twice within four cycles. When every read of a host at one
+bank waits the longest, the next copy of a frame of 513 to 608, 769 to 832
+or 1,025 to 1,088 bytes can start up to three cycles late. A run of frames
+of 32 bytes or less that the hosts read at different places in the buffer
+can hold a host below one beat a cycle. The block bounds none of these
+cases further.

@@ -144,55 +144,150 @@ A reader has a fetch side and a copy side. The fetch side takes descriptors
 in order and requests their payload cells in order, at most one per cycle.
 It never requests a cell at or beyond the value that W had one cycle
 earlier, because every cell below that value is at least in the write
-registers of its bank when the request arrives. The copy side sends one DMA
-write per admitted function, as the Tabor-BFU interface (section DMA write
-stream) describes. A write is a header beat and then two beats per payload
-cell, less one when the length leaves the second half of the last cell
-empty.
+registers of its bank when the request arrives. The request of the last
+cell of a pass loads the next pass in the same cycle, either the first cell
+of the same frame for its next copy or the first cell of the next
+descriptor, so a copy or frame boundary costs no request cycle. The copy
+side sends one DMA write per admitted function, as the Tabor-BFU interface
+(section DMA write stream) describes. A write is a header beat and then two
+beats per payload cell, less one when the length leaves the second half of
+the last cell empty.
 
 A read takes three cycles from the request decision to the cell being
 usable. The request is registered at the bank, the grant is registered with
-the macro read, and the cell is then captured into the reader's buffer.
+the macro read, and the cell is then captured into the reader's buffer. A
+request that waits w cycles at its bank is captured 2 + w cycles after its
+decision, and section Bank arbitration bounds w at 5, so every cell is in
+the buffer at most 7 cycles after its request.
 
-The reader holds six cells. Three slots take even-numbered cells and three
+The reader holds eight cells. Four slots take even-numbered cells and four
 take odd-numbered cells, and each slot selects between the two banks of its
-parity. This departs from the plan's buffer of two cells. A cell lasts two
-output cycles, so with a read latency of three cycles a pool of S cells
-leaves 2S - 4 cycles of slack, which is none for two cells. One slot per
-bank is not enough either, because in a frame of 5, 9 or 13 payload cells
-(320 bytes is 5 cells) the last cell and the first cell of the next copy lie
-in the same bank. Four slots left two cycles of slack, which a bank conflict
-at a copy boundary used up, and the host then lost a cycle on short frames.
-Six slots keep at least four cycles of slack at every copy and frame
-boundary, and every bench run holds one beat per cycle. They cost about
-1,500 flip-flops per host more than the plan.
+parity. A frame of one payload cell puts its metadata cell and its payload
+cell on opposite parities, so a run of such frames brings every payload
+cell to one parity, and the reader can then use only the slots of that
+parity. With three slots a parity, the first cell of a frame that followed
+a long frame and a one-cell frame was requested six cycles before it was
+needed and missed it after a wait of five cycles (run E4 in the run record
+Reader and arbitration changes). Four slots a parity keep a one-cell frame's
+cell requested at least seven cycles ahead of its header. They cost 4,112
+flip-flops and about 11,000 logic cells more than six slots.
 
-A header from an idle reader waits for the first two payload cells. The
-second request goes out one cycle after the first, and without the wait it
-would have a single cycle to ride over a bank conflict. A header that
-follows a beat finds its frame prefetched and waits for the first cell only.
-
-A frame of up to four payload cells is read once and kept in the buffer for
+A frame of up to six payload cells is read once and kept in the buffer for
 all of its copies. A longer frame is read again from its first payload cell
-for each copy, and the buffer prefetches it, which rides over bank
-conflicts.
+for each copy. Six is the largest frame that still leaves one slot of each
+parity free, so that the next frame can be requested while the last copy of
+a kept frame is sent. A frame of five or six cells that is read again has
+its first cell in the same bank as its fifth, and the reader keeps at most
+one request at a bank, so the first cell of the next copy waits for the
+fifth to arrive (two waits in a row, 14 cycles), which is more than the
+copy lasts. Keeping these frames removes that case.
 
-Each host has one request register per bank, set when the reader issues and
-cleared on the grant, and a reader keeps at most one request at a bank. The
-writer has fixed priority at each bank, because ingress must not wait.
-Readers share the bank round robin, and every request for the cell of the
-winning request is granted by the same access, whose data all those hosts
-take. The arbitration and address steering reach the macro pins in the cycle
-after the request register.
+The header of a write waits until no cell of the copy can arrive late. Cell
+i of the copy leaves 2i - 1 cycles after the header, so it must be captured
+by 2i - 2 cycles after it. Cell 1 must therefore be in the buffer or
+arriving, cell 2 arriving or requested at least 5 cycles earlier, cell 3
+arriving or requested at least 3 cycles earlier, and cell 4 requested in an
+earlier cycle. Each slot counts the cycles that its request has waited, and
+the rule counts only the cells that the copy has. A fifth cell or later, j,
+is then requested in time. Its slot is freed by cell j - 8 at 2j - 16 cycles
+after the header, its bank by cell j - 4, which is captured by 2j - 10
+cycles after the header, and requests go out one a cycle, so cell j is
+requested by 2j - 10 and captured by 2j - 3 cycles after the header, one
+cycle before it is needed. The rule replaces the rule of release 1.0, which
+let a header that followed a beat wait for its first cell alone on the
+grounds that the frame was prefetched. A frame taken while the previous
+write was still leaving was then read at the writer's heel, its second cell
+had one cycle of slack, and the write paused after its header.
 
-The header of a write waits until the first payload cell of the frame is in
-the buffer or arriving, so that a write never pauses after its header. The
-output register sits beside the pins with one hold register behind it, and
-dmaH_tready drives only their load enables.
+The output register sits beside the pins with one hold register behind it,
+and dmaH_tready drives only their load enables.
 
 Bytes of the last beat past the delivered length are not defined. The
 testbench and the reference model compare only bytes whose dmaH_tkeep bit is
 set.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank makes one access per cycle. The writer has fixed priority,
+because ingress must not wait. Readers share the bank round robin, and every
+request for the cell of the winning request is granted by the same access,
+whose data all those hosts take. Each host has one request register per
+bank, set when the reader issues and cleared on the grant, so a reader keeps
+at most one request at a bank. The arbitration and address steering reach
+the macro pins in the cycle after the request register.
+
+A request waits at most 5 cycles. In every cycle of its wait the bank either
+writes or grants another reader's cell. The turn moves past each winner, so
+each of the other three hosts wins at most once before the waiting one. The
+writer writes cells in order, one a cycle at most, so without a skip it
+writes a given bank at most once in any four consecutive cycles. A wait of
+6 cycles would need six other accesses, and it can hold at most three reader
+grants and two writes.
+
+Grants ordered by each reader's slack were considered and not built. The
+bound of 5 cycles holds for every request without them, and they cannot
+shorten it, because the writer keeps its priority and four readers can be
+equally short of cells. Their compare of four slack values would also sit
+in the grant and steering path, which must reach the macro pins in one cycle
+at 833 ps.
+
+The readers keep their rate against this bound as follows, bank by bank,
+for a host with dmaH_tready high.
+
+=====================================  ========================================
+Case                                   Why no reader runs dry
+=====================================  ========================================
+inside a copy                          the header rule and the requests after
+                                       it, above, with one cycle to spare
+later copies of a kept frame           its cells stay in the buffer, so no
+                                       request is made
+next copy of a long frame (7 cells     its first four cells are requested
+and more)                              during the copy before, from slots that
+                                       cells 1 to 4 of that copy free, and are
+                                       in time unless the case below applies
+next frame after a kept frame          the two free slots, one a parity, take
+                                       its first two cells during the kept
+                                       frame's copies, and cells 3 and 4 take
+                                       slots that the last copy frees in its
+                                       first four beats
+next frame queued behind a write       its cells are requested in order behind
+                                       that write's cells, and its header
+                                       waits only if it came within the
+                                       latency bound of the Tabor-BFU
+                                       interface
+cut-off, disable and drain             requests already at a bank complete and
+                                       their data is discarded, and the reader
+                                       starts again like an idle one once no
+                                       slot waits, with at most one request
+                                       at each bank
+rst_core_n                             all request registers and slots are
+                                       cleared
+=====================================  ========================================
+
+Three cases remain, and each is named with its bound.
+
+* Early tlast. A skip moves W past cells that are never written, so the
+  writer can reach the same bank again within four cycles. Each early tlast
+  that falls inside a wait lengthens that wait by at most one cycle.
+* Two reads of one bank in a row at a copy boundary. In a long frame whose
+  cell count leaves 1 or 2 when divided by 4, the first cell of the next
+  copy shares its bank with a late cell of the copy, and the reader's one
+  request at that bank chains the two reads. If every read of the reader at
+  that bank waits the full 5 cycles, the reads of cells 1, 5, 9 and so on
+  take 7 cycles each while the copy moves on by 8, and the header of the
+  next copy can come up to 3 cycles late for 9 cells, 2 for 13, and 1 for
+  10 and 17.
+* Bank capacity. A run of frames of one payload beat (32 bytes or less)
+  puts every payload cell in two banks, and a host then sends a frame every
+  two cycles and reads each of those banks every four. Where hosts read
+  such a run at different positions, so that their reads do not share a
+  cell, four hosts and the writer need up to 1.25 accesses a cycle at each
+  of those banks, and the hosts that fall behind lose rate until they read
+  at one position again or the run ends.
+
+The seed sweeps of the testbench (run record Reader and arbitration changes)
+show none of these cases in 7,000 Verilator seeds and 450 four-state runs.
 
 Bad frames
 ~~~~~~~~~~
@@ -298,12 +393,13 @@ own frames can carry it to the cut-off.
 Latency
 ~~~~~~~
 
-The header latency on an idle block is 8 cycles, against the plan's 4 and
-the limit of 10. The difference comes from the rule that a header from an
-idle reader waits for the first two payload cells (section Host readers). The table follows a frame
-whose first payload beat is taken in the cycle after the metadata beat, with
-the host regions asleep at the start. Cycle 0 is the cycle in which the
-metadata beat is taken.
+The header latency on an idle block is 9 cycles, against the plan's 4 and
+the limit of 10. The difference comes from the header rule (section Host
+readers), which waits for the first three payload cells and the request of
+the fourth. The table follows a frame of four cells or more whose first
+payload beat is taken in the cycle after the metadata beat, with the host
+regions asleep at the start. Cycle 0 is the cycle in which the metadata beat
+is taken.
 
 =====  ====================================================  ================================================
 Cycle  Ingress, u_admit and banks                            Host h
@@ -320,23 +416,36 @@ Cycle  Ingress, u_admit and banks                            Host h
        first payload cell into the bank write registers      the reader takes the descriptor and samples W
 4      first payload cell written into its macro at the      read request decided and registered at the bank
        end                                                   at the end, descriptor made active
-5      grant and macro read at the end
-6                                                            first cell arriving, second read granted
-7                                                            second cell arriving, header loaded into the
+5      grant and macro read at the end                       second request decided
+6                                                            first cell arriving, third request decided
+7                                                            second cell arriving, fourth request decided
+8                                                            third cell arriving, header loaded into the
                                                              DMA output register at the end
-8                                                            dmaH_tvalid high with the header beat
+9                                                            dmaH_tvalid high with the header beat
 =====  ====================================================  ================================================
 
 The host wakes from the registered not-empty flag of its queue, not from the
 admission cycle itself. Waking a cycle earlier would not help, because the
 reader can request the first payload cell no earlier than cycle 4. The
-latency is the same
-for every host and frame length, because one read serves every host that
-asks for the cell in the same cycle. The ingress and buffer gates open
-together on a registered ing_tvalid, so ing_tready stays low until the
-ingress region is clocked, and the count starts at the accept. The 8
-cycles leave 2 cycles of margin against the limit, and the bench's latency
-run measures 8.
+latency is the same for every host, because one read serves every host that
+asks for the cell in the same cycle. A frame of one or two payload cells
+needs fewer cells before its header, which then shows in cycle 7 or 8. The
+ingress and buffer gates open together on a registered ing_tvalid, so
+ing_tready stays low until the ingress region is clocked, and the count
+starts at the accept. The 9 cycles leave 1 cycle of margin against the
+limit, and the bench's latency run measures 9.
+
+On a busy block, other hosts and the writer take the banks, and the first
+header of a frame for a host with no other admitted frame shows by cycle
+12. The four requests are decided in cycles 4 to 7 as on an idle block, and
+each waits at most 5 cycles (section Bank arbitration). Cell 1 then arrives
+by cycle 11, cell 2 has been requested 5 cycles earlier by cycle 10 and cell
+3 3 cycles earlier by cycle 9, so the header is loaded at the end of cycle
+11. The bound takes the payload beats to follow the metadata beat without a
+gap and no early tlast to fall inside the waits, as in section Bank
+arbitration. The Tabor-BFU interface (section Latency and throughput)
+states it, and the testbench takes a host to be backlogged from cycle 12 of
+each frame that it has admitted.
 
 Credits
 -------
