@@ -50,9 +50,10 @@ module tabor_host #(
         return bits;
     endfunction
 
-    localparam int KEEP_CELLS    = 4;
+    localparam int KEEP_CELLS    = 6;
+    localparam int WAIT_BOUND    = 5;
     localparam int FUNCTION_BITS = width_for(F);
-    localparam int PARITY_SLOTS  = 3;
+    localparam int PARITY_SLOTS  = 4;
     localparam int SLOTS         = 2 * PARITY_SLOTS;
 
     typedef enum logic [1:0] {
@@ -71,6 +72,7 @@ module tabor_host #(
     logic [SLOTS-1:0] slot_capture;
     logic [SLOTS-1:0] slot_waiting;
     logic [SLOTS-1:0] slot_used;
+    logic [2:0]   slot_age       [SLOTS];
 
     logic         fetch_active;
     logic [8:0]   fetch_first;
@@ -89,6 +91,8 @@ module tabor_host #(
     logic         fetch_bank_busy;
     logic         fetch_slot_free;
     logic         fetch_pass_end;
+    logic         fetch_last_issue;
+    logic         fetch_reload;
     logic         fetch_more;
     logic         fetch_load;
     logic [4:0]   fetch_entry_cells;
@@ -99,7 +103,6 @@ module tabor_host #(
     logic [10:0]  active_length;
     logic         active_bad;
     logic         active_empty;
-    logic         active_one_cell;
     logic         active_kept;
     logic         active_odd;
     logic [F-1:0] active_left;
@@ -131,8 +134,15 @@ module tabor_host #(
     logic [FUNCTION_BITS-1:0] pick_function;
     logic [2:0]   header_slot;
     logic [2:0]   second_slot;
+    logic [2:0]   third_slot;
+    logic [2:0]   fourth_slot;
     logic         first_ready;
     logic         second_ready;
+    logic         third_ready;
+    logic         fourth_ready;
+    logic         active_two_cells;
+    logic         active_three_cells;
+    logic         active_four_cells;
     logic         header_ready;
     logic         beat_parity;
     logic [2:0]   beat_slot;
@@ -145,7 +155,6 @@ module tabor_host #(
     logic         send_header;
     logic         send_payload;
     logic         push;
-    logic         pushed;
     logic         copy_end;
     logic         frame_end;
 
@@ -232,13 +241,17 @@ module tabor_host #(
     assign read_address = fetch_cell[7:2];
 
     // Move to the next pass or frame
-    // A frame of up to four cells is fetched once and kept for all of its
-    // copies. A longer one is fetched again for each copy.
+    // A frame of up to six cells is fetched once and kept for all of its
+    // copies. A longer one is fetched again for each copy. The last request
+    // of a pass loads the next pass at once, so a boundary costs no request
+    // cycle.
     assign fetch_copies_after = fetch_copies & (fetch_copies - F'(1));
     assign fetch_pass_end     = fetch_active && !fetch_cells_left;
+    assign fetch_last_issue   = issue && fetch_left == 5'd1;
     assign fetch_more         = !fetch_kept && fetch_copies_after != '0;
-    assign fetch_load         = (!fetch_active || (fetch_pass_end && !fetch_more)) && fetch_index != queue_tail
-                             && !drain && !aborting;
+    assign fetch_reload       = fetch_last_issue && fetch_more;
+    assign fetch_load         = (!fetch_active || ((fetch_pass_end || fetch_last_issue) && !fetch_more))
+                             && fetch_index != queue_tail && !drain && !aborting;
     assign fetch_entry_cells  = fetch_length[10:6] + {4'd0, fetch_length[5:0] != 6'd0};
 
     always_ff @(posedge clk) begin
@@ -259,7 +272,7 @@ module tabor_host #(
             if (fetch_load) begin
                 fetch_active <= 1'b1;
                 fetch_index  <= fetch_index + 5'd1;
-            end else if (fetch_pass_end && !fetch_more) begin
+            end else if ((fetch_pass_end || fetch_last_issue) && !fetch_more) begin
                 fetch_active <= 1'b0;
             end
         end
@@ -274,6 +287,11 @@ module tabor_host #(
             fetch_cells_left <= fetch_entry_cells != 5'd0;
             fetch_kept       <= fetch_entry_cells <= 5'(KEEP_CELLS);
             fetch_copies     <= fetch_mask;
+        end else if (fetch_reload) begin
+            fetch_cell       <= fetch_first;
+            fetch_left       <= fetch_cells;
+            fetch_cells_left <= 1'b1;
+            fetch_copies     <= fetch_copies_after;
         end else if (issue) begin
             fetch_cell       <= fetch_cell + 9'd1;
             fetch_left       <= fetch_left - 5'd1;
@@ -337,6 +355,15 @@ module tabor_host #(
                 slot_data_high[slot] <= fetch_cell[1];
             end
         end
+
+        // Count the cycles that a request has waited
+        always_ff @(posedge clk) begin
+            if (issue && fetch_slot == 3'(slot)) begin
+                slot_age[slot] <= 3'd1;
+            end else if (slot_waiting[slot] && slot_age[slot] != 3'd7) begin
+                slot_age[slot] <= slot_age[slot] + 3'd1;
+            end
+        end
     end
 
     // Pick the next function
@@ -355,15 +382,22 @@ module tabor_host #(
     end
 
     // Decide the next beat
-    // A header from an idle reader also waits for the second payload cell.
-    // Its request goes out one cycle after the first, which would leave it a
-    // single cycle to ride over a bank conflict. A header right behind a beat
-    // finds its frame prefetched and waits for the first cell only.
+    // A header waits until no cell of its copy can arrive late. Cell i
+    // leaves 2i - 1 cycles after the header, and a request waits at most
+    // WAIT_BOUND cycles at its bank, so cell 1 must be arriving, cells 2 and
+    // 3 arriving or waiting for WAIT_BOUND and WAIT_BOUND - 2 cycles, and
+    // cell 4 requested.
     assign header_slot  = slot_number(active_odd, take_turn[active_odd]);
     assign second_slot  = slot_number(!active_odd, take_turn[!active_odd]);
+    assign third_slot   = slot_number(active_odd, turn_after(take_turn[active_odd]));
+    assign fourth_slot  = slot_number(!active_odd, turn_after(take_turn[!active_odd]));
     assign first_ready  = slot_state[header_slot] == SLOT_FULL || slot_capture[header_slot];
-    assign second_ready = active_one_cell || pushed || slot_state[second_slot] == SLOT_FULL || slot_capture[second_slot];
-    assign header_ready = active_empty || (first_ready && second_ready);
+    assign second_ready = !active_two_cells || slot_state[second_slot] == SLOT_FULL || slot_capture[second_slot]
+                       || (slot_waiting[second_slot] && slot_age[second_slot] >= 3'(WAIT_BOUND));
+    assign third_ready  = !active_three_cells || slot_state[third_slot] == SLOT_FULL || slot_capture[third_slot]
+                       || (slot_waiting[third_slot] && slot_age[third_slot] >= 3'(WAIT_BOUND - 2));
+    assign fourth_ready = !active_four_cells || slot_used[fourth_slot];
+    assign header_ready = active_empty || (first_ready && second_ready && third_ready && fourth_ready);
     assign beat_parity  = active_odd ^ write_beat[1];
     assign beat_slot    = slot_number(beat_parity, take_turn[beat_parity]);
     assign last_beat    = write_beat == active_last_beat;
@@ -511,14 +545,16 @@ module tabor_host #(
 
     always_ff @(posedge clk) begin
         if (next_take) begin
-            active_length    <= next_length;
-            active_bad       <= next_bad;
-            active_empty     <= next_length == 11'd0;
-            active_one_cell  <= next_cells == 5'd1;
-            active_kept      <= next_cells <= 5'(KEEP_CELLS);
-            active_odd       <= next_odd;
-            active_last_beat <= next_beats - 6'd1;
-            frame_turn       <= take_turn_next;
+            active_length      <= next_length;
+            active_bad         <= next_bad;
+            active_empty       <= next_length == 11'd0;
+            active_two_cells   <= next_cells >= 5'd2;
+            active_three_cells <= next_cells >= 5'd3;
+            active_four_cells  <= next_cells >= 5'd4;
+            active_kept        <= next_cells <= 5'(KEEP_CELLS);
+            active_odd         <= next_odd;
+            active_last_beat   <= next_beats - 6'd1;
+            frame_turn         <= take_turn_next;
             for (int function_number = 0; function_number < F - 1; function_number++) begin
                 active_from[function_number] <= FUNCTION_BITS'(function_number) >= first_function;
             end
@@ -576,9 +612,7 @@ module tabor_host #(
             output_open  <= 1'b0;
             hold_valid   <= 1'b0;
             term_pending <= 1'b0;
-            pushed       <= 1'b0;
         end else begin
-            pushed       <= push;
             if (output_free) begin
                 dma_tvalid <= output_valid;
             end
