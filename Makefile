@@ -55,7 +55,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
-    placement-metrics placement-metrics-faults clean
+    placement-metrics placement-metrics-faults gate-check clean
 
 all: place
 
@@ -384,6 +384,11 @@ own-checks: $(FLOW_RESULTS)/6_final.gds
 # The own checks, each on a broken input, must fail
 own-check-faults: $(FLOW_RESULTS)/6_final.gds
 	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PNR="$(PNR)" SIM="$(SIM)" bash tests/run_own_check_faults.sh
+
+# Regional clock gates against their rules, on four bench runs
+# The checker is bound into the design, so it stays out of the sign-off's bench files.
+gate-check:
+	BUILD_DIR=$(BUILD_DIR) SIM="$(SIM)" bash scripts/gate_check_sim.sh
 
 # The hand-off scripts, each on a broken input, must fail
 handoff-faults: $(FLOW_RESULTS)/6_final.gds
