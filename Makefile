@@ -55,7 +55,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
-    placement-metrics placement-metrics-faults gate-check clean
+    placement-metrics placement-metrics-faults gate-check gate-check-faults clean
 
 all: place
 
@@ -383,12 +383,19 @@ own-checks: $(FLOW_RESULTS)/6_final.gds
 
 # The own checks, each on a broken input, must fail
 own-check-faults: $(FLOW_RESULTS)/6_final.gds
-	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PNR="$(PNR)" SIM="$(SIM)" bash tests/run_own_check_faults.sh
+	@status=0; \
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PNR="$(PNR)" SIM="$(SIM)" bash tests/run_own_check_faults.sh || status=1; \
+	$(MAKE) --no-print-directory gate-check-faults || status=1; \
+	exit $$status
 
 # Regional clock gates against their rules, on four bench runs
 # The checker is bound into the design, so it stays out of the sign-off's bench files.
 gate-check:
 	BUILD_DIR=$(BUILD_DIR) SIM="$(SIM)" bash scripts/gate_check_sim.sh
+
+# The gate check, on each of its broken RTL copies, must fail
+gate-check-faults:
+	BUILD_DIR=$(BUILD_DIR) SIM="$(SIM)" bash tests/run_gate_check_faults.sh
 
 # The hand-off scripts, each on a broken input, must fail
 handoff-faults: $(FLOW_RESULTS)/6_final.gds
