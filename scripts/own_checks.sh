@@ -125,6 +125,10 @@ fi
 run_check xprop '' env XPROP_WORK="$work/xprop" scripts/xprop_sim.sh
 verdict "four-state control outputs" $?
 
+# Regional clock gates
+run_check gate_check '' env GATE_WORK="$work/gate_check" scripts/gate_check_sim.sh
+verdict "gate check" $?
+
 # Summary
 echo "own checks: summary"
 for line in "${verdicts[@]}"; do
