@@ -997,6 +997,43 @@ module tabor_bfu_tb;
     wait_ingress_idle(20000);
     wait_credits_landed();
     check_counters("after rst_core_n", 1'b1);
+
+    // An access on every port in the first cycle after rst_core_n
+    // Every host is disabled by the reset, so the frame is taken and
+    // discarded and the credit beat is discarded at its ring counter. The
+    // write puts back the value that the reset cleared.
+    $display("bench: resets: rst_core_n again, then a frame, a credit beat and a register write in its first cycle");
+    @(posedge clk_core);
+    #0.29;
+    rst_core_n = 1'b0;
+    core_wait(100);
+    #0.13;
+    rst_core_n = 1'b1;
+    begin
+      int index;
+      longint start;
+      index = add_frame(64 + rand_main(449), GOOD, mask_of(rand_main(HOSTS), one_function(rand_main(F))), 0, 4'b0);
+      post_credit(rand_main(HOSTS), rand_main(F), 1 + rand_main(3));
+      access_done = 1'b0;
+      fork
+        begin
+          reg_write_word(addr_threshold(2), 32'd123);
+          access_done = 1'b1;
+        end
+      join_none
+      start = core_cycle;
+      while (!sb.frames[index].accepted) begin
+        @(posedge clk_core);
+        if (core_cycle - start > 200) fail("frame raised with the end of rst_core_n was not taken");
+      end
+      $display("bench: resets: frame raised with the end of rst_core_n taken after %0d cycles", core_cycle - start);
+    end
+    while (!access_done) @(posedge clk_reg);
+    sb.threshold_model[2] = 123;
+    reg_expect(addr_threshold(2), 123, "THRESHOLD_2 written in the first cycle after rst_core_n");
+    wait_ingress_idle(20000);
+    wait_credits_landed();
+    check_counters("after the second rst_core_n", 1'b1);
     set_enable(4'hF);
     for (int h = 0; h < HOSTS; h++) post_all_rings(h, 100);
     wait_credits_landed();
