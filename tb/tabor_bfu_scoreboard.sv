@@ -23,6 +23,9 @@ package tabor_bfu_scoreboard_pkg;
 
     // Frames in ingress order
     frame_t frames [$];
+
+    // Rings that may have held a credit when each frame was taken
+    host_mask_t credit_seen [$];
     int accepted_count = 0;
 
     // Register and counter models
@@ -31,6 +34,7 @@ package tabor_bfu_scoreboard_pkg;
     int threshold_model [HOSTS];
     int credit_model [HOSTS][MAX_FUNCTIONS];
     int credit_slack [HOSTS][MAX_FUNCTIONS];
+    bit credit_saturated [HOSTS][MAX_FUNCTIONS];
     longint credit_clear_cycle [HOSTS];
     int sub_sure [HOSTS][MAX_FUNCTIONS];
     int sub_maybe [HOSTS][MAX_FUNCTIONS];
@@ -98,6 +102,7 @@ package tabor_bfu_scoreboard_pkg;
         for (int f = 0; f < MAX_FUNCTIONS; f++) begin
           credit_model[h][f] = 0;
           credit_slack[h][f] = 0;
+          credit_saturated[h][f] = 1'b0;
           sub_sure[h][f] = 0;
           sub_maybe[h][f] = 0;
           complete_count[h][f] = 0;
@@ -169,6 +174,7 @@ package tabor_bfu_scoreboard_pkg;
       frame.accept_cycle = -1;
       frame.end_cycle = -1;
       frames.push_back(frame);
+      credit_seen.push_back('1);
       return frame.id;
     endfunction
 
@@ -210,7 +216,12 @@ package tabor_bfu_scoreboard_pkg;
         if (trace)
           $display("trace: cycle %0d frame %0d taken, length %0d, tlast on beat %0d, mask %h", cycle, index,
                    frames[index].length, frames[index].last_beat, frames[index].mask);
+        // Note which rings may have a credit. The model counts a credit when
+        // its beat is taken and a copy when its write ends, so until it
+        // saturates it never reads below the block's ring counter, and a ring
+        // it holds at zero cannot have admitted this frame.
         for (int h = 0; h < HOSTS; h++) begin
+          for (int f = 0; f < functions; f++) credit_seen[index][h][f] = credit_model[h][f] > 0 || credit_saturated[h][f];
           if (enable_window[h]) frames[index].enable[h] = HOST_EITHER;
           else frames[index].enable[h] = enable_model[h] ? HOST_ON : HOST_OFF;
           if (frames[index].abandoned) continue;
@@ -255,6 +266,7 @@ package tabor_bfu_scoreboard_pkg;
         for (int f = 0; f < MAX_FUNCTIONS; f++) begin
           credit_model[h][f] = 0;
           credit_slack[h][f] = 0;
+          credit_saturated[h][f] = 1'b0;
           sub_sure[h][f] = 0;
           sub_maybe[h][f] = 0;
           complete_count[h][f] = 0;
@@ -270,8 +282,10 @@ package tabor_bfu_scoreboard_pkg;
     function void credit_taken(int host, logic [63:0] data);
       int ring;
       ring = int'(data[4:0]);
-      if (ring < functions && enable_model[host] && !enable_window[host])
+      if (ring < functions && enable_model[host] && !enable_window[host]) begin
+        if (credit_model[host][ring] + int'(data[27:16]) > CREDIT_MAX) credit_saturated[host][ring] = 1'b1;
         credit_model[host][ring] = min_int(CREDIT_MAX, credit_model[host][ring] + int'(data[27:16]));
+      end
     endfunction
 
     // The ENABLE write that took effect by `cycle` changed the hosts in `changed`
@@ -282,6 +296,7 @@ package tabor_bfu_scoreboard_pkg;
           for (int f = 0; f < MAX_FUNCTIONS; f++) begin
             credit_model[h][f] = 0;
             credit_slack[h][f] = 0;
+            credit_saturated[h][f] = 1'b0;
           end
           credit_clear_cycle[h] = cycle;
           disable_flush_cycle[h] = cycle;
@@ -394,6 +409,7 @@ package tabor_bfu_scoreboard_pkg;
         if (frames[j].abandoned || frames[j].enable[host] == HOST_OFF) continue;
         if (frames[j].accept_cycle < flushed_before[host]) continue;
         if (!frames[j].mask[host][f] || frames[j].taken[host][f]) continue;
+        if (!credit_seen[j][host][f]) continue;
         if (frames[j].delivered != write_length[host]) continue;
         if (!payload_matches(host, j, write_beats[host])) continue;
 
