@@ -395,6 +395,7 @@ package tabor_bfu_scoreboard_pkg;
     // payload beats fits every such copy, so the latest one that fits is kept
     // too, and the rate check judges against it.
     int latest_fit = -1;
+    bit fit_on = 1'b0;
 
     function int match_write(int host);
       int f;
@@ -403,6 +404,7 @@ package tabor_bfu_scoreboard_pkg;
       f = write_function[host];
       first_fit = -1;
       latest_fit = -1;
+      fit_on = 1'b0;
       out_of_order = -1;
       for (int j = cur_frame[host]; j < frames.size(); j++) begin
         if (!frames[j].accepted || frames[j].accept_cycle >= write_start[host]) break;
@@ -412,6 +414,7 @@ package tabor_bfu_scoreboard_pkg;
         if (!credit_seen[j][host][f]) continue;
         if (frames[j].delivered != write_length[host]) continue;
         if (!payload_matches(host, j, write_beats[host])) continue;
+        if (frames[j].enable[host] == HOST_ON) fit_on = 1'b1;
 
         // A write without payload that cannot be the next copy of the
         // current frame in rotated order starts a later frame where one
@@ -523,7 +526,10 @@ package tabor_bfu_scoreboard_pkg;
         complete_writes[host]++;
         frames[j].complete[host][f] = 1'b1;
         complete_count[host][f]++;
-        if (frames[j].enable[host] == HOST_EITHER) complete_maybe[host][f]++;
+        // A write without payload that also fits a frame taken with the host
+        // enabled may be that frame's, so it does not show that the host saw
+        // the ENABLE write in flight.
+        if (frames[j].enable[host] == HOST_EITHER && !fit_on) complete_maybe[host][f]++;
         if (frames[j].accept_cycle > credit_clear_cycle[host]) begin
           credit_model[host][f]--;
           if (credit_model[host][f] + credit_slack[host][f] < 0)
