@@ -1,0 +1,42 @@
+# Input buffers that port buffering left out
+
+# Find the clock ports, which the clock tree drives instead
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+# Buffer every other input whose net meets a cell that is not a buffer
+# Port buffering passes some reset inputs by, and the sign-off wants a
+# buffer between every port and its logic.
+set block [ord::get_db_block]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $name in $clock_ports } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+  insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer_net
+  puts "port buffers: $name buffered at $x $y"
+  incr buffered
+}
+puts "port buffers: $buffered inputs buffered"
