@@ -42,7 +42,7 @@ bank                           ``u_bank0..3``    buffer gate       arbiter for f
                                                                    merge, address steering, write registers at
                                                                    both macro faces, cell flags, two SRAM
                                                                    wrappers
-host reader                    ``u_host0..3``    host h gate       crossbar mux, four-cell buffer, fetch and
+host reader                    ``u_host0..3``    host h gate       crossbar mux, eight-cell buffer, fetch and
                                                                    copy sides, header and beat formatting, DMA
                                                                    output and hold registers
 register block                 ``u_regs``        clk_reg and       handshake between clk_reg and clk_core,

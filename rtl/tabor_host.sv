@@ -62,7 +62,7 @@ module tabor_host #(
         SLOT_FULL
     } slot_state_t;
 
-    // Hold three slots for even cells and three for odd cells
+    // Hold four slots for even cells and four for odd cells
     slot_state_t  slot_state     [SLOTS];
     logic         slot_bank_high [SLOTS];
     logic         slot_data_high [SLOTS];
