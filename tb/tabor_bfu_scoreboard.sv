@@ -6,6 +6,7 @@ package tabor_bfu_scoreboard_pkg;
 
   localparam int GOOD = -2;
   localparam int LATENCY_LIMIT = 10;
+  localparam int BUSY_LATENCY_LIMIT = 12;
 
   typedef logic [HOSTS-1:0][MAX_FUNCTIONS-1:0] host_mask_t;
 
@@ -439,8 +440,10 @@ package tabor_bfu_scoreboard_pkg;
         longint t;
         bit owed;
         t = idle_cycles[host][i];
-        if (t < write_start[host]) owed = t >= frames[latest].accept_cycle + LATENCY_LIMIT;
-        else owed = !cut && !(late && t < frames[index].end_cycle + LATENCY_LIMIT);
+        // Judge a late tlast by the busy bound too, because the last cell is
+        // read only after that tlast and the read can wait at its bank.
+        if (t < write_start[host]) owed = t >= frames[latest].accept_cycle + BUSY_LATENCY_LIMIT;
+        else owed = !cut && !(late && t < frames[index].end_cycle + BUSY_LATENCY_LIMIT);
         if (owed) begin
           count++;
           if (first < 0) first = t;
