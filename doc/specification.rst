@@ -250,12 +250,14 @@ next frame after a kept frame          the two free slots, one a parity, take
                                        its first two cells during the kept
                                        frame's copies, and cells 3 and 4 take
                                        slots that the last copy frees in its
-                                       first four beats
+                                       first four beats, unless the fourth
+                                       case below applies
 next frame queued behind a write       its cells are requested in order behind
                                        that write's cells, and its header
                                        waits only if it came within the
                                        latency bound of the Tabor-BFU
-                                       interface
+                                       interface, unless the fourth case
+                                       below applies
 cut-off, disable and drain             requests already at a bank complete and
                                        their data is discarded, and the reader
                                        starts again like an idle one once no
@@ -265,7 +267,7 @@ rst_core_n                             all request registers and slots are
                                        cleared
 =====================================  ========================================
 
-Three cases remain, and each is named with its bound.
+Four cases remain, and each is named with its bound.
 
 * Early tlast. A skip moves W past cells that are never written, so the
   writer can reach the same bank again within four cycles. Each early tlast
@@ -278,6 +280,14 @@ Three cases remain, and each is named with its bound.
   take 7 cycles each while the copy moves on by 8, and the header of the
   next copy can come up to 3 cycles late for 9 cells, 2 for 13, and 1 for
   10 and 17.
+* A frame's first cell in the bank of a late cell of the previous frame.
+  The metadata cell and the frames that a host does not take shift the
+  banks, so the first cell of the next frame can share a bank with one of
+  the last four cells of the previous one. The reader's one request at that
+  bank then chains the two reads, as at a copy boundary. If that late cell
+  arrives at its deadline and the first cell then waits the full 5 cycles,
+  the next header comes up to 5 cycles late, 4 when the last cell of the
+  previous frame is full.
 * Bank capacity. A run of frames of one payload beat (32 bytes or less)
   puts every payload cell in two banks, and a host then sends a frame every
   two cycles and reads each of those banks every four. Where hosts read
@@ -286,8 +296,13 @@ Three cases remain, and each is named with its bound.
   of those banks, and the hosts that fall behind lose rate until they read
   at one position again or the run ends.
 
-The seed sweeps of the testbench (run record Reader and arbitration changes)
-show none of these cases in 7,000 Verilator seeds and 450 four-state runs.
+The second, third and fourth cases need the largest wait at every read of
+one host at one bank for several reads in a row. The seed sweeps of the
+testbench with the real arbitration (run record Reader and arbitration
+changes) show none of the four. A second request register for each host
+at each bank would remove the second and fourth cases, at the cost of a
+wider grant in the path that must reach the macro pins in one cycle, and it
+was not built.
 
 Bad frames
 ~~~~~~~~~~
@@ -1003,7 +1018,7 @@ signed off by the sign-off command.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit 9e31180, its last change, and
+The RTL of release 1.0 was frozen at commit 9e31180, its last change, and
 the outline is frozen with it. At F = 8 the frozen netlist holds 15,750.9
 um2 of standard cells, each flip-flop counted at the size of its scan twin,
 and 12,448.8 um2 of macros. At 47% utilization and a height over width of
@@ -1020,8 +1035,19 @@ die      227.880 x 272.700 um
 =======  ======================
 
 After freeze an RTL change needs a reason from a report, a review or a
-failing test. It is made as an ECO: a patch that the build applies to a
-copy of the RTL, with the frozen RTL and scripts left as they are.
+failing test. A small one is made as an ECO: a patch that the build applies
+to a copy of the RTL, with the frozen RTL and scripts left as they are.
+
+Release 1.1 changes the host reader (section Host readers) because random
+seeds of the testbench lost beats under bank contention on release 1.0. The
+change adds 4,168 registers and about 11,200 logic cells to the four
+readers, which is too much for a patch on the routed database, since no
+tool computes a functional patch and every new register's fan-in would be
+copied by hand. Release 1.1 is therefore built again from synthesis, inside
+release 1.0's outline, pins and pin order. Release 1.0's RTL and scripts
+stay at commit 5ac6eeb, from which ``make release-start`` rebuilds its
+floorplan, and the sign-off's frozen check holds release 1.1's layout to
+that outline and those pins.
 
 References
 ----------
