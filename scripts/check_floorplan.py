@@ -8,6 +8,10 @@ import sys
 
 UTILIZATION_PCT = 47.0
 UTILIZATION_TOLERANCE_PCT = 2.5
+# The outline is frozen at 47% of release 1.0's cells. Release 1.1 has more
+# cells in the same core, so placed cells may fill it up to the placer's
+# target density, but not below the frozen figure.
+PLACE_DENSITY_PCT = 65.0
 ASPECT_RATIO = 1.2
 ASPECT_TOLERANCE = 0.01
 MACRO_MASTER = "fakeram7_64x256"
@@ -306,9 +310,11 @@ def main():
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values()
                if c["master"] in sizes and not PHYSICAL_CELLS.match(c["master"]))
     utilization = 100.0 * used / (core_width * core_height)
-    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        problems.append(f"utilization {utilization:.2f}% is off {UTILIZATION_PCT}% by more than "
+    if utilization < UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT:
+        problems.append(f"utilization {utilization:.2f}% is below {UTILIZATION_PCT}% by more than "
                         f"{UTILIZATION_TOLERANCE_PCT} points")
+    if utilization > PLACE_DENSITY_PCT:
+        problems.append(f"utilization {utilization:.2f}% is over the placement density of {PLACE_DENSITY_PCT}%")
     aspect = core_height / core_width
     if abs(aspect - ASPECT_RATIO) > ASPECT_TOLERANCE:
         problems.append(f"core height over width is {aspect:.3f}, the target is {ASPECT_RATIO}")
