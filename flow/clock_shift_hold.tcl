@@ -14,6 +14,12 @@ read_db $::env(SHIFT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Price clock wires on M5, as the tree step did
+# With the platform's clock wire the trees read slower than in the func
+# repair, and this pass mended hold misses into the SRAMs that the func
+# repair and the sign-off do not see.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 

@@ -64,6 +64,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_FLOW_DIR)/save_global_place.tcl
 export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_L
+export CLOCK_PORTS = clk_core clk_pcie clk_reg scan_clk
 export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
 
 # Clock tree

@@ -1,7 +1,7 @@
 # Input buffers that port buffering left out
 
-# Find the clock ports, which the clock tree drives instead
-set clock_ports {}
+# Find the clock ports of both modes, which the clock trees drive instead
+set clock_ports $::env(CLOCK_PORTS)
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
