@@ -361,7 +361,7 @@ bench-sweep bench-directed: SIM_THREADS = 1
 bench-sweep:
 	@$(SWEEP) --seeds $(SEEDS) --functions "$(F)" --simulator $(BENCH_SIM) --logs $(SWEEP_DIR)
 
-# The listed seeds failed on release 1.0
+# The listed seeds failed on release 1.0, and pass since release 1.1
 bench-directed:
 	@$(SWEEP) --list $(DIRECTED_LIST) --logs $(DIRECTED_DIR)
 
@@ -377,6 +377,10 @@ ci:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
+	$(MAKE) --no-print-directory bench-directed
+	$(MAKE) --no-print-directory bench-sweep-faults
+	$(MAKE) --no-print-directory gate-check
+	$(MAKE) --no-print-directory gate-check-faults
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF) --out $(BUILD_DIR)/signoff/early

@@ -244,3 +244,133 @@ tests check them against expected values worked by hand.
        interface).
      - +test=review and +test=disable, model case disable_credits and
        test_disable_discards_credits_until_enabled.
+
+Review of the reader change
+---------------------------
+
+Release 1.1 changes the host reader (Tabor-BFU specification, section Host
+readers) after random seeds lost beats under bank contention. A review
+that had no part in the change read it with the requirements and the
+changed sections, and worked frames through it cycle by cycle. It replaced
+the bank arbiter by one that held host 0's reads for a random 0 to 5
+cycles, within the claimed bound, to test the written argument apart from
+the real arbitration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The metadata cell and frames that a host does not take shift the
+       banks, so a frame's first cell can share a bank with one of the last
+       four cells of the host's previous frame. The one request per bank
+       chains the two reads. With every wait at most 5 cycles, the held
+       arbiter gave 31 late headers in 200 seeds (seed 10: cells 202, 206
+       and 210 in bank 2, one cycle late), which the written argument did
+       not cover.
+     - medium
+     - Named as the fourth remaining case in section Bank arbitration,
+       with its bound of 5 cycles, and in the Tabor-BFU interface (section
+       Latency and throughput). A second request register per host and
+       bank would remove it and was not built.
+     - Seed sweeps with the real arbiter (run record Reader and
+       arbitration changes) show no such miss. No run of the bench list
+       forces it.
+   * - R3-2
+     - The specification gave a backlog start of cycle 12, but the
+       testbench still counted from cycle 10, so seeds 73, 95 and 167
+       failed on the committed bench, and the sweep figures rested on a
+       bench copy that was not committed.
+     - medium
+     - The testbench counts a host as backlogged from cycle 12 of each
+       frame and keeps 10 for the idle-block latency run (testbench guide,
+       What is checked).
+     - ``make bench-sweep`` and ``make bench-directed`` on the committed
+       bench.
+   * - R3-3
+     - The RTL is frozen, and the change edits it in place with more than
+       4,000 registers, with no placement inside the frozen outline.
+     - high
+     - Release 1.1 is built again from synthesis inside release 1.0's
+       outline and pins, which the sign-off's frozen check holds against
+       commit 5ac6eeb (specification, section RTL freeze). Its starting
+       utilization in that outline is given there.
+     - The frozen check and the floorplan check of the release 1.1 run.
+   * - R3-4
+     - Stale text: a reader comment and the Units table still gave six and
+       four cells, and the added flip-flops differed between the
+       specification and the run record.
+     - low
+     - Corrected to eight cells and 4,168 registers.
+     - Review only.
+
+The review also found the 5-cycle wait bound, the header rule's
+thresholds, the copy-boundary bounds of the third case (3, 1 and 2 cycles
+for 9, 10 and 13 cells, measured with the held arbiter), the idle latency
+of 9 cycles, and the reader's control at a pass reload, a drain and an
+abort sound. It did not check timing, the four-state simulator or the
+early-tlast case.
+
+Review of the release 1.0 clock and test changes
+------------------------------------------------
+
+Release 1.0 changed the clock and test structure inside the plan: SLVT
+clock cells, clock gates sized from ICGx8DC down with sized balancing
+stages, scan chains stitched by clock region, and the shift-mode setting
+that disables the CLK to D check of the scan flops. A review that had no
+part in them read them against release 1.0's routed layout and sign-off
+reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The shift-mode hold pass timed the clock trees with the platform's
+       clock wire, while the tree step prices clock wires on M5. On the
+       same database the func repair ended at +12.0 ps and the shift pass
+       started at -24.6 ps, with misses into the SRAM write data that the
+       sign-off does not see (+16.2 ps in both modes). 212 of the 244
+       shift hold buffers sat on SRAM inputs.
+     - low
+     - The shift pass prices clock wires on M5 too.
+     - The hold buffer count of the release 1.1 run (make instance-table).
+   * - R4-2
+     - The shift-mode D-check setting rests on every SE pin being on the
+       scan_en tree without inversion, which was traced only on the
+       detailed placement, before the tree, hold, route and finish
+       repairs.
+     - low
+     - The own checks trace SE pins and chains on the routed DEF too.
+     - The own checks and their fault case with one SE pin behind an
+       inverter.
+   * - R4-3
+     - The interface gave scan_en as timed on scan_clk, though both modes
+       hold it by case analysis, and no document gave the order of entry
+       into and exit from shift, while the scan clock mux glitches if
+       scan_mode changes under a running clock.
+     - low
+     - scan_en is marked static, and the integration notes (section Scan)
+       give the order.
+     - Review only.
+
+The review found sound the SLVT share (0.6% of cells) and its leakage
+(about 4% of the block's), insertion, skew, gate arrivals and regional
+means at SS and FF, the balancing stages, the gate and buffer slews, hold at
+FF after the swap, that all 16 chains shift with one lock-up latch and
+synchronizers kept in order, and that the D-check setting removes only the
+D pin's checks in shift mode and leaves func mode untouched. It corrected
+six statements in the specification, the integration notes and two flow
+comments, among them the SLVT share of the fill cells and the flip-flop
+count of the chains. It did not rerun either repair, simulate a mode change
+or compute leakage at SS.

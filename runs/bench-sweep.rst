@@ -212,13 +212,27 @@ out. Seed 60 is backlogged from cycle 6045, as in the earlier trace.
 The wider sweeps found more seeds. Seeds 1 to 5000 at F = 8 in Verilator
 fail 89 times: 87 miss a beat and two read a drop counter short. Seeds 1 to
 1000 in Verilator fail 17 times at F = 16 and 8 times at F = 32, all missed
-beats except two drop counters at F = 16. The four drop counter failures are
-a new kind and were not traced::
+beats except two drop counters at F = 16. The four drop counter failures
+were a new kind::
 
     bench sweep: FAIL seed 407 F=16 verilator: BENCH FAIL DROPS_2_12 at 0x2230 reads 0, expected 1 to 1 (cycle 9474, 7891910)
     bench sweep: FAIL seed 797 F=16 verilator: BENCH FAIL DROPS_0_6 at 0x2018 reads 35, expected 36 to 37 (cycle 27019, 22506910)
     bench sweep: FAIL seed 3293 F=8 verilator: BENCH FAIL DROPS_0_3 at 0x200c reads 11, expected 12 to 14 (cycle 6131, 5106910)
     bench sweep: FAIL seed 4811 F=8 verilator: BENCH FAIL DROPS_1_0 at 0x2100 reads 12, expected 13 to 13 (cycle 17878, 14891910)
+
+They were traced afterwards, and the scoreboard was at fault. In each, a
+length-0 frame was taken while the ``ENABLE`` write that enabled the host
+again was in flight, which the interface leaves free. The block did not
+admit it, and a later length-0 frame for the same function was admitted. The
+one header-only write fitted both, and the scoreboard took the earlier
+frame, which raised the drop counter's lower bound by one. In seed 3293 ring
+3 of host 0 got 8 drain drops and 3 admission drops, the 11 that the
+register read. The scoreboard now matches a write only to a frame whose ring
+had a credit in its credit model when the frame was taken, and a header-only
+write that also fits a frame taken with the host enabled no longer raises the
+lower bound (testbench guide, What is checked). The four seeds then pass on
+release 1.0's RTL, and copies of the RTL that lose one drop count still fail.
+They are in the directed list.
 
 The missed beats at F = 16 fail seeds 222, 254, 358, 441, 478, 515, 581,
 619, 635, 641, 651, 710, 866, 900 and 920, and at F = 32 seeds 33, 264, 303,
@@ -239,10 +253,11 @@ names and run lists. All 19 failed as they should.
 Not run
 -------
 
-* The directed target fails on release 1.0 by design. It was not added to
-  ``make ci``, where it would fail every landing until the misses are fixed.
-* The drop counter failures and the missed beats at F = 16 and 32 in
-  Verilator were not traced, and the directed list does not hold them.
+* The directed target fails on release 1.0 by design. It joined ``make ci``
+  with the reader change of release 1.1 (record Reader and arbitration
+  changes), on which every listed seed passes.
+* The missed beats at F = 16 and 32 in Verilator were not traced on release
+  1.0, and the directed list does not hold them.
 * The four-state simulator was not run past seed 150, and Verilator not past
   seed 1000 at F = 16 and 32.
 * Periods other than 0.833 ns, and gate-level netlists, were not run.
