@@ -232,7 +232,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", default=os.path.join(root, "flow", "config.mk"))
     parser.add_argument("--platform-dir", default=None)
+    parser.add_argument("--scan-only", action="store_true",
+                        help="check only the scan flops, their enable and the chains")
     args = parser.parse_args()
+    if args.scan_only:
+        return check_scan_only(args.def_file)
 
     platform_dir = args.platform_dir
     if platform_dir is None:
@@ -502,7 +506,32 @@ def main():
     check.report("layers", problems, f"signals on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}, "
                  f"supplies on top in {' and '.join(SUPPLY_TOP_LAYERS)}")
 
-    # Check the scan flops and their enable
+    driven_by = check_scan(check, layout)
+    check_chains(check, layout, driven_by)
+
+    print(f"{check.passed} passed, {check.failed} failed")
+    return 1 if check.failed else 0
+
+
+def check_scan_only(def_file):
+    check = Checker()
+    print(f"check_floorplan: reading {def_file} for the scan checks")
+    sys.stdout.flush()
+    try:
+        layout = read_def(def_file)
+    except (OSError, DefError, ValueError, IndexError, KeyError) as error:
+        check.report("read", [f"cannot read the layout: {error}"], "")
+        print(f"{check.passed} passed, {check.failed} failed")
+        return 1
+    driven_by = check_scan(check, layout)
+    check_chains(check, layout, driven_by)
+    print(f"{check.passed} passed, {check.failed} failed")
+    return 1 if check.failed else 0
+
+
+def check_scan(check, layout):
+    """Check that every flop has scan and that every SE pin sees scan_en."""
+    components = layout["components"]
     problems = []
     plain = [name for name, c in components.items() if NON_SCAN_FLOP.match(c["master"])]
     if plain:
@@ -536,16 +565,17 @@ def main():
                 frontier.append((output, inverted))
             elif output and INVERTER.match(component["master"]):
                 frontier.append((output, 1 - inverted))
-    off_enable = sorted(name for name in scan_flops if parity.get(driven_by.get((name, "SE"))) != 0)
+    enables = {name: parity.get(driven_by.get((name, "SE"))) for name in scan_flops}
+    inverted_flops = sorted(name for name, value in enables.items() if value == 1)
+    if inverted_flops:
+        problems.append(f"{len(inverted_flops)} scan flops see scan_en inverted at SE, "
+                        f"such as {inverted_flops[0]}")
+    off_enable = sorted(name for name, value in enables.items() if value is None)
     if off_enable:
         problems.append(f"{len(off_enable)} scan flops have SE off the scan_en tree, such as {off_enable[0]}")
     check.report("scan", problems, f"{len(scan_flops)} scan flops, every SE on the scan_en tree "
                  f"of {len(parity)} nets")
-
-    check_chains(check, layout, driven_by)
-
-    print(f"{check.passed} passed, {check.failed} failed")
-    return 1 if check.failed else 0
+    return driven_by
 
 
 def check_chains(check, layout, driven_by):

@@ -121,6 +121,19 @@ else
     verdict "scan shift" $?
 fi
 
+# Scan enable and chains of the routed layout
+# The shift constraints disable CLK to D on the scan flops, which holds only
+# while every SE pin sees scan_en. Repairs after placement can rebuffer the
+# scan_en tree, so it is traced again on the routed layout.
+routed_def=${OWN_ROUTED_DEF:-$results/6_final.def}
+if [ ! -s "$routed_def" ]; then
+    echo "own checks: no routed DEF at $routed_def"
+    verdict "routed scan and chains" 1
+else
+    run_check routed_scan '' python3 scripts/check_floorplan.py "$routed_def" --scan-only
+    verdict "routed scan and chains" $?
+fi
+
 # Four-state simulation
 run_check xprop '' env XPROP_WORK="$work/xprop" scripts/xprop_sim.sh
 verdict "four-state control outputs" $?
