@@ -41,6 +41,14 @@ awk -f "$cases/scan_chain_order.awk" "$chains" > "$work/scan_chain_order.tsv"
 flop=$(awk -F'\t' '$1 == 3 && $2 == 10 { print $3 }' "$chains")
 awk -v flop="$flop" -f "$cases/scan_enable_cut.awk" "$work/layout.v" > "$work/scan_enable_cut.v" \
     || stop "scan_enable_cut finds no scan enable on $flop"
+routed_def=${OWN_ROUTED_DEF:-$results/6_final.def}
+[ -s "$routed_def" ] || stop "no routed DEF at $routed_def"
+for fault in scan_enable_inverted scan_enable_moved; do
+    awk -v flop="$flop" -f "$cases/$fault.awk" "$routed_def" > "$work/$fault.def" \
+        || stop "$fault finds no scan enable on $flop in $routed_def"
+done
+sed -f tests/cases/floorplan_faults/chain_cut.sed "$routed_def" > "$work/scan_chain_cut.def"
+cmp -s "$routed_def" "$work/scan_chain_cut.def" && stop "scan_chain_cut changes nothing"
 mkdir -p "$work/rtl"
 cp rtl/*.sv "$work/rtl/"
 sed -i -f "$cases/xprop_dma_valid_reset.sed" "$work/rtl/tabor_host.sv"
@@ -83,6 +91,15 @@ run_case scan_chain_order scan "chain 3: $(awk -F'\t' '$1 == 3 && $2 == 11 { pri
     "${scan_shift[@]}" --netlist "$work/layout.v" --chains "$work/scan_chain_order.tsv" --work "$work/scan_chain_order"
 run_case scan_enable_cut scan "scan shift: chain 3 FAIL" \
     "${scan_shift[@]}" --netlist "$work/scan_enable_cut.v" --chains "$chains" --work "$work/scan_enable_cut"
+
+# Scan enable and chains of the routed layout
+run_clean routed_scan python3 scripts/check_floorplan.py "$routed_def" --scan-only
+run_case scan_enable_inverted routed_scan "FAIL scan: 1 scan flops see scan_en inverted at SE" \
+    python3 scripts/check_floorplan.py "$work/scan_enable_inverted.def" --scan-only
+run_case scan_enable_moved routed_scan "FAIL scan: 1 scan flops have SE off the scan_en tree" \
+    python3 scripts/check_floorplan.py "$work/scan_enable_moved.def" --scan-only
+run_case scan_chain_cut routed_scan "FAIL chains: chain 3 ends on scan_out_open" \
+    python3 scripts/check_floorplan.py "$work/scan_chain_cut.def" --scan-only
 
 # Four-state simulation
 run_clean xprop env XPROP_RUNS=rtl XPROP_WORK="$work/xprop_clean" scripts/xprop_sim.sh
