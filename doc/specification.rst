@@ -547,16 +547,21 @@ M7.
 
 Every cell on the clock paths, from the scan clock muxes through the trunk,
 the gates and the trees to the last leaf buffer, is then swapped to its
-SLVT twin, which has the same footprint. These are about 700 cells, under
-1% of the placed instances, and they take about a sixth off the insertion
-delay. The flow bars SLVT from repair, but the timing-driven global
-placement does not heed that list, and two SLVT logic cells are left in the
-data paths of run R5. The fill and decap cells are SLVT too.
+SLVT twin, which has the same footprint. These are under 1% of the placed
+instances (664 cells in run R5). In run K3 the swap took 60 ps, 18%, off
+the insertion delay. The flow bars SLVT from repair, but the timing repair
+of the floorplan step swaps threshold voltages regardless. In run R5 the
+floorplan left 762 SLVT cells, global placement five (four gates and a scan
+flip-flop), and the routed layout two gates in the data paths.
+
+Fill and decap cells are taken from all three threshold voltages. The
+final layout of run R5 holds 163,294 of them, of which 109,145 are RVT,
+53,328 LVT and 821 SLVT.
 
 The gates are placed as ICGx8DC, the strongest gate of the kit, although
 the RTL instantiates ICGx4. A balancing script then matches the mean
 arrival of every branch to that of the slowest branch. It adds a buffer
-stage at the root of a branch that lags by more than 12 ps, sized between
+stage at the root of a branch that lags by 12 ps or more, sized between
 BUFx12f and BUFx3 for the mean closest to the target without passing it,
 takes the stage out again if every size passes it, and then sizes each gate
 between ICGx8DC and ICGx3,

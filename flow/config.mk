@@ -18,8 +18,10 @@ export FUNC_SDC_FILE := $(SDC_FILE)
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# SLVT is read for the clock cells alone, which are swapped to it after the
-# tree is built. Repair and the tree builder never choose it.
+# SLVT is read for the clock cells, which are swapped to it after the tree
+# is built. DONT_USE_CELLS bars it, but the floorplan's timing repair swaps
+# threshold voltages regardless. Global placement left five SLVT cells off
+# the clock paths in run R5, and two of them stay in its routed layout.
 export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(SRAM_LEF)
