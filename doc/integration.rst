@@ -325,21 +325,23 @@ points and the magenta cross is the worst terminal.
 Scan
 ----
 
-The block has 16 scan chains of SDFH flip-flops, stitched by location. Each
-chain stays in one clock domain, and all run on scan_clk in shift mode. The
-SDFH cells drive QN only, so each flip-flop inverts, and a chain's output is
-inverted or in phase with its input as its length is odd or even.
+The block has 16 scan chains of SDFH flip-flops, stitched by clock region
+and location, and all run on scan_clk in shift mode. Chains 0 to 14 share
+the clk_core flip-flops equally. Chain 15 holds the clk_reg flip-flops, the
+lock-up latch ``scan_lockup_15`` (DLLx1, open while clk_reg is low) and
+then the clk_pcie flip-flops. The SDFH cells drive QN only, so each
+flip-flop inverts, and a chain's output is inverted or in phase with its
+input as its length is odd or even. The lengths below are those of release
+1.0 (run R5), and ``scan_chains.tsv`` gives them for every build.
 
 =========  ========  ===========================================  ============
-Chains     Clock     Length                                       Output
+Chains     Clock     Length in run R5                             Output
 =========  ========  ===========================================  ============
-0 to 14    clk_core  1,557 flip-flops, 1,558 on chains 3 and 11   inverted, in
-                                                                  phase on 3
-                                                                  and 11
-15         clk_reg,  66 clk_reg flip-flops, the lock-up latch     in phase
-           clk_pcie  ``scan_lockup_15`` (DLLx1, open while
-                     clk_reg is low), then 624 clk_pcie
-                     flip-flops
+0 to 14    clk_core  1,557 flip-flops, 1,558 on chains 3, 4 and   inverted, in
+                     11, 1,556 on chain 5                         phase on 3,
+                                                                  4, 5 and 11
+15         clk_reg,  66 clk_reg flip-flops, the lock-up latch,    in phase
+           clk_pcie  then 624 clk_pcie flip-flops
 =========  ========  ===========================================  ============
 
 =============  =========  ==================================================

@@ -920,17 +920,22 @@ Test
 ----
 
 The block has 16 scan chains of SDFH flip-flops, stitched by clock region
-and location. Chains stay within one clock domain and are balanced within
-10% among the chains of that domain. The clk_core flip-flops are taken
+and location. Chains 0 to 14 hold clk_core flip-flops only and are balanced
+within 10% of each other. The clk_core flip-flops are taken
 region by region (ingress, buffer, ungated, host 0 to 3), in vertical
 stripes inside each region, and cut into chains of equal length, so that a
 chain passes from one regional tree to another only where its count runs
 over. A link between two regions is timed across two unshared trees and
 needs hold cells, and stitching by location alone put about 5,300 of them on
-such links (run H1). With about 19,000 clk_core flip-flops at F = 8
-against about 600 on clk_pcie, clk_core gets 15 chains and clk_pcie one.
-The few clk_reg flip-flops join the clk_pcie chain behind a lock-up latch
-(DLLx1), which shift mode allows because all roots then run on scan_clk.
+such links (run H1). clk_core holds nearly every flip-flop, so it gets
+every chain but the last, and chain i ends where the running count reaches
+(i + 1)/15 of the clk_core flip-flops. The chains then differ by a
+flip-flop or two, because a synchronizer's two stages are never split. In
+release 1.0 (run R5) 23,357 clk_core flip-flops gave chains of 1,556 to
+1,558. Chain 15 holds the few clk_reg flip-flops and then, behind a
+lock-up latch (DLLx1), the clk_pcie flip-flops, which shift mode allows
+because all roots then run on scan_clk. In run R5 these were 66 clk_reg
+and 624 clk_pcie flip-flops.
 ASAP7 scan flip-flops have no asynchronous reset, so each flip-flop resets
 synchronously behind the reset synchronizer of its domain.
 
@@ -946,8 +951,9 @@ which the timer keeps under any case analysis. The shift constraints
 therefore switch off the CLK to D checks of the SDFH cells, and SI,
 scan_in and scan_out stay timed. The exception rests on two facts: the
 cell's next state is SI whenever SE is 1, and every SE pin is reached from
-scan_en with no inversion, which the floorplan check traces on every
-placement. Without it the shift-mode hold repair added 5,543
+scan_en with no inversion. The floorplan check traces this on every
+placement, and the own checks trace it again, with the chains, on the
+routed layout. Without it the shift-mode hold repair added 5,543
 buffers, most of them on the ing_* and dmaH/crdH input paths, where they
 cost func setup.
 
