@@ -361,6 +361,26 @@ the block's three clock roots all take. A shift through every chain is
 simulated on the routed netlist by ``make own-checks``. The chain order of
 each flip-flop is in ``scan_chains.tsv`` of the flow's results.
 
+Each clock root selects its clock with a single AO22 cell, which glitches
+or cuts a pulse short if scan_mode changes while either of its clocks is
+high. You must therefore change scan_mode only while every clock is
+stopped low. To enter scan shift:
+
+#. Stop clk_core, clk_pcie and clk_reg low.
+#. Raise scan_mode and scan_en.
+#. Clock scan_clk.
+
+To leave scan shift:
+
+#. Stop scan_clk low.
+#. Lower scan_en and scan_mode.
+#. Start clk_core, clk_pcie and clk_reg.
+#. Reset the block as at power-up (section Resets), with all three resets
+   low together for at least 80 ns.
+
+The reset is needed because shift leaves every flip-flop and the SRAM
+contents arbitrary.
+
 SRAM timing view
 ----------------
 

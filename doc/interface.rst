@@ -66,7 +66,7 @@ Port                   Dir    Clock       Use
 ``reg_wdata[31:0]``    in     clk_reg     write data
 ``reg_rdata[31:0]``    out    clk_reg     read data, valid while reg_ack is high
 ``scan_mode``          in     static      1 in shift mode, 0 in functional mode
-``scan_en``            in     scan_clk    scan shift enable
+``scan_en``            in     static      1 in shift mode, 0 in functional mode
 ``scan_in[15:0]``      in     scan_clk    scan chain inputs
 ``scan_out[15:0]``     out    scan_clk    scan chain outputs
 =====================  =====  ==========  =====================================
