@@ -547,16 +547,21 @@ M7.
 
 Every cell on the clock paths, from the scan clock muxes through the trunk,
 the gates and the trees to the last leaf buffer, is then swapped to its
-SLVT twin, which has the same footprint. These are about 700 cells, under
-1% of the placed instances, and they take about a sixth off the insertion
-delay. The flow bars SLVT from repair, but the timing-driven global
-placement does not heed that list, and two SLVT logic cells are left in the
-data paths of run R5. The fill and decap cells are SLVT too.
+SLVT twin, which has the same footprint. These are under 1% of the placed
+instances (664 cells in run R5). In run K3 the swap took 60 ps, 18%, off
+the insertion delay. The flow bars SLVT from repair, but the timing repair
+of the floorplan step swaps threshold voltages regardless. In run R5 the
+floorplan left 762 SLVT cells, global placement five (four gates and a scan
+flip-flop), and the routed layout two gates in the data paths.
+
+Fill and decap cells are taken from all three threshold voltages. The
+final layout of run R5 holds 163,294 of them, of which 109,145 are RVT,
+53,328 LVT and 821 SLVT.
 
 The gates are placed as ICGx8DC, the strongest gate of the kit, although
 the RTL instantiates ICGx4. A balancing script then matches the mean
 arrival of every branch to that of the slowest branch. It adds a buffer
-stage at the root of a branch that lags by more than 12 ps, sized between
+stage at the root of a branch that lags by 12 ps or more, sized between
 BUFx12f and BUFx3 for the mean closest to the target without passing it,
 takes the stage out again if every size passes it, and then sizes each gate
 between ICGx8DC and ICGx3,
@@ -915,17 +920,22 @@ Test
 ----
 
 The block has 16 scan chains of SDFH flip-flops, stitched by clock region
-and location. Chains stay within one clock domain and are balanced within
-10% among the chains of that domain. The clk_core flip-flops are taken
+and location. Chains 0 to 14 hold clk_core flip-flops only and are balanced
+within 10% of each other. The clk_core flip-flops are taken
 region by region (ingress, buffer, ungated, host 0 to 3), in vertical
 stripes inside each region, and cut into chains of equal length, so that a
 chain passes from one regional tree to another only where its count runs
 over. A link between two regions is timed across two unshared trees and
 needs hold cells, and stitching by location alone put about 5,300 of them on
-such links (run H1). With about 19,000 clk_core flip-flops at F = 8
-against about 600 on clk_pcie, clk_core gets 15 chains and clk_pcie one.
-The few clk_reg flip-flops join the clk_pcie chain behind a lock-up latch
-(DLLx1), which shift mode allows because all roots then run on scan_clk.
+such links (run H1). clk_core holds nearly every flip-flop, so it gets
+every chain but the last, and chain i ends where the running count reaches
+(i + 1)/15 of the clk_core flip-flops. The chains then differ by a
+flip-flop or two, because a synchronizer's two stages are never split. In
+release 1.0 (run R5) 23,357 clk_core flip-flops gave chains of 1,556 to
+1,558. Chain 15 holds the few clk_reg flip-flops and then, behind a
+lock-up latch (DLLx1), the clk_pcie flip-flops, which shift mode allows
+because all roots then run on scan_clk. In run R5 these were 66 clk_reg
+and 624 clk_pcie flip-flops.
 ASAP7 scan flip-flops have no asynchronous reset, so each flip-flop resets
 synchronously behind the reset synchronizer of its domain.
 
@@ -941,8 +951,9 @@ which the timer keeps under any case analysis. The shift constraints
 therefore switch off the CLK to D checks of the SDFH cells, and SI,
 scan_in and scan_out stay timed. The exception rests on two facts: the
 cell's next state is SI whenever SE is 1, and every SE pin is reached from
-scan_en with no inversion, which the floorplan check traces on every
-placement. Without it the shift-mode hold repair added 5,543
+scan_en with no inversion. The floorplan check traces this on every
+placement, and the own checks trace it again, with the chains, on the
+routed layout. Without it the shift-mode hold repair added 5,543
 buffers, most of them on the ing_* and dmaH/crdH input paths, where they
 cost func setup.
 
