@@ -34,9 +34,17 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
-  insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_buffer_net
-  puts "port buffers: $name buffered at $x $y"
+  set buffer [insert_buffer -net $net -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer_net]
+  if { [catch { set buffer_name [$buffer getName] }] } {
+    set buffer_name $buffer
+  }
+
+  # Keep the buffer through later repairs
+  # The repair after the clock tree removes buffers on nets with slack, and
+  # took this one off rst_reg_n again.
+  set_dont_touch [get_cells $buffer_name]
+  puts "port buffers: $name buffered by $buffer_name at $x $y"
   incr buffered
 }
 puts "port buffers: $buffered inputs buffered"
