@@ -1465,6 +1465,68 @@ module tabor_bfu_tb;
     check_counters("registers", 1'b1);
   endtask
 
+  // Functions f to f + count - 1 of one host, wrapping at F
+  function automatic logic [MAX_FUNCTIONS-1:0] function_run(int first, int count);
+    logic [MAX_FUNCTIONS-1:0] functions;
+    functions = '0;
+    for (int k = 0; k < count; k++) functions |= one_function((first + k) % F);
+    return functions;
+  endfunction
+
+  // Reads of one host under bank contention
+  // The other three hosts first send one, two and three copies of a frame of
+  // eight beats, so that they read the long frame after it four cells apart.
+  // Their reads then reach each bank together, one wave every eight cycles.
+  // The host under test gets a long frame and then groups of two to four
+  // short frames back to back, each group arriving as the writes before it
+  // end, so that its headers are decided while the first cells of their
+  // frames still wait behind a wave and the writer.
+  task automatic review_contention(input int rounds);
+    for (int host = 0; host < HOSTS; host++) begin
+      $display("bench: review: host %0d reads under bank contention", host);
+      for (int round = 0; round < rounds; round++) begin
+        host_mask_t mask;
+        int length;
+        int copies;
+        int write_beats;
+        int ingress_beats;
+        mask = '0;
+        for (int other = 1; other < HOSTS; other++) mask[(host + other) % HOSTS] = function_run(rand_main(F), other);
+        void'(add_frame(224, GOOD, mask, 0, 4'hF));
+        copies = F - 2 + rand_main(3);
+        for (int other = 1; other < HOSTS; other++) mask[(host + other) % HOSTS] = function_run(rand_main(F), copies);
+        void'(add_frame(1536, GOOD, mask, 0, 4'hF));
+        copies = 2 + rand_main(2);
+        void'(add_frame(1536, GOOD, mask_of(host, function_run(rand_main(F), copies)), rand_main(60), 4'hF));
+        write_beats = copies * 49;
+        ingress_beats = 25;
+        for (int group = 0; group < 8; group++) begin
+          int gap;
+          gap = write_beats - ingress_beats - 4 + rand_main(7);
+          if (gap > 4 && rand_main(2) == 0) begin
+            int filler;
+            filler = 64 * (1 + rand_main(min_int(gap - 2, 4)));
+            void'(add_frame(filler, GOOD, mask_of((host + 1 + rand_main(HOSTS - 1)) % HOSTS, one_function(rand_main(F))), 0, 4'hF));
+            gap -= 1 + filler / 64;
+          end
+          write_beats = 0;
+          ingress_beats = 0;
+          for (int i = 0; i < 2 + rand_main(3); i++) begin
+            length = 1 + rand_main(i == 0 ? 384 : 256);
+            copies = (i == 0 && rand_main(3) == 0) ? 2 : 1;
+            void'(add_frame(length, GOOD, mask_of(host, function_run(rand_main(F), copies)), i == 0 ? max_int(gap, 0) : 0, 4'hF));
+            write_beats += copies * (1 + ceil_div(length, 32));
+            ingress_beats += 1 + ceil_div(length, 64);
+          end
+        end
+        wait_ingress_idle(20000);
+        while (dma_quiet < 16) @(posedge clk_core);
+      end
+      drain(20000);
+      $display("bench: review: host %0d made %0d writes", host, sb.complete_writes[host]);
+    end
+  endtask
+
   // Review cases
   task automatic test_review();
     int first;
@@ -1561,6 +1623,12 @@ module tabor_bfu_tb;
     end
     drain(20000);
     check_counters("refetched copies", 1'b0);
+
+    // Reads of each host under bank contention
+    for (int h = 0; h < HOSTS; h++) post_all_rings(h, 1000);
+    wait_credits_landed();
+    review_contention(32);
+    check_counters("bank contention", 1'b0);
 
     // Disable clears the rings and discards credits
     $display("bench: review: ring counters across a disable of host 3");
@@ -1687,6 +1755,7 @@ module tabor_bfu_tb;
       "workload": watchdog_cycle = 60000;
       "rotation": watchdog_cycle = 60000;
       "random": watchdog_cycle = 200000;
+      "review": watchdog_cycle = 200000;
       default: watchdog_cycle = 120000;
     endcase
     $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);
