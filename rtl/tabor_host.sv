@@ -296,11 +296,6 @@ module tabor_host #(
             fetch_cell       <= fetch_cell + 9'd1;
             fetch_left       <= fetch_left - 5'd1;
             fetch_cells_left <= fetch_left != 5'd1;
-        end else if (fetch_pass_end && fetch_more) begin
-            fetch_cell       <= fetch_first;
-            fetch_left       <= fetch_cells;
-            fetch_cells_left <= 1'b1;
-            fetch_copies     <= fetch_copies_after;
         end
     end
 
