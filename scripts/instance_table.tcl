@@ -83,6 +83,7 @@ set name_rules {
     {^load_slew[0-9]+$}                              repair_load_slew
     {^remap[0-9]+$}                                  repair_remap
     {^input[0-9]+$}                                  port_input
+    {^port_buffer[0-9]+$}                            port_added
     {^output[0-9]+$}                                 port_output
     {^scan_(in_buffer|in_drive|out_buffer)_[0-9]+$}  scan_buffer
     {^scan_lockup_[0-9]+$}                           scan_lockup
@@ -169,7 +170,7 @@ proc pin_unit {iterm} {
 # through. Buffers and logic that the flow added are passed through, so that
 # a cell keeps its unit across repair.
 set transparent {logic hold_func hold_shift repair_rebuffer repair_split repair_wire repair_max_length
-    repair_load_slew repair_remap port_input port_output scan_buffer}
+    repair_load_slew repair_remap port_input port_added port_output scan_buffer}
 proc neighbours {inst side} {
     lassign [expr {$side eq "out" ? {isOutputSignal isInputSignal OUTPUT} : {isInputSignal isOutputSignal INPUT}}] \
         own_side far_side port_type
@@ -384,6 +385,7 @@ lappend rows {*}{
     {repair repair_load_slew "slew (load_slew*)"}
     {repair repair_remap "remapped logic (remap*)"}
     {repair port_input "input port buffers (input*)"}
+    {repair port_added "input port buffers added after placement (port_buffer*)"}
     {repair port_output "output port buffers (output*)"}
     {scan scan_buffer "scan port and drive buffers"}
     {scan scan_lockup "lock-up latches"}
