@@ -343,7 +343,10 @@ reports.
        sign-off does not see (+16.2 ps in both modes). 212 of the 244
        shift hold buffers sat on SRAM inputs.
      - low
-     - The shift pass prices clock wires on M5 too.
+     - The shift pass prices clock wires on M5 too. The count did not
+       fall with it: release 1.1's layout trial started the shift pass at
+       -42.6 ps and added 238 buffers, now on scan input pins of the host
+       reader slots. Their cause is not traced further.
      - The hold buffer count of the release 1.1 run (make instance-table).
    * - R4-2
      - The shift-mode D-check setting rests on every SE pin being on the
