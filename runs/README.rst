@@ -227,6 +227,43 @@ SRAM macros (12,449 um2).
      - 0 router, not run
      - 17,269 um2
 
+   * - E1 to E5 (reader candidates)
+     - scratch copies of 3bf45e1
+     - RTL simulation (k)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 26,205.7 to 28,830.8 um2 at synthesis
+   * - W1 (sweeps of release 1.1)
+     - 1fabbec
+     - RTL simulation (l)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - L1 (reader change, first layout)
+     - 63dc057
+     - GDS, slack and electrical of sign-off
+     - +35.9 (i)
+     - 0.0
+     - +8.0 shift FF
+     - 0 after routing
+     - 0 router, not run
+     - not measured
+   * - L2 (port buffers after placement)
+     - 1fabbec
+     - GDS, slack and electrical of sign-off
+     - +35.6 (i)
+     - 0.0
+     - +10.8 func FF
+     - 0 after routing
+     - 0 router, not run
+     - not measured
+
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
 (b) Movable area after detailed placement, with the scan flops swapped in.
@@ -260,6 +297,14 @@ failed electrical on one scan link's slew, K7 failed hold.
 
 (j) Stopped before it ended, because the next run had taken its place.
 
+(k) The random run in Verilator, seeds 1 to 5,000 at F = 8, on the host
+reader candidates of the record Reader and arbitration changes, each also
+synthesized.
+
+(l) The committed testbench on release 1.1's RTL: Verilator seeds 1 to
+5,000 at F = 8 and 1 to 1,000 at F = 16 and 32, four-state seeds 1 to 150
+at F = 8, 16 and 32, and the directed seeds. None failed.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
@@ -272,3 +317,5 @@ The records:
 * `Register optimization in synthesis <register-optimization.rst>`_ (T1)
 * `Func-mode hold buffers of run R4 <hold-buffers.rst>`_ (H1)
 * `Clock margin and hold buffers <clock-margin.rst>`_ (K1 to K8, R5, R6)
+* `Seed sweep of the random run <bench-sweep.rst>`_ (the sweep targets on release 1.0)
+* `Reader and arbitration changes <reader-arbitration.rst>`_ (E1 to E5, W1, L1, L2)

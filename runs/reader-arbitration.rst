@@ -106,8 +106,8 @@ readers.
 
 The chosen change is E5. Its flow, from synthesis to GDS in release 1.0's
 outline and floorplan scripts, takes about five minutes, so it was judged
-by a whole layout and the sign-off's slack and electrical checks (run L1)
-rather than at placement alone. Placement gave a worst slack of -81.3 ps on
+by a whole layout and the sign-off's slack and electrical checks (run L1,
+commit 63dc057) rather than at placement alone. Placement gave a worst slack of -81.3 ps on
 ing_tready, whose register sits in the middle of the die as in release 1.0,
 and -30.9 ps on the 8-to-1 beat select of host 0, against +21.4 ps for
 release 1.0. The clock tree step's repair closed both (+20.7 ps against
@@ -140,3 +140,35 @@ old scoreboard misjudged. On release 1.0's reader the committed bench
 still fails 13 of the 22 rate seeds. The other nine had only a first header
 in cycle 11 on a busy block, which the 12-cycle bound now allows.
 
+Layout trials
+-------------
+
+Run L1 gave a worst setup slack of +35.9 ps and hold of +8.0 ps over both
+modes and all corners, against +11.3 and +8.6 ps for release 1.0, but failed
+the electrical check::
+
+    FAIL  electrical   12 of 13 items passed, 752 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_reg_n
+
+Port buffering leaves some inputs out, and in release 1.0 a slew repair had
+put a buffer on rst_reg_n by chance. A step after global placement now
+buffers every signal input that still meets logic directly, at its pin (38
+inputs in release 1.1). In run L2 (commit 1fabbec) the check failed again
+on the same port, because the repair after the clock tree removed the new
+buffer. The added buffers are now dont-touch (commit f608a3f), and the
+electrical check passed on that layout.
+
+L2 also made the shift-mode hold pass price clock wires on M5 as the tree
+step does, after the review of release 1.0's clock and test changes
+(Tabor-BFU design review, R4-1). The pass still started at -42.6 ps and
+added 238 buffers, now on scan input pins of the host readers' slots.
+
+Not checked
+-----------
+
+* Grants ordered by slack were not simulated, and a second request
+  register per host and bank was not built.
+* The candidates other than E5 were not placed.
+* Gate-level netlists ran only the sign-off's bench list, not the sweeps.
+* The four remaining cases of section Bank arbitration are not forced by
+  any run.
