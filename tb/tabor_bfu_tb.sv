@@ -1527,6 +1527,40 @@ module tabor_bfu_tb;
     end
   endtask
 
+  // Headers of three-cell frames behind a wave of reads
+  // The other three hosts read a long frame four cells apart, so that their
+  // reads reach each bank together. Right after the long frame the host
+  // under test gets a one-cell frame, a three-cell frame and a three-cell
+  // frame for another host, back to back. Its read of the one-cell frame is
+  // then the last grant at the bank of the third cell of the next frame,
+  // and the next wave there and the write of the third frame hold that
+  // cell four cycles while its first two cells arrive at once. The gap
+  // before the one-cell frame sets that phase, and two more groups follow
+  // at random gaps.
+  task automatic review_header_wait(input int rounds);
+    for (int host = 0; host < HOSTS; host++) begin
+      $display("bench: review: host %0d headers behind a wave of reads", host);
+      for (int round = 0; round < rounds; round++) begin
+        host_mask_t mask;
+        mask = '0;
+        for (int other = 1; other < HOSTS; other++) mask[(host + other) % HOSTS] = function_run(rand_main(F), other);
+        void'(add_frame(224, GOOD, mask, 0, 4'hF));
+        for (int other = 1; other < HOSTS; other++) mask[(host + other) % HOSTS] = function_run(rand_main(F), 2 + rand_main(2));
+        void'(add_frame(1536, GOOD, mask, 0, 4'hF));
+        for (int group = 0; group < 3; group++) begin
+          int gap;
+          gap = group == 0 ? 3 + 8 * rand_main(2) : 3 + rand_main(9);
+          void'(add_frame(33 + rand_main(32), GOOD, mask_of(host, one_function(rand_main(F))), gap, 4'hF));
+          void'(add_frame(129 + rand_main(64), GOOD, mask_of(host, one_function(rand_main(F))), 0, 4'hF));
+          void'(add_frame(129 + rand_main(64), GOOD, mask_of((host + 1 + rand_main(HOSTS - 1)) % HOSTS, one_function(rand_main(F))), 0, 4'hF));
+        end
+        wait_ingress_idle(20000);
+        while (dma_quiet < 16) @(posedge clk_core);
+      end
+      drain(20000);
+    end
+  endtask
+
   // Review cases
   task automatic test_review();
     int first;
@@ -1628,6 +1662,7 @@ module tabor_bfu_tb;
     for (int h = 0; h < HOSTS; h++) post_all_rings(h, 1000);
     wait_credits_landed();
     review_contention(32);
+    review_header_wait(8);
     check_counters("bank contention", 1'b0);
 
     // Disable clears the rings and discards credits
