@@ -263,6 +263,24 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, not run
      - not measured
+   * - L3 (dont-touch port buffers, whole sign-off)
+     - f608a3f
+     - GDS, whole sign-off (m)
+     - +48.3 (c)
+     - 0.0
+     - +6.2 func FF
+     - 0 after routing
+     - 0 router, 0 sign-off
+     - 20,617 um2
+   * - R7 (release 1.1 rebuild)
+     - 8452125
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +28.1 (c)
+     - 0.0
+     - +2.3 shift FF
+     - 0 after routing
+     - 0 router, 0 sign-off
+     - 20,532 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -305,6 +323,9 @@ synthesized.
 5,000 at F = 8 and 1 to 1,000 at F = 16 and 32, four-state seeds 1 to 150
 at F = 8, 16 and 32, and the directed seeds. None failed.
 
+(m) Every check passed but the mutants, 24 of 30 with the bench of that
+commit. The own checks, equivalence and views passed.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
@@ -319,3 +340,4 @@ The records:
 * `Clock margin and hold buffers <clock-margin.rst>`_ (K1 to K8, R5, R6)
 * `Seed sweep of the random run <bench-sweep.rst>`_ (the sweep targets on release 1.0)
 * `Reader and arbitration changes <reader-arbitration.rst>`_ (E1 to E5, W1, L1, L2)
+* `Release 1.1 against release 1.0 <release-1.1.rst>`_ (L3, R7 against R5)
