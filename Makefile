@@ -409,7 +409,9 @@ $(RELEASE_START):
 	cp $(RELEASE_DIR)/src/build/flow/results/asap7/$(TOP)/base/2_floorplan.def $@
 
 # Sign-off
-# One whole run at a time: it takes about half an hour and most of the memory.
+# One whole run at a time, since it takes most of the memory. From a clean
+# checkout, make signoff took 74 minutes at -j 4 (run R7, with a CI run
+# beside it for part of the time), 66 of them in the sign-off command.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/full
 SIGNOFF_THREADS := 4
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

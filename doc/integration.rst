@@ -10,8 +10,9 @@ needed inside it. The behaviour at the ports and registers is specified in
 the Tabor-BFU interface, and the structure, floorplan and budgets in the
 Tabor-BFU specification.
 
-The views are those of run R5, the routed layout of commit f48ab14, which
-the whole sign-off passed (SIGNOFF PASS) in both modes at SS, TT and FF.
+The views are those of run R7, the routed layout of release 1.1 (commit
+8452125), which the whole sign-off passed (SIGNOFF PASS) in both modes at
+SS, TT and FF.
 You do not need the RTL to integrate the block. Everything below is read
 from the views or from the sign-off of that run.
 
@@ -226,22 +227,22 @@ disagree the budget holds, because the sign-off timed the block against it.
 
 .. ports: begin
 
-.. Written by scripts/handoff_tables.py from the views of run R5 of commit f48ab14.
+.. Written by scripts/handoff_tables.py from the views of run R7 of commit 8452125.
 
-These figures come from the views of run R5 of commit f48ab14.
+These figures come from the views of run R7 of commit 8452125.
 
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 Interface          Dir  Pins  Clock     Budget  Latest by budget  Model setup  Latest by model  Model hold or earliest
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
-ingress            in   578   clk_core  375     651               29           804              hold 219
-ingress            out  1     clk_core  375     734                            446              earliest 425
-DMA write streams  in   4     clk_core  415     691               89           744              hold 187
-DMA write streams  out  1164  clk_core  415     694                            558              earliest 405
-credit streams     in   260   clk_pcie  500     737               130          870              hold 169
-credit streams     out  4     clk_pcie  500     737                            452              earliest 391
-register port      in   50    clk_reg   2000    2192              197          4803             hold 114
-register port      out  33    clk_reg   2000    3192                           450              earliest 363
-scan outputs       out  16    clk_core  100     1009                           676              earliest 440
+ingress            in   578   clk_core  375     685               21           812              hold 265
+ingress            out  1     clk_core  375     768                            492              earliest 465
+DMA write streams  in   4     clk_core  415     725               37           796              hold 217
+DMA write streams  out  1164  clk_core  415     728                            611              earliest 425
+credit streams     in   260   clk_pcie  500     711               165          835              hold 111
+credit streams     out  4     clk_pcie  500     711                            519              earliest 379
+register port      in   50    clk_reg   2000    2182              223          4777             hold 108
+register port      out  33    clk_reg   2000    3182                           481              earliest 417
+scan outputs       out  16    clk_core  100     1043                           729              earliest 450
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 
 .. ports: end
@@ -314,7 +315,7 @@ the testbench's sustained workload run on the routed netlist, at the
 typical corner. The SRAM macros are fakeram models without measured power,
 so each macro is assumed to draw 3 mW on top of what its model states. The
 IR result is therefore an estimate. Its figures are in the section Figures,
-and ``runs/ir-map.png`` shows the drop of run R5 across the die, VDD on the
+and ``runs/ir-map.png`` shows the drop of run R7 across the die, VDD on the
 left and VSS on the right, drawn by ``scripts/ir_result.py`` from the
 terminal voltages of the sign-off's IR check. Each panel is headed by its
 rail and worst drop. The colour runs from no drop (blue) to the limit
@@ -332,14 +333,14 @@ lock-up latch ``scan_lockup_15`` (DLLx1, open while clk_reg is low) and
 then the clk_pcie flip-flops. The SDFH cells drive QN only, so each
 flip-flop inverts, and a chain's output is inverted or in phase with its
 input as its length is odd or even. The lengths below are those of release
-1.0 (run R5), and ``scan_chains.tsv`` gives them for every build.
+1.1 (run R7), and ``scan_chains.tsv`` gives them for every build.
 
 =========  ========  ===========================================  ============
-Chains     Clock     Length in run R5                             Output
+Chains     Clock     Length in run R7                             Output
 =========  ========  ===========================================  ============
-0 to 14    clk_core  1,557 flip-flops, 1,558 on chains 3, 4 and   inverted, in
-                     11, 1,556 on chain 5                         phase on 3,
-                                                                  4, 5 and 11
+0 to 14    clk_core  1,840 flip-flops, 1,841 on chain 7           in phase,
+                                                                  inverted on
+                                                                  chain 7
 15         clk_reg,  66 clk_reg flip-flops, the lock-up latch,    in phase
            clk_pcie  then 624 clk_pcie flip-flops
 =========  ========  ===========================================  ============
@@ -403,27 +404,27 @@ the port budgets.
 
 .. figures: begin
 
-.. Written by scripts/handoff_tables.py from the views of run R5 of commit f48ab14.
+.. Written by scripts/handoff_tables.py from the views of run R7 of commit 8452125.
 
-These figures come from the views of run R5 of commit f48ab14.
+These figures come from the views of run R7 of commit 8452125.
 
-==============================  ================================================  =============
-Figure                          Value                                             Limit
-==============================  ================================================  =============
-clk_core trunk, pin to hub      109.9 ps at SS, 73.4 ps at FF                     100 ps budget
-clk_core gate arrival spread    0.6 ps at SS, 0.7 ps at FF                        20 ps
-clk_core insertion delay        286.8 ps at SS, 194.2 ps at FF                    350 ps
-clk_core skew, every sink       28.4 ps at SS, 29.0 ps at FF                      80 ps
-clk_core mean arrival           275.8 ps at SS, 183.1 ps at FF
-SRAM clock pins, latest         277.0 ps at SS, 187.6 ps at FF
-clk_pcie insertion, skew        240.2 and 9.9 ps at SS, 155.2 and 7.6 ps at FF
-clk_reg insertion, skew         195.5 and 7.1 ps at SS, 134.9 and 5.7 ps at FF
-scan_clk insertion, skew        309.0 and 98.8 ps at SS, 207.6 and 65.0 ps at FF
-clk_core tree in the SS model   249.2 to 294.1 ps, minimum period 821.8 ps
-static IR drop, VDD (estimate)  11.9 mV (1.70%) at (79.8, 55.7) um                14 mV
-static IR drop, VSS (estimate)  10.9 mV (1.55%) at (27.0, 105.3) um               14 mV
-power for the IR analysis       76.0 mW at TT, SRAMs 38.2 mW (8 x 3 mW assumed)
-==============================  ================================================  =============
+==============================  =================================================  =============
+Figure                          Value                                              Limit
+==============================  =================================================  =============
+clk_core trunk, pin to hub      105.4 ps at SS, 70.9 ps at FF                      100 ps budget
+clk_core gate arrival spread    0.2 ps at SS, 0.3 ps at FF                         20 ps
+clk_core insertion delay        332.5 ps at SS, 227.6 ps at FF                     350 ps
+clk_core skew, every sink       35.9 ps at SS, 38.4 ps at FF                       80 ps
+clk_core mean arrival           309.9 ps at SS, 202.4 ps at FF
+SRAM clock pins, latest         330.4 ps at SS, 225.4 ps at FF
+clk_pcie insertion, skew        213.3 and 5.6 ps at SS, 147.5 and 6.1 ps at FF
+clk_reg insertion, skew         193.4 and 17.8 ps at SS, 141.3 and 11.8 ps at FF
+scan_clk insertion, skew        354.8 and 157.1 ps at SS, 241.1 and 98.1 ps at FF
+clk_core tree in the SS model   290.1 to 344.1 ps, minimum period 797.8 ps
+static IR drop, VDD (estimate)  12.4 mV (1.78%) at (79.8, 55.7) um                 14 mV
+static IR drop, VSS (estimate)  10.9 mV (1.55%) at (46.5, 109.2) um                14 mV
+power for the IR analysis       79.9 mW at TT, SRAMs 38.1 mW (8 x 3 mW assumed)
+==============================  =================================================  =============
 
 .. figures: end
 
@@ -435,13 +436,13 @@ its limit at both corners.
 The worst paths of each clock, mode and corner are in ``worst_paths.rst``.
 They are timed by the router's timer with the same constraints and
 parasitics, so their slacks can differ from the sign-off's by a few ps
-(11.2 ps against 11.3 ps for the worst setup path at SS in run R5, both
-on a drop counter of u_admit). The sign-off's slacks are the binding ones.
+(28.4 ps against 28.1 ps for the worst setup path at SS in run R7, both
+from a host's dmaH_tready into its output register). The sign-off's slacks are the binding ones.
 
 What is not signed off
 ----------------------
 
-The sign-off passed on run R5, and these parts stand outside it or rest on
+The sign-off passed on run R7, and these parts stand outside it or rest on
 an estimate:
 
 * SRAM timing and power rest on the typical-only view and the assumed 3 mW,
@@ -456,13 +457,14 @@ an estimate:
 * The timing models, the LEF abstract and both netlists are written from
   the signed-off database but are not themselves checked by the sign-off.
   The timing models have no shift mode.
-* The layout holds 111,894 placed instances against the first estimate of
+* The layout holds 131,749 placed instances against the first estimate of
   about 50,000. The Tabor-BFU specification, section Outline, corrects the
-  plan to about 112,000 and gives the causes.
-* Under random traffic outside the testbench's list, a host can lose one or
-  two beats when its reads wait at a bank behind the writer and the other
-  hosts (19 of 1,000 seeds in one simulator). The listed runs all meet one
-  beat a cycle. The fix needs a change of architecture.
+  plan to about 132,000 and gives the causes.
+* A host sends one beat a cycle under bank contention in every seed of the
+  testbench's sweeps. The Tabor-BFU interface (section Latency and
+  throughput) names the cases that the block does not bound: an early
+  tlast, copies and frames behind a fully loaded bank, and runs of frames
+  of 32 bytes or less read at different places.
 * The host readers are not kept in bands beside their pins. They are
   interleaved bit by bit through the east strip, which the placer chose
   for the return crossbar.
@@ -476,7 +478,7 @@ views. On a layout and sign-off run that already exist, ``make views``
 writes them alone, for example::
 
     make views FLOW_RESULTS=RUN/flow/results/asap7/tabor_bfu/base \
-        SIGNOFF_DIR=RUN/signoff/full VIEW_RUN=R5 VIEW_LAYOUT_COMMIT=f48ab14 \
+        SIGNOFF_DIR=RUN/signoff/full VIEW_RUN=R7 VIEW_LAYOUT_COMMIT=8452125 \
         -o RUN/flow/results/asap7/tabor_bfu/base/6_final.gds
 
 ``VIEW_RUN`` and ``VIEW_LAYOUT_COMMIT`` name the run and the commit of its

@@ -167,10 +167,10 @@ cell on opposite parities, so a run of such frames brings every payload
 cell to one parity, and the reader can then use only the slots of that
 parity. With three slots a parity, the first cell of a frame that followed
 a long frame and a one-cell frame was requested six cycles before it was
-needed and missed it after a wait of five cycles (run E4 in the run record
+needed and missed it after a wait of five cycles (run E3 in the run record
 Reader and arbitration changes). Four slots a parity keep a one-cell frame's
-cell requested at least seven cycles ahead of its header. They cost 4,112
-flip-flops and about 11,000 logic cells more than six slots.
+cell requested at least seven cycles ahead of its header. They cost 4,168
+flip-flops and about 11,200 logic cells more than six slots.
 
 A frame of up to six payload cells is read once and kept in the buffer for
 all of its copies. A longer frame is read again from its first payload cell
@@ -610,18 +610,21 @@ Clock budget
 
 Insertion delay of clk_core is at most 350 ps:
 
-==================================  ======  =================
-Part                                Budget  Run R5, SS
-==================================  ======  =================
-trunk and scan clock mux            100 ps  109.9 ps
-regional gate and tree              200 ps  176.9 ps, latest
-margin                              50 ps   63.2 ps
-insertion delay                     350 ps  286.8 ps
-==================================  ======  =================
+==================================  ======  ==================  ==================
+Part                                Budget  Run R5 (1.0), SS    Run R7 (1.1), SS
+==================================  ======  ==================  ==================
+trunk and scan clock mux            100 ps  109.9 ps            105.4 ps
+regional gate and tree              200 ps  176.9 ps, latest    227.1 ps, latest
+margin                              50 ps   63.2 ps             17.5 ps
+insertion delay                     350 ps  286.8 ps            332.5 ps
+==================================  ======  ==================  ==================
 
 The trunk takes more than its share, because the clock pin is at the middle
-of the south edge and the hub at the middle of the core, 150 um away. The
-SLVT gates and trees leave more than the planned margin all the same.
+of the south edge and the hub at the middle of the core, 150 um away. In
+release 1.0 the SLVT gates and trees left more than the planned margin all
+the same. In release 1.1 the buffer region's tree is one level deeper and
+takes more than its share, and the margin is 17.5 ps (record Release 1.1
+against release 1.0).
 
 Skew is at most 80 ps over every clk_core sink, flip-flops and SRAM clock
 pins alike, at SS and at FF. In the statistical skew model of Jiang and
@@ -676,89 +679,96 @@ rows (0.270 um). The die adds 2.16 um (8 rows) on each side.
 Placed instances
 ~~~~~~~~~~~~~~~~
 
-The customer's estimate for the block is about 50,000 placed instances. The
-release layout holds 111,894 at F = 8, the smallest size (run R5), not
-counting 163,294 fill and decap cells. The table sorts every one of them
-into a class. It is written by ``make instance-table`` from the routed
-database, which attributes a synthesized logic cell to the unit whose
-registers, macros or output ports it reaches through logic alone, and a cell
-that reaches several units to the unit it feeds most.
+The customer's estimate for the block is about 50,000 placed instances.
+Release 1.1's layout holds 131,749 at F = 8, the smallest size (run R7),
+not counting 167,474 fill and decap cells. Release 1.0's held 111,894 (run
+R5). The table sorts every instance of R7 into a class. It is written by
+``make instance-table`` from the routed database, which attributes a
+synthesized logic cell to the unit whose registers, macros or output ports
+it reaches through logic alone, and a cell that reaches several units to
+the unit it feeds most. One inverter of R7 feeds only a scan output through
+repair buffers and fits no rule, so it stands under other, and the script
+counts that as a miss.
 
 ============  =========  =========  ==========
 Unit          Registers      Logic  Area (um2)
 ============  =========  =========  ==========
-u_ingress         1,036        974       428.3
-u_admit           3,365     10,263     2,148.1
-u_bank0             683      1,167       342.7
-u_bank1             683      1,171       340.3
-u_bank2             683      1,179       341.3
-u_bank3             683      1,179       342.3
-u_host0           3,890     10,484     2,625.6
-u_host1           3,890     10,708     2,634.2
-u_host2           3,890     10,469     2,628.3
-u_host3           3,890     10,511     2,626.6
-u_credit0           288      1,120       220.2
-u_credit1           288      1,139       221.2
-u_credit2           288      1,133       220.8
-u_credit3           288      1,127       220.5
-u_regs              182      1,208       214.0
-u_clocks             20         73        14.3
-all units        24,047     63,905    15,568.7
+u_ingress         1,036        968       429.7
+u_admit           3,365     10,101     2,164.3
+u_bank0             683      1,222       341.9
+u_bank1             683      1,211       341.0
+u_bank2             683      1,213       341.5
+u_bank3             683      1,217       341.2
+u_host0           4,951     13,438     3,364.6
+u_host1           4,951     13,023     3,333.2
+u_host2           4,951     13,415     3,360.3
+u_host3           4,951     13,294     3,350.8
+u_credit0           288      1,125       220.7
+u_credit1           288      1,113       220.4
+u_credit2           288      1,118       220.5
+u_credit3           288      1,118       220.7
+u_regs              182      1,211       214.9
+u_clocks             20         76        14.1
+all units        28,291     74,863    18,479.6
 ============  =========  =========  ==========
 
-====================================================  =========  ==========
-Other class                                           Instances  Area (um2)
-====================================================  =========  ==========
-SRAM macros                                                   8    12,448.8
-taps and end caps                                         6,379       186.0
-tree builder buffers (``clkbuf*``)                          656       143.4
-trunk buffers (``clock_trunk_buffer*``)                       3         0.8
-ungated branch root at the hub (``clock_free_root``)          1         0.1
-balancing buffers (``clock_balance*``)                        4         0.7
-SRAM clock buffers (``*_clock_buffer``)                       8         2.1
-regional clock gates                                          6         3.0
-scan clock muxes and their select inverters                   6         0.6
-scan clock port buffer                                        1         0.1
-func-mode hold buffers (``hold*``)                        3,908       353.6
-shift-mode hold buffers                                     244        18.5
-rebuffering (``rebuffer*``)                              10,071       906.5
-slew (``load_slew*``)                                       225        23.1
-remapped logic (``remap*``)                                 615        64.8
-input port buffers (``input*``)                             585        45.5
-output port buffers (``output*``)                         1,182        87.6
-scan port and drive buffers                                  39         2.9
-lock-up latches                                               1         0.2
-placed instances                                        111,894    29,857.2
-====================================================  =========  ==========
+=============================================================  =========  ==========
+Other class                                                    Instances  Area (um2)
+=============================================================  =========  ==========
+logic that drives no load                                              2         0.1
+SRAM macros                                                            8    12,448.8
+taps and end caps                                                  6,379       186.0
+tree builder buffers (``clkbuf*``)                                   660       169.7
+trunk buffers (``clock_trunk_buffer*``)                                3         0.8
+ungated branch root at the hub (``clock_free_root``)                   1         0.1
+balancing buffers (``clock_balance*``)                                 9         0.9
+SRAM clock buffers (``*_clock_buffer``)                                8         2.1
+regional clock gates                                                   6         1.9
+scan clock muxes and their select inverters                            6         0.6
+scan clock port buffer                                                 1         0.1
+func-mode hold buffers (``hold*``)                                 4,172       366.8
+shift-mode hold buffers                                              227        18.3
+rebuffering (``rebuffer*``)                                       14,221     1,234.9
+slew (``load_slew*``)                                                243        24.9
+remapped logic (``remap*``)                                          879        92.6
+input port buffers (``input*``)                                      591        51.4
+input port buffers added after placement (``port_buffer*``)           26         2.3
+output port buffers (``output*``)                                  1,115        81.9
+scan port and drive buffers                                           36         2.7
+lock-up latches                                                        1         0.2
+other                                                                  1         0.1
+placed instances                                                 131,749    33,166.7
+=============================================================  =========  ==========
 
-The plan is corrected to about 112,000 placed instances at F = 8. The
+The plan is corrected to about 132,000 placed instances at F = 8. The
 count follows from the design, not from the layout:
 
-* Reader slots. Each host reader holds six cells of 512 bits, three for
-  even and three for odd cells (section Host readers), so the four readers
-  hold 12,288 slot flip-flops. The plan counted two cells a reader.
-* Return crossbar. Every slot loads from the read data of all four banks,
-  lo and hi, and every host output chooses among the six slots, which
-  takes about 10,500 logic cells per host. The four host readers are
-  57,732 instances, about half of the placed instances.
+* Reader slots. Each host reader holds eight cells of 512 bits, four for
+  even and four for odd cells (section Host readers), so the four readers
+  hold 16,384 slot flip-flops. The plan counted two cells a reader.
+* Return crossbar. Every slot loads from the read data of the two banks of
+  its parity, lo and hi, and every host output chooses among the eight
+  slots, which takes about 13,300 logic cells per host. The four host
+  readers are 72,974 instances, more than half of the placed instances.
 * Write registers. Each bank keeps its own copy of the 512-bit write data
   at its macro faces (2,048 flip-flops for the four banks), because every SRAM input is
   launched by a register beside its pin (section Budgets). Synthesis' own
   register optimization would merge the copies, and nothing else: at F = 8
-  it removes 1,554 equal registers, 3,594 cells and 531.5 um2 of the
-  synthesized netlist (run T1), and about 5,300 placed instances, and no
-  register is constant or unread. The setting that keeps them costs that
+  it removes 1,554 equal registers, 3,594 cells and 531.5 um2 of release
+  1.0's synthesized netlist (run T1), and about 5,300 placed instances, and
+  no register is constant or unread. The setting that keeps them costs that
   much, and it stays, for the rule above.
 * Admission. The descriptor queues, the drop counters and the cut-off
-  logic of u_admit take 13,628 cells.
+  logic of u_admit take 13,466 cells.
 * Layout. Taps and end caps, repair and hold buffers and the clock tree add
-  23,934 instances to the 87,952 of the units. Most of the repair
+  28,595 instances to the 103,154 of the units. Most of the repair
   is rebuffering of the crossbar and host output nets for setup.
 
 Earlier counts, for reference: the first synthesis at F = 16 gave 75,013
 cells with 20,604 registers, and the four-cell readers gave about
-60,000 + 1,600 F cells. With six-cell readers F = 8 gives 89,236 cells
-with 24,047 registers. No F from 8 to 32 comes near 50,000, so F = 8 is the
+60,000 + 1,600 F cells. With six-cell readers F = 8 gave 89,236 cells
+with 24,047 registers, and with eight-cell readers it gives 104,780 cells
+with 28,291 registers. No F from 8 to 32 comes near 50,000, so F = 8 is the
 default of the top module and of the build.
 
 Macro block
@@ -1051,14 +1061,16 @@ to a copy of the RTL, with the frozen RTL and scripts left as they are.
 
 Release 1.1 changes the host reader (section Host readers) because random
 seeds of the testbench lost beats under bank contention on release 1.0. The
-change adds 4,168 registers and about 11,200 logic cells to the four
+change adds 4,244 registers and about 11,300 logic cells to the four
 readers, which is too much for a patch on the routed database, since no
 tool computes a functional patch and every new register's fan-in would be
 copied by hand. Release 1.1 is therefore built again from synthesis, inside
 release 1.0's outline, pins and pin order. Release 1.0's RTL and scripts
 stay at commit 5ac6eeb, from which ``make release-start`` rebuilds its
 floorplan, and the sign-off's frozen check holds release 1.1's layout to
-that outline and those pins.
+that outline and those pins. Release 1.1's netlist fills 52.0% of the
+frozen core at the floorplan and 55.3% after routing (run R7), against the
+47% at which release 1.0 sized it.
 
 References
 ----------
