@@ -323,7 +323,87 @@ proc cone_unit {start} {
     }
     return [lindex $tied 0]
 }
+
+# Scan chain ends
+set flow_buffers [lsearch -all -inline -not $transparent logic]
+
+# Return whether a cell drives nothing but scan outputs, through buffers
+# that the flow added
+proc drives_scan_outputs_only {start} {
+    set ports 0
+    set pending [list $start]
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+                continue
+            }
+            foreach far [$net getITerms] {
+                if {![$far isInputSignal]} {
+                    continue
+                }
+                if {[dict get $::class_of [$far getInst]] ni $::flow_buffers} {
+                    return 0
+                }
+                lappend pending [$far getInst]
+            }
+            foreach bterm [$net getBTerms] {
+                if {![regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} {
+                    return 0
+                }
+                incr ports
+            }
+        }
+    }
+    return [expr {$ports > 0}]
+}
+
+# Return the unit of the one scan flop whose QN feeds a cell through flow
+# buffers, or an empty string
+# Repair can turn synthesis' inverter behind a chain's last flop into the
+# first half of an inverter pair to the scan output, as in run R7, so the
+# inverter then carries that flop's state alone.
+proc chain_end_unit {start} {
+    set flops {}
+    set pending [list $start]
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return ""
+                }
+            }
+            foreach far [$net getITerms] {
+                if {![$far isOutputSignal]} {
+                    continue
+                }
+                set far_inst [$far getInst]
+                set class [dict get $::class_of $far_inst]
+                if {$class in $::flow_buffers} {
+                    lappend pending $far_inst
+                } elseif {[regexp {^u_[a-z0-9]+ registers$} $class] && [[$far getMTerm] getName] eq "QN"
+                        && [regexp {^SDF} [[$far_inst getMaster] getName]]} {
+                    lappend flops $far_inst
+                } else {
+                    return ""
+                }
+            }
+        }
+    }
+    set flops [lsort -unique $flops]
+    if {[llength $flops] != 1} {
+        return ""
+    }
+    return [end_unit [lindex $flops 0]]
+}
+
 set shared [dict create]
+set chain_ends {}
+set unchained {}
 set by_fanin 0
 set by_order 0
 set unattributed {}
@@ -338,6 +418,15 @@ foreach inst $logic_cells {
     }
     if {$mask == 0} {
         set class unloaded
+    } elseif {[llength $reached] == 0 && [drives_scan_outputs_only $inst]} {
+        set unit [chain_end_unit $inst]
+        if {$unit eq ""} {
+            lappend unchained [$inst getName]
+            set class other
+        } else {
+            lappend chain_ends "[$inst getName] ($unit)"
+            set class "$unit logic"
+        }
     } elseif {[llength $reached] == 0} {
         lappend unattributed [$inst getName]
         set class other
@@ -356,6 +445,7 @@ foreach inst $logic_cells {
 dict for {inst class} $attributed {
     dict set class_of $inst $class
 }
+puts "instance table: [llength $chain_ends] logic cells carry a chain's last scan flop to its scan output and go to that flop's unit[expr {[llength $chain_ends] ? ", such as [lindex $chain_ends 0]" : ""}]"
 puts "instance table: [tcl::mathop::+ 0 {*}[dict values $shared]] logic cells reach several units, $by_fanin of them go by their fanin and $by_order by table order"
 
 # Rows of the table, by section
@@ -492,6 +582,9 @@ if {[llength $unknown]} {
 }
 if {[llength $unattributed]} {
     lappend failures "[llength $unattributed] logic cells reach only sinks outside the units, such as [lindex $unattributed 0]"
+}
+if {[llength $unchained]} {
+    lappend failures "[llength $unchained] logic cells drive only scan outputs and are fed by no single scan flop, such as [lindex $unchained 0]"
 }
 foreach failure $failures {
     puts "instance table: miss $failure"

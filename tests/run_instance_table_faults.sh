@@ -47,7 +47,7 @@ count=$(sed -n 's/^instance table: PASS \([0-9]*\) placed instances$/\1/p' "$wor
 echo "instance table faults: unbroken database passes with $count placed instances"
 
 # Break a copy of the database for each case
-for fault in unknown_name unplaced_cell; do
+for fault in unknown_name unplaced_cell scan_output_from_port; do
     printf 'read_db %s\nsource %s\nwrite_db %s\n' "$(realpath "$database")" "$cases/$fault.tcl" \
         "$(realpath "$work")/$fault.odb" > "$work/$fault.tcl"
     timeout "$limit" $PNR "$work/$fault.tcl" > "$work/$fault.log" 2>&1 && [ -s "$work/$fault.odb" ] \
@@ -56,6 +56,8 @@ done
 
 run_case unknown_name "$work/unknown_name.odb" "instances fit no rule, such as spare_gate_1"
 run_case unplaced_cell "$work/unplaced_cell.odb" "instances are not placed"
+run_case scan_output_from_port "$work/scan_output_from_port.odb" \
+    "drive only scan outputs and are fed by no single scan flop, such as _900000000_"
 run_case count_mismatch "$database" "placed instances against the expected $((count + 1))" TABLE_EXPECTED=$((count + 1))
 
 echo "$passed passed, $failed failed"
