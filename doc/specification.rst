@@ -686,15 +686,20 @@ R5). The table sorts every instance of R7 into a class. It is written by
 ``make instance-table`` from the routed database, which attributes a
 synthesized logic cell to the unit whose registers, macros or output ports
 it reaches through logic alone, and a cell that reaches several units to
-the unit it feeds most. One inverter of R7 feeds only a scan output through
-repair buffers and fits no rule, so it stands under other, and the script
-counts that as a miss.
+the unit it feeds most. A cell that drives nothing but scan outputs is
+counted in the unit of the one scan flop whose QN feeds it, and the script
+fails on such a cell with any other input. R7 holds one such cell
+(``_109694_``). Synthesis put it on the QN of ``u_admit``'s queue length
+flop at the end of chain 2, for the flop's true output. The timing repair
+with the clock tree moved its logic load to a new inverter and made it the
+first half of an inverter pair to ``scan_out[2]``, so it now carries only
+that flop's state.
 
 ============  =========  =========  ==========
 Unit          Registers      Logic  Area (um2)
 ============  =========  =========  ==========
 u_ingress         1,036        968       429.7
-u_admit           3,365     10,101     2,164.3
+u_admit           3,365     10,102     2,164.3
 u_bank0             683      1,222       341.9
 u_bank1             683      1,211       341.0
 u_bank2             683      1,213       341.5
@@ -709,7 +714,7 @@ u_credit2           288      1,118       220.5
 u_credit3           288      1,118       220.7
 u_regs              182      1,211       214.9
 u_clocks             20         76        14.1
-all units        28,291     74,863    18,479.6
+all units        28,291     74,864    18,479.7
 ============  =========  =========  ==========
 
 =============================================================  =========  ==========
@@ -736,9 +741,13 @@ input port buffers added after placement (``port_buffer*``)           26        
 output port buffers (``output*``)                                  1,115        81.9
 scan port and drive buffers                                           36         2.7
 lock-up latches                                                        1         0.2
-other                                                                  1         0.1
 placed instances                                                 131,749    33,166.7
 =============================================================  =========  ==========
+
+The two cells that drive no load are synthesis inverters. After the
+timing-driven global placement, the only load of each was the SI pin that
+the scan swap connects to every flop's own QN until the chains are
+stitched, and the stitch moved that pin.
 
 The plan is corrected to about 132,000 placed instances at F = 8. The
 count follows from the design, not from the layout:
@@ -759,9 +768,9 @@ count follows from the design, not from the layout:
   no register is constant or unread. The setting that keeps them costs that
   much, and it stays, for the rule above.
 * Admission. The descriptor queues, the drop counters and the cut-off
-  logic of u_admit take 13,466 cells.
+  logic of u_admit take 13,467 cells.
 * Layout. Taps and end caps, repair and hold buffers and the clock tree add
-  28,595 instances to the 103,154 of the units. Most of the repair
+  28,594 instances to the 103,155 of the units. Most of the repair
   is rebuffering of the crossbar and host output nets for setup.
 
 Earlier counts, for reference: the first synthesis at F = 16 gave 75,013

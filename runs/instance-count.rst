@@ -11,9 +11,10 @@ flow added about 34,000 instances.
 row and writes ``reports/instance_table.rst`` and ``instance_table.csv`` in
 the build folder. ``TABLE_DB`` names another database, and
 ``TABLE_EXPECTED`` a count that the rows must reach. The table fails when an
-instance fits no rule, when one is not placed, or when the rows do not add
-up to the placed instances. ``make instance-table-faults`` shows each of
-these failures on a broken copy of the database.
+instance fits no rule, when one is not placed, when a logic cell that
+drives only scan outputs is fed by anything but one scan flop, or when the
+rows do not add up to the placed instances. ``make instance-table-faults``
+shows each of these failures on a broken copy of the database.
 
 Units
 -----

@@ -56,7 +56,7 @@ Placed instances by class
 Class                                  R5           R7
 =====================================  ===========  ===========
 registers of the units                 24,047       28,291
-logic of the units                     63,905       74,863
+logic of the units                     63,905       74,864
 host readers (registers and logic)     57,732       72,974
 taps and end caps                      6,379        6,379
 clock tree, gates and muxes            685          694
@@ -65,15 +65,17 @@ shift-mode hold buffers                244          227
 rebuffering                            10,071       14,221
 slew, remap and port buffers           2,607        2,854
 scan buffers and lock-up latch         40           37
-other                                  0            3
+logic that drives no load              0            2
 SRAM macros                            8            8
 placed instances                       111,894      131,749
 =====================================  ===========  ===========
 
-The table script fails on R7 for one inverter that feeds only a scan output
-through repair buffers and fits none of its rules, and it lists two cells
-that drive no load. They stand under other. The Tabor-BFU specification
-(section Placed instances) gives R7's table by unit.
+The table passes on both layouts with no miss. R7's inverter ``_109694_``
+feeds only ``scan_out[2]`` through repair buffers, from the QN of the last
+flop of chain 2, and is counted in that flop's unit (u_admit). R7's two
+cells that drive no load, ``_109259_`` and ``_114013_``, are synthesis
+inverters that the scan stitch left without a load. The Tabor-BFU
+specification (section Placed instances) gives R7's table by unit.
 
 Liberty port timing at SS
 -------------------------
