@@ -39,7 +39,10 @@ FLOW_VT_FILES = $(foreach vt,$(VT) SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,
     $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
 FLOW_SLOW_LIBS := $(call FLOW_VT_FILES,SS) $(LIB_DIR)/fakeram7_64x256.lib
 FLOW_FAST_LIBS := $(call FLOW_VT_FILES,FF) $(LIB_DIR)/fakeram7_64x256.lib
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+# The stages from the clock tree on may use the delay cells HB1xp67 to HB4xp67
+# for hold (flow/config.mk).
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+    X*xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 SHIFT_HOLD_MARGIN := 12
 SCAN_IN_HOLD_MARGIN := 40
 
@@ -111,7 +114,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 # The tree step repairs func mode, and a second pass repairs shift-mode hold.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SOURCES) $(SHIFT_SDC)
-	$(ORFS) do-cts
+	$(ORFS) do-cts HOLD_DELAY_CELLS=1
 	@echo "shift hold: $@"
 	@SHIFT_DB=$(abspath $@) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
 	FAST_LIBS="$(FLOW_FAST_LIBS)" DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) SCAN_IN_HOLD_MARGIN=$(SCAN_IN_HOLD_MARGIN) \
@@ -121,13 +124,13 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SOURCES) $(SHIFT_SD
 route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_SOURCES)
-	$(ORFS) do-route
+	$(ORFS) do-route HOLD_DELAY_CELLS=1
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FINISH_SOURCES)
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS) do-finish HOLD_DELAY_CELLS=1
+	$(ORFS) do-gds HOLD_DELAY_CELLS=1
 
 # Hand-off views
 # The views are taken from the routed layout and the sign-off run on it, so

@@ -80,7 +80,8 @@ proc report_branches { branches label } {
 # A buffer stage moves a branch by 10 to 60 ps with its size, a size of its
 # root cell by a few ps. A stage that takes a branch past the slowest one is taken out
 # again, so that the insertion delay stays that of the slowest branch. The
-# roots share the trunk's last net, so stages and sizes are chosen twice.
+# roots share the trunk's last net, so a size chosen for one root moves the
+# others, and stages and sizes are chosen again until a pass changes no root.
 report_branches $branches before
 estimate_parasitics -placement
 set means [dict create]
@@ -91,7 +92,8 @@ set target [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "clock balance: target %.1f ps" $target]
 set root_sizes [dict create ICG $::env(CLOCK_GATE_SIZES) BUF $::env(CLOCK_FREE_ROOT_SIZES)]
 set added 0
-for { set pass 1 } { $pass <= 2 } { incr pass } {
+for { set pass 1 } { $pass <= $::env(CLOCK_BALANCE_PASSES) } { incr pass } {
+  set resized 0
 
   # Add buffer stages while a branch lags by a stage or more
   # Each stage takes the size whose mean comes closest to the target without
@@ -138,6 +140,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
 
   # Size each root cell for the mean closest to the target without passing it
   dict for {region root} $branches {
+    set master_before [$root getMaster]
     set sizes [dict get $root_sizes [string range [[$root getMaster] getName] 0 2]]
     set best ""
     set best_mean -1e30
@@ -153,8 +156,16 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
         set best_mean $mean
       }
     }
+    if { $best ne $master_before } {
+      incr resized
+    }
     $root swapMaster $best
     puts [format "clock balance: pass %d %-8s root %s, mean %.1f ps" $pass $region [$best getName] $best_mean]
+  }
+
+  # Stop once a pass resizes no root
+  if { $pass > 1 && $resized == 0 } {
+    break
   }
 }
 

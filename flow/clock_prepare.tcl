@@ -101,7 +101,7 @@ set hub_y [expr { $core_y0 + $core_height / 2.0 }]
 # tree's first wire, which takes about 20 ps off every region, and the
 # balancing step may size it down again.
 set regions {ingress buffer host0 host1 host2 host3}
-set gate_master [[ord::get_db] findMaster [lindex $::env(CLOCK_GATE_SIZES) 0]]
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_BUILD)]
 set gates {}
 set index 0
 foreach region $regions {
@@ -126,8 +126,8 @@ foreach region $regions {
 
 # Trunk from the core mux to the hub
 # The first buffer stands beside the mux, because the mux is too weak for a
-# long wire, and the others at most 80 um apart up from the clock pin and
-# across to the hub. The trunk's last net feeds the six gates and the buffer
+# long wire, and the others at most CLOCK_TRUNK_SPACING apart up from the
+# clock pin and across to the hub. The trunk's last net feeds the six gates and the buffer
 # of the ungated branch, and nothing else.
 set core_mux [find_clock_cell u_clocks.u_core_mux.u_clock_ao]
 set root_net [output_net $core_mux]
@@ -136,7 +136,7 @@ set mux_y [expr { $core_y0 + [dict get $mux_rows core] * $row_height }]
 set rise [expr { $hub_y - $mux_y }]
 set run [expr { abs($pin_x - $hub_x) }]
 set length [expr { $rise + $run }]
-set stages [expr { int(ceil($length / 80.0)) }]
+set stages [expr { int(ceil($length / $::env(CLOCK_TRUNK_SPACING))) }]
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set loads {}
 foreach iterm [$root_net getITerms] {
@@ -224,4 +224,5 @@ set ::env(CTS_ARGS) [list \
   -no_gate_clones \
   -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets $tree_nets]

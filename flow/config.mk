@@ -33,7 +33,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 # The platform assigns DONT_USE_CELLS after this file is read, so the list
 # is set with override. DFFHQx4 is barred because it has no scan twin, and
 # the scan flops are left free so that repair can size them.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
+# From the clock tree on, the hold repairs may use the delay cells HB1xp67
+# to HB4xp67, which the *xp* pattern would bar. Each gives the delay of two
+# or three small buffers, so the hold repairs place fewer cells. The stages
+# up to placement keep the full bar, which leaves release 1.1's placement.
+XP_CELLS = *xp*_ASAP7*
+ifeq ($(HOLD_DELAY_CELLS),1)
+XP_CELLS = A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+endif
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS) ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 47
@@ -72,14 +80,24 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+# One trunk stage from beside the core mux to the hub. The wire's delay is
+# most of the stage, and a buffer halfway added as much as it saved.
+export CLOCK_TRUNK_SPACING = 160
+# The buffer region's sinks lie on both sides of the macro block. At the tree
+# builder's default spacing its tree took four levels (run R7), at 150 um three.
+export CTS_BUF_DISTANCE = 150
 export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
 # Sizes of the regional gates, and of the ungated branch's root and the
-# balancing stages, strongest first
+# balancing stages, strongest first. The gates are built with the first.
+# The smallest sizes let a branch that lags by less than a stage catch up.
+export CLOCK_GATE_BUILD = ICGx8DC_ASAP7_75t_SL
 export CLOCK_GATE_SIZES = ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL \
-    ICGx4DC_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL
+    ICGx4DC_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL \
+    ICGx2p67DC_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
 export CLOCK_FREE_ROOT_SIZES = BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
-    BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+export CLOCK_BALANCE_PASSES = 4
 export PRE_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_FLOW_DIR)/clock_finish.tcl
