@@ -194,9 +194,12 @@ for { set stage 0 } { $stage <= $stages } { incr stage } {
   [$block findInst clock_trunk_buffer_$stage] setPlacementStatus FIRM
 }
 
-# Route the trunk at triple width and double spacing. Double width is an
-# even multiple of the minimum, which the deck forbids on M6 and M7.
-create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
+# Route the trunk on wide M6 and M7 wires
+# The layers' width table allows 0.16 um as the first width above the
+# minimum, with 0.072 um of spacing. The router draws any other width at the
+# minimum (DRT-9973), which left the trunk of runs R5 and R7 at five times
+# the resistance that was meant.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 for { set stage 0 } { $stage <= $stages } { incr stage } {
   assign_ndr -ndr clock_trunk -net clock_trunk_$stage
 }
