@@ -55,7 +55,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim bench-sweep bench-directed bench-sweep-faults synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
-    placement-metrics placement-metrics-faults release-start gate-check gate-check-faults clean
+    placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean
 
 all: place
 
@@ -238,6 +238,26 @@ placement-metrics:
 
 placement-metrics-faults:
 	BUILD_DIR=$(BUILD_DIR) METRICS_DB=$(METRICS_DB) PNR="$(PNR)" bash tests/run_placement_metrics_faults.sh
+
+# Clock tree by level
+# One corner a run, on a routed database and its SPEF, which the target does
+# not build, so that another build folder's layout never starts the flow.
+LEVELS_DB ?= $(FLOW_RESULTS)/6_final.odb
+LEVELS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+LEVELS_CORNER ?= SS
+LEVELS_DIR ?= $(BUILD_DIR)/clock_levels/$(LEVELS_CORNER)
+
+clock-levels:
+	@mkdir -p $(LEVELS_DIR)
+	@echo "clock levels: $(LEVELS_DB) at $(LEVELS_CORNER)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVELS_DB=$(LEVELS_DB) LEVELS_SPEF=$(LEVELS_SPEF) LEVELS_CORNER=$(LEVELS_CORNER) \
+	LEVELS_SDC=$(FUNC_SDC) LEVELS_DIR=$(LEVELS_DIR) $(PNR) scripts/clock_levels.tcl > $(LEVELS_DIR)/clock_levels.log 2>&1; \
+	    status=$$?; grep -E '^levels: (region|hub|PASS|FAIL)' $(LEVELS_DIR)/clock_levels.log; \
+	    grep -q '^levels: PASS' $(LEVELS_DIR)/clock_levels.log || status=1; exit $$status
+
+# The level walk, on broken inputs, must fail
+clock-levels-faults:
+	BUILD_DIR=$(BUILD_DIR) LEVELS_DB=$(LEVELS_DB) LEVELS_SPEF=$(LEVELS_SPEF) PNR="$(PNR)" bash tests/run_clock_levels_faults.sh
 
 # Placed instance table
 # The databases are not prerequisites, so that the table of another build
