@@ -55,6 +55,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim bench-sweep bench-directed bench-sweep-faults synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
+    shift-hold-buffers \
     placement-metrics placement-metrics-faults release-start gate-check gate-check-faults clean
 
 all: place
@@ -319,6 +320,31 @@ hold-buffers:
 # The hold buffer scripts, on broken inputs, must fail
 hold-buffer-faults:
 	BUILD_DIR=$(BUILD_DIR) HOLD_RESULTS=$(HOLD_RESULTS) PNR="$(PNR)" bash tests/run_hold_buffer_faults.sh
+
+# Shift-mode hold buffers
+# The shift-mode stage names its buffers shift_hold_*, and they are timed
+# in shift mode on the routed layout at both corners.
+SHIFT_HOLD_RESULTS ?= $(FLOW_RESULTS)
+SHIFT_HOLD_DIR ?= $(BUILD_DIR)/shift_hold_buffers
+SHIFT_HOLD_PATTERN := ^shift_hold_[0-9]+$$
+
+shift-hold-buffers:
+	@rm -rf $(SHIFT_HOLD_DIR)
+	@mkdir -p $(SHIFT_HOLD_DIR)
+	@NAMES_PATTERN='$(SHIFT_HOLD_PATTERN)' NAMES_DB=$(SHIFT_HOLD_RESULTS)/6_final.odb NAMES_OUT=$(SHIFT_HOLD_DIR)/names.txt \
+	    $(PNR) scripts/hold_names.tcl > $(SHIFT_HOLD_DIR)/names.log 2>&1 \
+	    || { echo "shift hold buffers: FAIL cannot list the buffers, see $(SHIFT_HOLD_DIR)/names.log"; exit 1; }
+	@grep '^hold names:' $(SHIFT_HOLD_DIR)/names.log
+	@for corner in FF SS; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) HOLD_SDC=$(SHIFT_SDC) HOLD_PATTERN='$(SHIFT_HOLD_PATTERN)' HOLD_CORNER=$$corner \
+	    HOLD_DB=$(SHIFT_HOLD_RESULTS)/6_final.odb HOLD_SPEF=$(SHIFT_HOLD_RESULTS)/6_final.spef \
+	    HOLD_OUT=$(SHIFT_HOLD_DIR)/routed_$$corner HOLD_NAMES=$(SHIFT_HOLD_DIR)/names.txt \
+	        $(PNR) scripts/hold_buffers.tcl > $(SHIFT_HOLD_DIR)/routed_$$corner.log 2>&1; status=$$?; \
+	    grep '^hold buffers:' $(SHIFT_HOLD_DIR)/routed_$$corner.log | grep -v region; \
+	    test $$status -eq 0 || exit 1; \
+	done
+	@$(PYTHON) scripts/hold_groups.py --fast $(SHIFT_HOLD_DIR)/routed_FF --slow $(SHIFT_HOLD_DIR)/routed_SS \
+	    --expected $$(grep -c . $(SHIFT_HOLD_DIR)/names.txt) --out $(SHIFT_HOLD_DIR)/shift_hold_buffers.rst
 
 # Testbench in the four-state simulator
 # Runs every entry of the bench in design.json, as the sign-off runs them in Verilator.

@@ -14,6 +14,15 @@ proc optional {name} {
     expr {[info exists ::env($name)] ? $::env($name) : ""}
 }
 
+# The shift-mode stage renames its buffers, so HOLD_PATTERN picks them out
+set pattern [optional HOLD_PATTERN]
+if {$pattern eq ""} {
+    set pattern {^hold[0-9]+$}
+}
+if {[catch {regexp -- $pattern ""}]} {
+    fail "bad buffer pattern $pattern"
+}
+
 # Check the inputs before the layout is read
 foreach {label file} [list database $database constraints $::env(HOLD_SDC) \
     "buffer list" [optional HOLD_NAMES] "late buffer list" [optional HOLD_LATE_NAMES] \
@@ -217,6 +226,28 @@ if {$worst ne ""} {
     puts "hold buffers: $worst worst endpoints from registers listed"
 }
 
+# Name the center of a cell or port pin and the routed length of a net, in um
+proc center_of {pin} {
+    if {[get_property $pin is_port]} {
+        set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+    } else {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]
+}
+
+proc wire_length {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0.0
+    }
+    set wire [[sta::sta_to_db_net $net] getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    expr {[$wire getLength] / double($::micron)}
+}
+
 # Time the worst hold path to each endpoint
 set paths [find_timing_paths -path_delay min -to [dict values $endpoint_pins] \
     -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -245,22 +276,31 @@ foreach path $paths {
         }
         set capture_region [dict get $regions [get_full_name $capture_clock]]
     }
-    # Add up the delay of the hold buffers on the path
+    # Add up the delay of the hold buffers and the wire of the nets on the path
+    # A database without routing leaves the wire column empty.
     set buffer_delay 0.0
+    set wire 0.0
     set previous ""
     foreach point [$path points] {
         set pin [$point pin]
         if {$previous ne "" && [get_property $pin direction] eq "output"
-            && [regexp {^hold[0-9]+$} [get_full_name [get_cells -of_objects $pin]]]} {
+            && [regexp -- $pattern [get_full_name [get_cells -of_objects $pin]]]} {
             set buffer_delay [expr {$buffer_delay + ([$point arrival] - $previous) * 1e12}]
+        }
+        if {$wire ne "" && [get_property $pin direction] eq "output"} {
+            set length [wire_length $pin]
+            set wire [expr {$length eq "" ? "" : $wire + $length}]
         }
         set previous [$point arrival]
     }
+    set start_place [center_of $start_pin]
+    set end_place [center_of $end_pin]
     set early [expr {$launch_clock eq "" ? "" : [get_property $launch_clock arrival_min_rise]}]
     set late_arrival [expr {$capture_clock eq "" ? "" : [get_property $capture_clock arrival_max_rise]}]
     dict set rows $end_name [list [endpoint_kind $end_pin] $start_name $launch_region $capture_region \
         [expr {[$path slack] * 1e12}] $early $late_arrival [expr {[$path check_crpr] * 1e12}] \
-        [expr {[$path margin] * 1e12}] $launch_clock $capture_clock $buffer_delay]
+        [expr {[$path margin] * 1e12}] $launch_clock $capture_clock $buffer_delay \
+        [concat $start_place $end_place] $wire [expr {[[lindex [$path points] 0] arrival] * 1e12}] [expr {[$path arrival] * 1e12}]]
 }
 foreach pin_name [dict keys $endpoint_pins] {
     if {![dict exists $rows $pin_name]} {
@@ -272,15 +312,18 @@ foreach pin_name [dict keys $endpoint_pins] {
 # The derates belong to the slack, so they are taken off for the arrivals.
 unset_timing_derate
 set handle [open $out_dir/endpoints.csv w]
-puts $handle "endpoint,kind,start,launch_region,capture_region,slack_ps,launch_clock_ps,capture_clock_ps,crpr_ps,check_ps,launch_nominal_ps,capture_nominal_ps,buffers,buffer_delay_ps"
+puts $handle "endpoint,kind,start,launch_region,capture_region,slack_ps,launch_clock_ps,capture_clock_ps,crpr_ps,check_ps,launch_nominal_ps,capture_nominal_ps,buffers,buffer_delay_ps,launch_x_um,launch_y_um,capture_x_um,capture_y_um,wire_um,start_arrival_ps,data_arrival_ps"
 dict for {end_name row} $rows {
-    lassign $row kind start_name launch_region capture_region slack early late_arrival crpr check launch_clock capture_clock buffer_delay
+    lassign $row kind start_name launch_region capture_region slack early late_arrival crpr check launch_clock capture_clock buffer_delay \
+        places wire start_arrival data_arrival
     set launch_nominal [expr {$launch_clock eq "" ? "" : [format %.2f [get_property $launch_clock arrival_max_rise]]}]
     set capture_nominal [expr {$capture_clock eq "" ? "" : [format %.2f [get_property $capture_clock arrival_max_rise]]}]
     set count [expr {[dict exists $served $end_name] ? [llength [dict get $served $end_name]] : 0}]
     puts $handle [join [list $end_name $kind $start_name $launch_region $capture_region [format %.2f $slack] \
         [expr {$early eq "" ? "" : [format %.2f $early]}] [expr {$late_arrival eq "" ? "" : [format %.2f $late_arrival]}] \
-        [format %.2f $crpr] [format %.2f $check] $launch_nominal $capture_nominal $count [format %.2f $buffer_delay]] ,]
+        [format %.2f $crpr] [format %.2f $check] $launch_nominal $capture_nominal $count [format %.2f $buffer_delay] \
+        {*}[lmap value $places { expr {$value eq "" ? "" : [format %.2f $value]} }] \
+        [expr {$wire eq "" ? "" : [format %.2f $wire]}] [format %.2f $start_arrival] [format %.2f $data_arrival]] ,]
 }
 close $handle
 

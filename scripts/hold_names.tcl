@@ -7,9 +7,18 @@ if {![file isfile $database]} {
 }
 read_db $database
 
+# The shift-mode stage renames its buffers, so NAMES_PATTERN picks them out
+set pattern {^hold[0-9]+$}
+if {[info exists ::env(NAMES_PATTERN)] && $::env(NAMES_PATTERN) ne ""} {
+    set pattern $::env(NAMES_PATTERN)
+}
+if {[catch {regexp -- $pattern ""}]} {
+    puts "hold names: FAIL bad name pattern $pattern"
+    exit 1
+}
 set names {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp -- $pattern [$inst getName]]} {
         lappend names [$inst getName]
     }
 }

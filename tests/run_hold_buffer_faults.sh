@@ -66,6 +66,13 @@ echo "hold buffer faults: unbroken run passes"
 # Break the inputs of the endpoint script
 run_case missing_spef "missing SPEF" HOLD_NAMES="$work/names.txt" HOLD_SPEF="$work/absent.spef"
 run_case absent_buffer "hold buffer hold_absent is not in the database" HOLD_NAMES="$cases/absent_buffer.txt"
+run_case bad_buffer_pattern "bad buffer pattern (hold" HOLD_NAMES="$work/names.txt" HOLD_PATTERN="(hold"
+
+# Break the name pattern of the buffer list
+echo "hold buffer faults: bad_name_pattern"
+NAMES_DB="$database" NAMES_OUT="$work/bad_names.txt" NAMES_PATTERN="(hold" timeout "$limit" $PNR scripts/hold_names.tcl \
+    > "$work/bad_name_pattern.out" 2>&1
+fault_verdict bad_name_pattern $? "$work/bad_name_pattern.out" "$work/names.log" "bad name pattern (hold"
 
 # Break the inputs of the tables
 cp -r "$work/clean" "$work/dropped_endpoint"
@@ -73,6 +80,25 @@ owner=$(awk -F, 'NR == 2 { split($6, names, " "); print names[1] }' "$work/clean
 grep -vF "$owner," "$work/clean/endpoints.csv" > "$work/dropped_endpoint/endpoints.csv"
 run_tables dropped_endpoint "$work/dropped_endpoint" "no endpoint row for $owner"
 run_tables count_mismatch "$work/clean" "40 buffers against the expected 41" --expected 41
+
+# Break the inputs of the group table
+echo "hold buffer faults: groups on the unbroken run"
+owned=$(awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "buffers") column = i; next } { total += $column } END { print total }' \
+    "$work/clean/endpoints.csv")
+python3 scripts/hold_groups.py --fast "$work/clean" --slow "$work/clean" --expected "$owned" --out "$work/clean_groups.rst" \
+    > "$work/clean_groups.out" 2>&1 || stop "the group table fails on the unbroken run, see $work/clean_groups.out"
+run_groups() {
+    local name=$1 folder=$2 message=$3
+    shift 3
+    echo "hold buffer faults: $name"
+    python3 scripts/hold_groups.py --fast "$folder" --slow "$folder" --out "$work/$name.rst" "$@" > "$work/$name.out" 2>&1
+    fault_verdict "$name" $? "$work/$name.out" "$work/clean_groups.out" "$message"
+}
+run_groups group_count "$work/clean" "$owned buffers against the expected $((owned + 1))" --expected $((owned + 1))
+mkdir -p "$work/no_wire"
+awk -F, -v OFS=, 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "wire_um") $i = "wire" } { print }' \
+    "$work/clean/endpoints.csv" > "$work/no_wire/endpoints.csv"
+run_groups group_column "$work/no_wire" "has no column wire_um" --expected "$owned"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
