@@ -55,7 +55,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim bench-sweep bench-directed bench-sweep-faults synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
-    shift-hold-buffers \
+    shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults release-start gate-check gate-check-faults clean
 
 all: place
@@ -345,6 +345,34 @@ shift-hold-buffers:
 	done
 	@$(PYTHON) scripts/hold_groups.py --fast $(SHIFT_HOLD_DIR)/routed_FF --slow $(SHIFT_HOLD_DIR)/routed_SS \
 	    --expected $$(grep -c . $(SHIFT_HOLD_DIR)/names.txt) --out $(SHIFT_HOLD_DIR)/shift_hold_buffers.rst
+
+# Power by instance class
+# The sign-off adds the assumed SRAM power of the limits file to its total,
+# and no instance row holds it.
+POWER_TSV ?= $(SIGNOFF_DIR)/power/instances.tsv
+POWER_OUT ?= $(BUILD_DIR)/reports/power_classes.rst
+
+power-classes:
+	@mkdir -p $(dir $(POWER_OUT))
+	$(PYTHON) scripts/power_classes.py --instances $(POWER_TSV) --limits signoff/$(TOP).limits.toml --out $(POWER_OUT)
+
+# The power table, on broken inputs, must fail
+power-classes-faults:
+	BUILD_DIR=$(BUILD_DIR) bash tests/run_power_classes_faults.sh
+
+# Rebuffering by load and source
+REBUFFER_DB ?= $(FLOW_RESULTS)/6_final.odb
+REBUFFER_OUT ?= $(BUILD_DIR)/reports/rebuffer_loads.tsv
+
+rebuffer-loads:
+	@mkdir -p $(dir $(REBUFFER_OUT))
+	@REBUFFER_DB=$(REBUFFER_DB) REBUFFER_OUT=$(REBUFFER_OUT) $(PNR) scripts/rebuffer_loads.tcl \
+	    > $(REBUFFER_OUT:.tsv=.log) 2>&1; status=$$?; \
+	grep '^rebuffer loads:' $(REBUFFER_OUT:.tsv=.log); exit $$status
+
+# The rebuffering script, on broken inputs, must fail
+rebuffer-loads-faults:
+	BUILD_DIR=$(BUILD_DIR) REBUFFER_DB=$(REBUFFER_DB) PNR="$(PNR)" bash tests/run_rebuffer_loads_faults.sh
 
 # Testbench in the four-state simulator
 # Runs every entry of the bench in design.json, as the sign-off runs them in Verilator.
