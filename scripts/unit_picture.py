@@ -196,7 +196,11 @@ def draw_layout(die, core, instances, scale):
     return image, len(macros)
 
 
-def draw_legend(rows, title, size, height):
+# Swatches come from colours, the unit colours unless given, and a framed
+# key is drawn light inside a frame, as a macro is in the layout
+def draw_legend(rows, title, size, height, colours=None, framed=("macro",)):
+    if colours is None:
+        colours = dict(UNIT_COLOURS, macro=UNIT_COLOURS["u_bank1"])
     line = 12 * size
     swatch = 8 * size
     widest = max(len(swatches) * (swatch + size) + GLYPH_ADVANCE * size * (len(label) + 1)
@@ -210,18 +214,18 @@ def draw_legend(rows, title, size, height):
     for swatches, label in rows:
         left = 4 * size
         for key in swatches:
-            if key == "macro":
-                image[top:top + swatch, left:left + swatch] = tint(UNIT_COLOURS["u_bank1"], 0.25)
+            if key in framed:
+                image[top:top + swatch, left:left + swatch] = tint(colours[key], 0.25)
                 draw_frame(image, left, top, left + swatch, top + swatch, INK_COLOUR, size)
             else:
-                image[top:top + swatch, left:left + swatch] = rgb(UNIT_COLOURS[key] if key else NO_UNIT_COLOUR)
+                image[top:top + swatch, left:left + swatch] = rgb(colours[key] if key else NO_UNIT_COLOUR)
             left += swatch + size
         draw_text(image, label, left + GLYPH_ADVANCE * size - swatch // 2, top, size)
         top += line
     return image
 
 
-def write_png(path, image, text):
+def write_png(path, image, text, label="unit picture"):
     pixels = numpy.clip(numpy.rint(image), 0, 255).astype(numpy.uint8)
     height, width = pixels.shape[:2]
     raw = numpy.hstack([numpy.zeros((height, 1), dtype=numpy.uint8), pixels.reshape(height, width * 3)])
@@ -235,20 +239,25 @@ def write_png(path, image, text):
     parts += [chunk(b"IDAT", zlib.compress(raw.tobytes(), 9)), chunk(b"IEND", b"")]
     with open(path, "wb") as handle:
         handle.write(b"".join(parts))
-    print(f"unit picture: wrote {path}, {width} x {height}")
+    print(f"{label}: wrote {path}, {width} x {height}")
+
+
+# Set the legend to the right of a layout image, padding the shorter of the two
+def add_legend(layout, legend, size, title, colours=None, framed=("macro",)):
+    margin = numpy.empty((layout.shape[0], 4 * size, 3), dtype=numpy.float32)
+    margin[:] = rgb(PAPER_COLOUR)
+    key = draw_legend(legend, title, size, layout.shape[0], colours, framed)
+    left = numpy.hstack([layout, margin])
+    if key.shape[0] > left.shape[0]:
+        padding = numpy.empty((key.shape[0] - left.shape[0], left.shape[1], 3), dtype=numpy.float32)
+        padding[:] = rgb(PAPER_COLOUR)
+        left = numpy.vstack([left, padding])
+    return numpy.hstack([left, key])
 
 
 def picture(die, core, instances, layout_width, legend, size, title):
     layout, macro_count = draw_layout(die, core, instances, layout_width / die[0])
-    margin = numpy.empty((layout.shape[0], 4 * size, 3), dtype=numpy.float32)
-    margin[:] = rgb(PAPER_COLOUR)
-    key = draw_legend(legend, title, size, layout.shape[0])
-    if key.shape[0] > layout.shape[0]:
-        padding = numpy.empty((key.shape[0] - layout.shape[0], layout.shape[1] + margin.shape[1], 3),
-                              dtype=numpy.float32)
-        padding[:] = rgb(PAPER_COLOUR)
-        return numpy.vstack([numpy.hstack([layout, margin]), padding]), key, macro_count
-    return numpy.hstack([layout, margin]), key, macro_count
+    return add_legend(layout, legend, size, title), macro_count
 
 
 def main():
@@ -281,10 +290,10 @@ def main():
     for path, width, legend, size in ((arguments.image, arguments.width, FULL_LEGEND, 2),
                                       (arguments.small, arguments.small_width, SMALL_LEGEND, 1)):
         print(f"unit picture: drawing {path} with a layout {width} pixels wide")
-        layout, key, macro_count = picture(die, core, instances, width, legend, size, arguments.title)
+        image, macro_count = picture(die, core, instances, width, legend, size, arguments.title)
         if macro_count == 0:
             fail(f"no SRAM macro in {arguments.places}")
-        write_png(path, numpy.hstack([layout, key]), text)
+        write_png(path, image, text)
     print(f"unit picture: PASS {len(instances)} instances drawn")
 
 
