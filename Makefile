@@ -57,7 +57,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 .PHONY: all ci ci-flow bench-sim bench-sweep bench-directed bench-sweep-faults synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
-    unit-picture unit-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
+    unit-picture unit-picture-faults clock-picture clock-picture-faults check-floorplan flow-checks instance-table instance-table-faults hold-buffers hold-buffer-faults \
     placement-metrics placement-metrics-faults release-start gate-check gate-check-faults clean
 
 all: place
@@ -224,6 +224,27 @@ unit-picture:
 # The picture, on broken instance files, must fail
 unit-picture-faults:
 	BUILD_DIR=$(BUILD_DIR) PICTURE_DB=$(PICTURE_DB) PNR="$(PNR)" PYTHON=$(PYTHON) bash tests/run_unit_picture_faults.sh
+
+# Clock tree by part
+# As for the unit picture, the database is not a prerequisite.
+CLOCK_PICTURE_DB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_PICTURE_DIR ?= $(BUILD_DIR)/clock_picture
+CLOCK_PICTURE_TITLE ?= $(TOP) $(basename $(notdir $(CLOCK_PICTURE_DB)))
+
+clock-picture:
+	@mkdir -p $(CLOCK_PICTURE_DIR)
+	@CLOCK_PICTURE_DB=$(CLOCK_PICTURE_DB) CLOCK_PICTURE_CSV=$(CLOCK_PICTURE_DIR)/clock_tree.csv PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR) scripts/clock_tree_dump.tcl > $(CLOCK_PICTURE_DIR)/clock_tree_dump.log 2>&1 \
+	    || { tail -20 $(CLOCK_PICTURE_DIR)/clock_tree_dump.log; exit 1; }
+	@grep '^clock tree dump:' $(CLOCK_PICTURE_DIR)/clock_tree_dump.log
+	@$(PYTHON) scripts/clock_picture.py --dump $(CLOCK_PICTURE_DIR)/clock_tree.csv \
+	    --image $(CLOCK_PICTURE_DIR)/$(TOP)_clock.png --small $(CLOCK_PICTURE_DIR)/$(TOP)_clock_small.png \
+	    --title "$(CLOCK_PICTURE_TITLE)" --source $(CLOCK_PICTURE_DB)
+
+# The dump, on a missing or broken layout, and the picture, on a broken dump, must fail
+clock-picture-faults:
+	BUILD_DIR=$(BUILD_DIR) CLOCK_PICTURE_DB=$(CLOCK_PICTURE_DB) PNR="$(PNR)" PYTHON=$(PYTHON) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) bash tests/run_clock_picture_faults.sh
 
 # Keep-outs hold only once the cells are legalized, so this check reads the detailed placement.
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
