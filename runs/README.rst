@@ -341,4 +341,6 @@ The records:
 * `Seed sweep of the random run <bench-sweep.rst>`_ (the sweep targets on release 1.0)
 * `Reader and arbitration changes <reader-arbitration.rst>`_ (E1 to E5, W1, L1, L2)
 * `Release 1.1 against release 1.0 <release-1.1.rst>`_ (L3, R7 against R5)
-* `Causes in release 1.1's layout <causes-1.1.rst>`_ (C1, on R5 and R7, draft)
+* `Causes in release 1.1's layout <causes-1.1.rst>`_ (A1, on R5 and R7)
+* `Clock tree levels of release 1.0 and 1.1 <clock-levels.rst>`_ (A2, on R5 and R7)
+* `Clock recovery trials for release 1.2 <clock-recovery.rst>`_ (Q0 to Q12, C0 to C13)

@@ -1,9 +1,9 @@
-Causes in release 1.1's layout (draft)
-======================================
+Causes in release 1.1's layout
+==============================
 
 Release 1.1 (run R7) has 264 more func-mode hold buffers, 4,150 more
 rebuffering buffers and 3.9 mW more power than release 1.0 (run R5). This
-record, analysis C1, finds where those come from and what the shift-mode
+record, analysis A1, finds where those come from and what the shift-mode
 hold buffers of R7 serve. No layout was changed or rebuilt. Every figure
 comes from the routed databases of R5 and R7 and from the power folder of
 each run's sign-off, read with the scripts at commit addca93.

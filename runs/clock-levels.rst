@@ -1,7 +1,7 @@
 Clock tree levels of release 1.0 and 1.1
 =========================================
 
-Draft record. Release 1.1's clk_core insertion delay is 332.5 ps at SS
+Release 1.1's clk_core insertion delay is 332.5 ps at SS
 (run R7) against 286.8 ps in release 1.0 (run R5), and the buffer region
 sets it. This record takes each clk_core region of both routed layouts
 apart level by level, and the trunk stage by stage, to find why the buffer
@@ -102,8 +102,9 @@ for the buffer region::
         Leaf buffers 125, path depth 4 - 4, 142 buffers
         CTS-0901 Latency 209.5 - 222.2 ps, skew 12.7 ps, largest slew at a register 55.7 ps, wire 8321 um
 
-Note that the record Release 1.1 against release 1.0 gives R7's tree-step
-latency as 200.7 to 208.9 ps, while R7's own log reads 209.5 to 222.2 ps.
+The record Release 1.1 against release 1.0 gave R7's tree-step latency as
+200.7 to 208.9 ps, while R7's own log reads 209.5 to 222.2 ps. That record
+now gives the log's figures.
 
 Flip-flops against the macros
 -----------------------------

@@ -127,7 +127,7 @@ Three figures are worse, and their cause was not fixed. Each stays within its li
 
 * Insertion delay rose from 286.8 to 332.5 ps at SS. The tree builder
   built the buffer region's tree of 6,597 sinks one level deeper than in
-  release 1.0 (four levels, 200.7 to 208.9 ps at the tree step, against
+  release 1.0 (four levels, 209.5 to 222.2 ps at the tree step, against
   three levels and 160.5 to 171.9 ps), and the balancing step then delays
   every other region to that target. The buffer region has the same sinks
   as before, so the deeper tree comes from where its flip-flops now sit
