@@ -33,9 +33,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 # The platform assigns DONT_USE_CELLS after this file is read, so the list
 # is set with override. DFFHQx4 is barred because it has no scan twin, and
 # the scan flops are left free so that repair can size them.
-# From the clock tree on, the hold repairs may use the delay cells HB1xp67
-# to HB4xp67, which the *xp* pattern would bar. Each gives the delay of two
-# or three small buffers, so the hold repairs place fewer cells. The stages
+# From the clock tree on, the repairs may use the delay cells HB1xp67 to
+# HB4xp67, which the *xp* pattern would bar. Each gives the delay of two or
+# three small buffers, so the hold repairs place fewer cells. The stages
 # up to placement keep the full bar, which leaves release 1.1's placement.
 XP_CELLS = *xp*_ASAP7*
 ifeq ($(HOLD_DELAY_CELLS),1)
@@ -80,11 +80,13 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/place_report.tcl
 # Clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
-# One trunk stage from beside the core mux to the hub. The wire's delay is
-# most of the stage, and a buffer halfway added as much as it saved.
+# One trunk stage from beside the core mux to the hub. Three stages at the
+# minimum wire width were slower (run R7), and two on wide wires were not tried.
 export CLOCK_TRUNK_SPACING = 160
-# The buffer region's sinks lie on both sides of the macro block. At the tree
-# builder's default spacing its tree took four levels (run R7), at 150 um three.
+# Longest stage of every tree. The buffer region's sinks lie on both sides of
+# the macro block, and at the tree builder's default its tree took four
+# levels on release 1.1's placement (run R7), at 150 um three. Another
+# placement can give four again.
 export CTS_BUF_DISTANCE = 150
 export CTS_MAX_SKEW = 40
 export CTS_MAX_SLEW = 60
