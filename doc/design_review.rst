@@ -377,3 +377,102 @@ six statements in the specification, the integration notes and two flow
 comments, among them the SLVT share of the fill cells and the flip-flop
 count of the chains. It did not rerun either repair, simulate a mode change
 or compute leakage at SS.
+
+Release 1.2 clock recovery
+--------------------------
+
+Release 1.2 keeps release 1.1's RTL and placement and changes the clock
+stage: a longest tree stage of 150 um, one trunk stage on 0.16 um wires,
+balancing for up to four passes with smaller sizes, and the hold delay
+cells free from the clock tree on. A review that had no part in the change
+read it against the requirements, the clock sections of the specification
+and the clock reports of runs R7 and R8, and probed R8's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The sign-off's extraction prices every wire at its layer's minimum
+       width, so it reads R8's trunk at 2,044.6 ohm against 563.9 ohm in
+       the flow's extraction. At sign-off the trunk takes 99.1 ps at SS,
+       0.9 ps under its share, and the wide wire's gain shows only on the
+       flow's figures. The slew into the hub buffer (75 ps) is not checked.
+     - medium
+     - Trunk figures in the documents are the sign-off's. A stronger first
+       trunk buffer or two stages on wide wires would give real margin;
+       neither was tried.
+     - Open. The clock report of a later run.
+   * - R5-2
+     - Three levels in the buffer region hold only for a longest stage of
+       145 to 155 um on R8's placement (140 and 160 give four). On release
+       1.0's placement 150 um gives four levels and costs 12.6 ps. The
+       setting reaches every tree and deepened the clk_reg tree. No check
+       fails on a fourth level.
+     - medium
+     - The clock report could fail on the 100 ps and 200 ps parts of the
+       budget, or the buffer region's first level could be built by the
+       flow. Neither is done.
+     - Open. Record Clock recovery trials for release 1.2, trials Q2 to Q6.
+   * - R5-3
+     - The balancing stopped at its four-pass cap, not at a fixed point:
+       the fourth pass still resized three gates, with no message. The
+       specification said it ran until a pass changed no root.
+     - medium-low
+     - The specification now gives the cap and R8's result. The split is
+       10.4 ps at SS and 7.1 ps at FF.
+     - The clock report of run R8.
+   * - R5-4
+     - The delay cells serve every repair from the clock tree on, not only
+       hold: 814 of R8's 4,409 are resized input port buffers and
+       rebuffers. The worst data slew behind one is 247.6 ps against
+       320 ps. The pattern list also frees a filler cell and is kept in
+       two files.
+     - medium-low
+     - The specification and the flow's comment now say so. Limiting them
+       to the hold repair is not done.
+     - The electrical check of run R8.
+   * - R5-5
+     - Slews inside the clock trees are not checked, and the balancing
+       sizes for latency alone: 135 to 143 ps on the ingress balancing
+       stage and 130 ps on the host 1 gate (171 ps in R7).
+     - low
+     - Not done.
+     - Open.
+   * - R5-6
+     - The specification, the integration notes, two flow comments and the
+       clock budget text described the old trunk and sizes or claimed more
+       than was shown.
+     - low
+     - Corrected with R8's sign-off figures.
+     - Review only.
+   * - R5-7
+     - The trunk's vias and the hub net are single-cut and of minimum
+       width, and neither the kit nor the sign-off has an electromigration
+       rule for signal nets.
+     - low
+     - The integration notes say that signal electromigration is
+       unchecked.
+     - Not checkable here.
+   * - R5-8
+     - R8's views and own checks are stamped 1b9cd05-dirty.
+     - low
+     - The sign-off's record writes runs/signoff.csv during the run, before
+       the views and own checks read the checkout. The record Release 1.2
+       says so.
+     - Review only.
+
+The review found sound that R8's netlist and placement are release 1.1's,
+that R8 rebuilds trial C13 exactly, that the router drew the trunk's wide
+rule with no width warning, the hub slew (about 32 ps) and gate arrivals
+(within 0.9 ps), register clock slews (53 ps or less at SS), the skew and
+split at both corners, that no delay cell sits on a clock net, the scan_en
+tree or a gate's enable or SE path, the gate enable paths, and the lock-up
+latch on chain 15. It did not extract trial C8 at sign-off, check antenna
+or electromigration, simulate a mode change, or route a longest stage of
+140 or 160 um.

@@ -117,8 +117,8 @@ the Tabor-BFU specification, section Clocks. clk_pcie (1.0 GHz) and clk_reg
 scan_clk (100 MHz) runs only in shift mode, where scan_mode selects it at
 all three clock roots.
 
-clk_core runs from its pin through the scan clock mux and three buffers of a
-placed trunk to a hub beside the macro block. Six regional clock gates
+clk_core runs from its pin through the scan clock mux and two buffers of a
+placed trunk on wide M6 and M7 wires to a hub beside the macro block. Six regional clock gates
 (ingress, buffer and four hosts) and one ungated branch start at the hub.
 clk_pcie and clk_reg have their own trees from their pins. The clk_core tree
 has an insertion delay of at most 350 ps and a skew of at most 80 ps over
@@ -227,22 +227,24 @@ disagree the budget holds, because the sign-off timed the block against it.
 
 .. ports: begin
 
-.. Written by scripts/handoff_tables.py from the views of run R7 of commit 8452125.
+.. Written by scripts/handoff_tables.py from the views of an unnamed run of commit 1b9cd05-dirty.
 
-These figures come from the views of run R7 of commit 8452125.
+These figures come from the views of run R8 of commit 1b9cd05. The views
+name it an unnamed run of 1b9cd05-dirty, because the sign-off's record had
+written ``runs/signoff.csv`` in that checkout during the run.
 
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 Interface          Dir  Pins  Clock     Budget  Latest by budget  Model setup  Latest by model  Model hold or earliest
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
-ingress            in   578   clk_core  375     685               21           812              hold 265
-ingress            out  1     clk_core  375     768                            492              earliest 465
-DMA write streams  in   4     clk_core  415     725               37           796              hold 217
-DMA write streams  out  1164  clk_core  415     728                            611              earliest 425
-credit streams     in   260   clk_pcie  500     711               165          835              hold 111
-credit streams     out  4     clk_pcie  500     711                            519              earliest 379
-register port      in   50    clk_reg   2000    2182              223          4777             hold 108
-register port      out  33    clk_reg   2000    3182                           481              earliest 417
-scan outputs       out  16    clk_core  100     1043                           729              earliest 450
+ingress            in   578   clk_core  375     647               72           761              hold 209
+ingress            out  1     clk_core  375     730                            470              earliest 442
+DMA write streams  in   4     clk_core  415     687               66           767              hold 192
+DMA write streams  out  1164  clk_core  415     690                            569              earliest 398
+credit streams     in   260   clk_pcie  500     708               165          835              hold 109
+credit streams     out  4     clk_pcie  500     708                            502              earliest 350
+register port      in   50    clk_reg   2000    2180              260          4740             hold 92
+register port      out  33    clk_reg   2000    3180                           478              earliest 366
+scan outputs       out  16    clk_core  100     1005                           672              earliest 419
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 
 .. ports: end
@@ -404,34 +406,38 @@ the port budgets.
 
 .. figures: begin
 
-.. Written by scripts/handoff_tables.py from the views of run R7 of commit 8452125.
+.. Written by scripts/handoff_tables.py from the views of an unnamed run of commit 1b9cd05-dirty.
 
-These figures come from the views of run R7 of commit 8452125.
+These figures come from the views of run R8 of commit 1b9cd05. The views
+name it an unnamed run of 1b9cd05-dirty, because the sign-off's record had
+written ``runs/signoff.csv`` in that checkout during the run.
 
 ==============================  =================================================  =============
 Figure                          Value                                              Limit
 ==============================  =================================================  =============
-clk_core trunk, pin to hub      105.4 ps at SS, 70.9 ps at FF                      100 ps budget
-clk_core gate arrival spread    0.2 ps at SS, 0.3 ps at FF                         20 ps
-clk_core insertion delay        332.5 ps at SS, 227.6 ps at FF                     350 ps
-clk_core skew, every sink       35.9 ps at SS, 38.4 ps at FF                       80 ps
-clk_core mean arrival           309.9 ps at SS, 202.4 ps at FF
-SRAM clock pins, latest         330.4 ps at SS, 225.4 ps at FF
-clk_pcie insertion, skew        213.3 and 5.6 ps at SS, 147.5 and 6.1 ps at FF
-clk_reg insertion, skew         193.4 and 17.8 ps at SS, 141.3 and 11.8 ps at FF
-scan_clk insertion, skew        354.8 and 157.1 ps at SS, 241.1 and 98.1 ps at FF
-clk_core tree in the SS model   290.1 to 344.1 ps, minimum period 797.8 ps
-static IR drop, VDD (estimate)  12.4 mV (1.78%) at (79.8, 55.7) um                 14 mV
-static IR drop, VSS (estimate)  10.9 mV (1.55%) at (46.5, 109.2) um                14 mV
-power for the IR analysis       79.9 mW at TT, SRAMs 38.1 mW (8 x 3 mW assumed)
+clk_core trunk, pin to hub      99.1 ps at SS, 68.7 ps at FF                       100 ps budget
+clk_core gate arrival spread    0.9 ps at SS, 1.0 ps at FF                         20 ps
+clk_core insertion delay        284.9 ps at SS, 198.9 ps at FF                     350 ps
+clk_core skew, every sink       29.0 ps at SS, 27.6 ps at FF                       80 ps
+clk_core mean arrival           272.4 ps at SS, 182.7 ps at FF
+SRAM clock pins, latest         279.1 ps at SS, 196.6 ps at FF
+clk_pcie insertion, skew        210.0 and 5.9 ps at SS, 144.6 and 6.0 ps at FF
+clk_reg insertion, skew         187.0 and 16.2 ps at SS, 130.8 and 11.0 ps at FF
+scan_clk insertion, skew        307.2 and 114.4 ps at SS, 212.4 and 79.1 ps at FF
+clk_core tree in the SS model   247.8 to 294.7 ps, minimum period 785.8 ps
+static IR drop, VDD (estimate)  12.4 mV (1.77%) at (79.8, 55.7) um                 14 mV
+static IR drop, VSS (estimate)  10.9 mV (1.55%) at (26.5, 99.4) um                 14 mV
+power for the IR analysis       78.9 mW at TT, SRAMs 38.1 mW (8 x 3 mW assumed)
 ==============================  =================================================  =============
 
 .. figures: end
 
-The clk_core trunk takes more than its 100 ps share of the insertion budget
-of the Tabor-BFU specification, section Clock budget. The regional trees and
-the margin of that budget absorb it, and the insertion delay stays within
-its limit at both corners.
+The clk_core trunk takes 99.1 ps at SS of its 100 ps share of the insertion
+budget of the Tabor-BFU specification, section Clock budget. The sign-off's
+extraction prices the trunk's 0.16 um wires at the minimum width, so this
+figure leaves out their lower resistance. The trunk's vias and the hub net
+are single-cut and of minimum width, and electromigration of signal and
+clock nets is not checked, because the kit has no such rules.
 
 The worst paths of each clock, mode and corner are in ``worst_paths.rst``.
 They are timed by the router's timer with the same constraints and

@@ -526,11 +526,18 @@ Clock structure
 The clk_core trunk runs from its pin at mid-south through the scan clock mux
 and placed buffers to a hub at the middle of the east face of the macro
 block. The mux sits just inside the core above its pin, with a BUFx12f
-beside it, because the mux cell is too weak for a long wire. Two more
-BUFx12f stand at most 80 um apart up to the hub. The trunk nets route on M6
-and M7 at three times the minimum width and twice the spacing. Double width
-is not used, because the design rules forbid an even multiple of the
-minimum width on these layers. All six regional gates (ingress, buffer and
+beside it, because the mux cell is too weak for a long wire. That buffer
+drives the whole 148 um run to a second BUFx12f at the hub. The trunk nets
+route on M6 and M7 at 0.16 um, the first width of those layers' width
+table above the minimum, with 0.072 um of spacing. The router draws any
+width that is not in the table at the minimum, which left the trunks of
+releases 1.0 and 1.1 at minimum width (record Clock recovery trials for
+release 1.2). Note that the sign-off's extraction prices every wire at the
+layer's minimum width, so it reads the trunk at the resistance of a thin
+wire (99.1 ps to the hub at SS in run R8, against
+92.8 ps on the flow's extraction of the same layout). One stage was kept
+because two stages at minimum width were slower (run R7), and two stages on
+wide wires were not tried. All six regional gates (ingress, buffer and
 four hosts) sit together at the hub on the last net of the trunk, so their
 arrivals agree within a few picoseconds. An ungated branch from the hub
 clocks what must run while the regions sleep: reset synchronizers, the
@@ -539,7 +546,10 @@ side of the register block. At least 85% of clk_core flip-flops are behind
 the six gates.
 
 The tree builder builds a tree under each gate and under the ungated
-branch's hub buffer, and leaves the trunk as placed. Each SRAM clock pin
+branch's hub buffer, and leaves the trunk as placed. Its longest stage is
+set to 150 um. The buffer region's registers lie on both sides of the macro
+block, and at the builder's default the root of that tree took a stage of
+its own, one level more than the host trees. Each SRAM clock pin
 then gets a BUFx12f of its own beside the pin, fed from the net above the
 nearest leaf buffer of its region, so that the macro sees the same number of
 stages as the flip-flops. All clock nets above the leaves route on M6 and
@@ -562,15 +572,28 @@ The gates are placed as ICGx8DC, the strongest gate of the kit, although
 the RTL instantiates ICGx4. A balancing script then matches the mean
 arrival of every branch to that of the slowest branch. It adds a buffer
 stage at the root of a branch that lags by 12 ps or more, sized between
-BUFx12f and BUFx3 for the mean closest to the target without passing it,
-takes the stage out again if every size passes it, and then sizes each gate
-between ICGx8DC and ICGx3,
-and the ungated root between BUFx12f and BUFx3, for the mean closest to the
-target without passing it. A size moves a branch by a few picoseconds.
-Because the gates share the trunk's last net, a change of size moves every
-branch a little, so stages and sizes are chosen twice. No branch is made
-later than the slowest, so the insertion delay stays that of the slowest
-branch.
+BUFx12f and BUFx2 for the mean closest to the target without passing it,
+and takes the stage out again if every size passes it. It then sizes each
+gate between ICGx8DC and ICGx2, and the ungated root between BUFx12f and
+BUFx2, for the mean closest to the target without passing it. A size moves
+a branch by a few picoseconds. Because the gates share the trunk's last
+net, a change of size moves every branch a little, so stages and sizes are
+chosen again, for up to four passes or until a pass changes no root. In
+run R8 the fourth pass still resized three gates, so the result is that of
+the cap, not of a fixed point. No branch is
+made later than the slowest, so the insertion delay stays that of the
+slowest branch. Note that the DC gates load the hub with 5.9 fF each and the
+others with 2.2 fF, so the sizes chosen move the trunk by a few
+picoseconds.
+
+From the clock tree on, the repairs may use the kit's delay cells
+HB1xp67 to HB4xp67, which the platform otherwise bars with every xp cell.
+One delay cell replaces two or three small buffers in a hold repair. The
+other repairs use them as well: in run R8, 3,595 of the 4,409 delay cells
+are hold buffers, 521 are input port buffers resized by the repairs (480 of
+them on ing_tdata), and 291 are rebuffers. The worst data slew behind one
+is 247.6 ps against the limit of 320 ps. The stages up to placement keep
+the bar, so the placement is that of release 1.1.
 
 Each gate enable comes from a register on the ungated branch, placed beside
 its gate, with no logic after it. Enables are held high during any reset, so
@@ -610,21 +633,22 @@ Clock budget
 
 Insertion delay of clk_core is at most 350 ps:
 
-==================================  ======  ==================  ==================
-Part                                Budget  Run R5 (1.0), SS    Run R7 (1.1), SS
-==================================  ======  ==================  ==================
-trunk and scan clock mux            100 ps  109.9 ps            105.4 ps
-regional gate and tree              200 ps  176.9 ps, latest    227.1 ps, latest
-margin                              50 ps   63.2 ps             17.5 ps
-insertion delay                     350 ps  286.8 ps            332.5 ps
-==================================  ======  ==================  ==================
+==================================  ======  ==================  ==================  ==================
+Part                                Budget  Run R5 (1.0), SS    Run R7 (1.1), SS    Run R8 (1.2), SS
+==================================  ======  ==================  ==================  ==================
+trunk and scan clock mux            100 ps  109.9 ps            105.4 ps            99.1 ps
+regional gate and tree              200 ps  176.9 ps, latest    227.1 ps, latest    185.8 ps, latest
+margin                              50 ps   63.2 ps             17.5 ps             65.1 ps
+insertion delay                     350 ps  286.8 ps            332.5 ps            284.9 ps
+==================================  ======  ==================  ==================  ==================
 
-The trunk takes more than its share, because the clock pin is at the middle
-of the south edge and the hub at the middle of the core, 150 um away. In
-release 1.0 the SLVT gates and trees left more than the planned margin all
-the same. In release 1.1 the buffer region's tree is one level deeper and
-takes more than its share, and the margin is 17.5 ps (record Release 1.1
-against release 1.0).
+The clock pin is at the middle of the south edge and the hub at the middle
+of the core, 148 um away, so the trunk takes nearly all of its share. In
+release 1.1 the buffer region's tree was one level deeper and took more
+than its share. Release 1.2 builds that tree with three levels again, and
+its trunk is one stage on wide wires (section Clock structure), which
+leaves a margin of 65.1 ps (record Release 1.2 against releases 1.0 and
+1.1).
 
 Skew is at most 80 ps over every clk_core sink, flip-flops and SRAM clock
 pins alike, at SS and at FF. In the statistical skew model of Jiang and
@@ -643,8 +667,8 @@ spread inside a region                  40 ps   tree builder under each gate
 two sinks in different regions          80 ps   sum of the three
 ======================================  ======  ==================================
 
-The balancing script closes the split between regional latencies to within
-the few picoseconds of one gate size. The project's clock report checks the
+The balancing script closes the split between regional latencies to about
+10 ps at SS (10.4 ps in run R8, 7.1 ps at FF). The project's clock report checks the
 split between the regional means against its 20 ps at SS and at FF.
 
 A tree stage is nearly twice as slow at SS as at FF (a BUFx4 stage is
@@ -680,15 +704,16 @@ Placed instances
 ~~~~~~~~~~~~~~~~
 
 The customer's estimate for the block is about 50,000 placed instances.
-Release 1.1's layout holds 131,749 at F = 8, the smallest size (run R7),
-not counting 167,474 fill and decap cells. Release 1.0's held 111,894 (run
-R5). The table sorts every instance of R7 into a class. It is written by
+Release 1.2's layout holds 130,835 at F = 8, the smallest size (run R8),
+not counting 167,762 fill and decap cells. Release 1.1's held 131,749 (run
+R7) and release 1.0's 111,894 (run R5). The table sorts every instance of
+R8 into a class. It is written by
 ``make instance-table`` from the routed database, which attributes a
 synthesized logic cell to the unit whose registers, macros or output ports
 it reaches through logic alone, and a cell that reaches several units to
 the unit it feeds most. A cell that drives nothing but scan outputs is
 counted in the unit of the one scan flop whose QN feeds it, and the script
-fails on such a cell with any other input. R7 holds one such cell
+fails on such a cell with any other input. R7 and R8 hold one such cell
 (``_109694_``). Synthesis put it on the QN of ``u_admit``'s queue length
 flop at the end of chain 2, for the flop's true output. The timing repair
 with the clock tree moved its logic load to a new inverter and made it the
@@ -698,53 +723,53 @@ that flop's state.
 ============  =========  =========  ==========
 Unit          Registers      Logic  Area (um2)
 ============  =========  =========  ==========
-u_ingress         1,036        968       429.7
-u_admit           3,365     10,102     2,164.3
-u_bank0             683      1,222       341.9
-u_bank1             683      1,211       341.0
-u_bank2             683      1,213       341.5
-u_bank3             683      1,217       341.2
-u_host0           4,951     13,438     3,364.6
-u_host1           4,951     13,023     3,333.2
-u_host2           4,951     13,415     3,360.3
-u_host3           4,951     13,294     3,350.8
-u_credit0           288      1,125       220.7
-u_credit1           288      1,113       220.4
-u_credit2           288      1,118       220.5
-u_credit3           288      1,118       220.7
-u_regs              182      1,211       214.9
-u_clocks             20         76        14.1
-all units        28,291     74,864    18,479.7
+u_ingress         1,036        954       428.5
+u_admit           3,365      9,996     2,155.7
+u_bank0             683      1,219       341.8
+u_bank1             683      1,211       341.1
+u_bank2             683      1,217       342.2
+u_bank3             683      1,217       341.3
+u_host0           4,951     13,338     3,356.4
+u_host1           4,951     13,112     3,343.0
+u_host2           4,951     13,377     3,357.2
+u_host3           4,951     13,275     3,349.6
+u_credit0           288      1,120       220.4
+u_credit1           288      1,098       219.2
+u_credit2           288      1,115       220.3
+u_credit3           288      1,114       220.6
+u_regs              182      1,208       214.8
+u_clocks             20         75        14.1
+all units        28,291     74,646    18,466.2
 ============  =========  =========  ==========
 
-=============================================================  =========  ==========
-Other class                                                    Instances  Area (um2)
-=============================================================  =========  ==========
-logic that drives no load                                              2         0.1
-SRAM macros                                                            8    12,448.8
-taps and end caps                                                  6,379       186.0
-tree builder buffers (``clkbuf*``)                                   660       169.7
-trunk buffers (``clock_trunk_buffer*``)                                3         0.8
-ungated branch root at the hub (``clock_free_root``)                   1         0.1
-balancing buffers (``clock_balance*``)                                 9         0.9
-SRAM clock buffers (``*_clock_buffer``)                                8         2.1
-regional clock gates                                                   6         1.9
-scan clock muxes and their select inverters                            6         0.6
-scan clock port buffer                                                 1         0.1
-func-mode hold buffers (``hold*``)                                 4,172       366.8
-shift-mode hold buffers                                              227        18.3
-rebuffering (``rebuffer*``)                                       14,221     1,234.9
-slew (``load_slew*``)                                                243        24.9
-remapped logic (``remap*``)                                          879        92.6
-input port buffers (``input*``)                                      591        51.4
-input port buffers added after placement (``port_buffer*``)           26         2.3
-output port buffers (``output*``)                                  1,115        81.9
-scan port and drive buffers                                           36         2.7
-lock-up latches                                                        1         0.2
-placed instances                                                 131,749    33,166.7
-=============================================================  =========  ==========
+===========================================================  =========  ==========
+Other class                                                  Instances  Area (um2)
+===========================================================  =========  ==========
+logic that drives no load                                            1         0.0
+SRAM macros                                                          8    12,448.8
+taps and end caps                                                6,379       186.0
+tree builder buffers (``clkbuf*``)                                 657       169.3
+trunk buffers (``clock_trunk_buffer*``)                              2         0.5
+ungated branch root at the hub (clock_free_root)                     1         0.1
+balancing buffers (``clock_balance*``)                               4         0.5
+SRAM clock buffers (``*_clock_buffer``)                              8         2.1
+regional clock gates                                                 6         3.0
+scan clock muxes and their select inverters                          6         0.6
+scan clock port buffer                                               1         0.1
+func-mode hold buffers (``hold*``)                               3,379       229.3
+shift-mode hold buffers                                            217        13.1
+rebuffering (``rebuffer*``)                                     14,235     1,210.5
+slew (``load_slew*``)                                              235        23.6
+remapped logic (``remap*``)                                        991       109.1
+input port buffers (``input*``)                                    591        36.4
+input port buffers added after placement (``port_buffer*``)         26         2.3
+output port buffers (``output*``)                                1,114        82.4
+scan port and drive buffers                                         36         2.7
+lock-up latches                                                      1         0.2
+placed instances                                               130,835    32,986.9
+===========================================================  =========  ==========
 
-The two cells that drive no load are synthesis inverters. After the
+The cells that drive no load (two in R7, one in R8) are synthesis inverters. After the
 timing-driven global placement, the only load of each was the SI pin that
 the scan swap connects to every flop's own QN until the chains are
 stitched, and the stitch moved that pin.
@@ -758,7 +783,7 @@ count follows from the design, not from the layout:
 * Return crossbar. Every slot loads from the read data of the two banks of
   its parity, lo and hi, and every host output chooses among the eight
   slots, which takes about 13,300 logic cells per host. The four host
-  readers are 72,974 instances, more than half of the placed instances.
+  readers are 72,906 instances in run R8, more than half of the placed instances.
 * Write registers. Each bank keeps its own copy of the 512-bit write data
   at its macro faces (2,048 flip-flops for the four banks), because every SRAM input is
   launched by a register beside its pin (section Budgets). Synthesis' own
@@ -768,7 +793,7 @@ count follows from the design, not from the layout:
   no register is constant or unread. The setting that keeps them costs that
   much, and it stays, for the rule above.
 * Admission. The descriptor queues, the drop counters and the cut-off
-  logic of u_admit take 13,467 cells.
+  logic of u_admit take 13,361 cells in run R8.
 * Layout. Taps and end caps, repair and hold buffers and the clock tree add
   28,594 instances to the 103,155 of the units. Most of the repair
   is rebuffering of the crossbar and host output nets for setup.
