@@ -282,6 +282,25 @@ SRAM macros (12,449 um2).
      - 0 router, 0 sign-off
      - 20,532 um2
 
+   * - C0 to C13 (clock recovery trials)
+     - 1b9cd05 and scratch settings, placement of R7
+     - clock tree stage, most to GDS (n)
+     - +18.5 to +39.4 (n)
+     - not run
+     - not run
+     - 0 after routing
+     - 0 router, not run
+     - not measured
+   * - R8 (release 1.2)
+     - 1b9cd05
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +48.4 (c)
+     - 0.0
+     - +10.7, both modes
+     - 0 after routing
+     - 0 router, 0 sign-off
+     - 20,352 um2
+
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
 (b) Movable area after detailed placement, with the scan flops swapped in.
@@ -326,6 +345,10 @@ at F = 8, 16 and 32, and the directed seeds. None failed.
 (m) Every check passed but the mutants, 24 of 30 with the bench of that
 commit. The own checks, equivalence and views passed.
 
+(n) Worst setup slack in func mode at SS from the flow's own final report
+on the flow's extraction, not from sign-off, for the routed trials; the
+record gives each trial's clock and hold figures.
+
 The records:
 
 * `Trial placement <trial-placement.rst>`_ (P1, P2, P3)
@@ -344,3 +367,4 @@ The records:
 * `Causes in release 1.1's layout <causes-1.1.rst>`_ (A1, on R5 and R7)
 * `Clock tree levels of release 1.0 and 1.1 <clock-levels.rst>`_ (A2, on R5 and R7)
 * `Clock recovery trials for release 1.2 <clock-recovery.rst>`_ (Q0 to Q12, C0 to C13)
+* `Release 1.2 against releases 1.0 and 1.1 <release-1.2.rst>`_ (R8 against R5 and R7)

@@ -2,16 +2,16 @@ name,figure,value
 tabor_bfu,bench_header_latency_cycles,9
 tabor_bfu,bench_host_beats_per_cycle,1
 tabor_bfu,bench_ingress_beats_per_cycle,1
-tabor_bfu,cell_area_um2,20531.9
+tabor_bfu,cell_area_um2,20352.1
 tabor_bfu,core_area_um2,59999
 tabor_bfu,die_area_um2,62142.9
 tabor_bfu,excepted_endpoints,356
 tabor_bfu,exceptions,18
-tabor_bfu,hold_slack_ns,0.002275
+tabor_bfu,hold_slack_ns,0.010659
 tabor_bfu,max_delays_ns,0.833
 tabor_bfu,period_ns,0.833
-tabor_bfu,power_mw,79.8687
-tabor_bfu,setup_slack_ns,0.028104
+tabor_bfu,power_mw,78.9399
+tabor_bfu,setup_slack_ns,0.048355
 tabor_bfu,synth_cells,104772
 tabor_bfu,timed_endpoints,91531
-tabor_bfu,wire_length_um,1.44085e+06
+tabor_bfu,wire_length_um,1.44055e+06
