@@ -59,7 +59,8 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
 .PHONY: all ci ci-flow bench-sim bench-sweep bench-directed bench-sweep-faults synth floorplan place cts route gds views signoff own-checks own-check-faults handoff-faults equivalence picture \
     unit-picture unit-picture-faults clock-picture clock-picture-faults check-floorplan flow-checks instance-table instance-table-faults \
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
-    placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean
+    placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
+    eco-copy
 
 all: place
 
@@ -466,6 +467,29 @@ bench-directed:
 # The sweep, on broken runs and inputs, must fail
 bench-sweep-faults:
 	BUILD_DIR=$(BUILD_DIR) bash tests/run_bench_sweep_faults.sh
+
+# ECO 1 on release 1.2
+# The release's RTL and bench stay as they are. The ECO's patches apply to a
+# copy under the build folder, which its sign-off configuration reads.
+ECO_NAME := eco1
+ECO_DIR := $(BUILD_DIR)/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RUNS := $(wildcard eco/$(ECO_NAME)/bench_runs.txt)
+TB_FILES := $(sort $(wildcard tb/*.sv tb/*.rst tb/models/*.sv))
+
+eco-copy: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(RTL) $(TB_FILES) $(ECO_PATCHES) $(ECO_RUNS) design.json scripts/eco_design.py
+	@echo "eco copy: $(ECO_PATCHES) on rtl/ and tb/"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch || { echo "eco copy: FAIL $$patch does not apply"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $(if $(ECO_RUNS),--runs $(ECO_RUNS)) > $@.part
+	@mv $@.part $@
 
 # Continuous integration
 SIGNOFF_CONFIG := signoff/$(TOP).toml

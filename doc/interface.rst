@@ -338,9 +338,12 @@ cycle that its ``dmaH_tready`` is high.
 A frame whose ``ing_tlast`` comes early can delay a host by up to one cycle,
 because the write pointer skips its missing cells and the buffer's writer
 can then take one bank twice within four cycles. When every read of a host
-at one bank waits the longest, the next copy of a frame of 513 to 608, 769
-to 832 or 1,025 to 1,088 bytes can start up to three cycles late, and the
-header of the next frame up to five cycles late. A run of frames
-of 32 bytes or less that the hosts read at different places in the buffer
-can hold a host below one beat a cycle. The block bounds none of these
-cases further.
+at one bank waits the longest, the next copy of a frame of 513 to 544 bytes
+can start one cycle late, and the header of the next frame up to four
+cycles late. A run of frames of 32 bytes or less that the hosts read at
+different places in the buffer can hold a host below one beat a cycle,
+because the hosts and ingress then ask more of a bank than one access a
+cycle. The block bounds none of these cases further. In release 1.2 the
+next copy of a frame of 513 to 608, 769 to 832 or 1,025 to 1,088 bytes
+could start up to three cycles late, and the next frame's header up to
+five.

@@ -147,7 +147,10 @@ earlier, because every cell below that value is at least in the write
 registers of its bank when the request arrives. The request of the last
 cell of a pass loads the next pass in the same cycle, either the first cell
 of the same frame for its next copy or the first cell of the next
-descriptor, so a copy or frame boundary costs no request cycle. The copy
+descriptor, so a copy or frame boundary costs no request cycle. A reader
+keeps up to two requests at each bank (section Bank arbitration), so it
+stops at a cell only when two of its requests already wait at that cell's
+bank. The copy
 side sends one DMA write per admitted function, as the Tabor-BFU interface
 (section DMA write stream) describes. A write is a header beat and then two
 beats per payload cell, less one when the length leaves the second half of
@@ -156,9 +159,12 @@ the last cell empty.
 A read takes three cycles from the request decision to the cell being
 usable. The request is registered at the bank, the grant is registered with
 the macro read, and the cell is then captured into the reader's buffer. A
-request that waits w cycles at its bank is captured 2 + w cycles after its
-decision, and section Bank arbitration bounds w at 5, so every cell is in
-the buffer at most 7 cycles after its request.
+request that waits w cycles at the head of its bank is captured 2 + w cycles
+after it reaches the head, and section Bank arbitration bounds w at 5. A
+request that finds no other request of its reader at the bank reaches the
+head as it arrives, so it is in the buffer at most 7 cycles after its
+decision. A request issued behind another one reaches the head in the cycle
+after the other one's grant.
 
 The reader holds eight cells. Four slots take even-numbered cells and four
 take odd-numbered cells, and each slot selects between the two banks of its
@@ -177,23 +183,38 @@ all of its copies. A longer frame is read again from its first payload cell
 for each copy. Six is the largest frame that still leaves one slot of each
 parity free, so that the next frame can be requested while the last copy of
 a kept frame is sent. A frame of five or six cells that is read again has
-its first cell in the same bank as its fifth, and the reader keeps at most
-one request at a bank, so the first cell of the next copy waits for the
-fifth to arrive (two waits in a row, 14 cycles), which is more than the
-copy lasts. Keeping these frames removes that case.
+its first cell in the same bank as its fifth. With one request at a bank,
+as in release 1.2, the first cell of the next copy waited for the fifth to
+arrive (two waits in a row, 14 cycles), which is more than the copy lasts.
+Keeping these frames removes that case.
+
+Returns from one bank come back in the order of the reader's requests there.
+Each slot keeps a behind bit, set when its request is issued while another
+slot of the reader still waits on the same bank. A slot that is behind does
+not take the next return of that bank, which belongs to the other slot, and
+its bit clears with that return. A slot behind another one may load the
+other's cell into its data register, because its own return overwrites it
+before the cell is used.
 
 The header of a write waits until no cell of the copy can arrive late. Cell
 i of the copy leaves 2i - 1 cycles after the header, so it must be captured
 by 2i - 2 cycles after it. Cell 1 must therefore be in the buffer or
-arriving, cell 2 arriving or requested at least 5 cycles earlier, cell 3
-arriving or requested at least 3 cycles earlier, and cell 4 requested in an
-earlier cycle. Each slot counts the cycles that its request has waited, and
-the rule counts only the cells that the copy has. A fifth cell or later, j,
-is then requested in time. Its slot is freed by cell j - 8 at 2j - 16 cycles
-after the header, its bank by cell j - 4, which is captured by 2j - 10
-cycles after the header, and requests go out one a cycle, so cell j is
-requested by 2j - 10 and captured by 2j - 3 cycles after the header, one
-cycle before it is needed. The rule replaces the rule of release 1.0, which
+arriving, cell 2 arriving or at the head of its bank for at least 5 cycles,
+cell 3 arriving or at the head for at least 3 cycles, and cell 4 requested
+in an earlier cycle. Each slot counts the cycles that its request has waited
+at the head of its bank, and the rule counts only the cells that the copy
+has. When the header is sent, every cell of the copies before has been sent,
+so none of cells 1 to 4 waits behind another request. A fifth cell or later,
+j, is then requested in time. Its slot is freed by cell j - 8 at 2j - 16
+cycles after the header, and the second request register of its bank by
+the return of cell j - 8, which comes earlier. Requests go out one a cycle
+from cell 4, which was requested before the header, so cell j is requested
+by max(2j - 16, j - 5) cycles after the header. It reaches the head of its
+bank by the cycle after the grant of cell j - 4 and is granted at most 5
+cycles later. From cells 1 to 4, which the header rule places, it follows
+step by step that cell j is captured by 2j - 3 cycles after the header, one
+cycle before it is needed. Cell 5 is the tightest, and later cells come
+earlier still. The rule replaces the rule of release 1.0, which
 let a header that followed a beat wait for its first cell alone on the
 grounds that the frame was prefetched. A frame taken while the previous
 write was still leaving was then read at the writer's heel, its second cell
@@ -212,21 +233,41 @@ Bank arbitration
 Each bank makes one access per cycle. The writer has fixed priority,
 because ingress must not wait. Readers share the bank round robin, and every
 request for the cell of the winning request is granted by the same access,
-whose data all those hosts take. Each host has one request register per
-bank, set when the reader issues and cleared on the grant, so a reader keeps
-at most one request at a bank. The arbitration and address steering reach
-the macro pins in the cycle after the request register.
+whose data all those hosts take. The arbitration and address steering reach
+the macro pins in the cycle after the request registers.
 
-A request waits at most 5 cycles. In every cycle of its wait the bank either
-writes or grants another reader's cell. The turn moves past each winner, so
-each of the other three hosts wins at most once before the waiting one. The
-writer writes cells in order, one a cycle at most, so without a skip it
+Each host has two request registers per bank, a head and a queued register,
+which hold its requests there in the order they were issued. A request goes
+into the head when the head is free or is granted in the same cycle, and
+otherwise into the queued register. Only the heads take part in the
+arbitration and in the same-cell grant. When a head is granted, the queued
+request moves into it at the end of that cycle and takes part from the next
+one. A queued request is never granted from the queued register, even for a
+cell that another host wins, so a host's returns from one bank come back in
+the order of its requests. The reader issues a request only while one of
+the two registers is free, which it knows from its own slots (section Host
+readers). Release 1.2 had the head register alone, so its reader stopped at
+a cell whose bank held any of its requests.
+
+The grant and steering logic sees the same head registers as with one
+request register. The new logic is the choice of the head's next value,
+the queued address or the reader's, which the grant selects. That path ends
+at the head registers and not at the macro pins (section Budgets).
+
+A request waits at most 5 cycles at the head. In every cycle of its wait the
+bank either writes or grants another reader's cell. The turn moves past each
+winner, so each of the other three hosts wins at most once before the
+waiting one, and a host whose queued request has just moved up comes last.
+The writer writes cells in order, one a cycle at most, so without a skip it
 writes a given bank at most once in any four consecutive cycles. A wait of
 6 cycles would need six other accesses, and it can hold at most three reader
-grants and two writes.
+grants and two writes. A queued request reaches the head in the cycle after
+the grant of the request ahead of it and then waits at most 5 cycles more,
+so it waits at most 11 cycles from its arrival, 10 when it arrives a cycle
+after the head.
 
 Grants ordered by each reader's slack were considered and not built. The
-bound of 5 cycles holds for every request without them, and they cannot
+bound of 5 cycles holds for every head without them, and they cannot
 shorten it, because the writer keeps its priority and four readers can be
 equally short of cells. Their compare of four slack values would also sit
 in the grant and steering path, which must reach the macro pins in one cycle
@@ -243,9 +284,9 @@ inside a copy                          the header rule and the requests after
 later copies of a kept frame           its cells stay in the buffer, so no
                                        request is made
 next copy of a long frame (7 cells     its first four cells are requested
-and more)                              during the copy before, from slots that
-                                       cells 1 to 4 of that copy free, and are
-                                       in time unless the case below applies
+and more)                              during the copy before and queue behind
+                                       that copy's late cells, and are in time
+                                       except in the second case below
 next frame after a kept frame          the two free slots, one a parity, take
                                        its first two cells during the kept
                                        frame's copies, and cells 3 and 4 take
@@ -258,51 +299,79 @@ next frame queued behind a write       its cells are requested in order behind
                                        latency bound of the Tabor-BFU
                                        interface, unless the fourth case
                                        below applies
-cut-off, disable and drain             requests already at a bank complete and
-                                       their data is discarded, and the reader
-                                       starts again like an idle one once no
-                                       slot waits, with at most one request
-                                       at each bank
-rst_core_n                             all request registers and slots are
-                                       cleared
+cut-off, disable and drain             the reader stops issuing, the requests
+                                       already at a bank, queued ones too,
+                                       are granted in order and their data is
+                                       discarded, and the reader starts again
+                                       like an idle one once no slot waits, so
+                                       that no request of it is left at any
+                                       bank
+rst_core_n                             the head and queued registers and all
+                                       slots are cleared
 =====================================  ========================================
 
-Four cases remain, and each is named with its bound.
+A queued request is handled like the head at every event. At a cut-off or a
+disable the drain flag stops the reader from issuing, and a queued request
+moves up and is granted after the head, at most 11 cycles after it arrived.
+The reader marks the drain done only when no slot waits, so it never starts
+again with a request of the old frames at a bank. The synchronized rst_core_n
+reaches every bank and reader in the same cycle, with the regional gates
+held open (section Resets). It clears both
+valid bits of every request register and every slot state, so a queued
+request is lost with the head. In the first cycle after the reset no
+request is valid, the address registers load the reader's address lines
+without effect, and no reader issues, because a reader needs a descriptor
+first. The behind bits and the addresses have no reset, because each is
+written by the issue that makes its slot or register valid.
 
-* Early tlast. A skip moves W past cells that are never written, so the
-  writer can reach the same bank again within four cycles. Each early tlast
-  that falls inside a wait lengthens that wait by at most one cycle.
-* Two reads of one bank in a row at a copy boundary. In a long frame whose
-  cell count leaves 1 or 2 when divided by 4, the first cell of the next
-  copy shares its bank with a late cell of the copy, and the reader's one
-  request at that bank chains the two reads. If every read of the reader at
-  that bank waits the full 5 cycles, the reads of cells 1, 5, 9 and so on
-  take 7 cycles each while the copy moves on by 8, and the header of the
-  next copy can come up to 3 cycles late for 9 cells, 2 for 13, and 1 for
-  10 and 17.
-* A frame's first cell in the bank of a late cell of the previous frame.
-  The metadata cell and the frames that a host does not take shift the
-  banks, so the first cell of the next frame can share a bank with one of
-  the last four cells of the previous one. The reader's one request at that
-  bank then chains the two reads, as at a copy boundary. If that late cell
-  arrives at its deadline and the first cell then waits the full 5 cycles,
-  the next header comes up to 5 cycles late, 4 when the last cell of the
-  previous frame is full.
-* Bank capacity. A run of frames of one payload beat (32 bytes or less)
-  puts every payload cell in two banks, and a host then sends a frame every
-  two cycles and reads each of those banks every four. Where hosts read
-  such a run at different positions, so that their reads do not share a
-  cell, four hosts and the writer need up to 1.25 accesses a cycle at each
-  of those banks, and the hosts that fall behind lose rate until they read
-  at one position again or the run ends.
+Four cases were left in release 1.2, each with its bound. Their status with
+the queued register is as follows.
 
-The second, third and fourth cases need the largest wait at every read of
-one host at one bank for several reads in a row. The seed sweeps of the
-testbench with the real arbitration (run record Reader and arbitration
-changes) show none of the four. A second request register for each host
-at each bank would remove the second and fourth cases, at the cost of a
-wider grant in the path that must reach the macro pins in one cycle, and it
-was not built.
+* Early tlast, unchanged. A skip moves W past cells that are never written,
+  so the writer can reach the same bank again within four cycles. Each
+  early tlast that falls inside a wait lengthens that wait by at most one
+  cycle.
+* Two reads of one bank in a row at a copy boundary, removed but for one
+  length. In a long frame whose cell count leaves 1 or 2 when divided by 4,
+  the first cell of the next copy shares its bank with a late cell of the
+  copy. With one request register the reader's reads at that bank chained,
+  each took 7 cycles from request to the next request while the copy moved
+  on by 8, and the header of the next copy came up to 3 cycles late for 9
+  cells, 2 for 13, and 1 for 10 and 17. With the queued register the next
+  request is waiting when the late cell is granted, so each read at that
+  bank takes at most 6 cycles from the last grant. The first cell of the
+  next copy is then in time for every length but a frame of 9 cells whose
+  last cell is half used (513 to 544 bytes), where it can come 1 cycle late
+  if every read of the reader at that bank waits the full 5 cycles.
+* A frame's first cell in the bank of a late cell of the previous frame,
+  shortened by one cycle. The metadata cell and the frames that a host does
+  not take shift the banks, so the first cell of the next frame can share a
+  bank with one of the last four cells of the previous one. If that late
+  cell arrives at its deadline, the first cell of the next frame now waits
+  queued and reaches the head in the cycle after that grant, one cycle
+  before the reader of release 1.2 could issue it. If it then waits the full
+  5 cycles, the next header comes up to 4 cycles late, 3 when the last cell
+  of the previous frame is full.
+* Bank capacity, unchanged. A run of frames of one payload beat (32 bytes
+  or less) puts every payload cell in two banks, and a host then sends a
+  frame every two cycles and reads each of those banks every four. Where
+  hosts read such a run at different positions, so that their reads do not
+  share a cell, four hosts and the writer need up to 1.25 accesses a cycle
+  at each of those banks, and the hosts that fall behind lose rate until
+  they read at one position again or the run ends. A bank makes one access
+  a cycle however many requests it holds, so no request register removes
+  this case. The specification of release 1.2 named the second register as
+  its fix, which it is not.
+
+The bounds of the second case come from a cycle count of the reader's
+requests and grants at one bank under the full wait at every read
+(scripts/reader_bounds.py), which gives the figures of release 1.2 above
+for one request register and those of this release for two. The second,
+third and fourth cases need the largest wait at every read of one host at
+one bank for several reads in a row. The seed sweeps of the testbench with
+the real arbitration (run record Reader and arbitration changes) show none
+of the four. The directed runs of the run record ECO 1 build the second
+case through the ports on both releases.
 
 Bad frames
 ~~~~~~~~~~
@@ -1041,10 +1110,16 @@ Internal path at SS         Budget against 833 - 25 = 808 ps
 SRAM read to host capture   clock-to-output 218 ps plus 10% derate of the typical-only
                             view (240 ps), 200 ps of wire, 40 ps of mux and 30 ps of
                             setup, 510 ps in all, 298 ps to spare
-grant and steering          after the request register, 100 ps of arbitration and
-                            same-cell compare, 60 ps of mux, 120 ps of wire and 55 ps
-                            of SRAM setup, 335 ps in all, 473 ps for clock-to-output,
-                            hold cells and skew
+grant and steering          after the head request registers, 100 ps of arbitration
+                            and same-cell compare, 60 ps of mux, 120 ps of wire and
+                            55 ps of SRAM setup, 335 ps in all, 473 ps for
+                            clock-to-output, hold cells and skew; the queued register
+                            adds nothing to it
+grant to the request        after the head request registers, 100 ps of arbitration
+registers                   and same-cell compare, 40 ps for the grant's load of 14
+                            head and queued address selects and valid bits of each
+                            host, 40 ps of mux, 100 ps of wire and 30 ps of setup,
+                            310 ps in all, 498 ps for clock-to-output and skew
 SRAM input hold at FF       50 ps plus 8 ps uncertainty and OCV, from the hold cells at
                             the macro faces
 gate enable                 608 ps, derived above
