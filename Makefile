@@ -60,7 +60,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     unit-picture unit-picture-faults clock-picture clock-picture-faults check-floorplan flow-checks instance-table instance-table-faults \
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
-    eco-copy
+    eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views
 
 all: place
 
@@ -491,11 +491,119 @@ $(ECO_SRC)/design.json: $(RTL) $(TB_FILES) $(ECO_PATCHES) $(ECO_RUNS) design.jso
 	@$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $(if $(ECO_RUNS),--runs $(ECO_RUNS)) > $@.part
 	@mv $@.part $@
 
+# ECO 1 synthesis
+# The patched copy is synthesized with release 1.2's script and settings.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl tools/flow.mk
+	@echo "eco synth: $(TOP) from $(ECO_SRC)"
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" DONT_USE_CELLS="$(DONT_USE)" \
+	FUNCTIONS_PER_HOST=$(FUNCTIONS_PER_HOST) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "$(SYNTH_SUMMARY)" $(ECO_SYNTH_DIR)/synth.log
+
+# ECO 1 patch
+# The patch against release 1.2's routed netlist is what the layout scripts
+# apply. The patch against its synthesized netlist is the change's own size,
+# which sets the ECO's cell goals.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_ARGS = $(addprefix --lib ,$(LAYOUT_LIBS)) --top $(TOP) --constant scan_en=0 --constant scan_mode=0 \
+    --vectors 4096 --seed 1 --prefix $(ECO_NAME)_
+
+eco-patch: $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/synth_patch.json
+
+$(ECO_PATCH_DIR)/patch.tcl: $(FLOW_RESULTS)/6_final.v $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/eco_patch_tcl.py
+	@mkdir -p $(ECO_PATCH_DIR)
+	@echo "eco patch: $(FLOW_RESULTS)/6_final.v against $(ECO_SYNTH_NETLIST)"
+	@$(PYTHON) scripts/eco_patch.py --old $(FLOW_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) $(ECO_PATCH_ARGS) \
+	    --out $(ECO_PATCH_DIR)/patch.json --report $(ECO_PATCH_DIR)/patch.txt
+	@$(PYTHON) scripts/eco_patch_tcl.py $(ECO_PATCH_DIR)/patch.json > $@.part
+	@mv $@.part $@
+
+$(ECO_PATCH_DIR)/synth_patch.json: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py
+	@mkdir -p $(ECO_PATCH_DIR)
+	@echo "eco patch: $(SYNTH_NETLIST) against $(ECO_SYNTH_NETLIST)"
+	@$(PYTHON) scripts/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) $(ECO_PATCH_ARGS) \
+	    --out $@ --report $(ECO_PATCH_DIR)/synth_patch.txt
+
+# ECO 1 layout
+# The scripts work on release 1.2's routed database and the sign-off's
+# extraction of it, and write the ECO's database as the fill stage of a
+# flow variant of its own, whose final report and GDS the flow then makes.
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/$(ECO_NAME)
+ECO_LOGS := $(FLOW_DIR)/logs/asap7/$(TOP)/$(ECO_NAME)
+ECO_REPORTS := $(FLOW_DIR)/reports/asap7/$(TOP)/$(ECO_NAME)
+ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
+ECO_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_FLOW_DIR=$(CURDIR)/flow SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" \
+    DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) SLEW_MARGIN=10 ECO_PREFIX=$(ECO_NAME)_ \
+    ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FUNC_SDC) ECO_SHIFT_SDC=$(SHIFT_SDC) \
+    ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl \
+    ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
+    ECO_CHANGED_NETS=$(ECO_RESULTS)/changed_nets.txt ECO_NEW_CELLS=$(ECO_RESULTS)/new_cells.txt \
+    ECO_APPLY_DB=$(ECO_RESULTS)/eco_1_apply.odb ECO_SHIFT_DB=$(ECO_RESULTS)/eco_2_shift_hold.odb \
+    ECO_ROUTE_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
+    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
+ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(ECO_NAME),$(ORFS))
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/eco_1_apply.odb: $(ECO_PATCH_DIR)/patch.tcl $(FLOW_RESULTS)/6_final.odb eco/$(ECO_NAME)/apply.tcl
+	@test -s $(ECO_SPEF_DIR)/SS.spef -a -s $(ECO_SPEF_DIR)/FF.spef || { echo "eco: FAIL no sign-off parasitics in $(ECO_SPEF_DIR)"; exit 1; }
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	@echo "eco: patch and repair into $@"
+	@$(ECO_ENV) $(PNR) eco/$(ECO_NAME)/apply.tcl > $(ECO_LOGS)/eco_1_apply.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_1_apply.log; exit 1; }
+	@grep -E '^eco:|^worst slack|^tns' $(ECO_LOGS)/eco_1_apply.log
+
+$(ECO_RESULTS)/eco_2_shift_hold.odb: $(ECO_RESULTS)/eco_1_apply.odb eco/$(ECO_NAME)/shift_hold.tcl
+	@echo "eco: shift-mode hold into $@"
+	@$(ECO_ENV) $(PNR) eco/$(ECO_NAME)/shift_hold.tcl > $(ECO_LOGS)/eco_2_shift_hold.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_2_shift_hold.log; exit 1; }
+	@grep -E '^eco shift hold:|^worst slack' $(ECO_LOGS)/eco_2_shift_hold.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_shift_hold.odb eco/$(ECO_NAME)/route.tcl
+	@echo "eco: routing into $@"
+	@$(ECO_ENV) $(PNR) eco/$(ECO_NAME)/route.tcl > $(ECO_LOGS)/eco_3_route.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_3_route.log; exit 1; }
+	@grep -E '^eco route:|DRT-0199|violations' $(ECO_LOGS)/eco_3_route.log | tail -5
+	@cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report HOLD_DELAY_CELLS=1
+	$(ORFS_ECO) do-gds HOLD_DELAY_CELLS=1
+
+# ECO 1 sign-off
+# The own checks, the equivalence of the ECO's netlist with the patched RTL
+# and the hand-off views all come from the ECO's database.
+ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
+ECO_SIGNOFF_DIR := $(BUILD_DIR)/signoff/$(ECO_NAME)
+
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS)
+
+eco-own-checks: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory own-checks FLOW_RESULTS=$(ECO_RESULTS) OWN_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
+	    OWN_WORK=$(ECO_DIR)/own_checks XPROP_RTL=$(ECO_SRC)/rtl
+
+eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory equivalence FLOW_RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RTL="$(ECO_RTL)" EQUIV_DIR=$(ECO_DIR)/equivalence
+
+eco-views: $(ECO_RESULTS)/6_final.gds
+	@$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) VIEW_DIR=$(ECO_DIR)/views \
+	    VIEW_WORK=$(ECO_DIR)/views_work
+
 # Continuous integration
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
+	$(MAKE) --no-print-directory eco-copy
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-$(ECO_NAME)
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
@@ -541,11 +649,13 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FLOW_RESULTS)/6_final.gds $(RELEASE_START)
 	@status=0; \
-	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
+	echo "signoff: release 1.2 into $(SIGNOFF_DIR)"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D release=$(RELEASE_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || status=1; \
-	$(MAKE) --no-print-directory equivalence || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	echo "signoff: ECO 1 into $(ECO_SIGNOFF_DIR)"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 

@@ -27,12 +27,15 @@ def run_script(script, settings, log, timeout):
 
 
 # Name the commit of the scripts, marked when the checkout has changes
+# The sign-off's record of figures, which a recorded run writes while it
+# goes, is not counted as a change.
 def checkout_commit():
     here = Path(__file__).resolve().parent
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=here, text=True,
                                 stdout=subprocess.PIPE, stderr=subprocess.DEVNULL, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=here, text=True,
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                                ":(exclude)runs/signoff.csv"], cwd=here, text=True,
                                stdout=subprocess.PIPE, stderr=subprocess.DEVNULL, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "unknown"

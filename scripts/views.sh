@@ -26,8 +26,10 @@ fi
 export PNR
 
 # Name the commit of this checkout, marked when it has changes
+# The sign-off's record of figures, which a recorded run writes while it
+# goes, is not counted as a change.
 commit=$(git rev-parse --short HEAD 2>/dev/null) || fail "not in a git checkout"
-[ -z "$(git status --porcelain --untracked-files=no)" ] || commit=$commit-dirty
+[ -z "$(git status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv')" ] || commit=$commit-dirty
 layout_commit=${layout_commit:-$commit}
 run_name="run ${run:-in $build}"
 echo "views: layout of $run_name (commit $layout_commit), views by commit $commit"

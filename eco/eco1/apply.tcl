@@ -1,0 +1,407 @@
+# ECO 1 patch and repair
+
+# Read both corners and the released layout
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_START_DB)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+source $::env(ECO_PATCH_TCL)
+
+# Index instances and nets by their names without escapes
+# The database escapes the brackets of some names, and the patch and the
+# chain list give every name plain.
+proc plain { name } {
+  return [string map {\\ {}} $name]
+}
+set inst_index [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_index [plain [$inst getName]] $inst
+}
+set net_index [dict create]
+foreach net [$block getNets] {
+  dict set net_index [plain [$net getName]] $net
+}
+
+proc eco_inst { name } {
+  if { ![dict exists $::inst_index $name] } {
+    error "ECO instance $name is not in the database."
+  }
+  return [dict get $::inst_index $name]
+}
+
+proc eco_net { name } {
+  if { ![dict exists $::net_index $name] } {
+    error "ECO net $name is not in the database."
+  }
+  return [dict get $::net_index $name]
+}
+
+proc eco_iterm { inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "Instance [$inst getName] has no pin $pin."
+  }
+  return $iterm
+}
+
+# Time the released layout on the sign-off's parasitics
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+puts "eco: released layout on the sign-off's parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Keep the start state of every instance
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+puts "eco: [dict size $start_status] instances in the released layout"
+
+# Create the new nets
+foreach name $eco_new_nets {
+  if { [dict exists $net_index $name] } {
+    error "ECO net $name exists already."
+  }
+  dict set net_index $name [odb::dbNet_create $block $name]
+}
+
+# Create the new logic cells
+set new_insts {}
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "Master $master_name of $name is not in the libraries."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  dict for {pin net} $pins {
+    [eco_iterm $inst $pin] connect [eco_net $net]
+  }
+  lappend new_insts $inst
+}
+
+# Create the new registers as scan flops on their sibling's clock leaf
+# Each takes its sibling's clock net and scan enable net, so it joins the
+# same regional gate and clock leaf without a new clock cell. SI takes the
+# flop's own QN until the restitch below.
+source $::env(DESIGN_FLOW_DIR)/scan_cells.tcl
+set new_flops {}
+foreach register $eco_registers {
+  lassign $register name master_name pins sibling_name
+  set master [$db findMaster [scan_twin $master_name]]
+  if { $master eq "NULL" } {
+    error "Scan twin of $master_name is not in the libraries."
+  }
+  set sibling [eco_inst $sibling_name]
+  set inst [odb::dbInst_create $block $master $name]
+  [eco_iterm $inst D] connect [eco_net [dict get $pins D]]
+  [eco_iterm $inst QN] connect [eco_net [dict get $pins QN]]
+  [eco_iterm $inst SI] connect [eco_net [dict get $pins QN]]
+  [eco_iterm $inst CLK] connect [[eco_iterm $sibling CLK] getNet]
+  [eco_iterm $inst SE] connect [[eco_iterm $sibling SE] getNet]
+  lappend new_insts $inst
+  lappend new_flops $inst
+}
+
+# Move the changed endpoints to the patch
+set changed_nets [dict create]
+foreach entry $eco_rewire {
+  lassign $entry name pin net_name
+  set iterm [eco_iterm [eco_inst $name] $pin]
+  $iterm disconnect
+  $iterm connect [eco_net $net_name]
+}
+puts "eco: [llength $eco_cells] cells and [llength $eco_registers] registers added, [llength $eco_rewire] pins rewired"
+
+# Remove the cells that the patch replaces
+set removed 0
+foreach name $eco_removed {
+  odb::dbInst_destroy [eco_inst $name]
+  incr removed
+}
+set dropped_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+    incr dropped_nets
+  }
+}
+puts "eco: $removed cells removed, $dropped_nets nets left without pins removed"
+
+# Place each new cell at the mean of the pins it connects to
+# Placed neighbours count first, and cells that reach only new cells take
+# the mean of those once they have a place.
+proc neighbour_mean { inst placed } {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [[$iterm getMTerm] getName] in {CLK SE SI} } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if { $other_inst eq $inst || ![dict exists $placed [$other_inst getName]] } {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if { !$found } {
+        lassign [$other_inst getLocation] x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst isPlaced] } {
+    dict set placed [$inst getName] 1
+  }
+}
+set unplaced $new_insts
+for { set pass 0 } { $pass < 20 && [llength $unplaced] > 0 } { incr pass } {
+  set left {}
+  foreach inst $unplaced {
+    set point [neighbour_mean $inst $placed]
+    if { $point eq {} } {
+      lappend left $inst
+      continue
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+  set unplaced $left
+}
+if { [llength $unplaced] > 0 } {
+  error "[llength $unplaced] new cells reach no placed cell."
+}
+
+# Legalize the new cells with every start cell locked
+proc lock_start_cells { start_status } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $start_status [$inst getName]] && [$inst isPlaced] } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc release_start_cells { start_status } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $start_status $name] } {
+      $inst setPlacementStatus [dict get $start_status $name]
+    }
+  }
+}
+
+remove_fillers
+lock_start_cells $start_status
+detailed_placement
+release_start_cells $start_status
+check_placement -verbose
+
+# Stitch each new flop into the chain of its nearest flop on the same clock leaf
+# The new flop goes ahead of that flop, which must not start its chain, so
+# that the scan ports and chain ends stay as they are.
+set chain_rows {}
+set chain_file [open $::env(ECO_CHAINS_IN)]
+gets $chain_file chain_header
+while { [gets $chain_file line] >= 0 } {
+  lappend chain_rows [split $line "\t"]
+}
+close $chain_file
+set chain_of [dict create]
+foreach row $chain_rows {
+  lassign $row chain position name
+  dict set chain_of $name [list $chain $position]
+}
+
+set restitched 0
+foreach flop $new_flops {
+  set clock_net [[eco_iterm $flop CLK] getNet]
+  lassign [$flop getLocation] flop_x flop_y
+  set best NULL
+  set best_distance -1
+  foreach iterm [$clock_net getITerms] {
+    set other [$iterm getInst]
+    set other_name [plain [$other getName]]
+    if { ![dict exists $chain_of $other_name] || [lindex [dict get $chain_of $other_name] 1] == 0 } {
+      continue
+    }
+    lassign [$other getLocation] x y
+    set distance [expr { abs($x - $flop_x) + abs($y - $flop_y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if { $best eq "NULL" } {
+    error "New flop [$flop getName] has no chained flop on its clock leaf [$clock_net getName]."
+  }
+  set next_si [eco_iterm $best SI]
+  set scan_net [$next_si getNet]
+  set flop_si [eco_iterm $flop SI]
+  $flop_si disconnect
+  $flop_si connect $scan_net
+  $next_si disconnect
+  $next_si connect [[eco_iterm $flop QN] getNet]
+  dict set changed_nets [$scan_net getName] 1
+
+  # Enter the flop into the chain list ahead of its successor
+  set best_name [plain [$best getName]]
+  set rows {}
+  foreach row $chain_rows {
+    if { [lindex $row 2] eq $best_name } {
+      lappend rows [list [lindex $row 0] 0 [$flop getName] [[$flop getMaster] getName] flop [lindex $row 5]]
+    }
+    lappend rows $row
+  }
+  set chain_rows $rows
+  incr restitched
+}
+puts "eco: $restitched new flops stitched into their neighbours' chains"
+
+# Write the chain list with positions counted again
+set chain_file [open $::env(ECO_CHAINS_OUT) w]
+puts $chain_file $chain_header
+set position [dict create]
+foreach row $chain_rows {
+  set chain [lindex $row 0]
+  if { ![dict exists $position $chain] } {
+    dict set position $chain 0
+  }
+  puts $chain_file [join [lreplace $row 1 1 [dict get $position $chain]] "\t"]
+  dict incr position $chain
+}
+close $chain_file
+
+# Collect the nets that the patch changed
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+foreach entry $eco_rewire {
+  dict set changed_nets [lindex $entry 2] 1
+}
+
+# Hold every start cell and unchanged net
+# Repair then buffers and sizes only the new cells and the changed nets.
+set start_dont_touch [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    dict set start_dont_touch [$inst getName] 1
+  }
+  if { [dict exists $start_status [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK"
+       || ([$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]) } {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "eco: [dict size $changed_nets] changed nets open to repair, $held_nets nets held"
+
+# Repair slew, capacitance and timing of the changed nets
+# Unchanged nets keep the sign-off's extraction, and the timer prices every
+# changed net by placement.
+set_dont_use $::env(DONT_USE_CELLS)
+puts "eco: patched layout before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Name the repair cells after this ECO
+set repair_cells 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before_repair [$inst getName]] } {
+    $inst rename $::env(ECO_PREFIX)repair_$repair_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        dict set changed_nets [$net getName] 1
+      }
+    }
+    incr repair_cells
+  }
+}
+puts "eco: $repair_cells repair cells added"
+
+# Legalize the repair cells with every start cell locked
+lock_start_cells $start_status
+detailed_placement
+release_start_cells $start_status
+check_placement -verbose
+
+puts "eco: patched layout after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+# Clear the holds, keeping the start's own
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [dict exists $start_dont_touch [$inst getName]]
+}
+
+# Write the database, the changed nets and the new cells
+set net_file [open $::env(ECO_CHANGED_NETS) w]
+foreach name [lsort [dict keys $changed_nets]] {
+  if { [$block findNet $name] ne "NULL" } {
+    puts $net_file $name
+  }
+}
+close $net_file
+set cell_file [open $::env(ECO_NEW_CELLS) w]
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_status [$inst getName]] && ![string match "FILLER*" [[$inst getMaster] getName]] } {
+    puts $cell_file [$inst getName]
+  }
+}
+close $cell_file
+write_db $::env(ECO_APPLY_DB)

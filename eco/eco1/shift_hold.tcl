@@ -1,0 +1,116 @@
+# ECO 1 shift-mode hold
+
+# Read both corners and the patched layout
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_APPLY_DB)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SHIFT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set block [ord::get_db_block]
+
+# Open only the changed nets and the cells that the ECO added
+proc read_names { path } {
+  set names [dict create]
+  set file [open $path]
+  while { [gets $file name] >= 0 } {
+    dict set names $name 1
+  }
+  close $file
+  return $names
+}
+set changed_nets [read_names $::env(ECO_CHANGED_NETS)]
+set new_cells [read_names $::env(ECO_NEW_CELLS)]
+set start_dont_touch [dict create]
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst isDoNotTouch] } {
+    dict set start_dont_touch $name 1
+  }
+  if { ![dict exists $new_cells $name] } {
+    dict set start_status $name [$inst getPlacementStatus]
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK"
+       || ([$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]) } {
+    $net setDoNotTouch 1
+  }
+}
+puts "eco shift hold: [dict size $changed_nets] changed nets and [dict size $new_cells] new cells open"
+
+# Repair shift-mode hold on the changed nets at both corners
+set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -min -digits 1
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Name the new buffers and add their nets to the changed ones
+set added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    $inst rename $::env(ECO_PREFIX)shift_hold_$added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        dict set changed_nets [$net getName] 1
+      }
+    }
+    incr added
+  }
+}
+puts "eco shift hold: $added buffers added"
+
+# Legalize the new buffers with every other cell locked
+foreach inst [$block getInsts] {
+  if { [dict exists $start_status [$inst getName]] && [$inst isPlaced] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_status $name] } {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement -verbose
+report_worst_slack -min -digits 1
+
+# Clear the holds, keeping the start's own
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [dict exists $start_dont_touch [$inst getName]]
+}
+
+# Write the database and the lists again
+set net_file [open $::env(ECO_CHANGED_NETS) w]
+foreach name [lsort [dict keys $changed_nets]] {
+  if { [$block findNet $name] ne "NULL" } {
+    puts $net_file $name
+  }
+}
+close $net_file
+set cell_file [open $::env(ECO_NEW_CELLS) a]
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    puts $cell_file [$inst getName]
+  }
+}
+close $cell_file
+write_db $::env(ECO_SHIFT_DB)
