@@ -19,6 +19,8 @@ from collections import Counter, defaultdict
 LABEL = "eco patch"
 PHYSICAL_CELLS = r"^(TAPCELL|FILLER|DECAP)"
 DELAY_CELLS = r"^HB[0-9]"
+ROUND_HEADINGS = ["round", "vector sets", "changed endpoints", "cut points", "rewired endpoints", "cells added",
+                  "failing fresh seed", "differing"]
 
 
 class Failure(Exception):
@@ -953,7 +955,7 @@ class Design:
             if loads and all(cell >= 0 and pin in self.cell_masters[cell].scan_pins for cell, pin in loads):
                 self.scan_only[net] = True
 
-    def simulate(self, seed, vectors, mask):
+    def simulate(self, seed, vectors, mask, held=()):
         values = [None] * len(self.net_names)
         for name in self.input_ports:
             net = self.net_index[name]
@@ -965,7 +967,8 @@ class Design:
             pins = self.cell_pins[cell]
             name = self.cell_names[cell]
             if master.kind == "register":
-                state = random_bits(seed, vectors, "register", base_name(name))
+                base = base_name(name)
+                state = 0 if base in held else random_bits(seed, vectors, "register", base)
                 for pin, invert in master.invert.items():
                     if pin in pins:
                         values[pins[pin]] = state ^ mask if invert else state
@@ -983,6 +986,50 @@ class Design:
 
     def endpoint_values(self, values):
         return {key: values[net] for key, net in self.endpoints.items()}
+
+    def substitute(self, values, overrides, mask):
+        """Values once the pins in overrides read other values, and those pins' endpoint values"""
+        result = list(values)
+        changed = [False] * len(result)
+        for cell in self.data_order:
+            master = self.cell_masters[cell]
+            pins = self.cell_pins[cell]
+            forced = overrides.get(cell)
+            if forced is None and not any(changed[pins[pin]] for pin in master.inputs):
+                continue
+            forced = forced or {}
+            for output, function, inputs in master.compile(mask):
+                if output in pins:
+                    value = function(*[forced[pin] if pin in forced else result[pins[pin]] for pin in inputs])
+                    net = pins[output]
+                    if value != values[net]:
+                        result[net] = value
+                        changed[net] = True
+        endpoints = {}
+        for key, net in self.endpoints.items():
+            cell, pin = self.endpoint_pin[key]
+            forced = overrides.get(cell) if cell >= 0 else None
+            endpoints[key] = forced[pin] if forced and pin in forced else result[net]
+        return result, endpoints
+
+    def spread(self, seeds):
+        """Masks of the seed pins each net and endpoint depends on, seeds mapping (cell, pin) to a mask"""
+        by_cell = defaultdict(int)
+        for (cell, pin), bits in seeds.items():
+            by_cell[cell] |= bits
+        reach = [0] * len(self.net_names)
+        for cell in self.data_order:
+            master = self.cell_masters[cell]
+            pins = self.cell_pins[cell]
+            bits = by_cell.get(cell, 0)
+            for pin in master.inputs:
+                bits |= reach[pins[pin]]
+            if bits:
+                for pin in master.outputs:
+                    if pin in pins:
+                        reach[pins[pin]] = bits
+        endpoints = {key: reach[net] | seeds.get(self.endpoint_pin[key], 0) for key, net in self.endpoints.items()}
+        return reach, endpoints
 
     def reached_from(self, cells):
         """Nets that depend on an output of the given cells"""
@@ -1021,6 +1068,213 @@ def endpoint_kind(key):
     return {"register": "register", "gate": "gate_enable", "macro": "macro_pin", "port": "port"}[key[0]]
 
 
+class CutFinder:
+    """Old nets that a changed new net replaces, so that their loads can move to it"""
+
+    def __init__(self, old, new, old_runs, new_runs, neutral_runs, new_dependent, compared, changed, options, mask):
+        self.old = old
+        self.new = new
+        self.old_runs = old_runs
+        self.new_runs = new_runs
+        self.neutral_runs = neutral_runs
+        self.new_dependent = new_dependent
+        self.compared = compared
+        self.changed = set(changed)
+        self.options = options
+        self.mask = mask
+        self.banned = set()
+        self.rounds = []
+
+        # Index the old nets by their signature
+        delay = re.compile(DELAY_CELLS)
+        self.index = defaultdict(list)
+        self.rank = {}
+        for net, value in enumerate(old_runs[0]):
+            if value is None or value in (0, mask) or old.is_clock[net] or old.scan_only[net]:
+                continue
+            driver = old.driver[net]
+            if driver is None or driver[0] == "port":
+                continue
+            master = old.cell_masters[driver[0]]
+            if master.kind not in ("logic", "register") or master in LITERALS.values():
+                continue
+            rank = 2 if delay.search(master.name) else 1 if master.is_buffer else 0
+            self.rank[net] = (rank, len(old.loads[net]), old.net_names[net])
+            self.index[value].append(net)
+
+        # Pair each changed new net with the old nets that equal it while the new registers hold 0
+        self.pairs = {}
+        floor = options.min_activity
+        for cell in new.data_order:
+            pins = new.cell_pins[cell]
+            for pin in new.cell_masters[cell].outputs:
+                net = pins.get(pin)
+                if net is None or not new_dependent[net]:
+                    continue
+                value = neutral_runs[0][net]
+                ones = value.bit_count()
+                if min(ones, options.vectors - ones) < floor:
+                    continue
+                if all(neutral[net] == normal[net] for neutral, normal in zip(neutral_runs, new_runs)):
+                    continue
+                found = [candidate for candidate in self.index.get(value, ())
+                         if old.tag[candidate] == new.tag[net]
+                         and all(run[candidate] == neutral[net] for run, neutral in zip(old_runs[1:], neutral_runs[1:]))]
+                if found:
+                    self.pairs[net] = self.roots(found)
+
+    def roots(self, nets):
+        """The nets that are not a buffered copy of another of them, best first"""
+        members = set(nets)
+        kept = []
+        for net in nets:
+            cell = self.old.driver[net][0]
+            master = self.old.cell_masters[cell]
+            if master.kind == "logic" and master.is_buffer and self.old.cell_pins[cell][master.inputs[0]] in members:
+                continue
+            kept.append(net)
+        return sorted(kept, key=self.rank.__getitem__)
+
+    def cone_size(self, net):
+        new = self.new
+        seen = {net}
+        work = [net]
+        while work:
+            driver = new.driver[work.pop()]
+            if driver is None or driver[0] == "port":
+                continue
+            master = new.cell_masters[driver[0]]
+            if master.kind != "logic":
+                continue
+            for pin in master.inputs:
+                source = new.cell_pins[driver[0]][pin]
+                if self.new_dependent[source] and source not in seen:
+                    seen.add(source)
+                    work.append(source)
+        return len(seen)
+
+    def moves(self, cuts):
+        """Load pins of each cut's old net, but for scan pins and output ports"""
+        old = self.old
+        found = {}
+        for old_net, new_net in cuts:
+            for cell, pin in old.loads[old_net]:
+                if cell < 0 or cell in old.clock_cells or pin in old.cell_masters[cell].scan_pins:
+                    continue
+                found[(cell, pin)] = new_net
+        return found
+
+    def substitute(self, cuts):
+        """Old netlist values once the cut loads read the new nets, and the endpoints that still differ"""
+        old = self.old
+        new = self.new
+        moves = self.moves(cuts)
+        runs = []
+        differ = set()
+        for old_values, new_values in zip(self.old_runs, self.new_runs):
+            overrides = defaultdict(dict)
+            for (cell, pin), new_net in moves.items():
+                overrides[cell][pin] = new_values[new_net]
+            values, endpoints = old.substitute(old_values, overrides, self.mask)
+            runs.append(values)
+            differ |= {key for key in self.compared if endpoints[key] != new_values[new.endpoints[key]]}
+        bits = {}
+        for index, (old_net, new_net) in enumerate(cuts):
+            for cell, pin in old.loads[old_net]:
+                if (cell, pin) in moves:
+                    bits[(cell, pin)] = 1 << index
+        reach, endpoint_reach = old.spread(bits)
+        return moves, runs, differ, reach, endpoint_reach
+
+    def frontier(self, values, region, taken):
+        """Pairs nearest the change whose old net is still wrong, one new net for each old net"""
+        new = self.new
+        below = [False] * len(new.net_names)
+        chosen = {}
+        for cell in new.data_order:
+            master = new.cell_masters[cell]
+            pins = new.cell_pins[cell]
+            above = any(below[pins[pin]] for pin in master.inputs)
+            for pin in master.outputs:
+                net = pins.get(pin)
+                if net is None:
+                    continue
+                if above:
+                    below[net] = True
+                    continue
+                if net not in self.pairs or not region[net]:
+                    continue
+                olds = [old_net for old_net in self.pairs[net] if (old_net, net) not in self.banned
+                        and old_net not in taken
+                        and any(run[old_net] != normal[net] for run, normal in zip(values, self.new_runs))]
+                if olds:
+                    chosen[net] = olds
+                    below[net] = True
+        owners = defaultdict(list)
+        for new_net, olds in chosen.items():
+            for old_net in olds:
+                owners[old_net].append(new_net)
+        cuts = []
+        for old_net, new_nets in owners.items():
+            best = min(new_nets, key=lambda net: (self.cone_size(net), new.net_names[net])) \
+                if len(new_nets) > 1 else new_nets[0]
+            cuts.append((old_net, best))
+        return sorted(cuts, key=lambda cut: (new.net_names[cut[1]], self.old.net_names[cut[0]]))
+
+    def region(self, keys):
+        """New nets in the fan-in of the given endpoints"""
+        new = self.new
+        inside = [False] * len(new.net_names)
+        for key in keys:
+            inside[new.endpoints[key]] = True
+        for cell in reversed(new.data_order):
+            master = new.cell_masters[cell]
+            pins = new.cell_pins[cell]
+            if any(inside[pins[pin]] for pin in master.outputs if pin in pins):
+                for pin in master.inputs:
+                    inside[pins[pin]] = True
+        return inside
+
+    def find(self):
+        cuts = []
+        state = self.substitute(cuts)
+        best = (len(state[2]), cuts, state)
+        self.rounds.append((0, 0, 0, len(state[2])))
+        steps = 0
+        while state[2] and steps < self.options.cut_rounds:
+            steps += 1
+            moves, values, differ, reach, endpoint_reach = state
+            taken = {old_net for old_net, _ in cuts}
+            added = self.frontier(values, self.region(differ), taken)
+            if not added:
+                break
+            trial = cuts + added
+
+            # Drop the pairs that break an endpoint the change leaves alone, then try again
+            banned = 0
+            for attempt in range(5):
+                trial_state = self.substitute(trial)
+                blamed = 0
+                for key in trial_state[2]:
+                    if key not in self.changed:
+                        blamed |= trial_state[4][key]
+                dropped = {cut for index, cut in enumerate(trial) if blamed >> index & 1}
+                if not dropped or attempt == 4:
+                    break
+                self.banned |= dropped
+                banned += len(dropped)
+                trial = [cut for cut in trial if cut not in dropped]
+            self.rounds.append((steps, len(added), banned, len(trial_state[2])))
+            say(f"cut points round {steps}: {len(added)} pairs tried, {banned} dropped for breaking unchanged "
+                f"endpoints, {len(trial)} kept, {len(trial_state[2])} endpoints still differ")
+            if len(trial_state[2]) < best[0]:
+                best = (len(trial_state[2]), trial, trial_state)
+            elif not banned:
+                break
+            cuts, state = trial, trial_state
+        return best[1], best[2]
+
+
 class PatchBuilder:
     def __init__(self, old, new, old_runs, new_runs, new_dependent, library, options, mask):
         self.old = old
@@ -1047,6 +1301,8 @@ class PatchBuilder:
         self.refused_dependent = set()
         self.fallbacks = []
         self.unsure = {}
+        self.fanout = None
+        self.restricted = False
         self.inverter = self.pick_inverter(library, options.inverter)
         self.tie_masters = {value: self.pick_tie(library, value) for value in (0, 1)}
         self.index_old()
@@ -1111,6 +1367,7 @@ class PatchBuilder:
         tag = new.tag[net]
         usable = [candidate for candidate in candidates if self.old.tag[candidate] == tag
                   and (not constant or self.old.is_constant[candidate]) and candidate not in self.excluded
+                  and not (self.restricted and self.fanout[candidate])
                   and all(old[candidate] == new[net] ^ flip for old, new in zip(self.old_extra, self.new_extra))]
         if not usable:
             return None
@@ -1253,9 +1510,11 @@ class PatchBuilder:
                 connections[pin] = output[1]
         self.add_cell(master, connections)
 
-    def build(self, changed, added):
+    def build(self, changed, added, cuts=(), moves=None, fanout=None):
         old = self.old
         new = self.new
+        moves = moves or {}
+        self.fanout = fanout
 
         # Keep the nets of output ports that move off them, so that no patch cell reads a moved port
         self.excluded = {old.endpoints[key] for key in changed if key[0] == "port"}
@@ -1273,6 +1532,13 @@ class PatchBuilder:
                     self.memo[pins[pin]] = outputs[pin]
             self.registers.append((base, cell, outputs))
 
+        # Build the cut nets from old nets outside the fan-out of the moved loads, to avoid a loop
+        self.restricted = bool(cuts)
+        self.cut_nets = {}
+        for old_net, new_net in cuts:
+            self.cut_nets[new_net] = self.realize(new_net)
+        self.restricted = False
+
         # Build the cones of the new registers and of the changed endpoints
         self.register_entries = []
         for base, cell, outputs in self.registers:
@@ -1282,15 +1548,22 @@ class PatchBuilder:
             connections.update({pin: reference[1] for pin, reference in outputs.items()})
             self.register_entries.append({"instance": new.cell_names[cell], "master": master.name,
                                           "pins": connections, "clock_sibling": self.clock_sibling(cell)})
-        self.rewires = []
+        rewires = {}
+        for (cell, pin), new_net in sorted(moves.items()):
+            reference = self.cut_nets[new_net]
+            net = old.cell_pins[cell][pin]
+            rewires[(cell, pin)] = ({"instance": old.cell_names[cell], "pin": pin, "net": self.name_of(reference)},
+                                    net, reference)
         for key in changed:
             reference = self.realize(new.endpoints[key])
             cell, pin = old.endpoint_pin[key]
             if cell < 0:
-                self.rewires.append(({"port": pin, "net": self.name_of(reference)}, key, reference))
+                rewires[(cell, pin)] = ({"port": pin, "net": self.name_of(reference)}, old.endpoints[key], reference)
             else:
-                self.rewires.append(({"instance": old.cell_names[cell], "pin": pin, "net": self.name_of(reference)},
-                                     key, reference))
+                rewires[(cell, pin)] = ({"instance": old.cell_names[cell], "pin": pin,
+                                         "net": self.name_of(reference)}, old.endpoints[key], reference)
+        self.rewires = [rewires[pin] for pin in sorted(rewires, key=lambda pin: (pin[0] < 0, pin))]
+        self.moved = {pin: old.cell_pins[pin[0]][pin[1]] for pin in moves if rewires[pin][2] is self.cut_nets[moves[pin]]}
 
     def clock_sibling(self, cell):
         new = self.new
@@ -1329,8 +1602,7 @@ class PatchBuilder:
         old = self.old
         count = [len(loads) for loads in old.loads]
         touched = []
-        for entry, key, reference in self.rewires:
-            net = old.endpoints[key]
+        for entry, net, reference in self.rewires:
             count[net] -= 1
             touched.append(net)
             if reference[0] == "old":
@@ -1357,6 +1629,11 @@ class PatchBuilder:
                     work.append(driver[0])
         self.removed = sorted(removed, key=lambda cell: old.cell_names[cell])
 
+        # Leave out the moves onto cells that go
+        names = {old.cell_names[cell] for cell in removed}
+        self.rewires = [rewire for rewire in self.rewires if rewire[0].get("instance") not in names]
+        self.moved = {pin: net for pin, net in self.moved.items() if pin[0] not in removed}
+
 
 # Self-check
 
@@ -1365,7 +1642,7 @@ def patched_design(old, builder, library, options):
     removed = set(builder.removed)
     moves = {}
     port_moves = {}
-    for entry, key, reference in builder.rewires:
+    for entry, net, reference in builder.rewires:
         if "port" in entry:
             port_moves[entry["port"]] = entry["net"]
         else:
@@ -1461,6 +1738,10 @@ def main():
                         help="fresh vector sets on which the final patch must pass")
     parser.add_argument("--refine-rounds", type=int, default=6,
                         help="fresh vector sets that may be folded into the matching after they find a difference")
+    parser.add_argument("--cut-rounds", type=int, default=6,
+                        help="rounds of adding cut points; 0 rewires the changed endpoints only")
+    parser.add_argument("--cut-sets", type=int, default=4,
+                        help="vector sets beyond the matching ones on which the cut points must hold")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--scan-enable-pin", action="append", default=None,
@@ -1525,6 +1806,20 @@ def run(options):
     # A net that rests on a new register cannot equal an old net, however rarely the two differ in the vectors
     new_dependent = new.reached_from([new.registers[base] for base in added])
 
+    # Simulate the new netlist again with the new registers at 0, where its changed nets act as the old ones
+    held = set(added)
+    say(f"simulating {options.vectors} vectors with seed {options.seed} and the {len(held)} new registers at 0")
+    neutral_runs = [new.simulate(options.seed, options.vectors, mask, held)]
+
+    # Hold the cut points to more vectors than the matching, because the new registers often act only in rare states
+    cut_seeds = [options.seed + 999983 * index for index in range(1, options.cut_sets + 1)]
+    cut_old, cut_new, cut_neutral = [], [], []
+    for seed in cut_seeds:
+        say(f"simulating {options.vectors} vectors with seed {seed} for the cut points")
+        cut_old.append(old.simulate(seed, options.vectors, mask))
+        cut_new.append(new.simulate(seed, options.vectors, mask))
+        cut_neutral.append(new.simulate(seed, options.vectors, mask, held))
+
     # Build the patch, and fold in each fresh vector set on which the patched netlist still differs
     fresh_seeds = (options.seed + 1000003 * index for index in itertools.count(1))
     rounds = []
@@ -1537,8 +1832,22 @@ def run(options):
         say(f"round {len(rounds) + 1}: {len(compared)} endpoints compared on {len(match_seeds)} vector sets, "
             f"{len(changed)} changed ({len(structural)} of them only because they rest on a new register), "
             f"{len(added)} new registers, {len(removed_registers)} registers only in the old netlist")
-        builder = PatchBuilder(old, new, old_runs, new_runs, new_dependent, library, options, mask)
-        builder.build(changed, added)
+
+        # Move the loads of old nets to the changed new nets that replace them, and rewire what still differs
+        differ_more = {key for key in compared
+                       if any(old_values[old.endpoints[key]] != new_values[new.endpoints[key]]
+                              for old_values, new_values in zip(cut_old, cut_new))}
+        finder = CutFinder(old, new, old_runs + cut_old, new_runs + cut_new, neutral_runs + cut_neutral,
+                           new_dependent, compared, sorted(set(changed) | differ_more), options, mask)
+        say(f"{len(finder.pairs)} changed new nets equal an old net while the new registers hold 0")
+        cuts, (moves, cut_runs, still, reach, endpoint_reach) = finder.find() if options.cut_rounds > 0 \
+            else ([], finder.substitute([]))
+        rewired = sorted(still | {key for key in structural if not endpoint_reach[key]})
+        followed = sorted(set(changed) - set(rewired))
+        say(f"{len(cuts)} cut points move {len(moves)} loads, {len(followed)} changed endpoints follow them "
+            f"and {len(rewired)} are rewired")
+        builder = PatchBuilder(old, new, cut_runs[:len(old_runs)], new_runs, new_dependent, library, options, mask)
+        builder.build(rewired, added, cuts, moves, reach)
         builder.remove_dead()
         say(f"patch: {len(builder.cells)} cells, {len(builder.register_entries)} registers, "
             f"{len(builder.inverters)} inverters, {len(builder.reused)} old nets reused, "
@@ -1563,13 +1872,12 @@ def run(options):
             checks.append(("fresh", seed, count, len(found)))
             say(f"self-check with fresh seed {seed}: {count} endpoints, {len(found)} differ")
             if found:
-                rounds.append((len(match_seeds), len(changed), len(builder.cells), seed, len(found)))
+                rounds.append((len(match_seeds), len(changed), len(cuts), len(rewired), len(builder.cells), seed,
+                               len(found)))
                 if len(rounds) > options.refine_rounds:
                     lines = ["ECO patch", "", "self-check: FAIL"]
-                    lines += table([(number, sets, changes, cells, fresh, count)
-                                    for number, (sets, changes, cells, fresh, count) in enumerate(rounds, start=1)],
-                                   ["round", "vector sets", "changed endpoints", "cells added", "failing fresh seed",
-                                    "differing"])
+                    lines += table([(number,) + entry for number, entry in enumerate(rounds, start=1)],
+                                   ROUND_HEADINGS)
                     write_report(options.report, lines + [f"  {problem}" for problem in found[:50]])
                     fail(f"the patched old netlist still differs from the new one after {options.refine_rounds} "
                          f"refinements, at {len(found)} endpoints on seed {seed}, first {found[0]}; "
@@ -1578,14 +1886,16 @@ def run(options):
                 match_seeds.append(seed)
                 old_runs.append(old.simulate(seed, options.vectors, mask))
                 new_runs.append(new_values)
+                neutral_runs.append(new.simulate(seed, options.vectors, mask, held))
                 refined = True
                 break
         if not refined:
-            rounds.append((len(match_seeds), len(changed), len(builder.cells), None, 0))
+            rounds.append((len(match_seeds), len(changed), len(cuts), len(rewired), len(builder.cells), None, 0))
             break
     elapsed = time.time() - start
 
     # Write the patch and the report
+    cut_loads = Counter(builder.moved.values())
     cells_by_master = Counter(entry["master"] for entry in builder.cells)
     removed_by_master = Counter(old.cell_masters[cell].name for cell in builder.removed)
     patch = {
@@ -1603,16 +1913,22 @@ def run(options):
         "new_nets": builder.new_nets,
         "rewire": [entry for entry, _, _ in builder.rewires],
         "removed": [old.cell_names[cell] for cell in builder.removed],
+        "cut_points": [{"old_net": old.net_names[old_net], "new_net": new.net_names[new_net],
+                        "net": builder.name_of(builder.cut_nets[new_net]), "loads": cut_loads[old_net]}
+                       for old_net, new_net in cuts],
         "counts": {"cells_added": len(builder.cells), "registers_added": len(builder.register_entries),
                    "inverters_added": len(builder.inverters), "cells_removed": len(builder.removed),
-                   "nets_reused": len(builder.reused)},
+                   "nets_reused": len(builder.reused), "cut_points": len(cuts),
+                   "loads_moved": sum(cut_loads.values()), "endpoints_by_cut_points": len(followed),
+                   "endpoints_rewired": len(rewired)},
     }
 
     lines = ["ECO patch", "",
              f"old netlist: {options.old}",
              f"new netlist: {options.new}",
              f"vectors: {options.vectors} in each set, seed {options.seed}, matching seeds "
-             f"{', '.join(str(seed) for seed in match_seeds)}, constants: "
+             f"{', '.join(str(seed) for seed in match_seeds)}, cut point seeds "
+             f"{', '.join(str(seed) for seed in cut_seeds) or 'none'}, constants: "
              f"{', '.join(f'{name}={value}' for name, value in sorted(options.constants.items())) or 'none'}",
              f"output ports left out: {', '.join(old.ignored_ports) or 'none'}", ""]
     kinds = Counter(endpoint_kind(key) for key in compared)
@@ -1642,14 +1958,23 @@ def run(options):
     lines.append(f"reused nets with their rarer value in under 1% of the vectors: {len(builder.unsure)}")
     for net, activity in sorted(builder.unsure.items(), key=lambda item: item[1])[:20]:
         lines.append(f"  {old.net_names[net]} ({activity} vectors)")
+    lines.append(f"cut points: {len(cuts)}, moving {sum(cut_loads.values())} loads")
+    if cuts:
+        lines += table([(old.net_names[old_net], new.net_names[new_net], builder.name_of(builder.cut_nets[new_net]),
+                         cut_loads[old_net]) for old_net, new_net in cuts],
+                       ["old net", "new net", "patch net", "loads moved"])
+    lines.append("cut point rounds:")
+    lines += table([entry for entry in finder.rounds], ["round", "pairs tried", "pairs dropped", "endpoints differing"])
+    lines.append(f"changed endpoints that follow the cut points: {len(followed)}")
+    lines.append(f"endpoints rewired: {len(rewired)}, of which {len(set(rewired) - set(changed))} "
+                 f"the cut points would break")
     lines.append(f"cells removed: {len(builder.removed)}")
     if removed_by_master:
         lines += table(sorted(removed_by_master.items()), ["master", "cells"])
     lines.append("")
     lines.append("rounds of matching and checking:")
-    lines += table([(number, sets, changes, cells, fresh or "none", count)
-                    for number, (sets, changes, cells, fresh, count) in enumerate(rounds, start=1)],
-                   ["round", "vector sets", "changed endpoints", "cells added", "failing fresh seed", "differing"])
+    lines += table([(number,) + entry[:-2] + (entry[-2] or "none", entry[-1])
+                    for number, entry in enumerate(rounds, start=1)], ROUND_HEADINGS)
     for kind, seed, count, differing in checks:
         lines.append(f"self-check of the final patch with {kind} seed {seed}: {count} endpoints, {differing} differ")
     lines.append(f"The matches rest on random simulation of {len(match_seeds)} sets of {options.vectors} vectors "
