@@ -22,7 +22,7 @@ libs=(--lib "$lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz"
 patch() {
     local name=$1 new=$2
     shift 2
-    python3 scripts/eco_patch.py --old $cases/old.v --new "$new" --top eco_block \
+    python3 scripts/eco_patch.py --old "${old:-$cases/old.v}" --new "$new" --top eco_block \
         --constant scan_en=0 --constant scan_mode=0 --ignore-port scan_out --vectors 64 \
         --out "$work/$name.json" --report "$work/$name.txt" "${libs[@]}" "$@" > "$work/$name.out" 2>&1
 }
@@ -72,6 +72,28 @@ expect_patch unchanged_pair $cases/new_same.v \
 # Fold a fresh vector set that finds a rare difference into the matching
 expect_patch rare_difference $cases/new_rare.v \
     'len(patch["match_seeds"]) == 2 and len(patch["rewire"]) == 1' --seed 2
+
+# Move the loads of a wide capture enable instead of copying the cells it feeds
+old=$cases/old_wide.v expect_patch cut_point $cases/new_wide.v \
+    'patch["counts"]["cut_points"] == 1 and patch["counts"]["endpoints_rewired"] == 0
+     and [entry["master"] for entry in patch["cells"]] == ["AND3x1_ASAP7_75t_R"]
+     and patch["cut_points"][0]["old_net"] == "capture"
+     and patch["rewire"] == [{"instance": "rebuffer1", "pin": "A", "net": patch["cells"][0]["pins"]["Y"]}]
+     and patch["removed"] == ["_20_"]'
+
+# Rewire the same endpoints without cut points, at the cost of a copy of every cell the enable feeds
+old=$cases/old_wide.v expect_patch endpoints_only $cases/new_wide.v \
+    'patch["counts"]["cut_points"] == 0 and patch["counts"]["endpoints_rewired"] == 6
+     and len(patch["cells"]) == 7' --cut-rounds 0
+
+# Keep the old enable on one register, so that the move to the new enable breaks it and is dropped
+sed '/_26_ (/,/Y(_07_)/s/\.A(_01_)/.A(_14_)/; s/^  wire _13_;$/  wire _13_;\n  wire _14_;\n  AND2x2_ASAP7_75t_R _29_ (.A(a), .B(b), .Y(_14_));/' \
+    $cases/new_wide.v > "$work/new_wide_kept.v"
+old=$cases/old_wide.v expect_patch cut_point_dropped "$work/new_wide_kept.v" \
+    'all(cut["old_net"] != "capture" for cut in patch["cut_points"])
+     and "hold[5]$_DFF_P_" not in [entry.get("instance") for entry in patch["rewire"]]
+     and "_20_" not in patch["removed"]'
+grep -h "cut points round 1" "$work/cut_point_dropped.out" | sed 's/^/    /'
 
 # Break the netlist and the libraries
 sed 's/OR2x2_ASAP7_75t_R/OR2x9_ASAP7_75t_R/' $cases/new_changed.v > "$work/unknown_cell.v"
