@@ -60,7 +60,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     unit-picture unit-picture-faults clock-picture clock-picture-faults check-floorplan flow-checks instance-table instance-table-faults \
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
-    eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views
+    eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views eco-picture
 
 all: place
 
@@ -513,15 +513,17 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl tools/f
 # which sets the ECO's cell goals.
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_PATCH_ARGS = $(addprefix --lib ,$(LAYOUT_LIBS)) --top $(TOP) --constant scan_en=0 --constant scan_mode=0 \
-    --vectors 4096 --seed 1 --prefix $(ECO_NAME)_
+    --ignore-port 'scan_out*' --vectors 4096 --seed 1 --refine-rounds 12 --prefix $(ECO_NAME)_
 
 eco-patch: $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/synth_patch.json
 
-$(ECO_PATCH_DIR)/patch.tcl: $(FLOW_RESULTS)/6_final.v $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/eco_patch_tcl.py
+$(ECO_PATCH_DIR)/patch.tcl: $(FLOW_RESULTS)/6_final.v $(ECO_SYNTH_NETLIST) scripts/eco_patch.py scripts/eco_patch_tcl.py \
+    scripts/eco_frozen_except.py
 	@mkdir -p $(ECO_PATCH_DIR)
 	@echo "eco patch: $(FLOW_RESULTS)/6_final.v against $(ECO_SYNTH_NETLIST)"
 	@$(PYTHON) scripts/eco_patch.py --old $(FLOW_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) $(ECO_PATCH_ARGS) \
 	    --out $(ECO_PATCH_DIR)/patch.json --report $(ECO_PATCH_DIR)/patch.txt
+	@$(PYTHON) scripts/eco_frozen_except.py $(ECO_PATCH_DIR)/patch.json --check $(ECO_CONFIG)
 	@$(PYTHON) scripts/eco_patch_tcl.py $(ECO_PATCH_DIR)/patch.json > $@.part
 	@mv $@.part $@
 
@@ -545,7 +547,7 @@ ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_FLOW_DIR=$(CURDIR)/flow SLOW_LIBS=
     DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) SLEW_MARGIN=10 ECO_PREFIX=$(ECO_NAME)_ \
     ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FUNC_SDC) ECO_SHIFT_SDC=$(SHIFT_SDC) \
     ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl \
-    ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
+    ECO_LEAF_SINKS=2 ECO_MAX_FANOUT=16 ECO_SETUP_ROUNDS=12 ECO_ISOLATION_BUFFER=BUFx2_ASAP7_75t_R ECO_ISOLATION_LOADS=2 ECO_AREA_PER_PERIOD=30 ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
     ECO_CHANGED_NETS=$(ECO_RESULTS)/changed_nets.txt ECO_NEW_CELLS=$(ECO_RESULTS)/new_cells.txt \
     ECO_APPLY_DB=$(ECO_RESULTS)/eco_1_apply.odb ECO_SHIFT_DB=$(ECO_RESULTS)/eco_2_shift_hold.odb \
     ECO_ROUTE_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -597,6 +599,24 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) VIEW_DIR=$(ECO_DIR)/views \
 	    VIEW_WORK=$(ECO_DIR)/views_work
 
+# ECO 1 picture
+# The instance table writes the places, and its sorting into units is not
+# judged here, because the ECO's cells belong to no unit's cone list.
+ECO_PICTURE_DIR := $(ECO_DIR)/picture
+
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_PICTURE_DIR)
+	@TABLE_DB=$(ECO_RESULTS)/6_final.odb TABLE_DIR=$(ECO_PICTURE_DIR) TABLE_SHIFT_HOLDS= TABLE_EXPECTED= \
+	TABLE_PLACES=$(ECO_PICTURE_DIR)/instance_places.csv TABLE_OUTLINE=$(ECO_PICTURE_DIR)/layout_outline.csv \
+	    $(PNR) scripts/instance_table.tcl > $(ECO_PICTURE_DIR)/instance_table.log 2>&1; \
+	for file in instance_places.csv layout_outline.csv instance_table.csv; do \
+	    test -s $(ECO_PICTURE_DIR)/$$file || { echo "eco picture: FAIL no $$file, see $(ECO_PICTURE_DIR)/instance_table.log"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/eco_picture.py --places $(ECO_PICTURE_DIR)/instance_places.csv \
+	    --outline $(ECO_PICTURE_DIR)/layout_outline.csv --table $(ECO_PICTURE_DIR)/instance_table.csv \
+	    --marked $(ECO_RESULTS)/new_cells.txt --image $(ECO_PICTURE_DIR)/$(TOP)_$(ECO_NAME).png \
+	    --title "$(TOP) ECO 1 on release 1.2, its cells in red"
+
 # Continuous integration
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -604,6 +624,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
 	$(MAKE) --no-print-directory eco-copy
 	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-$(ECO_NAME)
+	BUILD_DIR=$(BUILD_DIR) tests/run_eco_script_faults.sh
+	BUILD_DIR=$(BUILD_DIR) tests/run_eco_patch_faults.sh
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
@@ -656,6 +678,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds $(RELEASE_START)
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-picture || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 

@@ -476,3 +476,88 @@ tree or a gate's enable or SE path, the gate enable paths, and the lock-up
 latch on chain 15. It did not extract trial C8 at sign-off, check antenna
 or electromigration, simulate a mode change, or route a longest stage of
 140 or 160 um.
+
+Release 1.3: the queued request register
+----------------------------------------
+
+Release 1.3 adds a queued request register behind each host's head at each
+bank, with the reader's behind bit (Tabor-BFU specification, sections Host
+readers and Bank arbitration), built as ECO 1 on release 1.2's routed
+database. A review that had no part in the change read the requirements,
+those sections and the RTL patch, proved properties of the patched bank in
+a bounded model of its own, ran a harness of its own with the real banks and
+readers for 4 x 1,000,000 cycles against three random requesters (116
+drains and 296 resets, each while a request was queued) and 4 x 1,000,000
+cycles with four readers, and timed release 1.2's routed views and the bank
+synthesized alone. It found no fault that loses a beat or returns wrong
+data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - The cycle count of the reader takes every read at one bank to wait
+       the full 5 cycles. Two full waits in a row at one bank need writes in
+       the first and fifth cycle of each, and the writer reaches a bank at
+       most once in four cycles, so the count's worst cases cannot happen
+       and its figures for the second and third cases are too high. With
+       the spacing, the 9-cell frame with a half-used last cell comes on
+       time as well.
+     - medium
+     - The specification calls the figures upper bounds and says that the
+       tighter count is not part of the project. The tighter count was not
+       built.
+     - Review only.
+   * - E1-2
+     - The specification cited a run record for directed runs of the
+       second case before such runs existed.
+     - medium
+     - The sentence is removed. The directed runs are reported in the run
+       record ECO 1 as they were made.
+     - Run record ECO 1.
+   * - E1-3
+     - The bound of 11 cycles for a queued request cannot be reached: it
+       arrives a cycle after its head at the earliest, and the two waits
+       cannot both be full, so the bound is 9 (a head that waits 5 from the
+       cycle before, then at most one write and three grants).
+     - medium
+     - The specification gives 9 cycles, at the bank and at a drain.
+     - Review's bounded model and harness (longest queued wait seen: 9).
+   * - E1-4
+     - The budget rows for the grant paths do not match the layout. In
+       release 1.2's routed views the grant and steering path reaches the
+       SRAM address pins 599.7 ps after the launch clock (137.7 ps of
+       slack), not the 335 ps of the table, and in the bank synthesized
+       alone the grant's new load on the head address select lengthens the
+       grant-to-register path by 100 to 150 ps. The table also had no row
+       for the reader's issue path into the request valid bits.
+     - medium
+     - The budget rows are taken from the timing of the ECO's database in
+       the run record ECO 1.
+     - Run record ECO 1.
+   * - E1-5
+     - The cycle count started cells 1 to 3 at their banks before their
+       requests were issued.
+     - low
+     - The count issues each of them a cycle before it reaches its bank,
+       and stops on a cell that reaches its bank first. Its figures are
+       unchanged.
+     - scripts/reader_bounds.py.
+
+The review found sound the head and queued registers in every case of
+valid, grant and issue, that a queued request never takes part in a grant,
+the same-cell grant too, the wait bound of 5 at the head (proved), the
+behind bit and the return that each slot takes, the wait count held at 1
+behind another request, that none of cells 1 to 4 waits behind another
+request at a header, that a drain waits for queued requests and leaves no
+stale behind bit, and the first cycle after a reset. Its harness caught four
+planted faults of the new logic. It did not see a reader try a third request
+at a bank, so that guard rests on reading, and it did not model the clock
+gates, the reset synchronizers, early tlast, the cell flags or F other than
+8, or time the ECO's database.

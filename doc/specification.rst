@@ -262,9 +262,13 @@ The writer writes cells in order, one a cycle at most, so without a skip it
 writes a given bank at most once in any four consecutive cycles. A wait of
 6 cycles would need six other accesses, and it can hold at most three reader
 grants and two writes. A queued request reaches the head in the cycle after
-the grant of the request ahead of it and then waits at most 5 cycles more,
-so it waits at most 11 cycles from its arrival, 10 when it arrives a cycle
-after the head.
+the grant of the request ahead of it and then waits at most 5 cycles more.
+It arrives at least one cycle after that head, and the two waits cannot
+both be full, because a full wait needs writes of the bank in its first and
+fifth cycles and the writer comes back at most once in four cycles. A
+queued request therefore waits at most 9 cycles from its arrival: a full
+wait of the head from the cycle before, a cycle to move up, and at most one
+write and three other grants after it.
 
 Grants ordered by each reader's slack were considered and not built. The
 bound of 5 cycles holds for every head without them, and they cannot
@@ -312,7 +316,7 @@ rst_core_n                             the head and queued registers and all
 
 A queued request is handled like the head at every event. At a cut-off or a
 disable the drain flag stops the reader from issuing, and a queued request
-moves up and is granted after the head, at most 11 cycles after it arrived.
+moves up and is granted after the head, at most 9 cycles after it arrived.
 The reader marks the drain done only when no slot waits, so it never starts
 again with a request of the old frames at a bank. The synchronized rst_core_n
 reaches every bank and reader in the same cycle, with the regional gates
@@ -363,15 +367,20 @@ the queued register is as follows.
   this case. The specification of release 1.2 named the second register as
   its fix, which it is not.
 
-The bounds of the second case come from a cycle count of the reader's
-requests and grants at one bank under the full wait at every read
+The bounds of the second and third cases come from a cycle count of the
+reader's requests and grants at one bank under the full wait at every read
 (scripts/reader_bounds.py), which gives the figures of release 1.2 above
-for one request register and those of this release for two. The second,
+for one request register and those of this release for two. The count
+takes every read to wait the full 5 cycles, which the writer's spacing does
+not allow for two heads in a row at one bank, so its figures are upper
+bounds and the true worst case can be shorter. With that spacing the one
+length left in the second case (9 cells, last cell half used) also comes on
+time, but that tighter count is not part of this project and the figures
+above stay those of the loose count. The second,
 third and fourth cases need the largest wait at every read of one host at
 one bank for several reads in a row. The seed sweeps of the testbench with
 the real arbitration (run record Reader and arbitration changes) show none
-of the four. The directed runs of the run record ECO 1 build the second
-case through the ports on both releases.
+of the four.
 
 Bad frames
 ~~~~~~~~~~

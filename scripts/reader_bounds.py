@@ -25,10 +25,13 @@ def count(cells, queued, half, shift=None):
         return (j - 1) % 2 if j <= cells else (offset + j - cells - 1) % 2
 
     # Place cells 1 to 4 as the header rule allows at the latest
-    issue = {1: -4, 2: -3, 3: -2, 4: -1}
+    issue = {1: -7, 2: -5, 3: -3, 4: -1}
     grant = {1: -1, 2: 1, 3: 3, 4: 5}
     head = {1: -1 - WAIT, 2: 1 - WAIT, 3: 3 - WAIT, 4: 0}
     capture = {j: grant[j] + 1 for j in grant}
+    for j in head:
+        if head[j] < issue[j] + 1:
+            raise SystemExit(f"reader bounds: cell {j} reaches its bank before its request")
 
     # Issue in order, one a cycle, as slot and bank allow
     order = list(range(1, cells + 5))

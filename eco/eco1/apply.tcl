@@ -143,6 +143,48 @@ foreach net [$block getNets] {
 }
 puts "eco: $removed cells removed, $dropped_nets nets left without pins removed"
 
+# Isolate the new loads of each reused net behind a buffer
+# A reused old net often drives a path that the release closed, and the
+# patch's loads on it would slow that path. A buffer takes them, so the old
+# net gains one input.
+set patch_cells [dict create]
+foreach inst $new_insts {
+  dict set patch_cells [$inst getName] 1
+}
+set isolation_master [$db findMaster $::env(ECO_ISOLATION_BUFFER)]
+if { $isolation_master eq "NULL" } {
+  error "Isolation buffer $::env(ECO_ISOLATION_BUFFER) is not in the libraries."
+}
+set isolated 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || [string match "$::env(ECO_PREFIX)*" [$net getName]] } {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [dict exists $patch_cells [[$iterm getInst] getName]]
+         && [[$iterm getMTerm] getName] ni {SI SE CLK} } {
+      lappend new_loads $iterm
+    }
+  }
+  if { [llength $new_loads] < $::env(ECO_ISOLATION_LOADS) } {
+    continue
+  }
+  set name $::env(ECO_PREFIX)isolation_$isolated
+  set buffer [odb::dbInst_create $block $isolation_master $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  dict set net_index ${name}_net $buffered
+  [eco_iterm $buffer A] connect $net
+  [eco_iterm $buffer Y] connect $buffered
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend new_insts $buffer
+  incr isolated
+}
+puts "eco: $isolated reused nets give their new loads to a buffer"
+
 # Place each new cell at the mean of the pins it connects to
 # Placed neighbours count first, and cells that reach only new cells take
 # the mean of those once they have a place.
@@ -221,11 +263,125 @@ proc release_start_cells { start_status } {
   }
 }
 
+# The start cells stay locked through the repair as well, because the
+# repair's own legalizer otherwise shifts neighbours of the cells it sizes.
 remove_fillers
 lock_start_cells $start_status
 detailed_placement
-release_start_cells $start_status
 check_placement -verbose
+
+# Move each new flop to the nearest clock leaf of its sibling's gate
+# The sibling's own leaf would take every new flop of a register group and
+# slow its clock edge, so each leaf under the same regional gate takes at
+# most ECO_LEAF_SINKS new flops, the nearest leaf first.
+proc leaf_nets_under { gate_net } {
+  set leaves {}
+  set pending [list $gate_net]
+  set seen [dict create]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set has_flop 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isSequential] } {
+        set has_flop 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if { $has_flop } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc gate_net_of { clock_net } {
+  set net $clock_net
+  for { set depth 0 } { $depth < 20 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "NULL" } {
+      return $net
+    }
+    set net $input
+  }
+  error "Clock net [$clock_net getName] has no gate within 20 stages."
+}
+
+proc net_centre { net } {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  return [list [expr { $sum_x / max($count, 1) }] [expr { $sum_y / max($count, 1) }]]
+}
+
+set leaf_added [dict create]
+set leaf_cache [dict create]
+foreach flop $new_flops {
+  set clock_iterm [eco_iterm $flop CLK]
+  set gate_net [gate_net_of [$clock_iterm getNet]]
+  set gate_name [$gate_net getName]
+  if { ![dict exists $leaf_cache $gate_name] } {
+    set centres {}
+    foreach leaf [leaf_nets_under $gate_net] {
+      lappend centres [list $leaf {*}[net_centre $leaf]]
+    }
+    dict set leaf_cache $gate_name $centres
+  }
+  lassign [$flop getLocation] flop_x flop_y
+  set best NULL
+  set best_distance -1
+  foreach entry [dict get $leaf_cache $gate_name] {
+    lassign $entry leaf x y
+    if { [dict exists $leaf_added [$leaf getName]] && [dict get $leaf_added [$leaf getName]] >= $::env(ECO_LEAF_SINKS) } {
+      continue
+    }
+    set distance [expr { abs($x - $flop_x) + abs($y - $flop_y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best eq "NULL" } {
+    error "No clock leaf under $gate_name has room for [$flop getName]."
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  dict incr leaf_added [$best getName]
+}
+puts "eco: [llength $new_flops] new flops on [dict size $leaf_added] clock leaves"
 
 # Stitch each new flop into the chain of its nearest flop on the same clock leaf
 # The new flop goes ahead of that flop, which must not start its chain, so
@@ -348,8 +504,29 @@ set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
+# The patch is small against the block, so its repair may spend area
+# freely for slack.
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+
+# Split wide new nets into buffer trees
+# The copied cones keep the fan-out of the new synthesis, up to 50 on a
+# reader's issue signal, which the release's repair had split.
+set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Repeat the setup repair while it gains
+# Each call stops after a few passes, and on this patch a further call went
+# on gaining about 30 ps a pass.
+set slack [sta::worst_slack -max]
+for { set round 1 } { $round <= $::env(ECO_SETUP_ROUNDS) } { incr round } {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  set gained [expr { [sta::worst_slack -max] - $slack }]
+  set slack [sta::worst_slack -max]
+  puts "eco: setup round $round, worst slack [format %.1f $slack], gained [format %.1f $gained]"
+  if { $slack >= 0 || $gained < 1 } {
+    break
+  }
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Name the repair cells after this ECO
@@ -368,8 +545,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $repair_cells repair cells added"
 
-# Legalize the repair cells with every start cell locked
-lock_start_cells $start_status
+# Legalize the repair cells, the start cells still locked
 detailed_placement
 release_start_cells $start_status
 check_placement -verbose

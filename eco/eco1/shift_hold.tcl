@@ -56,6 +56,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+foreach inst [$block getInsts] {
+  if { [dict exists $start_status [$inst getName]] && [$inst isPlaced] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Name the new buffers and add their nets to the changed ones
@@ -75,11 +80,6 @@ foreach inst [$block getInsts] {
 puts "eco shift hold: $added buffers added"
 
 # Legalize the new buffers with every other cell locked
-foreach inst [$block getInsts] {
-  if { [dict exists $start_status [$inst getName]] && [$inst isPlaced] } {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
