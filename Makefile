@@ -444,6 +444,7 @@ bench-sim:
 # Random seeds of the testbench
 # Every run is single-threaded and SWEEP_JOBS run side by side. BENCH_SIM
 # is verilator or four-state, and F one or more of 8, 16 and 32.
+# SWEEP_DESIGN names the design description to sweep, such as an ECO's copy.
 SEEDS ?= 1-1000
 F ?= 8
 BENCH_SIM ?= verilator
@@ -453,7 +454,9 @@ SWEEP_BUILD ?= $(BUILD_DIR)/bench_seeds
 SWEEP_DIR ?= $(BUILD_DIR)/bench_sweep
 DIRECTED_LIST ?= tests/cases/bench_seeds/directed.txt
 DIRECTED_DIR ?= $(BUILD_DIR)/bench_directed
-SWEEP = SIM="$(SIM)" $(PYTHON) scripts/bench_sweep.py --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT) --build $(SWEEP_BUILD)
+SWEEP_DESIGN ?= design.json
+SWEEP = SIM="$(SIM)" $(PYTHON) scripts/bench_sweep.py --jobs $(SWEEP_JOBS) --timeout $(SWEEP_TIMEOUT) --build $(SWEEP_BUILD) \
+    --design $(SWEEP_DESIGN)
 
 bench-sweep bench-directed: SIM_THREADS = 1
 

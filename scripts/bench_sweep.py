@@ -89,6 +89,24 @@ def read_run_list(path):
     return runs
 
 
+# Read a design description and check that the files it names exist
+def read_design(path):
+    if not path.is_file():
+        raise SweepError(f"design file {path} is missing")
+    try:
+        design = json.loads(path.read_text())
+        names = [*design["files"], *design["bench"]["files"]]
+        period = design["clocks"][0]["period_ns"]
+    except (ValueError, KeyError, IndexError, TypeError) as error:
+        raise SweepError(f"cannot read {path}: {error!r}")
+    missing = [name for name in names if not (PROJECT / name).is_file()]
+    if missing:
+        raise SweepError(f"{path} names {len(missing)} missing files, first {missing[0]}")
+    if not period:
+        raise SweepError(f"{path} gives no period for the first clock")
+    return design
+
+
 # Bench builds
 
 # Copy the RTL with the size parameter's default set to the given count
@@ -110,9 +128,16 @@ def copy_rtl(design, functions, folder):
     return copies
 
 
+# The cell models lie beside the design's own bench files
 def bench_files(design, rtl):
-    models = sorted((PROJECT / "tb" / "models").glob("*.sv"))
-    return [*rtl, *models, *(PROJECT / name for name in design["bench"]["files"])]
+    bench = [PROJECT / name for name in design["bench"]["files"]]
+    folders = sorted({path.parent for path in bench})
+    if len(folders) != 1:
+        raise SweepError(f"the bench files lie in {len(folders)} folders, expected one")
+    models = sorted((folders[0] / "models").glob("*.sv"))
+    if not models:
+        raise SweepError(f"no cell models in {folders[0] / 'models'}")
+    return [*rtl, *models, *bench]
 
 
 def digest(command, files):
@@ -240,6 +265,8 @@ def main():
     parser.add_argument("--functions", default="8", help="functions per host, one or more of 8, 16 and 32")
     parser.add_argument("--simulator", default="verilator", help="verilator or four-state")
     parser.add_argument("--list", type=Path, help="file of 'seed functions simulator' lines, instead of --seeds")
+    parser.add_argument("--design", type=Path, default=PROJECT / "design.json",
+                        help="design description whose RTL and bench are swept, such as an ECO's patched copy")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--timeout", type=float, default=120.0, help="seconds for one run")
     parser.add_argument("--build", type=Path, default=PROJECT / "build" / "bench_seeds", help="bench builds")
@@ -261,15 +288,17 @@ def main():
             raise SweepError("give --seeds or --list")
         if args.jobs < 1 or args.timeout <= 0:
             raise SweepError("--jobs and --timeout must be positive")
+        design = read_design(args.design)
     except SweepError as error:
         print(f"bench sweep: FAIL {error}")
         return 1
 
-    design = json.loads((PROJECT / "design.json").read_text())
     period = design["clocks"][0]["period_ns"]
     groups = sorted({(simulator, functions) for simulator, functions, _seed in runs})
     print(f"bench sweep: {len(runs)} runs in {len(groups)} builds, {args.jobs} at a time, "
           f"+period_ns={period}, at most {args.timeout:g} s each", flush=True)
+    print(f"bench sweep: design {args.design}, RTL from {Path(design['files'][0]).parent}, "
+          f"bench from {Path(design['bench']['files'][0]).parent}", flush=True)
 
     # Clear the logs, so that only this sweep's logs are judged
     logs = args.logs.resolve()

@@ -18,6 +18,13 @@ run_clean sweep "${sweep[@]}" SWEEP_DIR="$work/clean" BENCH_SIM=four-state
 grep '^bench sweep: all:' "$work/clean_sweep.out"
 grep -q '^bench sweep: all: 1 runs, 1 pass, .*, PASS$' "$work/clean_sweep.out" || stop "the unbroken sweep does not pass"
 
+# Run seed 1 on the ECO's patched copy, which must pass and name the copy's RTL
+make --no-print-directory eco-copy BUILD_DIR="$work/eco" > "$work/eco_copy.out" 2>&1 || stop "make eco-copy failed"
+run_clean copy "${sweep[@]}" SWEEP_DIR="$work/copy" BENCH_SIM=four-state SWEEP_DESIGN="$work/eco/eco1/src/design.json"
+grep '^bench sweep: \(design\|all:\)' "$work/clean_copy.out"
+grep -q "^bench sweep: design .*, RTL from $work/eco/eco1/src/rtl," "$work/clean_copy.out" || stop "the sweep of the copy does not read the copy's RTL"
+grep -q '^bench sweep: all: 1 runs, 1 pass, .*, PASS$' "$work/clean_copy.out" || stop "the sweep of the copy does not pass"
+
 # Break the run: a real run past its time-out, and stand-ins for the simulator
 run_case timeout sweep "four-state, time-out: ran past 0.05 s" "${sweep[@]}" SWEEP_DIR="$work/timeout" BENCH_SIM=four-state SWEEP_TIMEOUT=0.05
 run_case crash sweep "four-state, crash: stopped by signal SIGKILL" \
@@ -62,6 +69,20 @@ for list in unreadable_line unknown_simulator no_runs; do
 done
 run_case list_missing sweep "run list $cases/missing.txt is missing" make --no-print-directory bench-directed \
     DIRECTED_LIST="$cases/missing.txt" DIRECTED_DIR="$work/list_missing" SWEEP_BUILD="$work/build"
+
+# Break the design description: a missing file, a missing source and a bench without cell models
+run_case design_missing sweep "design file $work/no_such_design.json is missing" \
+    "${sweep[@]}" SWEEP_DIR="$work/design_missing" SWEEP_DESIGN="$work/no_such_design.json"
+python3 -c 'import json, sys; design = json.load(open("design.json")); design["files"][-1] = "rtl/no_such_top.sv"; json.dump(design, sys.stdout)' \
+    > "$work/design_missing_source.json"
+run_case design_missing_source sweep "names 1 missing files, first rtl/no_such_top.sv" \
+    "${sweep[@]}" SWEEP_DIR="$work/design_missing_source" SWEEP_DESIGN="$work/design_missing_source.json"
+mkdir -p "$work/bench_without_models"
+cp tb/tabor_bfu_tb_pkg.sv tb/tabor_bfu_scoreboard.sv tb/tabor_bfu_tb.sv "$work/bench_without_models/"
+python3 -c 'import json, sys; design = json.load(open("design.json")); design["bench"]["files"] = [sys.argv[1] + "/" + name.split("/")[-1] for name in design["bench"]["files"]]; json.dump(design, sys.stdout)' \
+    "$(realpath "$work/bench_without_models")" > "$work/design_without_models.json"
+run_case design_without_models sweep "no cell models in $(realpath "$work/bench_without_models")/models" \
+    "${sweep[@]}" SWEEP_DIR="$work/design_without_models" SWEEP_DESIGN="$work/design_without_models.json"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
