@@ -60,7 +60,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     unit-picture unit-picture-faults clock-picture clock-picture-faults check-floorplan flow-checks instance-table instance-table-faults \
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
-    eco-copy
+    eco-copy eco-bench-sim eco-bench-directed eco-directed-faults
 
 all: place
 
@@ -420,9 +420,11 @@ rebuffer-loads-faults:
 	BUILD_DIR=$(BUILD_DIR) REBUFFER_DB=$(REBUFFER_DB) PNR="$(PNR)" bash tests/run_rebuffer_loads_faults.sh
 
 # Testbench in the four-state simulator
-# Runs every entry of the bench in design.json, as the sign-off runs them in Verilator.
+# Runs every entry of the bench in design.json (or BENCH_DESIGN), as the sign-off
+# runs them in Verilator.
 BENCH_DIR ?= $(BUILD_DIR)/bench_sim
 BENCH_RUN_LIST ?=
+BENCH_DESIGN ?= design.json
 BENCH_FILES := $(RTL) $(sort $(wildcard tb/models/*.sv)) tb/tabor_bfu_tb_pkg.sv tb/tabor_bfu_scoreboard.sv tb/tabor_bfu_tb.sv
 
 bench-sim:
@@ -430,7 +432,8 @@ bench-sim:
 	@mkdir -p $(BENCH_DIR)
 	@realpath $(BENCH_FILES) > $(BENCH_DIR)/bench.f
 	@if [ -n "$(BENCH_RUN_LIST)" ]; then cp $(BENCH_RUN_LIST) $(BENCH_DIR)/runs.txt; else \
-	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt; fi
+	    $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN) \
+	    > $(BENCH_DIR)/runs.txt; fi
 	@status=0; run=0; \
 	while read -r args; do \
 	    run=$$((run + 1)); log=$(abspath $(BENCH_DIR))/run$$run.log; \
@@ -493,6 +496,29 @@ $(ECO_SRC)/design.json: $(RTL) $(TB_FILES) $(ECO_PATCHES) $(ECO_RUNS) design.jso
 	done
 	@$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $(if $(ECO_RUNS),--runs $(ECO_RUNS)) > $@.part
 	@mv $@.part $@
+
+# The copy's bench list in the four-state simulator
+eco-bench-sim: $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_DIR)/bench_sim \
+	    BENCH_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) \
+	    $(addprefix $(ECO_SRC)/tb/,tabor_bfu_tb_pkg.sv tabor_bfu_scoreboard.sv tabor_bfu_tb.sv)"
+
+# Directed runs of the ECO
+# Each run of the list goes through the patched bench on release 1.2's RTL
+# and on the copy's, in Verilator and in the four-state simulator.
+ECO_DIRECTED_RUNS ?= eco/$(ECO_NAME)/directed_runs.txt
+ECO_DIRECTED_SIMS ?= verilator four-state
+ECO_DIRECTED_DIR ?= $(ECO_DIR)/directed
+
+eco-bench-directed: SIM_THREADS = 1
+eco-bench-directed: $(ECO_SRC)/design.json
+	@SIM="$(SIM)" $(PYTHON) scripts/eco_directed.py --old design.json --new $(ECO_SRC)/design.json \
+	    --runs $(ECO_DIRECTED_RUNS) --names "1.2 1.3" --simulators "$(ECO_DIRECTED_SIMS)" --jobs $(SWEEP_JOBS) \
+	    --build $(ECO_DIRECTED_DIR)/build --logs $(ECO_DIRECTED_DIR)/logs
+
+# The directed runs, on broken runs and inputs, must fail
+eco-directed-faults: $(ECO_SRC)/design.json
+	BUILD_DIR=$(BUILD_DIR) ECO_SRC=$(ECO_SRC) bash tests/run_eco_directed_faults.sh
 
 # Continuous integration
 SIGNOFF_CONFIG := signoff/$(TOP).toml
