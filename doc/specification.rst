@@ -370,8 +370,9 @@ for one request register and those of this release for two. The second,
 third and fourth cases need the largest wait at every read of one host at
 one bank for several reads in a row. The seed sweeps of the testbench with
 the real arbitration (run record Reader and arbitration changes) show none
-of the four. The directed runs of the run record ECO 1 build the second
-case through the ports on both releases.
+of the four. The directed runs of the run record ECO 1 bench runs build the
+second case through the ports on both releases, with the waits at the bank
+lengthened by frames whose tlast comes on the metadata beat.
 
 Bad frames
 ~~~~~~~~~~
