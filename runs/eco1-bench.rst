@@ -129,8 +129,14 @@ Not checked
 -----------
 
 * The directed runs ran at F = 8 only, and not on a netlist.
-* The copy's bench has 14 entries, and the sign-off takes at most twelve,
-  so the ECO's sign-off configuration cannot take the list as it is.
+* The copy's bench has 14 entries, and the sign-off takes at most twelve.
+  The sign-off's design check, run alone on a configuration that names the
+  copy's design.json, failed with::
+
+      fail bench/runs: 14 runs (at most 12)
+
+  The ECO's sign-off configuration cannot take the list as it is, and two
+  runs must be merged or left out of the copy.
 * The boundary run finds the late cell's request from the reader's timing
   on an idle block. If that timing changes, the bursts miss the bank and
   both releases pass. The target then fails on the 1.2 expectation, which
