@@ -380,7 +380,11 @@ above stay those of the loose count. The second,
 third and fourth cases need the largest wait at every read of one host at
 one bank for several reads in a row. The seed sweeps of the testbench with
 the real arbitration (run record Reader and arbitration changes) show none
-of the four.
+of the four. The directed runs of the run record ECO 1 bench runs build the
+second case through the ports on both releases only with the waits at the
+bank lengthened past the bound by frames whose tlast comes on the metadata
+beat (the first case), because within the bound the writer's spacing keeps
+two full waits in a row from happening.
 
 Bad frames
 ~~~~~~~~~~
