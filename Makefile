@@ -623,6 +623,7 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 	    --outline $(ECO_PICTURE_DIR)/layout_outline.csv --table $(ECO_PICTURE_DIR)/instance_table.csv \
 	    --marked $(ECO_RESULTS)/new_cells.txt --image $(ECO_PICTURE_DIR)/$(TOP)_$(ECO_NAME).png \
 	    --title "$(TOP) ECO 1 on release 1.2, its cells in red"
+
 # The copy's bench list in the four-state simulator
 eco-bench-sim: $(ECO_SRC)/design.json
 	@$(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_DIR)/bench_sim \

@@ -264,17 +264,24 @@
    int running = -1;
    int selected = -1;
    bit test_done = 1'b0;
-@@ -1791,6 +1970,7 @@
+@@ -1790,7 +1969,8 @@
+       "workload": watchdog_cycle = 60000;
        "rotation": watchdog_cycle = 60000;
        "random": watchdog_cycle = 200000;
-       "review": watchdog_cycle = 200000;
+-      "review": watchdog_cycle = 200000;
++      "review": watchdog_cycle = 300000;
 +      "copies": watchdog_cycle = 200000;
        default: watchdog_cycle = 120000;
      endcase
      $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);
-@@ -1820,5 +2000,8 @@
+@@ -1818,7 +1998,12 @@
+   initial begin wait (running == 5); test_resets(); test_done = 1'b1; end
+   initial begin wait (running == 6); test_bad_frames(); test_done = 1'b1; end
    initial begin wait (running == 7); test_registers(); test_done = 1'b1; end
-   initial begin wait (running == 8); test_review(); test_done = 1'b1; end
+-  initial begin wait (running == 8); test_review(); test_done = 1'b1; end
++  // The review run also takes the boundary and copies cases, because the
++  // sign-off runs at most 12 bench entries.
++  initial begin wait (running == 8); test_review(); test_boundary(); test_copies(); test_done = 1'b1; end
    initial begin wait (running == 9); test_random(); test_done = 1'b1; end
 +  initial begin wait (running == 10); test_copies(); test_done = 1'b1; end
 +  initial begin wait (running == 11); test_capacity(); test_done = 1'b1; end
