@@ -143,7 +143,10 @@ VIEW_DIR := $(BUILD_DIR)/views
 VIEW_RUN ?=
 VIEW_LAYOUT_COMMIT ?=
 
-views: $(FLOW_RESULTS)/6_final.gds
+# An ECO's views take the layout that its own targets built.
+VIEW_DEPENDS ?= $(FLOW_RESULTS)/6_final.gds
+
+views: $(VIEW_DEPENDS)
 	@BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_DIR=$(SIGNOFF_DIR) VIEW_DIR=$(VIEW_DIR) \
 	VIEW_WORK=$(BUILD_DIR)/views_work PLATFORM_DIR=$(PLATFORM_DIR) PNR="$(PNR)" \
 	VIEW_RUN="$(VIEW_RUN)" VIEW_LAYOUT_COMMIT="$(VIEW_LAYOUT_COMMIT)" bash scripts/views.sh
@@ -184,12 +187,17 @@ flow-checks:
 EQUIV_STAGE ?= 3_3_place_gp
 EQUIV_LIBS := $(LAYOUT_LIBS)
 
-equivalence: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST)
+# An ECO's check names its own RTL and synthesis hints.
+EQUIV_RTL ?= $(RTL)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIV_NETLIST_DEPENDS ?= $(SYNTH_NETLIST)
+
+equivalence: $(FLOW_RESULTS)/$(EQUIV_STAGE).odb $(EQUIV_NETLIST_DEPENDS)
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@cp -r $(EQUIV_SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@echo "equivalence: reference from the RTL"
-	@$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+	@$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	@echo "equivalence: netlist of $(EQUIV_STAGE)"
 	@EQUIV_ODB=$(FLOW_RESULTS)/$(EQUIV_STAGE).odb EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
@@ -540,6 +548,8 @@ $(ECO_PATCH_DIR)/synth_patch.json: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts
 	@$(PYTHON) scripts/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) $(ECO_PATCH_ARGS) \
 	    --out $@ --report $(ECO_PATCH_DIR)/synth_patch.txt
 
+include eco/$(ECO_NAME)/settings.mk
+
 # ECO 1 layout
 # The scripts work on release 1.2's routed database and the sign-off's
 # extraction of it, and write the ECO's database as the fill stage of a
@@ -551,10 +561,12 @@ ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 ECO_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_FLOW_DIR=$(CURDIR)/flow SLOW_LIBS="$(FLOW_SLOW_LIBS)" FAST_LIBS="$(FLOW_FAST_LIBS)" \
-    DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) SLEW_MARGIN=10 ECO_PREFIX=$(ECO_NAME)_ \
+    DONT_USE_CELLS="$(FLOW_DONT_USE)" HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PREFIX=$(ECO_NAME)_ \
     ECO_START_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FUNC_SDC) ECO_SHIFT_SDC=$(SHIFT_SDC) \
     ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl \
-    ECO_LEAF_SINKS=2 ECO_MAX_FANOUT=16 ECO_SETUP_ROUNDS=12 ECO_ISOLATION_BUFFER=BUFx2_ASAP7_75t_R ECO_ISOLATION_LOADS=2 ECO_AREA_PER_PERIOD=30 ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
+    ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_SETUP_ROUNDS=$(ECO_SETUP_ROUNDS) \
+    ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) ECO_ISOLATION_LOADS=$(ECO_ISOLATION_LOADS) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) \
+    ECO_CHAINS_IN=$(FLOW_RESULTS)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv \
     ECO_CHANGED_NETS=$(ECO_RESULTS)/changed_nets.txt ECO_NEW_CELLS=$(ECO_RESULTS)/new_cells.txt \
     ECO_APPLY_DB=$(ECO_RESULTS)/eco_1_apply.odb ECO_SHIFT_DB=$(ECO_RESULTS)/eco_2_shift_hold.odb \
     ECO_ROUTE_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_REPORTS=$(ECO_REPORTS) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -563,7 +575,7 @@ ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(ECO_NAME),$(ORFS))
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/eco_1_apply.odb: $(ECO_PATCH_DIR)/patch.tcl $(FLOW_RESULTS)/6_final.odb eco/$(ECO_NAME)/apply.tcl
+$(ECO_RESULTS)/eco_1_apply.odb: $(ECO_PATCH_DIR)/patch.tcl $(FLOW_RESULTS)/6_final.odb eco/$(ECO_NAME)/apply.tcl eco/$(ECO_NAME)/settings.mk
 	@test -s $(ECO_SPEF_DIR)/SS.spef -a -s $(ECO_SPEF_DIR)/FF.spef || { echo "eco: FAIL no sign-off parasitics in $(ECO_SPEF_DIR)"; exit 1; }
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	@echo "eco: patch and repair into $@"
@@ -595,15 +607,15 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_ARGS)
 
 eco-own-checks: $(ECO_RESULTS)/6_final.gds
-	@$(MAKE) --no-print-directory own-checks FLOW_RESULTS=$(ECO_RESULTS) OWN_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
+	@$(MAKE) --no-print-directory own-checks FLOW_RESULTS=$(ECO_RESULTS) OWN_DEPENDS= OWN_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
 	    OWN_WORK=$(ECO_DIR)/own_checks XPROP_RTL=$(ECO_SRC)/rtl
 
 eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
-	@$(MAKE) --no-print-directory equivalence FLOW_RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	    SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) RTL="$(ECO_RTL)" EQUIV_DIR=$(ECO_DIR)/equivalence
+	@$(MAKE) --no-print-directory equivalence FLOW_RESULTS=$(ECO_RESULTS) EQUIV_STAGE=6_final EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    EQUIV_NETLIST_DEPENDS= EQUIV_RTL="$(ECO_RTL)" EQUIV_DIR=$(ECO_DIR)/equivalence
 
 eco-views: $(ECO_RESULTS)/6_final.gds
-	@$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) VIEW_DIR=$(ECO_DIR)/views \
+	@$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) VIEW_DEPENDS= SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) VIEW_DIR=$(ECO_DIR)/views \
 	    VIEW_WORK=$(ECO_DIR)/views_work
 
 # ECO 1 picture
@@ -714,7 +726,9 @@ signoff: $(FLOW_RESULTS)/6_final.gds $(RELEASE_START)
 
 # Within make signoff the own checks read the sign-off's extraction, which
 # has one RC set for every corner.
-own-checks: $(FLOW_RESULTS)/6_final.gds
+OWN_DEPENDS ?= $(FLOW_RESULTS)/6_final.gds
+
+own-checks: $(OWN_DEPENDS)
 	@test -f scripts/own_checks.sh || { echo "own-checks: FAIL scripts/own_checks.sh is missing"; exit 1; }
 	@test -z "$(OWN_SPEF)" || test -s "$(OWN_SPEF)" || { echo "own-checks: FAIL no parasitics at $(OWN_SPEF)"; exit 1; }
 	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) OWN_SPEF="$(OWN_SPEF)" PNR="$(PNR)" SIM="$(SIM)" bash scripts/own_checks.sh
