@@ -497,3 +497,131 @@ views folder, run::
 and copy the views' ``ir_result.png`` to ``runs/ir-map.png``.
 ``make handoff-faults`` runs each hand-off script on a broken input, which
 must fail.
+
+ECOs
+----
+
+ECO 1 (release 1.3) changes the bank arbitration on release 1.2's routed
+database. ``make signoff`` builds release 1.2, signs it off, and then runs
+the ECO's targets in order, each of which you can also run alone:
+
+==========================  ==============================================================
+Target                      What it does
+==========================  ==============================================================
+``make eco-copy``           applies ``eco/eco1/*.patch`` to a copy of ``rtl/`` and ``tb/``
+                            under ``build/eco1/src`` with its own design.json
+``make eco-synth``          synthesizes the copy with release 1.2's script and settings
+``make eco-patch``          finds the patch against the routed netlist, and against the
+                            synthesized one for the change's own size
+``make eco-layout``         applies the patch to the routed database with the sign-off's
+                            extraction, repairs, routes and writes flow variant eco1
+``make eco-signoff``        signs off ``signoff/tabor_bfu_eco1.toml``
+``make eco-own-checks``     runs the own checks on the ECO's database and extraction
+``make eco-equivalence``    proves the ECO's netlist equal to the patched RTL
+``make eco-views``          writes the hand-off views of the ECO into ``build/eco1/views``
+``make eco-picture``        draws the layout with the ECO's cells marked
+==========================  ==============================================================
+
+The ECO's sign-off configuration includes the same limits and adds a
+frozen check whose start is release 1.2's routed DEF from the same build.
+It keeps ports, pins, pin order, outline, placement and clock tree, with
+the new registers and the removed cells listed as exceptions. The list is
+generated from the patch by ``scripts/eco_frozen_except.py``, and ``make
+eco-patch`` fails when the committed list differs from the patch.
+
+To make the next ECO on the released database, write its RTL and bench
+changes as ``eco/eco2/*.patch`` against ``rtl/`` and ``tb/``, copy the eco1
+settings and scripts, set ``ECO_NAME`` and start the layout from the ECO
+before it, whose routed database and sign-off extraction are then the
+released ones. Keep the frozen check's start at the released DEF.
+
+A metal-only ECO is not possible on this layout, because it holds no spare
+cells. It would need spare gates and flops placed after global placement,
+with tied inputs and no clock, in the next full release, and a routing
+script that reconnects them and leaves the base layers as they are. This
+stays open.
+
+Make targets
+------------
+
+Besides ``make ci`` and ``make signoff``, which the README describes, the
+Makefile has these targets:
+
+=================================  ================================================
+Target                             What it does
+=================================  ================================================
+``make bench-sim``                 runs every bench entry in the four-state
+                                   simulator
+``make bench-sweep``               runs ``+test=random`` for every seed of
+                                   ``SEEDS`` (``1-1000``) at ``F`` functions per
+                                   host (8, 16 or 32) in ``BENCH_SIM``
+                                   (``verilator`` or ``four-state``), on the RTL
+                                   and bench of ``SWEEP_DESIGN``
+                                   (``design.json``)
+``make bench-directed``            reruns the random seeds of
+                                   ``tests/cases/bench_seeds/directed.txt``,
+                                   which miss a beat on release 1.0
+``make bench-sweep-faults``        runs the sweep on broken runs and inputs, each
+                                   of which must fail
+``make eco-copy``                  applies the patches of ``eco/eco1`` to a copy
+                                   of ``rtl/`` and ``tb/`` under
+                                   ``build/eco1/src``, with its own
+                                   ``design.json``
+``make eco-bench-sim``             runs every bench entry of the copy in the
+                                   four-state simulator
+``make eco-bench-directed``        runs the ECO's directed runs
+                                   (``eco/eco1/directed_runs.txt``) on release
+                                   1.2's RTL and on the copy, both with the
+                                   patched bench, and tables the lost cycles
+``make eco-directed-faults``       runs the directed runs on broken runs and
+                                   inputs, each of which must fail
+``make synth``                     synthesizes the RTL
+``make place``                     runs the flow to detailed placement
+``make gds``                       runs every stage to the routed GDS
+``make views``                     writes the hand-off views of the routed layout
+                                   and its sign-off into ``build/views``, as the
+                                   Tabor-BFU integration notes, section Hand-off
+                                   views, describe
+``make signoff``                   runs the whole sign-off, the own checks and the
+                                   equivalence check on a rebuilt layout, then
+                                   writes the views (``SIGNOFF_ARGS=--record``
+                                   records the figures in ``runs/signoff.csv``)
+``make release-start``             rebuilds the floorplan of release 1.0 from its
+                                   commit into ``build/release-1.0``, for the
+                                   sign-off's frozen check (``make signoff`` builds
+                                   it first)
+``make own-checks``                runs the clock report, gate enables, cell mix,
+                                   scan shift, the scan enable and chain trace of
+                                   the routed DEF, the four-state simulation and
+                                   the gate check
+``make own-check-faults``          runs the own checks on broken inputs, each of
+                                   which must fail
+``make gate-check``                runs four bench entries with a checker bound to
+                                   the regional clock gates, which fails a region
+                                   clocked while it must idle and a test pin high
+                                   in func mode
+``make gate-check-faults``         runs the gate check on three RTL copies with a
+                                   gate fault each, each of which must fail
+``make handoff-faults``            runs the hand-off scripts on broken inputs, each
+                                   of which must fail
+``make picture``                   draws the placement
+``make instance-table``            sorts every placed instance of the routed layout
+                                   into units, clock tree, repair and scan cells
+                                   (``TABLE_DB`` names another database)
+``make instance-table-faults``     runs the instance table on broken databases,
+                                   each of which must fail
+``make unit-picture``              draws the placement with every unit in its own
+                                   colour (``PICTURE_DB`` names another database)
+``make unit-picture-faults``       runs the picture on broken inputs, each of which
+                                   must fail
+``make hold-buffers``              sorts the func-mode hold buffers by endpoint and
+                                   clock region (``HOLD_RESULTS`` names another
+                                   layout)
+``make hold-buffer-faults``        runs the hold tables on broken inputs, each of
+                                   which must fail
+``make placement-metrics``         prints the wire length, the DMA register to pin
+                                   distances and each region's reach of a placement
+                                   (``METRICS_DB``)
+``make placement-metrics-faults``  runs the placement figures on broken databases,
+                                   each of which must fail
+=================================  ================================================

@@ -300,6 +300,60 @@ SRAM macros (12,449 um2).
      - 0 after routing
      - 0 router, 0 sign-off
      - 20,352 um2
+   * - R9 (release 1.2 rebuilt)
+     - 6567907
+     - GDS, flow only
+     - same database as R8
+     - 
+     - 
+     - 
+     - 
+     - same SHA-1 as R8
+   * - X1 (ECO 1)
+     - f54c347
+     - GDS, router not closed
+     - -157.8 (o)
+     - not read
+     - not read
+     - 12,770 on changed nets
+     - 3,161 router
+     - not read
+   * - X2 (ECO 1)
+     - uncommitted (q)
+     - repaired patch, routed
+     - -120.2 (o)
+     - not read
+     - -106.5 (o)
+     - not read
+     - 0 router
+     - not read
+   * - X3 (ECO 1)
+     - uncommitted (q)
+     - repaired patch
+     - -202.7 (o)
+     - -183,063.4 (o)
+     - +9.6 (o)
+     - not run
+     - not run
+     - not read
+   * - X4 (ECO 1)
+     - 42e96b0
+     - GDS, sign-off stopped after its slack check
+     - -50.1 (p)
+     - -2,106
+     - not read
+     - not read
+     - 0 router
+     - not read
+   * - X5 (ECO 1)
+     - ceaaef2
+     - GDS, whole sign-off, SIGNOFF FAIL
+     - -61.4 (p)
+     - -1,450
+     - +10.1
+     - not read
+     - 0 sign-off, 505 nets partly routed
+     - 20,666 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -345,6 +399,16 @@ at F = 8, 16 and 32, and the directed seeds. None failed.
 (m) Every check passed but the mutants, 24 of 30 with the bench of that
 commit. The own checks, equivalence and views passed.
 
+(o) Worst slack in func mode at SS by the ECO's own estimate after its
+repair: the sign-off's extraction for unchanged nets and placement for the
+changed ones.
+
+(p) From the sign-off's slack check at func SS.
+
+(q) Edits of the ECO's layout scripts between commits f54c347 and 42e96b0,
+which were not committed as they ran; the record ECO 1 on release 1.2
+describes each.
+
 (n) Worst setup slack in func mode at SS from the flow's own final report
 on the flow's extraction, not from sign-off, for the routed trials; the
 record gives each trial's clock and hold figures.
@@ -369,3 +433,4 @@ The records:
 * `Clock recovery trials for release 1.2 <clock-recovery.rst>`_ (Q0 to Q12, C0 to C13)
 * `Release 1.2 against releases 1.0 and 1.1 <release-1.2.rst>`_ (R8 against R5 and R7)
 * `ECO 1 bench runs <eco1-bench.rst>`_ (B1 to B4)
+* `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X5)

@@ -129,14 +129,17 @@ Not checked
 -----------
 
 * The directed runs ran at F = 8 only, and not on a netlist.
-* The copy's bench has 14 entries, and the sign-off takes at most twelve.
+* The copy's bench had 14 entries, and the sign-off takes at most twelve.
   The sign-off's design check, run alone on a configuration that names the
   copy's design.json, failed with::
 
       fail bench/runs: 14 runs (at most 12)
 
-  The ECO's sign-off configuration cannot take the list as it is, and two
-  runs must be merged or left out of the copy.
+  The bench patch now runs the boundary and copies cases at the end of the
+  review run, whose watchdog went from 200,000 to 300,000 cycles, and the
+  copy keeps the 12 entries of design.json. The review run then took
+  183,184 cycles and passed in the four-state simulator. Runs B2 and B3
+  used the copy before that change.
 * The boundary run finds the late cell's request from the reader's timing
   on an idle block. If that timing changes, the bursts miss the bank and
   both releases pass. The target then fails on the 1.2 expectation, which
