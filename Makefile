@@ -528,7 +528,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl tools/f
 # which sets the ECO's cell goals.
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_PATCH_ARGS = $(addprefix --lib ,$(LAYOUT_LIBS)) --top $(TOP) --constant scan_en=0 --constant scan_mode=0 \
-    --ignore-port 'scan_out*' --vectors 4096 --seed 1 --refine-rounds 12 --prefix $(ECO_NAME)_
+    --ignore-port 'scan_out*' --vectors 4096 --seed 1 --refine-rounds 30 --prefix $(ECO_NAME)_
 
 eco-patch: $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/synth_patch.json
 

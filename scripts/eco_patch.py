@@ -20,7 +20,7 @@ LABEL = "eco patch"
 PHYSICAL_CELLS = r"^(TAPCELL|FILLER|DECAP)"
 DELAY_CELLS = r"^HB[0-9]"
 ROUND_HEADINGS = ["round", "vector sets", "changed endpoints", "cut points", "rewired endpoints", "cells added",
-                  "failing fresh seed", "differing"]
+                  "failing seed (check)", "differing"]
 
 
 class Failure(Exception):
@@ -955,27 +955,40 @@ class Design:
             if loads and all(cell >= 0 and pin in self.cell_masters[cell].scan_pins for cell, pin in loads):
                 self.scan_only[net] = True
 
-    def simulate(self, seed, vectors, mask, held=()):
+    def simulate(self, seed, vectors, mask, held=(), cases=()):
+        # Cases from the formal check take the first vectors of the set
+        ones = defaultdict(int)
+        zeros = defaultdict(int)
+        for position, case in enumerate(cases[:vectors]):
+            for key, bit in case.items():
+                if bit:
+                    ones[key] |= 1 << position
+                else:
+                    zeros[key] |= 1 << position
+
+        def source(*key):
+            return (random_bits(seed, vectors, *key) | ones.get(key, 0)) & ~zeros.get(key, 0) & mask
+
         values = [None] * len(self.net_names)
         for name in self.input_ports:
             net = self.net_index[name]
             if name in self.constant_ports:
                 values[net] = mask if self.constant_ports[name] else 0
             else:
-                values[net] = random_bits(seed, vectors, "port", name)
+                values[net] = source("port", name)
         for cell, master in enumerate(self.cell_masters):
             pins = self.cell_pins[cell]
             name = self.cell_names[cell]
             if master.kind == "register":
                 base = base_name(name)
-                state = 0 if base in held else random_bits(seed, vectors, "register", base)
+                state = 0 if base in held else source("register", base)
                 for pin, invert in master.invert.items():
                     if pin in pins:
                         values[pins[pin]] = state ^ mask if invert else state
             elif master.kind in ("latch", "macro"):
                 for pin in master.outputs:
                     if pin in pins:
-                        values[pins[pin]] = random_bits(seed, vectors, master.kind, name, pin)
+                        values[pins[pin]] = source(master.kind, name, pin)
         for cell in self.data_order:
             master = self.cell_masters[cell]
             pins = self.cell_pins[cell]
@@ -1047,6 +1060,141 @@ class Design:
                     if pin in pins:
                         reached[pins[pin]] = True
         return reached
+
+
+class Prover:
+    """Endpoint functions of two designs in one SAT solver, with sources shared by name"""
+
+    def __init__(self):
+        try:
+            from pysat.solvers import Solver
+        except ImportError:
+            fail("the formal check needs the Python package python-sat (module pysat)")
+        self.solver = Solver(name="cadical153")
+        self.count = 0
+        self.sources = {}
+        self.memo = {}
+        self.true = self.fresh()
+        self.solver.add_clause([self.true])
+
+    def fresh(self):
+        self.count += 1
+        return self.count
+
+    def source(self, key):
+        if key not in self.sources:
+            self.sources[key] = self.fresh()
+        return self.sources[key]
+
+    def expression(self, node, inputs):
+        kind = node[0]
+        if kind == "var":
+            return inputs[node[1]]
+        if kind == "const":
+            return self.true if node[1] else -self.true
+        if kind == "not":
+            return -self.expression(node[1], inputs)
+        left = self.expression(node[1], inputs)
+        right = self.expression(node[2], inputs)
+        output = self.fresh()
+        add = self.solver.add_clause
+        if kind == "and":
+            add([-output, left])
+            add([-output, right])
+            add([output, -left, -right])
+        elif kind == "or":
+            add([output, -left])
+            add([output, -right])
+            add([-output, left, right])
+        else:
+            add([-output, left, right])
+            add([-output, -left, -right])
+            add([output, -left, right])
+            add([output, left, -right])
+        return output
+
+    def net(self, design, net):
+        """Literal of a net, encoding its cone down to ports, registers, latches and macros"""
+        memo = self.memo.setdefault(design.label, {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = design.driver[current]
+            if driver is None:
+                fail(f"{design.path}: net {design.net_names[current]} has no driver")
+            if driver[0] == "port":
+                name = driver[1]
+                if name in design.constant_ports:
+                    memo[current] = self.true if design.constant_ports[name] else -self.true
+                else:
+                    memo[current] = self.source(("port", name))
+                stack.pop()
+                continue
+            cell, pin = driver
+            master = design.cell_masters[cell]
+            name = design.cell_names[cell]
+            if master.kind == "register":
+                state = self.source(("register", base_name(name)))
+                memo[current] = -state if master.invert[pin] else state
+                stack.pop()
+                continue
+            if master.kind in ("latch", "macro"):
+                memo[current] = self.source((master.kind, name, pin))
+                stack.pop()
+                continue
+            if master.kind != "logic":
+                fail(f"{design.path}: net {design.net_names[current]} is driven by {name}, which is not logic")
+            pins = design.cell_pins[cell]
+            waiting = [pins[input_pin] for input_pin in master.inputs if pins[input_pin] not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            inputs = {input_pin: memo[pins[input_pin]] for input_pin in master.inputs}
+            for output, expression in master.functions.items():
+                if output in pins:
+                    memo[pins[output]] = self.expression(expression.tree, inputs)
+            stack.pop()
+        return memo[net]
+
+    def differ(self, first, first_net, second, second_net, want_case=True):
+        """None if the two nets are equal for every source value, else the sources of one case that tells them apart"""
+        left = self.net(first, first_net)
+        right = self.net(second, second_net)
+        if left == right:
+            return None
+        miter = self.fresh()
+        add = self.solver.add_clause
+        add([-miter, left, right])
+        add([-miter, -left, -right])
+        add([miter, -left, right])
+        add([miter, left, -right])
+        if not self.solver.solve(assumptions=[miter]):
+            add([-miter])
+            return None
+        if not want_case:
+            return {}
+        model = self.solver.get_model()
+        return {key: int(model[variable - 1] > 0) for key, variable in self.sources.items()
+                if variable <= len(model)}
+
+
+def prove(reference, patched, keys, limit):
+    """Endpoints of the patched design that differ from the reference, with a telling case for the first few"""
+    prover = Prover()
+    found = []
+    for index, key in enumerate(keys, start=1):
+        if key not in patched.endpoints:
+            fail(f"endpoint {' '.join(key)} is not in the patched netlist")
+        case = prover.differ(reference, reference.endpoints[key], patched, patched.endpoints[key],
+                             len(found) < limit)
+        if case is not None:
+            found.append((key, case))
+        if index % 5000 == 0:
+            say(f"formal check: {index} of {len(keys)} endpoints, {len(found)} differ")
+    return found
 
 
 def design_from_netlist(label, netlist, library, options):
@@ -1742,6 +1890,8 @@ def main():
                         help="rounds of adding cut points; 0 rewires the changed endpoints only")
     parser.add_argument("--cut-sets", type=int, default=4,
                         help="vector sets beyond the matching ones on which the cut points must hold")
+    parser.add_argument("--formal-cases", type=int, default=256,
+                        help="telling cases that one formal check folds into the matching at most")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--scan-enable-pin", action="append", default=None,
@@ -1799,6 +1949,10 @@ def run(options):
     compared = sorted(key for key in new.endpoints if key in old.endpoints)
     added = sorted(base for base in new.registers if base not in old.registers)
     removed_registers = sorted(base for base in old.registers if base not in new.registers)
+    # A register that synthesis names after another enable or reset takes the new name, so that checks pair it
+    renamed = sorted((old.cell_names[old.registers[base]], new.cell_names[new.registers[base]])
+                     for base in old.registers if base in new.registers
+                     and old.cell_names[old.registers[base]] != new.cell_names[new.registers[base]])
     others = sorted(key for key in set(new.endpoints) ^ set(old.endpoints) if key[0] != "register")
     if others:
         fail(f"endpoint {' '.join(others[0])} is in only one netlist")
@@ -1823,6 +1977,11 @@ def run(options):
     # Build the patch, and fold in each fresh vector set on which the patched netlist still differs
     fresh_seeds = (options.seed + 1000003 * index for index in itertools.count(1))
     rounds = []
+    cases = {}
+    formal = []
+    formal_seen = set()
+    proved_keys = sorted(key for key in new.endpoints if key[0] != "register" or key[1] in old.registers
+                         or key[1] in added)
     while True:
         differ = {key for key in compared
                   if any(old_values[old.endpoints[key]] != new_values[new.endpoints[key]]
@@ -1857,13 +2016,13 @@ def run(options):
         patched = patched_design(old, builder, library, options)
         checks = []
         for index, seed in enumerate(match_seeds):
-            patched_values = patched.simulate(seed, options.vectors, mask)
+            patched_values = patched.simulate(seed, options.vectors, mask, (), cases.get(seed, ()))
             count, found = compare(new, patched, new_runs[index], patched_values, set(removed_registers))
             checks.append(("matching", seed, count, len(found)))
             say(f"self-check with matching seed {seed}: {count} endpoints, {len(found)} differ")
             if found:
                 fail(f"the patched old netlist differs from the new one on its own vectors, first {found[0]}")
-        refined = False
+        failing = None
         for _ in range(options.check_seeds):
             seed = next(fresh_seeds)
             new_values = new.simulate(seed, options.vectors, mask)
@@ -1872,26 +2031,49 @@ def run(options):
             checks.append(("fresh", seed, count, len(found)))
             say(f"self-check with fresh seed {seed}: {count} endpoints, {len(found)} differ")
             if found:
-                rounds.append((len(match_seeds), len(changed), len(cuts), len(rewired), len(builder.cells), seed,
-                               len(found)))
-                if len(rounds) > options.refine_rounds:
-                    lines = ["ECO patch", "", "self-check: FAIL"]
-                    lines += table([(number,) + entry for number, entry in enumerate(rounds, start=1)],
-                                   ROUND_HEADINGS)
-                    write_report(options.report, lines + [f"  {problem}" for problem in found[:50]])
-                    fail(f"the patched old netlist still differs from the new one after {options.refine_rounds} "
-                         f"refinements, at {len(found)} endpoints on seed {seed}, first {found[0]}; "
-                         f"more vectors (--vectors) may separate the nets that matched by chance")
-                say(f"folding the vectors of seed {seed} into the matching")
-                match_seeds.append(seed)
-                old_runs.append(old.simulate(seed, options.vectors, mask))
-                new_runs.append(new_values)
-                neutral_runs.append(new.simulate(seed, options.vectors, mask, held))
-                refined = True
+                failing = (seed, "random", found)
                 break
-        if not refined:
+
+        # Prove the endpoints once the random vectors find no difference
+        # The changed endpoints and those that differed before go first, and
+        # every endpoint is proved only when they pass, because a full check
+        # takes minutes.
+        if failing is None:
+            suspects = sorted(key for key in set(changed) | formal_seen if key in new.endpoints)
+            for scope, keys in (("changed", suspects), ("every", proved_keys)):
+                if not keys:
+                    continue
+                say(f"formal check of {len(keys)} endpoints ({scope})")
+                began = time.time()
+                differing = prove(new, patched, keys, options.formal_cases)
+                formal.append((len(match_seeds), scope, len(keys), len(differing), time.time() - began))
+                say(f"formal check: {len(differing)} of {len(keys)} endpoints differ, {time.time() - began:.1f} s")
+                if differing:
+                    formal_seen.update(key for key, _ in differing)
+                    seed = next(fresh_seeds)
+                    cases[seed] = [case for _, case in differing if case]
+                    failing = (seed, "formal", [f"{' '.join(key)} differs" for key, _ in differing])
+                    break
+        if failing is None:
             rounds.append((len(match_seeds), len(changed), len(cuts), len(rewired), len(builder.cells), None, 0))
             break
+
+        # Fold the vectors that tell the designs apart into the matching
+        seed, kind, found = failing
+        rounds.append((len(match_seeds), len(changed), len(cuts), len(rewired), len(builder.cells),
+                       f"{seed} ({kind})", len(found)))
+        if len(rounds) > options.refine_rounds:
+            lines = ["ECO patch", "", "self-check: FAIL"]
+            lines += table([(number,) + entry for number, entry in enumerate(rounds, start=1)], ROUND_HEADINGS)
+            write_report(options.report, lines + [f"  {problem}" for problem in found[:50]])
+            fail(f"the patched old netlist still differs from the new one after {options.refine_rounds} "
+                 f"refinements, at {len(found)} endpoints by the {kind} check (seed {seed}), first {found[0]}; "
+                 f"more refinements (--refine-rounds) may separate the nets that matched by chance")
+        say(f"folding the vectors of seed {seed} ({kind}) into the matching")
+        match_seeds.append(seed)
+        old_runs.append(old.simulate(seed, options.vectors, mask, (), cases.get(seed, ())))
+        new_runs.append(new.simulate(seed, options.vectors, mask, (), cases.get(seed, ())))
+        neutral_runs.append(new.simulate(seed, options.vectors, mask, held, cases.get(seed, ())))
     elapsed = time.time() - start
 
     # Write the patch and the report
@@ -1913,6 +2095,7 @@ def run(options):
         "new_nets": builder.new_nets,
         "rewire": [entry for entry, _, _ in builder.rewires],
         "removed": [old.cell_names[cell] for cell in builder.removed],
+        "renamed": [{"instance": old_name, "name": new_name} for old_name, new_name in renamed],
         "cut_points": [{"old_net": old.net_names[old_net], "new_net": new.net_names[new_net],
                         "net": builder.name_of(builder.cut_nets[new_net]), "loads": cut_loads[old_net]}
                        for old_net, new_net in cuts],
@@ -1920,7 +2103,8 @@ def run(options):
                    "inverters_added": len(builder.inverters), "cells_removed": len(builder.removed),
                    "nets_reused": len(builder.reused), "cut_points": len(cuts),
                    "loads_moved": sum(cut_loads.values()), "endpoints_by_cut_points": len(followed),
-                   "endpoints_rewired": len(rewired)},
+                   "endpoints_rewired": len(rewired), "registers_renamed": len(renamed),
+                   "formal_checks": len(formal)},
     }
 
     lines = ["ECO patch", "",
@@ -1945,6 +2129,8 @@ def run(options):
         lines += table(sorted(groups.items()), ["group", "registers"])
     lines.append(f"registers only in the old netlist: {len(removed_registers)}")
     lines += [f"  {base}" for base in removed_registers]
+    lines.append(f"registers renamed to the new netlist's instance name: {len(renamed)}")
+    lines += [f"  {old_name} to {new_name}" for old_name, new_name in renamed]
     lines.append("")
     lines.append(f"cells added: {len(builder.cells)}, of which {len(builder.inverters)} inverters on reused "
                  f"complements and {len(builder.ties)} tie cells")
@@ -1977,8 +2163,16 @@ def run(options):
                     for number, entry in enumerate(rounds, start=1)], ROUND_HEADINGS)
     for kind, seed, count, differing in checks:
         lines.append(f"self-check of the final patch with {kind} seed {seed}: {count} endpoints, {differing} differ")
-    lines.append(f"The matches rest on random simulation of {len(match_seeds)} sets of {options.vectors} vectors "
-                 f"and must be proved by an equivalence check of the patched database against the RTL.")
+    lines.append("formal checks of the patched old netlist against the new one, on the changed endpoints and those "
+                 "that differed before, then on every endpoint, with ports, registers, latches and macro outputs as "
+                 "free inputs:")
+    lines += table([(number, sets, scope, endpoints, differing, f"{seconds:.1f}")
+                    for number, (sets, scope, endpoints, differing, seconds) in enumerate(formal, start=1)],
+                   ["check", "vector sets", "endpoints", "count", "differing", "seconds"])
+    lines.append(f"The matches were found by random simulation of {len(match_seeds)} sets of {options.vectors} "
+                 f"vectors, {len(cases)} of them led by the formal check's telling cases, and the last formal check "
+                 f"proved every endpoint of the patched old netlist equal to the new netlist's. The layout's "
+                 f"netlist must still be proved against the RTL.")
     lines.append(f"run time: {elapsed:.1f} s")
     lines.append("self-check: PASS")
     write_report(options.report, lines)

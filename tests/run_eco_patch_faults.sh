@@ -67,11 +67,15 @@ expect_patch changed_cone $cases/new_changed.v \
 # Leave an unchanged pair alone
 expect_patch unchanged_pair $cases/new_same.v \
     'not any(patch[key] for key in ("changed_endpoints", "new_registers", "cells", "rewire", "removed"))
-     and set(patch["counts"].values()) == {0}'
+     and patch["counts"].pop("formal_checks") == 1 and set(patch["counts"].values()) == {0}'
 
 # Fold a fresh vector set that finds a rare difference into the matching
 expect_patch rare_difference $cases/new_rare.v \
     'len(patch["match_seeds"]) == 2 and len(patch["rewire"]) == 1' --seed 2
+
+# Fold the telling case of the formal check when random vectors miss a term of eleven inputs
+expect_patch formal_difference $cases/new_formal.v \
+    'patch["counts"]["formal_checks"] == 3 and len(patch["rewire"]) == 1' --seed 1
 
 # Move the loads of a wide capture enable instead of copying the cells it feeds
 old=$cases/old_wide.v expect_patch cut_point $cases/new_wide.v \
@@ -105,6 +109,9 @@ run_case unparsed_line "$work/unparsed_line.v" "unparsed_line.v line 22: cannot 
 run_case missing_liberty $cases/new_changed.v "missing Liberty file $work/absent.lib" --lib "$work/absent.lib"
 
 run_case rare_unrefined $cases/new_rare.v "still differs from the new one after 0 refinements" --seed 2 --refine-rounds 0
+
+run_case formal_unrefined $cases/new_formal.v "after 0 refinements, at 1 endpoints by the formal check" --seed 1 \
+    --refine-rounds 0
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
