@@ -24,6 +24,13 @@ source $::env(ECO_PATCH_TCL)
 proc plain { name } {
   return [string map {\\ {}} $name]
 }
+
+# Escape the brackets of a new register's name as the released netlist's are
+# A bracket left bare reads as a bus bit in the DEF, and extraction then
+# loses the register's pins.
+proc db_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
 set inst_index [dict create]
 foreach inst [$block getInsts] {
   dict set inst_index [plain [$inst getName]] $inst
@@ -105,7 +112,7 @@ foreach register $eco_registers {
     error "Scan twin of $master_name is not in the libraries."
   }
   set sibling [eco_inst $sibling_name]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
   [eco_iterm $inst D] connect [eco_net [dict get $pins D]]
   [eco_iterm $inst QN] connect [eco_net [dict get $pins QN]]
   [eco_iterm $inst SI] connect [eco_net [dict get $pins QN]]
@@ -142,6 +149,24 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $removed cells removed, $dropped_nets nets left without pins removed"
+
+# Rename the registers that the new synthesis names differently
+# Their enable or reset moved into the logic, and the equivalence checks
+# pair registers by name.
+set renamed_names [dict create]
+foreach entry $eco_renamed {
+  lassign $entry old_name new_name
+  set inst [eco_inst $old_name]
+  set old_db_name [$inst getName]
+  set new_db_name [db_name $new_name]
+  $inst rename $new_db_name
+  dict set start_status $new_db_name [dict get $start_status $old_db_name]
+  dict unset start_status $old_db_name
+  dict unset inst_index $old_name
+  dict set inst_index $new_name $inst
+  dict set renamed_names $old_name $new_name
+}
+puts "eco: [dict size $renamed_names] registers renamed"
 
 # Isolate the new loads of each reused net behind a buffer
 # A reused old net often drives a path that the release closed, and the
@@ -393,6 +418,15 @@ while { [gets $chain_file line] >= 0 } {
   lappend chain_rows [split $line "\t"]
 }
 close $chain_file
+set rows {}
+foreach row $chain_rows {
+  set name [lindex $row 2]
+  if { [dict exists $renamed_names $name] } {
+    set row [lreplace $row 2 2 [dict get $renamed_names $name]]
+  }
+  lappend rows $row
+}
+set chain_rows $rows
 set chain_of [dict create]
 foreach row $chain_rows {
   lassign $row chain position name
@@ -435,7 +469,7 @@ foreach flop $new_flops {
   set rows {}
   foreach row $chain_rows {
     if { [lindex $row 2] eq $best_name } {
-      lappend rows [list [lindex $row 0] 0 [$flop getName] [[$flop getMaster] getName] flop [lindex $row 5]]
+      lappend rows [list [lindex $row 0] 0 [plain [$flop getName]] [[$flop getMaster] getName] flop [lindex $row 5]]
     }
     lappend rows $row
   }
