@@ -61,7 +61,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
     eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views eco-picture \
-    eco-bench-sim eco-bench-directed eco-directed-faults
+    eco-bench-sim eco-bench-directed eco-directed-faults eco-grant-paths
 
 all: place
 
@@ -636,6 +636,14 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 	    --marked $(ECO_RESULTS)/new_cells.txt --image $(ECO_PICTURE_DIR)/$(TOP)_$(ECO_NAME).png \
 	    --title "$(TOP) ECO 1 on release 1.2, its cells in red"
 
+# Grant and steering paths of the ECO at SS, on the sign-off's extraction
+eco-grant-paths: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_DIR)
+	@GRANT_DB=$(ECO_RESULTS)/6_final.odb GRANT_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef GRANT_SDC=$(FUNC_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) scripts/grant_paths.tcl > $(ECO_DIR)/grant_paths.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/grant_paths.log; exit 1; }
+	@grep "^grant paths" $(ECO_DIR)/grant_paths.log
+
 # The copy's bench list in the four-state simulator
 eco-bench-sim: $(ECO_SRC)/design.json
 	@$(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_DIR)/bench_sim \
@@ -721,6 +729,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds $(RELEASE_START)
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(MAKE) --no-print-directory eco-picture || status=1; \
+	$(MAKE) --no-print-directory eco-grant-paths || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
 

@@ -520,12 +520,23 @@ Target                      What it does
 ``make eco-equivalence``    proves the ECO's netlist equal to the patched RTL
 ``make eco-views``          writes the hand-off views of the ECO into ``build/eco1/views``
 ``make eco-picture``        draws the layout with the ECO's cells marked
+``make eco-grant-paths``    reports the worst grant and steering paths of the ECO at SS
 ==========================  ==============================================================
+
+The patch finder matches the nets of the routed netlist with those of the
+patched RTL's synthesis by random simulation, and then proves every endpoint
+of the patched netlist equal to the synthesis with a SAT solver, with ports,
+registers, latches and SRAM outputs as free inputs. A case that tells an
+endpoint apart goes back into the matching, and the patch is found again.
+It needs the Python package python-sat. A register that the patched
+synthesis names differently (an enable flop where release 1.2 has a plain
+one) is renamed in the layout, so that the equivalence check pairs it.
 
 The ECO's sign-off configuration includes the same limits and adds a
 frozen check whose start is release 1.2's routed DEF from the same build.
 It keeps ports, pins, pin order, outline, placement and clock tree, with
-the new registers and the removed cells listed as exceptions. The list is
+the new registers, the renamed registers and the removed cells listed as
+exceptions. The list is
 generated from the patch by ``scripts/eco_frozen_except.py``, and ``make
 eco-patch`` fails when the committed list differs from the patch.
 
