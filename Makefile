@@ -730,7 +730,8 @@ signoff: $(FLOW_RESULTS)/6_final.gds $(RELEASE_START)
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(MAKE) --no-print-directory eco-picture || status=1; \
 	$(MAKE) --no-print-directory eco-grant-paths || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed, each configuration with the verdict above"; \
+	else echo "signoff: FAIL"; fi; \
 	exit $$status
 
 # Within make signoff the own checks read the sign-off's extraction, which

@@ -538,9 +538,13 @@ data.
        grant-to-register path by 100 to 150 ps. The table also had no row
        for the reader's issue path into the request valid bits.
      - medium
-     - The budget rows are taken from the timing of the ECO's database in
-       the run record ECO 1.
-     - Run record ECO 1.
+     - The budget rows now give about 660 ps after the start register's
+       output, from the ECO's layout on the sign-off's extraction, with a
+       row for the reader's issue into the valid bits. The grant and
+       steering path has 125.4 ps to spare there, and the issue path
+       misses by 25.2 ps.
+     - Run X6, ``make eco-grant-paths`` (Tabor-BFU specification, section
+       Budgets).
    * - E1-5
      - The cycle count started cells 1 to 3 at their banks before their
        requests were issued.

@@ -1123,20 +1123,42 @@ Internal path at SS         Budget against 833 - 25 = 808 ps
 SRAM read to host capture   clock-to-output 218 ps plus 10% derate of the typical-only
                             view (240 ps), 200 ps of wire, 40 ps of mux and 30 ps of
                             setup, 510 ps in all, 298 ps to spare
-grant and steering          after the head request registers, 100 ps of arbitration
-                            and same-cell compare, 60 ps of mux, 120 ps of wire and
-                            55 ps of SRAM setup, 335 ps in all, 473 ps for
-                            clock-to-output, hold cells and skew; the queued register
-                            adds nothing to it
-grant to the request        after the head request registers, 100 ps of arbitration
-registers                   and same-cell compare, 40 ps for the grant's load of 14
-                            head and queued address selects and valid bits of each
-                            host, 40 ps of mux, 100 ps of wire and 30 ps of setup,
-                            310 ps in all, 498 ps for clock-to-output and skew
+grant and steering          660 ps after the start register's output (833 ps less
+                            25 ps of uncertainty, the clock-to-output delay and the
+                            SRAM setup, with the launch and capture latencies) for
+                            arbitration, same-cell compare, address mux, wire and
+                            the hold cells at the macro faces
+grant to the request        660 ps after the start register's output, for the
+registers                   arbitration, the grant's load on the head and queued
+                            address selects, mux and wire
+reader issue into the       660 ps after the reader's slot and fetch registers, for
+request valid bits          the issue decision, the bank select and the head and
+                            queued valid logic
 SRAM input hold at FF       50 ps plus 8 ps uncertainty and OCV, from the hold cells at
                             the macro faces
 gate enable                 608 ps, derived above
 ==========================  =========================================================
+
+ECO 1's layout (run X6, ``make eco-grant-paths`` on the sign-off's SS
+extraction) gives these worst paths, each counted from its start register's
+output:
+
+============================  ========  =========  =============================
+Endpoints                     Path      Slack      Start register
+============================  ========  =========  =============================
+SRAM address and enable pins  536.1 ps  +125.4 ps  u_bank3.turn[0]
+head request address          631.8 ps  +29.2 ps   u_bank0.request_address[2][0]
+queued request address        643.6 ps  +17.4 ps   u_bank3.request_address[2][1]
+read grant                    639.7 ps  +17.1 ps   u_bank0.request_address[2][0]
+head request valid            688.0 ps  -14.5 ps   u_host1.fetch_cell[1]
+queued request valid          687.6 ps  -25.2 ps   u_host0.slot_state[7][0]
+============================  ========  =========  =============================
+
+The grant and steering path reaches the SRAM pins in one cycle with 125 ps
+to spare. The reader's issue path into the valid bits misses its budget in
+ECO 1, because the patch adds logic levels and wire to a path that release
+1.2 closed with about 40 ps to spare, and the frozen placement keeps every
+cell of the reader in its place.
 
 Hold is repaired after the tree to a margin of 12 ps at SS and FF, in both
 modes. The repair times the built tree with propagated clocks and the
