@@ -352,8 +352,17 @@ SRAM macros (12,449 um2).
      - -1,450
      - +10.1
      - not read
-     - 0 sign-off, 505 nets partly routed
+     - 0 sign-off, 505 nets without full parasitics (r)
      - 20,666 um2
+   * - X6 (ECO 1)
+     - 3043edd
+     - GDS, sign-off to gatesim (s)
+     - -36.9 (p)
+     - -1,206
+     - not read
+     - not read
+     - 0 router
+     - not read
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -409,6 +418,12 @@ changed ones.
 which were not committed as they ran; the record ECO 1 on release 1.2
 describes each.
 
+(r) The routing was complete. The 144 new registers had bare brackets in
+their names, and extraction from the DEF lost their pins.
+
+(s) Every check that it reached passed but setup; the out-of-memory killer
+stopped it after the gate-level runs, with run R10 beside it.
+
 (n) Worst setup slack in func mode at SS from the flow's own final report
 on the flow's extraction, not from sign-off, for the routed trials; the
 record gives each trial's clock and hold figures.
@@ -433,4 +448,4 @@ The records:
 * `Clock recovery trials for release 1.2 <clock-recovery.rst>`_ (Q0 to Q12, C0 to C13)
 * `Release 1.2 against releases 1.0 and 1.1 <release-1.2.rst>`_ (R8 against R5 and R7)
 * `ECO 1 bench runs <eco1-bench.rst>`_ (B1 to B4)
-* `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X5)
+* `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X6, R10)

@@ -10,13 +10,15 @@ release 1.2's routed database (the layout of commit 1b9cd05, run R8) and on
 the sign-off's extraction of it. Release 1.2's RTL, constraints and flow
 scripts are unchanged.
 
-Every layout run below (X1 to X5) started from R8's routed database and
-R8's sign-off extraction, in a build folder that linked R8's results. Run
-R9 is ``make gds`` from a clean checkout of commit 6567907, which rebuilt
-release 1.2 with the same SHA-1 as R8 for the synthesized netlist
-(42e73304f5a1), the routed DEF (e466d1977780), the routed netlist, the
-placed database and the final database, in 6 minutes. So R8's database is
-the one that ``make`` builds.
+Every layout run below (X1 to X6) started from release 1.2's routed
+database and its sign-off extraction. X1 to X5 ran in a build folder that
+linked R8's results, and X6 in a build folder of ``make gds`` from a clean
+checkout, whose synthesized netlist (42e73304f5a1) and routed DEF
+(e466d1977780) have the same SHA-1 as R8's. Run R9, ``make gds`` from a
+clean checkout of commit 6567907, had also rebuilt release 1.2 with the
+same SHA-1 as R8 for the synthesized netlist, the routed DEF, the routed
+netlist, the placed database and the final database, in 6 minutes. So R8's
+database is the one that ``make`` builds.
 
 Finding the patch
 -----------------
@@ -33,50 +35,64 @@ sets, with scan_en and scan_mode held low and the scan outputs left out:
 * Cut points pair a changed new net with the old net that it equals while
   the new registers hold 0, and move that old net's loads to the new net,
   so that the downstream logic stays in place. 64 cut points moved 268 loads
-  and took 1,326 endpoints with them. The other 468 endpoints take a copy
+  and took 1,298 endpoints with them. The other 496 endpoints take a copy
   of their new cone, built down to old nets of the same function.
-* Old cells left without a load are removed (958).
+* Old cells left without a load are removed (1,061).
 * A set of fresh vectors that still finds a difference is folded into the
-  matching and the patch is found again, up to 12 times. The patch then
-  passed 4 more fresh sets without a difference.
+  matching and the patch is found again.
+* Once four fresh sets find no difference, a SAT check proves each
+  endpoint of the patched netlist equal to the new netlist's, with ports,
+  registers, latches and SRAM outputs as free inputs, first the changed
+  endpoints and then all 31,761. The cases that tell an endpoint apart lead
+  the next vector set, and the patch is found again.
+* The 16 request valid registers are plain flops in release 1.2 and enable
+  flops in the patched synthesis, so their instance names differ. The
+  layout renames them, in place.
 
-The matching rests on random simulation. Equivalence of the ECO's netlist
-with the patched RTL is proved afterwards by the equivalence check.
+Up to X5 the patch rested on random simulation alone (12 refinements and
+four clean fresh sets), and it was wrong: the first SAT check of X6's
+search found 77 changed endpoints that still differed, each only in states
+that no random set had reached. One round of their cases gave a patch that
+the SAT check proved over every endpoint.
 
 =================================  ===========================  ==============================
-Patch                              against the routed netlist   against the synthesized netlist
+Patch of X6                        against the routed netlist   against the synthesized netlist
 =================================  ===========================  ==============================
-cells added                        1,907                        1,916
+cells added                        1,965                        1,974
 registers added                    144                          144
-cells removed                      958                          913
+registers renamed                  16                           16
+cells removed                      1,061                        1,009
 cut points, loads moved            64, 268                      52, 266
-endpoints rewired                  468                          468
-run time                           about 5 minutes              about 4 minutes
+endpoints rewired                  496                          496
+vector sets, of them led by cases  11, 1                        13, 3
+run time                           12.5 minutes                 17.5 minutes
 =================================  ===========================  ==============================
 
-The patch against the synthesized netlist, 2,060 cells with the registers,
-is the change's own size. It sets the ECO's goal of at most 4,120 cells
-added (twice the patch), written with its reason in the ECO's sign-off
-configuration. The goals were set after runs X1 to X4 had shown what the
-layout adds, because the first synthesized patch, with endpoint rewiring
-only, had 4,186 cells.
+The two searches ran side by side. The patch against the synthesized
+netlist is the change's own size. The ECO's goals of at most 4,120 cells
+added (twice the patch) and 1,141 removed were set from the first patch,
+whose synthesized form had 2,060 cells with the registers and removed 913,
+after runs X1 to X4 had shown what the layout adds. The proved patch,
+2,118 cells with the registers, would allow 4,236, and the goals were left
+as they were set.
 
 The layout steps
 ----------------
 
 ``eco/eco1/apply.tcl`` creates the new nets, cells and registers, moves the
-changed pins, removes the dead cells, places each new cell at the mean of
-the pins it connects to and legalizes with every start cell locked.
-New registers are scan flops on a clock leaf of their sibling's regional
-gate (no new clock cell), and each goes into the chain of the nearest
-chained flop on its leaf, ahead of it, so chain ends and scan ports stay.
-Unchanged nets keep the sign-off's extraction, and the timer prices the
-changed ones by placement. Repair works on the new cells and changed nets
-only, with every start cell and unchanged net held. ``shift_hold.tcl``
-repairs shift-mode hold the same way, and ``route.tcl`` reroutes the
-changed nets incrementally, fills the rows and writes the fill stage of
-the flow variant eco1, from which the flow writes the final report and
-the GDS.
+changed pins, removes the dead cells, renames the 16 request valid
+registers, places each new cell at the mean of the pins it connects to and
+legalizes with every start cell locked. New registers are scan flops on a
+clock leaf of their sibling's regional gate (no new clock cell), and each
+goes into the chain of the nearest chained flop on its leaf, ahead of it,
+so chain ends and scan ports stay. Their names carry escaped brackets, as
+the released netlist's do. Unchanged nets keep the sign-off's extraction,
+and the timer prices the changed ones by placement. Repair works on the new
+cells and changed nets only, with every start cell and unchanged net held.
+``shift_hold.tcl`` repairs shift-mode hold the same way, and ``route.tcl``
+reroutes the changed nets incrementally, fills the rows and writes the
+fill stage of the flow variant eco1, from which the flow writes the final
+report and the GDS. The layout steps take 1.5 minutes.
 
 Trials
 ------
@@ -112,12 +128,19 @@ them. The start cells now stay locked through the repair, and cells moved
 became 0. The sign-off of X4 was stopped after its slack check, which gave
 -50.1 ps at func SS on 190 endpoints, 2.106 ns in all.
 
-X5 buffers only nets with three or more new loads (224 buffers) and is the
-ECO's layout. Its estimate was -37.0 ps and -408.0 ps in all, and the
-router closed with no violation.
+X5 buffers only nets with three or more new loads (224 buffers). Its
+estimate was -37.0 ps and -408.0 ps in all, and the router closed with no
+violation. Its sign-off failed on equivalence and extraction (below).
 
-Result
-------
+X6 has the same layout scripts and settings with three fixes, none of them
+an attempt on setup: the patch proved by the SAT check, the renamed request
+valid registers, and escaped brackets in the new registers' names. Its
+estimate after repair was -0.2 ps (1,743 repair cells, 233 isolation
+buffers), because the wrong matches of X5 had put logic of other units on
+the readers' paths. It is the ECO's layout.
+
+Sign-off of X5
+--------------
 
 The whole sign-off of X5 (``signoff run signoff/tabor_bfu_eco1.toml`` on
 the dev build of R8, 76 minutes at -j 4) gave SIGNOFF FAIL. These passed:
@@ -132,33 +155,88 @@ failed::
     fail registers: 301 of 28420 registers' next states differ from the synthesised netlist: u_bank0.queued_valid[1], ...
     fail macros: 56 of 2120 macro inputs differ from the synthesised netlist: u_bank3.u_sram_lo.u_macro/addr_in[0], ...
 
-The gate-level bench failed 3 of 24 runs as well. So the ECO's layout is not
-equal to the patched RTL: the patch passed its own simulation on the netlist
-level, and the difference was brought in by the layout steps or by a wrong
-match, which is not yet traced. The 505 nets without full parasitics point
-to the routing of the changed nets. Release 1.3 is therefore not made, and
-the own checks, the equivalence check, the views and the picture were not
-run on X5.
+The gate-level bench failed 3 of 24 runs as well. The causes, found on a
+rebuild of X5's layout in the X6 build folder:
+
+* The patch was wrong. A comparison of X5's final netlist with the patched
+  synthesis over 24 further random sets found 26 endpoints that differed in
+  one vector each, and the SAT check found 89. Every one was a net of the
+  routed netlist that matched a new net over 41,000 random vectors but not
+  in every state.
+* The 16 request valid registers kept their release 1.2 names (plain
+  flops, ``$_DFF_P_``), while the patched synthesis has enable flops
+  (``$_DFFE_PP_``). The equivalence check found no partner for them, and
+  every register that reads them failed with it.
+* The 144 new registers were created with bare brackets in their names
+  (``u_bank3.queued_address[1][4]$_DFFE_PP_``), where the released
+  netlist escapes them. The router's own wiring check found no open on
+  those nets, but the extraction read the names from the DEF as bus bits
+  and lost their pins: the 505 nets are the new registers' data, output and
+  scan nets and the clock leaves they joined.
+
+Sign-off of X6
+--------------
+
+The whole sign-off of X6 (the same command, on a build of ``make gds``
+and the ECO with the scripts of commit 3043edd, at -j 4) passed every check
+that it reached but setup: lock, size, placement, structure, grid, design, macros,
+crossings, frozen (cells moved 0, 1,077 removed or renamed cells and the
+144 new registers excepted), bench, LVS, equiv (6 of 6 items), coverage,
+power, electrical, parasitics (every loaded net), corners, IR, routing, rtl
+and gatesim (24 of 24). The out-of-memory killer stopped it after the
+gate-level runs, 47 minutes in, once the recorded run R10 had started
+beside it, before the
+mutant, DRC, clock, SDC, constraint, exception, goal, fault and record
+checks. Run R10 runs them all. The miss::
+
+    fail setup/func/SS: -0.036934 ns (at least 0), u_host0.slot_state[7][0]$_DFFE_PP_/QN to u_host0.slot_state[0][0]$_DFFE_PP_/D; 84 of 58973 endpoints miss, by 1.206 ns in all
+
+On the same layout the equivalence check of the project (``make
+eco-equivalence``) proved the ECO's netlist equal to the patched RTL (exit
+0), and the own checks passed: clock report, gate enables at SS and FF,
+cell mix, scan shift, routed scan chains, four-state control outputs and
+the gate check.
+
+===============================  ================  ========================
+Figure                           Release 1.2 (R8)  ECO 1 (X6)
+===============================  ================  ========================
+setup slack, func SS             +48.4 ps          -36.9 ps
+cells added, removed, moved      none              4,105, 1,077, 0
+nets rerouted                    none              7,529
+hold buffers added, func, shift  none              5, 4
+clk_core insertion, SS and FF    284.9, 198.9 ps   285.0, 199.0 ps
+clk_core skew, SS and FF         29.0, 27.6 ps     27.4, 26.7 ps
+regional gate spread, SS and FF  0.9, 1.0 ps       0.8, 1.0 ps
+regional mean split, SS and FF   10.4, 7.1 ps      8.8, 7.2 ps
+clk_core flops behind a gate     99.4%             99.4% (27,580 of 27,745)
+===============================  ================  ========================
+
+The clock figures come from the own clock report on each sign-off's
+extraction. Hold, power, IR drop and the DRC count of the ECO are those of
+run R10 (below), whose layout is X6's rebuilt from a clean checkout.
 
 Not closed
 ----------
 
 Three different attempts to close the ECO's setup without moving a start
-cell (X2 to X4, with X5 a setting of X4) missed. The cause is the patch's
-structure on the readers' issue and slot paths: the copied cones and the
-cut points add two or three logic levels and long wires from reused nets
-(for example from the register block's address decode to a host's slot
-state) to paths that release 1.2 closed with +42 ps, and the repair may
-size only the new cells. The miss stands in ``signoff/pending`` with its
-figure. Closing it would need a patch that rebuilds the issue logic next to
-its registers, or a repair that may resize and move start cells, which the
-frozen placement excludes.
+cell (X2 to X4, with X5 a setting of X4) missed, and X6, which fixed the
+patch and the names but not the timing, misses by 36.9 ps. The cause is the
+patch's structure on the readers' issue and slot paths: the copied cones
+and the cut points add two or three logic levels and wire to paths into
+the bank's valid bits and the readers' slot state that release 1.2 closed
+with about 40 ps to spare, and the repair may size and buffer only the
+patch's own cells. The miss stands in ``signoff/pending`` under the ECO's
+slack item with X6's figure. Closing it would need a patch that rebuilds
+the issue logic next to its registers, or a repair that may resize and move
+start cells, which the frozen placement excludes.
 
 Not checked
 -----------
 
-* The goals on the frozen figures were set after runs X1 to X4.
-* The patch matches nets by random simulation, and only the equivalence
-  check proves the result.
+* The goals on the frozen figures were set after runs X1 to X4, from the
+  first patch, and were not set again from the proved one.
+* The SAT check proves the patch on the netlist level only. The layout's
+  netlist is proved by the sign-off's equivalence check and by the
+  project's own (``make eco-equivalence``).
 * No spare cells exist in this layout, so a metal-only ECO is not possible
   on it.
