@@ -74,7 +74,18 @@ expect_patch rare_difference $cases/new_rare.v \
     'len(patch["match_seeds"]) == 2 and len(patch["rewire"]) == 1' --seed 2
 
 # Fold the telling case of the formal check when random vectors miss a term of eleven inputs
-expect_patch formal_difference $cases/new_formal.v \
+# The rare term of new_rare.v also takes a, b, c, d and rd's output.
+python3 - $cases/new_rare.v "$work/new_formal.v" <<'END'
+import sys
+text = open(sys.argv[1]).read()
+text = text.replace("  wire _14_;\n", "  wire _14_;\n  wire _18_;\n  wire _19_;\n")
+text = text.replace("    .B(_14_),\n    .Y(_02_)",
+                    "    .B(_19_),\n    .Y(_02_)\n  );\n"
+                    "  AND4x1_ASAP7_75t_R _21_ (.A(_14_), .B(a), .C(b), .D(c), .Y(_18_));\n"
+                    "  AND3x1_ASAP7_75t_R _20_ (.A(_18_), .B(d), .C(_04_), .Y(_19_)")
+open(sys.argv[2], "w").write(text)
+END
+expect_patch formal_difference "$work/new_formal.v" \
     'patch["counts"]["formal_checks"] == 3 and len(patch["rewire"]) == 1' --seed 1
 
 # Move the loads of a wide capture enable instead of copying the cells it feeds
@@ -110,7 +121,7 @@ run_case missing_liberty $cases/new_changed.v "missing Liberty file $work/absent
 
 run_case rare_unrefined $cases/new_rare.v "still differs from the new one after 0 refinements" --seed 2 --refine-rounds 0
 
-run_case formal_unrefined $cases/new_formal.v "after 0 refinements, at 1 endpoints by the formal check" --seed 1 \
+run_case formal_unrefined "$work/new_formal.v" "after 0 refinements, at 1 endpoints by the formal check" --seed 1 \
     --refine-rounds 0
 
 echo "$passed passed, $failed failed"
