@@ -48,12 +48,13 @@ echo "views: sign-off verdict of the run: $verdict"
 
 # Check that the sign-off judged exactly this layout
 python3 - "$signoff/report.json" "$results/6_final.def" "$results/6_final.gds" <<'EOF' || fail "the layout is not the one that the sign-off judged"
-import hashlib, json, sys
+import hashlib, json, os, sys
 inputs = json.load(open(sys.argv[1]))["inputs"]
 for view, stem in ((sys.argv[2], "6_final.def"), (sys.argv[3], "6_final.gds")):
-    judged = [value for key, value in inputs.items() if key.endswith("/" + stem)]
+    # An ECO's report also names its start layout, so the path must match
+    judged = [value for key, value in inputs.items() if os.path.realpath(key) == os.path.realpath(view)]
     if len(judged) != 1:
-        sys.exit(f"views: the sign-off report names no single {stem} among its inputs")
+        sys.exit(f"views: the sign-off report does not name {view} among its inputs")
     digest = hashlib.sha256()
     with open(view, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
