@@ -266,7 +266,12 @@ def main():
                 raise ResultError(f"missing input {path}")
         config = tomllib.loads(Path(args.config).read_text())
         limits = tomllib.loads(Path(args.limits).read_text())
+        # The sources may stand in a file that the configuration includes
         sources = config.get("power", {}).get("sources", {})
+        included = config.get("include", [])
+        for path in [included] if isinstance(included, str) else included:
+            if not sources and Path(path).is_file():
+                sources = tomllib.loads(Path(path).read_text()).get("power", {}).get("sources", {})
         for rail in RAILS:
             if not sources.get(rail):
                 raise ResultError(f"{args.config} gives no [power] sources for {rail}")
