@@ -363,6 +363,24 @@ SRAM macros (12,449 um2).
      - not read
      - 0 router
      - not read
+   * - R10 (release 1.2)
+     - 0fe76ea
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +48.4 (p)
+     - 0.0
+     - +10.7, both modes
+     - not read
+     - 0 router, 0 sign-off
+     - 20,352 um2
+   * - R10 (ECO 1, release 1.3)
+     - 0fe76ea
+     - GDS, whole sign-off, SIGNOFF OPEN (t)
+     - -36.9 (p)
+     - -1,206
+     - +10.7, both modes
+     - not read
+     - 0 router, 0 sign-off
+     - 20,653 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -423,6 +441,9 @@ their names, and extraction from the DEF lost their pins.
 
 (s) Every check that it reached passed but setup; the out-of-memory killer
 stopped it after the gate-level runs, with run R10 beside it.
+
+(t) The setup miss is the one open item, listed in ``signoff/pending``.
+Run R10 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout.
 
 (n) Worst setup slack in func mode at SS from the flow's own final report
 on the flow's extraction, not from sign-off, for the routed trials; the

@@ -215,6 +215,43 @@ The clock figures come from the own clock report on each sign-off's
 extraction. Hold, power, IR drop and the DRC count of the ECO are those of
 run R10 (below), whose layout is X6's rebuilt from a clean checkout.
 
+Run R10
+-------
+
+Run R10 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 0fe76ea, 2 hours 50 minutes in all. It rebuilt release 1.2 with the
+same SHA-1 as R8 for the synthesized netlist and the routed DEF, and
+release 1.2's sign-off gave SIGNOFF PASS with R8's figures. It then built
+ECO 1 again, with the same patch and layout as X6 (1,965 cells, 1,743
+repair cells, cells added 4,105, removed 1,077, moved 0, 7,529 nets
+rerouted), and the ECO's sign-off gave::
+
+    SIGNOFF OPEN tabor_bfu_eco1 (not signed off): 27 passed; open: slack
+
+The one open item is the setup miss of -36.9 ps at func SS, listed in
+``signoff/pending``. Hold is +10.7 ps (func and shift FF), power on the
+workload 79.4 mW against 78.9 mW, static IR drop 1.77% on VDD and 1.55% on
+VSS, DRC 0, mutants 26 of 30 over all modules and 16 of 20 in control
+logic. The own checks passed, the project's equivalence check proved the
+ECO's netlist equal to the patched RTL, and ``make eco-grant-paths`` gave
+the worst paths of the Tabor-BFU specification, section Budgets. The views
+stopped twice on faults of their scripts with an ECO configuration (the
+start layout's DEF among the report's inputs, and the power sources in an
+included file), and were written again from commit 4ce7fb1 on R10's
+layout. The lock check was not applicable in the clone, which has no
+locked copies beside it, and ``make ci`` runs it.
+
+Two mutants of the new logic survive in the control draw: mutant 92
+(``!read_grant[bank]`` stuck at 1 in the logic of ``u_host3.slot_queued``)
+and mutant 102 (``!queued_valid[host]`` stuck at 1 in the logic of
+``u_bank2.queued_address``). No test catches them yet, and whether a
+reader can reach them through the ports is not analysed.
+
+.. image:: r10-eco1-cells.png
+   :alt: Run R10's layout with ECO 1's 4,089 new cells in red, most of them in one cluster in the north half of the core
+
+The picture is written by ``make eco-picture`` (``scripts/eco_picture.py``).
+
 Not closed
 ----------
 
