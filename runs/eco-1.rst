@@ -219,7 +219,7 @@ Run R10
 -------
 
 Run R10 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
-commit 0fe76ea, 2 hours 50 minutes in all. It rebuilt release 1.2 with the
+commit 0fe76ea, 2 hours 49 minutes in all. It rebuilt release 1.2 with the
 same SHA-1 as R8 for the synthesized netlist and the routed DEF, and
 release 1.2's sign-off gave SIGNOFF PASS with R8's figures. It then built
 ECO 1 again, with the same patch and layout as X6 (1,965 cells, 1,743
