@@ -1,13 +1,14 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -165,6 +165,23 @@
+@@ -165,6 +165,24 @@
  ``+test=random +seed=N``  Random frames (bad ones included), masks, credits,
                            ready patterns, thresholds and enables, in episodes
                            that end with a counter check.
 +``+test=boundary``        Each host in turn reads every copy of a frame of 9,
 +                          10, 13 and 17 cells (560, 600, 800 and 1,040 bytes,
-+                          or ``+length``) while the writer holds the bank of
-+                          the copy's late cell (below). No host may lose a
++                          then 13 cells with the writes a cycle later, or
++                          ``+length`` alone) while the writer holds the bank
++                          of the copy's late cell (below). No host may lose a
 +                          beat. Prints ``FIGURE lost_cycles_hH`` for each
 +                          host.
 +``+test=copies``          Each host in turn reads every copy of a frame of
@@ -24,7 +25,7 @@
  ========================  ====================================================
  
  The bank contention case of ``+test=review`` takes each host in turn as the
-@@ -207,6 +224,40 @@
+@@ -207,6 +225,56 @@
  regional clock gate opens or closes, because the gate enables are not seen
  at the ports. The gate check below does that outside the sign-off's bench.
  
@@ -55,6 +56,22 @@
 +eco-bench-directed`` catches that, because it expects release 1.2 to lose
 +beats in this run.
 +
++Without ``+length`` the run ends with the frame of 13 cells again, with
++every write one cycle later. The late cell is then granted before the
++first burst only if the reader requests it in the cycle in which the last
++beat of cell late - 8 leaves its slot, as the Tabor-BFU specification
++(section Host readers) lets a slot be reused; a request one cycle later
++meets the burst, and the host loses beats.
++
++``+test=review`` runs the boundary cases and ``+test=copies`` after its own
++cases, because the sign-off runs at most 12 bench entries. The bench cannot
++tell which of the review's frames took space in the buffer, so it resets
++the block with rst_core_n while idle before the boundary cases, which puts
++the write pointer at zero, and counts cells from there. Without that reset
++the writes missed the late cell's bank, and mutant 102 of the ECO's mutant
++draw (a queued address that follows the reader while it waits) survived
++the review run although ``+test=boundary`` alone catches it.
++
 +``+test=copies`` keeps every wait within the bound, with the contention of
 +other hosts alone. ``+test=capacity`` builds the case of bank capacity:
 +a host fetches up to eight cells ahead, one a frame, and queues at most 16
@@ -67,7 +84,7 @@
  
 --- a/tb/tabor_bfu_tb.sv
 +++ b/tb/tabor_bfu_tb.sv
-@@ -1683,6 +1683,185 @@
+@@ -1683,6 +1683,219 @@
      check_counters("review", 1'b1);
    endtask
  
@@ -144,14 +161,36 @@
 +    check_counters("capacity", 1'b0);
 +  endtask
 +
++  // First frame that the boundary cases count
++  int boundary_first = 0;
++
 +  // Cells that the frames so far take in the buffer
-+  // Every frame of the boundary run is admitted, so this is the write pointer.
++  // Every frame of the boundary cases is admitted, so from a reset or the
++  // start of the run this is the write pointer.
 +  function automatic int stored_cells();
 +    int cells;
 +    cells = 0;
-+    foreach (sb.frames[i]) cells += 1 + sb.frames[i].span;
++    for (int i = boundary_first; i < sb.frames.size(); i++) cells += 1 + sb.frames[i].span;
 +    return cells;
 +  endfunction
++
++  // Start the boundary cases at a known write pointer
++  // After other traffic the bench cannot tell which frames took space, so
++  // the block is reset while idle, which puts the write pointer at zero,
++  // and the cells are counted from the first frame after the reset.
++  task automatic boundary_reset();
++    wait_ingress_idle(20000);
++    drain(20000);
++    @(posedge clk_core);
++    #0.29;
++    rst_core_n = 1'b0;
++    core_wait(100);
++    #0.13;
++    rst_core_n = 1'b1;
++    core_wait(20);
++    boundary_first = sb.frames.size();
++    $display("bench: boundary: block reset while idle, write pointer at 0");
++  endtask
 +
 +  // Add a frame of one beat that moves the write pointer by `span` cells
 +  // Its tlast comes on the metadata beat, so the writer writes its metadata
@@ -175,8 +214,13 @@
 +  // the bank's bound of 5 cycles, because without skipped cells the writer
 +  // cannot hold one bank twice in a row for that long. Two other hosts take
 +  // the frames that steer the writer, with their ready low so that they
-+  // read only a few of them before the bursts.
-+  task automatic boundary_case(input int length);
++  // read only a few of them before the bursts. A `later` of 1 starts the
++  // writes one cycle later: the late cell is then granted before them only
++  // if its request goes out in the cycle in which the last beat of cell
++  // late - 8 leaves its slot, as the reader may reuse a slot (section Host
++  // readers); a request a cycle later meets the writes and the host loses
++  // beats.
++  task automatic boundary_case(input int length, input int later = 0);
 +    int cells;
 +    int late;
 +    int copy_cycles;
@@ -200,10 +244,10 @@
 +      // In frames of 13 cells and more the late cell is requested after the
 +      // frame is written, so the first boundary serves. In shorter ones the
 +      // writer is still on the frame then, and the second boundary serves.
-+      start = 7 + 2 * late - 15 + ((late >= 13) ? 0 : copy_cycles);
++      start = 7 + 2 * late - 15 + ((late >= 13) ? 0 : copy_cycles) + later;
 +      bank = (stored_cells() + 1) % 4;
-+      $display("bench: boundary: host %0d, %0d bytes, late cell %0d in bank %0d requested in cycle %0d, bank held %0d and %0d cycles",
-+               host, length, late, bank, start, hold, again);
++      $display("bench: boundary: host %0d, %0d bytes, late cell %0d in bank %0d requested in cycle %0d, bank held %0d and %0d cycles from %0d cycles later",
++               host, length, late, bank, start - later, hold, again, later);
 +      tready_mode[parked[0]] = TREADY_LOW;
 +      tready_mode[parked[1]] = TREADY_LOW;
 +      core_wait(4);
@@ -233,11 +277,14 @@
 +
 +  // Late cells at copy boundaries
 +  // Without +length the run takes a frame of each length whose late cell
-+  // shares the bank of the first: 9, 10, 13 and 17 cells.
++  // shares the bank of the first: 9, 10, 13 and 17 cells, and then the frame
++  // of 13 cells with the writes a cycle later.
 +  task automatic test_boundary();
 +    int lengths [$];
 +    int length;
-+    if ($value$plusargs("length=%d", length)) lengths.push_back(length);
++    bit given;
++    given = $value$plusargs("length=%d", length);
++    if (given) lengths.push_back(length);
 +    else lengths = '{560, 600, 800, 1040};
 +    set_enable(4'hF);
 +    for (int h = 0; h < HOSTS; h++) post_all_rings(h, 1200);
@@ -247,13 +294,17 @@
 +      boundary_case(lengths[i]);
 +      check_counters("boundary", 1'b0);
 +    end
++    if (!given) begin
++      boundary_case(800, 1);
++      check_counters("boundary", 1'b0);
++    end
 +    for (int h = 0; h < HOSTS; h++) $display("FIGURE lost_cycles_h%0d %0d", h, sb.backlog_idle[h]);
 +  endtask
 +
    // Random frames, masks, credits, ready patterns and register writes
    task automatic test_random();
      set_enable(4'hF);
-@@ -1769,8 +1948,8 @@
+@@ -1769,8 +1982,8 @@
    // Each test runs in a process of its own, started by name once the block
    // is out of reset. Separate processes keep the simulator's generated code
    // in pieces that compile quickly.
@@ -264,7 +315,7 @@
    int running = -1;
    int selected = -1;
    bit test_done = 1'b0;
-@@ -1790,7 +1969,8 @@
+@@ -1790,7 +2003,8 @@
        "workload": watchdog_cycle = 60000;
        "rotation": watchdog_cycle = 60000;
        "random": watchdog_cycle = 200000;
@@ -274,14 +325,14 @@
        default: watchdog_cycle = 120000;
      endcase
      $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);
-@@ -1818,7 +1998,12 @@
+@@ -1818,7 +2032,12 @@
    initial begin wait (running == 5); test_resets(); test_done = 1'b1; end
    initial begin wait (running == 6); test_bad_frames(); test_done = 1'b1; end
    initial begin wait (running == 7); test_registers(); test_done = 1'b1; end
 -  initial begin wait (running == 8); test_review(); test_done = 1'b1; end
 +  // The review run also takes the boundary and copies cases, because the
 +  // sign-off runs at most 12 bench entries.
-+  initial begin wait (running == 8); test_review(); test_boundary(); test_copies(); test_done = 1'b1; end
++  initial begin wait (running == 8); test_review(); boundary_reset(); test_boundary(); test_copies(); test_done = 1'b1; end
    initial begin wait (running == 9); test_random(); test_done = 1'b1; end
 +  initial begin wait (running == 10); test_copies(); test_done = 1'b1; end
 +  initial begin wait (running == 11); test_capacity(); test_done = 1'b1; end
