@@ -8,6 +8,10 @@ removed +test=boundary +length=600
 removed +test=boundary +length=800
 removed +test=boundary +length=1040
 
+# The four cases in turn, then 13 cells with the writes a
+# cycle later, which neither release may lose
+reported +test=boundary
+
 # 513 to 544 bytes, which may still start a copy a cycle late
 reported +test=boundary +length=530
 
