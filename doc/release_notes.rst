@@ -97,15 +97,27 @@ buys any slack with wrong logic. The setup miss stayed after three attempts
 (X2 to X4) without moving a start cell. The patch adds logic levels and
 wire to the readers' issue paths into the bank's valid bits, which release
 1.2 closed with about 40 ps to spare, and the repair may size and buffer
-only the patch's own cells. Closing it would need a patch that rebuilds the
-issue logic next to its registers, or a repair that may resize and move
-start cells, which the frozen placement excludes.
+only the patch's own cells, because it ran with every start cell locked.
+Closing it would need a patch that rebuilds the issue logic next to its
+registers, or a repair that changes start cells. The frozen placement check
+would allow a start cell's master to be swapped in place for a faster one
+of the same footprint, which none of the three attempts tried; it would be
+a fourth attempt and was not made.
 
 The layout holds no spare cells, so a metal-only ECO is not possible on it.
 The record ECO 1 on release 1.2 describes each trial, and the record ECO 1
 bench runs gives the directed runs and the copy's sweeps. The directed runs
 lose 1 to 3 cycles a host on release 1.2 and none on release 1.3, where
 early-tlast frames stretch the bank waits past their bound.
+
+The mutant check of the ECO's sign-off caught 26 of 30 mutants (86.7%) and
+16 of 20 in control logic (80.0%) in R10. The bench patch of commit d74883a
+resets the block while idle before the review run's boundary cases and adds
+a boundary case with the writes a cycle later; ``make ci`` from a clean
+checkout of d74883a then caught 18 of 20 in control logic (90.0%), and
+mutant 92 of the new queued request logic and mutant 101 of the ingress
+writer, as in release 1.2, survive (record ECO 1 on release 1.2, section
+Mutants of the new logic).
 
 Release 1.2
 -----------

@@ -468,5 +468,5 @@ The records:
 * `Clock tree levels of release 1.0 and 1.1 <clock-levels.rst>`_ (A2, on R5 and R7)
 * `Clock recovery trials for release 1.2 <clock-recovery.rst>`_ (Q0 to Q12, C0 to C13)
 * `Release 1.2 against releases 1.0 and 1.1 <release-1.2.rst>`_ (R8 against R5 and R7)
-* `ECO 1 bench runs <eco1-bench.rst>`_ (B1 to B4)
+* `ECO 1 bench runs <eco1-bench.rst>`_ (B1 to B5)
 * `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X6, R10)

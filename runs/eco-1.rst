@@ -241,16 +241,78 @@ included file), and were written again from commit 4ce7fb1 on R10's
 layout. The lock check was not applicable in the clone, which has no
 locked copies beside it, and ``make ci`` runs it.
 
-Two mutants of the new logic survive in the control draw: mutant 92
-(``!read_grant[bank]`` stuck at 1 in the logic of ``u_host3.slot_queued``)
-and mutant 102 (``!queued_valid[host]`` stuck at 1 in the logic of
-``u_bank2.queued_address``). No test catches them yet, and whether a
-reader can reach them through the ports is not analysed.
+R10's mutant check caught 16 of the 20 control mutants; two of its four
+survivors, mutants 92 and 102, were in the new queued request logic. The
+section Mutants of the new logic below gives what was done about them.
 
 .. image:: r10-eco1-cells.png
    :alt: Run R10's layout with ECO 1's 4,089 new cells in red, most of them in one cluster in the north half of the core
 
 The picture is written by ``make eco-picture`` (``scripts/eco_picture.py``).
+
+Mutants of the new logic
+------------------------
+
+The bench patch of commit d74883a changes two things in the ECO copy's
+bench (testbench guide, section Copy boundaries). The review run, which
+also runs the boundary and copies cases because the sign-off takes at most
+12 bench entries, now resets the block with rst_core_n while idle before
+the boundary cases, and the boundary run ends with the frame of 13 cells
+again with every write one cycle later.
+
+* Mutant 102 (``!queued_valid[host]`` stuck at 1 in the logic of
+  ``u_bank2.queued_address``: the queued address follows the reader while
+  it waits). ``+test=boundary`` alone always caught it, because host 1's
+  write then matches no admitted copy. In the review run the bench placed
+  the boundary cases' writes by counting cells from the start of the run,
+  and some of the review's frames had taken no space in the buffer, so the
+  writes missed the late cell's bank. With the reset the write pointer is
+  at zero and the count holds; the review run now catches it.
+* Mutant 108 (stuck at 0 on the early slot reuse in the logic of
+  ``u_host3.fetch_slot_free``, which is release 1.2's logic). A reader may
+  reuse a slot in the cycle in which its last beat leaves (Tabor-BFU
+  specification, section Host readers). In the 13-cell case with the writes
+  a cycle later, the late cell is granted before the first burst only if
+  it is requested in that cycle; host 3 loses 4 cycles with the mutant. The
+  case was found by a scratch sweep of the boundary case's length, the
+  writes' shift and the bursts' lengths outside the repository.
+
+The ECO configuration's lock, design, bench, coverage and mutant checks on
+the patched copy, run alone on d74883a's tree (``signoff run
+signoff/tabor_bfu_eco1.toml --only lock,design,bench,coverage,mutants``,
+3 minutes 9 seconds), and ``make ci`` from a clean checkout of d74883a
+gave the same figures: mutants 26 of 30 over all modules (86.7%, survivors
+6, 9, 10 and 11) and 18 of 20 in control logic (90.0%, survivors 92 and
+101), against 16 of 20 in R10. Lost cycles 0, header latency 9 cycles,
+busy header latency 10 cycles.
+
+``make eco-bench-directed`` on commit 092acf0 (run B5) tables the whole
+boundary run as well (record ECO 1 bench runs): the fifth case loses no
+cycle on either release, so it guards release 1.3's slot reuse and is not a
+case that the change removes.
+
+Two control mutants survive:
+
+* Mutant 92 (``!read_grant[bank]`` stuck at 1 in the logic of
+  ``u_host3.slot_queued``) is in the new logic. A slot then counts as
+  queued in the cycle of its own grant, so a third request of the host to
+  that bank is issued a cycle later, and the wait count of the slot behind
+  starts a cycle later. Neither delay was seen to reach a host's beats. By
+  the Tabor-BFU specification (section Host readers), the second request
+  register at a bank is free again when cell j - 8 returns, before the slot
+  of cell j is free, and when a header is sent none of cells 1 to 4 of its
+  frame waits behind another request of the same host, so neither delay is
+  on the path that the bench counts. That is an argument, not a proof. A
+  scratch search outside the repository ran about 28,000 variants of the
+  boundary case on host 3 (8 to 18 cells, writes 6 cycles early to 6 late,
+  the bank held from the first to the fourth cell before the late one,
+  bursts of 2 to 9 and 1 to 8 cycles, with one or two free cycles between
+  them) on the patched RTL and on the mutant, and none told them apart;
+  random seeds 4 to 123 at F = 8 did not either. No test catches it.
+* Mutant 101 (``span_last`` stuck at 0 in ``!span_last`` of the ingress
+  writer) is in release 1.2's logic and survives there as well. It sets a
+  skip flag on the next cell that that cell's write clears before any
+  read (testbench guide, section Ingress skip mutant).
 
 Not closed
 ----------
@@ -264,8 +326,13 @@ the bank's valid bits and the readers' slot state that release 1.2 closed
 with about 40 ps to spare, and the repair may size and buffer only the
 patch's own cells. The miss stands in ``signoff/pending`` under the ECO's
 slack item with X6's figure. Closing it would need a patch that rebuilds
-the issue logic next to its registers, or a repair that may resize and move
-start cells, which the frozen placement excludes.
+the issue logic next to its registers, or a repair that may change start
+cells. The frozen placement check requires only that no start cell is moved
+or removed and counts resized cells as a figure, so it would allow a start
+cell's master to be swapped in place for a faster one of the same footprint
+(a lower threshold voltage). X2 to X4 repaired with every start cell
+locked and none of them tried that; it would be a fourth attempt, past the
+limit of three, and it is not made.
 
 Not checked
 -----------

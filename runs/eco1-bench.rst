@@ -7,7 +7,8 @@ arbitration). Its bench patch adds three runs, ``+test=boundary``,
 ``+test=copies`` and ``+test=capacity`` (testbench guide, section Copy
 boundaries). These runs used the copy that ``make eco-copy`` writes with the
 bench patch of commit 231cb56. Run B1 is ``make eco-bench-directed`` and run
-B4 a scan of frame lengths with it, both on commit b8db7c3. Run B2 is the
+B4 a scan of frame lengths with it, both on commit b8db7c3; run B5 is the
+same target with the bench patch of commit d74883a. Run B2 is the
 copy's bench list and run B3 the seed sweeps of release 1.1 on the copy.
 
 Copy boundaries
@@ -53,6 +54,7 @@ boundary, 560 bytes (9 cells)      4 (1 1 1 1)     0              removed
 boundary, 600 bytes (10 cells)     4 (1 1 1 1)     0              removed
 boundary, 800 bytes (13 cells)     12 (3 3 3 3)    0              removed
 boundary, 1,040 bytes (17 cells)   12 (3 3 3 3)    0              removed
+boundary, five cases in turn (B5)  32 (8 8 8 8)    0              reported
 boundary, 530 bytes                8 (2 2 2 2)     0              reported
 copies, 560 bytes                  0               0              reported
 capacity                           664 (166 each)  376 (94 each)  reported
@@ -63,6 +65,22 @@ and they do. The 530-byte run is in the range of 513 to 544 bytes in which
 the specification still allows a copy to start a cycle late on release
 1.3. It was not late there, and the target reports it without a verdict.
 So it does for the copies run and the capacity run.
+
+Run B5 is ``make eco-bench-directed`` on commit 092acf0 (68 s, with the
+two Verilator benches already built by an earlier start of the target on
+the same copy), whose list adds the boundary run
+without ``+length``: the four cases in turn, each after the one before,
+and then the frame of 13 cells again with every write one cycle later
+(testbench guide, section Copy boundaries). Both simulators gave the table's
+other rows again with the same figures. In the whole run each host lost 1,
+1, 3 and 3 cycles in the four cases on release 1.2 and none in the fifth,
+and nothing on release 1.3. The fifth case loses no cycle on either
+release; why release 1.2 does not lose there was not traced. On release
+1.3 the late cell is granted before the first burst because the reader
+reuses a slot in the cycle of its last beat. The case is there for
+release 1.3's slot reuse, which a reader that waits a cycle more fails
+(mutant 108 of the ECO's mutant draw, record ECO 1 on release 1.2), and is
+reported without a verdict.
 
 Run B4 scanned the boundary run over lengths in Verilator, with the same
 target and a list of reported runs. Lost cycles of each host:
