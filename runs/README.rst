@@ -381,6 +381,15 @@ SRAM macros (12,449 um2).
      - not read
      - 0 router, 0 sign-off
      - 20,653 um2
+   * - S3 (random seeds to 20,000)
+     - 092acf0
+     - RTL simulation (u)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -445,6 +454,10 @@ stopped it after the gate-level runs, with run R10 beside it.
 (t) The setup miss is the one open item, listed in ``signoff/pending``.
 Run R10 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout.
 
+(u) Release 1.2's RTL in Verilator, random seeds 5,001 to 20,000 at F = 8.
+Seed 12107 fails on a scoreboard fault of the locked bench; no design fault
+was found.
+
 (n) Worst setup slack in func mode at SS from the flow's own final report
 on the flow's extraction, not from sign-off, for the routed trials; the
 record gives each trial's clock and hold figures.
@@ -470,3 +483,4 @@ The records:
 * `Release 1.2 against releases 1.0 and 1.1 <release-1.2.rst>`_ (R8 against R5 and R7)
 * `ECO 1 bench runs <eco1-bench.rst>`_ (B1 to B5)
 * `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X6, R10)
+* `Random seeds 5,001 to 20,000 <random-seeds-20000.rst>`_ (S3)

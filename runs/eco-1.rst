@@ -308,7 +308,11 @@ Two control mutants survive:
   the bank held from the first to the fourth cell before the late one,
   bursts of 2 to 9 and 1 to 8 cycles, with one or two free cycles between
   them) on the patched RTL and on the mutant, and none told them apart;
-  random seeds 4 to 123 at F = 8 did not either. No test catches it.
+  random seeds 4 to 123 at F = 8 did not either. With the sign-off's mutant
+bench of ``make ci`` on d74883a, mutant 92 also passed the copies run at
+every length from 449 to 1,536 bytes, and random seeds 124 to 10,000 at
+F = 8 but 8292 and 8983, which fail in the same way without the mutant
+(record Random seeds 5,001 to 20,000). No test catches it.
 * Mutant 101 (``span_last`` stuck at 0 in ``!span_last`` of the ingress
   writer) is in release 1.2's logic and survives there as well. It sets a
   skip flag on the next cell that that cell's write clears before any
