@@ -381,6 +381,15 @@ SRAM macros (12,449 um2).
      - not read
      - 0 router, 0 sign-off
      - 20,653 um2
+   * - R11 (releases 1.2 and 1.3)
+     - 591272c
+     - GDS, whole sign-off of both, PASS and OPEN (t)
+     - -36.9 (p) for ECO 1
+     - -1,206
+     - not read
+     - not read
+     - not read
+     - not read
    * - S3 (random seeds to 20,000)
      - 092acf0
      - RTL simulation (u)
@@ -482,5 +491,5 @@ The records:
 * `Clock recovery trials for release 1.2 <clock-recovery.rst>`_ (Q0 to Q12, C0 to C13)
 * `Release 1.2 against releases 1.0 and 1.1 <release-1.2.rst>`_ (R8 against R5 and R7)
 * `ECO 1 bench runs <eco1-bench.rst>`_ (B1 to B5)
-* `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X6, R10)
+* `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X6, R10, R11)
 * `Random seeds 5,001 to 20,000 <random-seeds-20000.rst>`_ (S3)

@@ -291,6 +291,15 @@ boundary run as well (record ECO 1 bench runs): the fifth case loses no
 cycle on either release, so it guards release 1.3's slot reuse and is not a
 case that the change removes.
 
+Run R11, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 591272c (2 hours 53 minutes, on a machine whose build folder had
+been emptied), rebuilt release 1.2 and ECO 1. Release 1.2 gave SIGNOFF PASS
+(28 checks), and ECO 1 SIGNOFF OPEN with 27 checks passed and the same
+setup miss as R10 (-36.9 ps at func SS, 84 endpoints, 1.206 ns in all).
+Its mutant check gave 86.7% and 90.0% in control logic, as ``make ci``
+did. Only the sign-off verdicts, the slack and mutant items and the ECO's
+log lines were read from R11.
+
 Two control mutants survive:
 
 * Mutant 92 (``!read_grant[bank]`` stuck at 1 in the logic of
