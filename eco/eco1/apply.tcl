@@ -68,6 +68,7 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 puts "eco: released layout on the sign-off's parasitics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set start_hold [sta::worst_slack -min]
 
 # Keep the start state of every instance
 set start_status [dict create]
@@ -252,6 +253,7 @@ foreach inst [$block getInsts] {
   }
 }
 set unplaced $new_insts
+set wanted [dict create]
 for { set pass 0 } { $pass < 20 && [llength $unplaced] > 0 } { incr pass } {
   set left {}
   foreach inst $unplaced {
@@ -262,6 +264,7 @@ for { set pass 0 } { $pass < 20 && [llength $unplaced] > 0 } { incr pass } {
     }
     $inst setLocation {*}$point
     $inst setPlacementStatus PLACED
+    dict set wanted [$inst getName] $point
     dict set placed [$inst getName] 1
   }
   set unplaced $left
@@ -294,6 +297,21 @@ remove_fillers
 lock_start_cells $start_status
 detailed_placement
 check_placement -verbose
+
+# Record where each new cell was wanted and where it was legalized
+set places_file [open $::env(ECO_PLACES) w]
+puts $places_file "instance\tstep\twanted_x\twanted_y\tplaced_x\tplaced_y"
+proc record_places { file step points } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name point} $points {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign [$inst getLocation] x y
+    lassign $point wx wy
+    puts $file [join [list $name $step [expr {double($wx) / $dbu}] [expr {double($wy) / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] "\t"]
+  }
+}
+record_places $places_file patch $wanted
 
 # Move each new flop to the nearest clock leaf of its sibling's gate
 # The sibling's own leaf would take every new flop of a register group and
@@ -542,6 +560,9 @@ foreach inst [$block getInsts] {
 # freely for slack.
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 
+# Keep the delay cells for hold
+set_dont_use $::env(ECO_SETUP_DONT_USE)
+
 # Split wide new nets into buffer trees
 # The copied cones keep the fan-out of the new synthesis, up to 50 on a
 # reader's issue signal, which the release's repair had split.
@@ -561,7 +582,88 @@ for { set round 1 } { $round <= $::env(ECO_SETUP_ROUNDS) } { incr round } {
     break
   }
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Swap start cells on the paths still short of the goal to SLVT, in place
+# The repair may change only the patch's cells, and many failing paths run
+# mostly through release cells: a reader's slot or fetch register and the
+# release's buffers before the patch's logic begins. A start cell keeps its
+# place and takes the SLVT master of the same footprint, so no neighbour
+# moves. Clock cells are never on a data path's points and stay as they are.
+# A swapped register's output net joins the changed nets, so that the
+# shift-mode hold step may put a delay cell in front of the scan input that
+# it drives.
+proc slvt_twin { master } {
+  if { ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base vt] } {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if { $twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+    return NULL
+  }
+  return $twin
+}
+set resized [dict create]
+set resized_new 0
+for { set round 1 } { $round <= $::env(ECO_VT_ROUNDS) } { incr round } {
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_VT_SLACK)]
+  set picked [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if { [sta::pin_direction $pin] ne "output" || [$pin is_top_level_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set twin [slvt_twin [$inst getMaster]]
+      if { $twin ne "NULL" } {
+        dict set picked [$inst getName] [list $inst $twin]
+      }
+    }
+  }
+  if { [dict size $picked] == 0 } {
+    break
+  }
+  dict for {name entry} $picked {
+    lassign $entry inst twin
+    set old_master [[$inst getMaster] getName]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $twin
+    $inst setDoNotTouch $held
+    if { [dict exists $start_status $name] } {
+      dict set resized $name [list $old_master [$twin getName]]
+      if { [[$inst getMaster] isSequential] } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+            dict set changed_nets [[$iterm getNet] getName] 1
+          }
+        }
+      }
+    } else {
+      incr resized_new
+    }
+  }
+  puts "eco: SLVT round $round, [llength $ends] endpoints below [format %.1f $::env(ECO_VT_SLACK)] ps,\
+    [dict size $picked] cells swapped, worst slack [format %.1f [sta::worst_slack -max]]"
+}
+puts "eco: [dict size $resized] start cells and $resized_new patch cells swapped to SLVT in place"
+set resized_file [open $::env(ECO_RESIZED) w]
+puts $resized_file "instance\tfrom\tto"
+dict for {name entry} $resized {
+  puts $resized_file [join [list $name {*}$entry] "\t"]
+}
+close $resized_file
+
+# Repair hold with the delay cells back in use
+# The margin stops at the released layout's own worst hold slack, which the
+# ECO can not change: the hold repair of run X6 inserted five buffers at a
+# margin of 12 ps against a worst of 10.7 ps in the release's logic and
+# gained nothing.
+unset_dont_use $::env(ECO_SETUP_DONT_USE)
+set hold_margin [expr { min($::env(HOLD_SLACK_MARGIN), $start_hold - 1.0) }]
+puts "eco: hold margin [format %.1f $hold_margin] ps"
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Name the repair cells after this ECO
 set repair_cells 0
@@ -580,7 +682,15 @@ foreach inst [$block getInsts] {
 puts "eco: $repair_cells repair cells added"
 
 # Legalize the repair cells, the start cells still locked
+set repair_places [dict create]
+foreach inst [$block getInsts] {
+  if { [string match "$::env(ECO_PREFIX)repair_*" [$inst getName]] } {
+    dict set repair_places [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
+record_places $places_file repair $repair_places
+close $places_file
 release_start_cells $start_status
 check_placement -verbose
 

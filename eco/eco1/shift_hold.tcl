@@ -49,7 +49,13 @@ foreach net [$block getNets] {
 }
 puts "eco shift hold: [dict size $changed_nets] changed nets and [dict size $new_cells] new cells open"
 
-# Repair shift-mode hold on the changed nets at both corners
+# Repair shift-mode hold on the new scan connections at both corners
+# A delay cell goes in front of the scan input alone, on a net of its own.
+# The resizer's hold repair buffers at the driver and moves the other loads
+# behind the buffer: in run X6 it put a delay cell between a reader's slot
+# state register and its functional loads, 49 ps on 59 of the failing setup
+# paths, which shift mode, with its slow scan clock, does not time. Only
+# scan inputs on changed nets are repaired; the others are the release's.
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min -digits 1
 set before [dict create]
@@ -61,13 +67,56 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set delay_master [[ord::get_db] findMaster $::env(ECO_SCAN_HOLD_CELL)]
+if { $delay_master eq "NULL" } {
+  error "Scan hold cell $::env(ECO_SCAN_HOLD_CELL) is not in the libraries."
+}
+set inserted 0
+for { set round 1 } { $round <= $::env(ECO_SCAN_HOLD_ROUNDS) } { incr round } {
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(HOLD_SLACK_MARGIN)]
+  set repaired 0
+  set skipped 0
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    if { [$pin is_top_level_port] } {
+      incr skipped
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SI" } {
+      incr skipped
+      continue
+    }
+    set net [$iterm getNet]
+    if { ![dict exists $changed_nets [$net getName]] } {
+      incr skipped
+      continue
+    }
+    set flop [$iterm getInst]
+    set name $::env(ECO_PREFIX)scan_hold_$inserted
+    set cell [odb::dbInst_create $block $delay_master $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    $cell setLocation {*}[$flop getLocation]
+    $cell setPlacementStatus PLACED
+    dict set changed_nets [$delayed getName] 1
+    incr inserted
+    incr repaired
+  }
+  puts "eco shift hold: round $round, [llength $ends] endpoints below the margin, $repaired scan inputs delayed, $skipped not the ECO's"
+  if { $repaired == 0 } {
+    break
+  }
+}
 
-# Name the new buffers and add their nets to the changed ones
+# Name the new cells and add their nets to the changed ones
 set added 0
 foreach inst [$block getInsts] {
   if { ![dict exists $before [$inst getName]] } {
-    $inst rename $::env(ECO_PREFIX)shift_hold_$added
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
@@ -77,7 +126,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco shift hold: $added buffers added"
+puts "eco shift hold: $added delay cells added"
 
 # Legalize the new buffers with every other cell locked
 detailed_placement
