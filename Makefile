@@ -61,7 +61,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
     eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views eco-picture \
-    eco-bench-sim eco-bench-directed eco-directed-faults eco-grant-paths
+    eco-paths eco-bench-sim eco-bench-directed eco-bench-seeds eco-directed-faults eco-grant-paths
 
 all: place
 
@@ -620,6 +620,26 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
 eco-views: $(ECO_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory views FLOW_RESULTS=$(ECO_RESULTS) VIEW_DEPENDS= SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) VIEW_DIR=$(ECO_DIR)/views \
 	    VIEW_WORK=$(ECO_DIR)/views_work
+
+# Failing setup paths of the ECO at func SS on the sign-off's extraction
+# The worst path of each endpoint group, its cells by kind and how far its
+# new cells were legalized from where they were wanted, and the delay of its
+# start cells against the same cells in release 1.2.
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+ECO_PATHS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PATHS_SDC=$(FUNC_SDC) PATHS_COUNT=5000
+
+eco-paths: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_PATHS_DIR)
+	@test -s $(ECO_SIGNOFF_DIR)/parasitics/SS.spef -a -s $(SIGNOFF_DIR)/parasitics/SS.spef \
+	    || { echo "eco paths: FAIL no sign-off extraction of both layouts"; exit 1; }
+	@$(ECO_PATHS_ENV) PATHS_DB=$(ECO_RESULTS)/6_final.odb PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
+	    $(PNR) scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/paths.log 2>&1 || { tail -5 $(ECO_PATHS_DIR)/paths.log; exit 1; }
+	@$(PYTHON) scripts/eco_paths.py $(ECO_PATHS_DIR)/paths.log --through-list $(ECO_PATHS_DIR)/through.txt > /dev/null
+	@$(ECO_PATHS_ENV) PATHS_DB=$(FLOW_RESULTS)/6_final.odb PATHS_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	    PATHS_THROUGH=$(ECO_PATHS_DIR)/through.txt $(PNR) scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/start.log 2>&1 \
+	    || { tail -5 $(ECO_PATHS_DIR)/start.log; exit 1; }
+	@$(PYTHON) scripts/eco_paths.py $(ECO_PATHS_DIR)/paths.log --places $(ECO_RESULTS)/new_cell_places.tsv \
+	    --through-start $(ECO_PATHS_DIR)/start.log | tee $(ECO_PATHS_DIR)/paths.rst
 
 # ECO 1 picture
 # The instance table writes the places, and its sorting into units is not

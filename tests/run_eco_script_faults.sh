@@ -57,6 +57,17 @@ expect design_twice fail python3 scripts/eco_design.py design.json "$work/copy" 
 printf '# nothing\n' > "$work/empty.txt"
 expect design_empty fail python3 scripts/eco_design.py design.json "$work/copy" --runs "$work/empty.txt"
 
+# Failing path table of an ECO layout
+expect paths_good pass python3 scripts/eco_paths.py "$cases/paths.log"
+grep -v '^eco paths: done' "$cases/paths.log" > "$work/paths_cut.txt"
+expect paths_cut fail python3 scripts/eco_paths.py "$work/paths_cut.txt"
+sed 's/^eco paths: failing endpoints 2$/eco paths: failing endpoints 3/' "$cases/paths.log" > "$work/paths_count.txt"
+expect paths_count fail python3 scripts/eco_paths.py "$work/paths_count.txt"
+sed '0,/ (AO32x1_ASAP7_75t_R)$/s// AO32x1_ASAP7_75t_R/' "$cases/paths.log" > "$work/paths_line.txt"
+expect paths_line fail python3 scripts/eco_paths.py "$work/paths_line.txt"
+printf 'eco paths: error no database\n' > "$work/paths_error.txt"
+expect paths_error fail python3 scripts/eco_paths.py "$work/paths_error.txt"
+
 # Reader bounds with a start that breaks its own rule
 sed 's/issue = {1: -7,/issue = {1: -5,/' scripts/reader_bounds.py > "$work/reader_bounds.py"
 expect bounds_good pass python3 scripts/reader_bounds.py
