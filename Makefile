@@ -673,6 +673,26 @@ eco-bench-sim: $(ECO_SRC)/design.json
 	    BENCH_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) \
 	    $(addprefix $(ECO_SRC)/tb/,tabor_bfu_tb_pkg.sv tabor_bfu_scoreboard.sv tabor_bfu_tb.sv)"
 
+# Named seeds of the ECO's bench
+# Each listed random seed fails on release 1.2's bench, whose scoreboard has
+# the fault that the ECO's bench patch fixes, and passes on the ECO's copy.
+ECO_SEEDS ?= eco/$(ECO_NAME)/bench_seeds.txt
+
+eco-bench-seeds: SIM_THREADS = 1
+eco-bench-seeds: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_DIR)
+	@$(SWEEP) --list $(ECO_SEEDS) --build $(ECO_DIR)/seeds_build/old --logs $(ECO_DIR)/seeds/old \
+	    > $(ECO_DIR)/seeds_old.log 2>&1; \
+	tail -2 $(ECO_DIR)/seeds_old.log; \
+	$(PYTHON) -c 'import csv, sys; rows = list(csv.DictReader(open(sys.argv[1]))); \
+	    sys.exit(0 if rows and all(row["verdict"] == "fail" for row in rows) else 1)' $(ECO_DIR)/seeds/old/results.csv \
+	    || { echo "eco bench seeds: FAIL not every listed seed fails on release 1.2's bench"; exit 1; }
+	@$(SWEEP) --list $(ECO_SEEDS) --design $(ECO_SRC)/design.json --build $(ECO_DIR)/seeds_build/new \
+	    --logs $(ECO_DIR)/seeds/new > $(ECO_DIR)/seeds_new.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/seeds_new.log; echo "eco bench seeds: FAIL a listed seed fails on the ECO's copy"; exit 1; }
+	@tail -2 $(ECO_DIR)/seeds_new.log
+	@echo "eco bench seeds: every listed seed fails on release 1.2's bench and passes on the ECO's copy, PASS"
+
 # Directed runs of the ECO
 # Each run of the list goes through the patched bench on release 1.2's RTL
 # and on the copy's, in Verilator and in the four-state simulator.
@@ -699,6 +719,7 @@ ci:
 	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-$(ECO_NAME)
 	BUILD_DIR=$(BUILD_DIR) tests/run_eco_script_faults.sh
 	BUILD_DIR=$(BUILD_DIR) tests/run_eco_patch_faults.sh
+	$(MAKE) --no-print-directory eco-bench-seeds
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh

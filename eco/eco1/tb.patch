@@ -25,7 +25,7 @@
  ========================  ====================================================
  
  The bank contention case of ``+test=review`` takes each host in turn as the
-@@ -207,6 +225,56 @@
+@@ -207,6 +225,70 @@
  regional clock gate opens or closes, because the gate enables are not seen
  at the ports. The gate check below does that outside the sign-off's bench.
  
@@ -79,9 +79,36 @@
 +and then three of them fetch 10, 12 and 14 frames behind the writer. The
 +Tabor-BFU specification (section Bank arbitration) describes both cases.
 +
++Header-only writes after a disable
++----------------------------------
++
++In the ECO's copy the scoreboard also drops, as a candidate for a
++header-only write shown after a disable, a frame taken in the very cycle in
++which the disable's flush is noted (``accept_cycle <= flushed_before``,
++where release 1.2's bench has ``<``). A disable empties the host's queue
++(Tabor-BFU interface, section Cut-off and disable), so no copy of such a
++frame can leave after it. With ``<`` the random run with seed 12107 matched
++the write of a later frame to one taken in the disable's cycle and failed
++CREDIT_0_1 by one credit; the design had sent the right write.
++``make eco-bench-seeds`` runs that seed on release 1.2's bench, where it
++must fail, and on this copy, where it must pass.
++
  Gate check
  ----------
  
+--- a/tb/tabor_bfu_scoreboard.sv
++++ b/tb/tabor_bfu_scoreboard.sv
+@@ -410,7 +410,9 @@
+       for (int j = cur_frame[host]; j < frames.size(); j++) begin
+         if (!frames[j].accepted || frames[j].accept_cycle >= write_start[host]) break;
+         if (frames[j].abandoned || frames[j].enable[host] == HOST_OFF) continue;
+-        if (frames[j].accept_cycle < flushed_before[host]) continue;
++        // A frame taken in the cycle that the disable's flush is noted in
++        // is emptied with the queue as well
++        if (frames[j].accept_cycle <= flushed_before[host]) continue;
+         if (!frames[j].mask[host][f] || frames[j].taken[host][f]) continue;
+         if (!credit_seen[j][host][f]) continue;
+         if (frames[j].delivered != write_length[host]) continue;
 --- a/tb/tabor_bfu_tb.sv
 +++ b/tb/tabor_bfu_tb.sv
 @@ -1683,6 +1683,219 @@
