@@ -521,6 +521,11 @@ Target                      What it does
 ``make eco-views``          writes the hand-off views of the ECO into ``build/eco1/views``
 ``make eco-picture``        draws the layout with the ECO's cells marked
 ``make eco-grant-paths``    reports the worst grant and steering paths of the ECO at SS
+``make eco-paths``          tables the worst failing setup path of each endpoint group at
+                            func SS, with its cells by kind and its start cells' delay
+                            against release 1.2
+``make eco-bench-seeds``    runs the seeds of ``eco/eco1/bench_seeds.txt``, which must fail
+                            on release 1.2's bench and pass on the ECO's copy
 ==========================  ==============================================================
 
 The patch finder matches the nets of the routed netlist with those of the
@@ -539,6 +544,31 @@ the new registers, the renamed registers and the removed cells listed as
 exceptions. The list is
 generated from the patch by ``scripts/eco_frozen_except.py``, and ``make
 eco-patch`` fails when the committed list differs from the patch.
+
+The layout step (``eco/eco1/apply.tcl``) holds every start cell and every
+unchanged net from the repair, which may buffer and size only the patch's
+cells and the changed nets. The delay cells HB1xp67 to HB4xp67 are kept
+out of its slew and setup repair and serve hold only, and its hold repair
+stops at the released layout's own worst hold slack. Shift-mode hold
+(``eco/eco1/shift_hold.tcl``) puts a delay cell in front of a new scan
+input alone, on a net of its own, never at a driver that also has
+functional loads.
+
+Resizing in place: after the repair, each cell on a path whose estimated
+setup slack is below ``ECO_VT_SLACK`` (30 ps, ``eco/eco1/settings.mk``)
+takes the SLVT master of the same name and footprint (``_R`` or ``_L`` to
+``_SL``, same width and height), with ``swapMaster``; its place,
+orientation and pin shapes stay, so no neighbour moves and its wires
+stay. It may not touch a clock cell (a clock buffer, gate or the clock
+mux), which is never among a data path's points, and it may not change a
+start cell's footprint, function or drive: a stronger drive would need
+free sites beside the cell and is not done. A swapped register's output net
+joins the changed nets, so that shift-mode hold can delay the scan input
+that it drives. ``resized_cells.tsv`` in the ECO's results lists each
+start cell with both masters, and the frozen check counts them as
+cells_resized, which the ECO's configuration bounds at 252. The estimate
+runs about 15 ps above the sign-off's slack, which is why the goal is
+30 ps.
 
 To make the next ECO on the released database, write its RTL and bench
 changes as ``eco/eco2/*.patch`` against ``rtl/`` and ``tb/``, copy the eco1

@@ -4,34 +4,34 @@ Tabor-BFU release notes
 Tabor-BFU, the broadcast fan-out unit of a four-host DPU, is released as
 the routed layout of one commit, rebuilt from a clean checkout by ``make
 signoff``. Every release keeps the outline, pins and pin order of release
-1.0. Release 1.2 is the last release that is signed off. Release 1.3, ECO 1
-on release 1.2's routed database, is built but misses setup by 36.9 ps.
+1.0. Release 1.3, ECO 1 on release 1.2's routed database, is the latest
+release and is signed off, and release 1.2 stays signed off.
 
 Figures
 -------
 
 Each column names the run that made its figures, and every slack is the
-sign-off's. Release 1.3 is ECO 1 on release 1.2's database, built by run
-R10, and is not signed off because of its setup miss.
+sign-off's. Release 1.3 is ECO 1 on release 1.2's database, built and
+signed off by run R12.
 
 ==============================  ===================  =================  ==============  ====================
-Figure                          1.0, run R5          1.1, run R7        1.2, run R8     1.3, run R10 (ECO 1)
+Figure                          1.0, run R5          1.1, run R7        1.2, run R8     1.3, run R12 (ECO 1)
 ==============================  ===================  =================  ==============  ====================
 random seeds losing a beat      19 of 1,000 (F = 8)  none of 7,450      RTL of 1.1      none of 7,476 (e)
 header latency, idle block      8 cycles             9 cycles           9 cycles        9 cycles
 first header, busy block        not bounded          12 cycles at most  RTL of 1.1      10 cycles at most
 synthesized cells               89,236               104,772            netlist of 1.1  105,921
-placed instances                111,894              131,749            130,835         133,863
-cell area                       17,222.4 um2         20,531.9 um2       20,352.1 um2    20,653.2 um2
-wire length                     1.234 m              1.441 m            1.441 m         1.491 m
-setup slack                     +11.3 ps             +28.1 ps           +48.4 ps        -36.9 ps, open
+placed instances                111,894              131,749            130,835         133,533
+cell area                       17,222.4 um2         20,531.9 um2       20,352.1 um2    20,638.9 um2
+wire length                     1.234 m              1.441 m            1.441 m         1.490 m
+setup slack                     +11.3 ps             +28.1 ps           +48.4 ps        +20.3 ps
 hold slack                      +8.6 ps              +2.3 ps            +10.7 ps        +10.7 ps
-func and shift hold buffers     3,908 and 244        4,172 and 227      3,379 and 217   5 and 4 added
+func and shift hold buffers     3,908 and 244        4,172 and 227      3,379 and 217   4 and 0 added
 trunk and mux at SS             109.9 ps             105.4 ps           99.1 ps         99.1 ps
-regional gate and tree at SS    176.9 ps             227.1 ps           185.8 ps        185.9 ps
-clk_core insertion at SS        286.8 ps             332.5 ps           284.9 ps        285.0 ps
-skew at SS and FF               28.4, 29.0 ps        35.9, 38.4 ps      29.0, 27.6 ps   27.4, 26.7 ps
-regional mean split, SS and FF  12.3, 7.5 ps         18.9, 12.6 ps      10.4, 7.1 ps    8.8, 7.2 ps
+regional gate and tree at SS    176.9 ps             227.1 ps           185.8 ps        185.8 ps
+clk_core insertion at SS        286.8 ps             332.5 ps           284.9 ps        284.9 ps
+skew at SS and FF               28.4, 29.0 ps        35.9, 38.4 ps      29.0, 27.6 ps   27.3, 26.7 ps
+regional mean split, SS and FF  12.3, 7.5 ps         18.9, 12.6 ps      10.4, 7.1 ps    8.6, 7.1 ps
 power on the workload           76.0 mW              79.9 mW            78.9 mW         79.4 mW
 static IR drop, VDD and VSS     1.70, 1.55%          1.78, 1.55%        1.77, 1.55%     1.77, 1.55%
 ==============================  ===================  =================  ==============  ====================
@@ -47,11 +47,25 @@ rest on an assumed 3 mW for each SRAM macro.
 Release 1.3
 -----------
 
-Release 1.3 is ECO 1 on the routed database of release 1.2, built by run
-R10 (``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
-0fe76ea). It is not signed off: its sign-off gives SIGNOFF OPEN, because
-setup misses by 36.9 ps at func SS, and that miss stands in
-``signoff/pending``. Every other check passes. Release 1.2 stays signed off.
+Release 1.3 is ECO 1 on the routed database of release 1.2, built and
+signed off by run R12 (``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit de1f075, 3 hours 16 minutes). Its sign-off gives SIGNOFF PASS,
+and release 1.2, rebuilt by the same run, gives SIGNOFF PASS with R8's
+figures. Runs R10 and R11 had built the same patch with setup missing by
+36.9 ps; the layout scripts of commit fff097e close it (record ECO 1
+closure):
+
+* The repair no longer takes the delay cells HB1xp67 to HB4xp67 as
+  buffers; three of them, 154.3 ps, sat on the worst path of R11.
+* The shift-mode hold step puts a delay cell in front of a new scan input
+  only. It had put one at the output of a reader's slot state register,
+  in front of its functional loads, on 59 of the 90 failing paths.
+* Both hold steps stop at the released layout's own worst hold slack, which
+  the ECO cannot change; at 12 ps they had added nine cells for nothing.
+* Start cells on paths whose estimated slack stays under 30 ps take the
+  SLVT master of the same footprint in place (170 cells), and the patch's
+  cells may take SLVT masters. No start cell moves, and no clock cell
+  changes.
 
 ECO 1 adds a queued request register behind each host's head register at
 each bank and a behind bit to each reader slot (Tabor-BFU specification,
@@ -59,17 +73,15 @@ sections Host readers and Bank arbitration). The RTL and bench changes are
 patches in ``eco/eco1``, which ``make eco-copy`` applies to a copy under the
 build folder. The ECO starts from release 1.2's routed database and the
 sign-off's extraction of it, and release 1.2's RTL, constraints and flow
-scripts stay as they are. Run R10 rebuilt release 1.2 with the same SHA-1
-as R8 for the synthesized netlist and the routed DEF, and its sign-off gave
-SIGNOFF PASS with the figures of R8.
+scripts stay as they are.
 
 The patch finder matches the routed netlist with the patched RTL's
 synthesis by random simulation and proves every endpoint of the result
 with a SAT check. The patch adds 1,965 cells and 144 registers, renames 16
-registers and removes 1,061 cells. The layout then adds 233 buffers that
-keep the new loads off reused nets, 1,743 repair cells and 9 hold buffers,
-moves no start cell and reroutes 7,529 nets. The layout trials all started
-from release 1.2's database:
+registers and removes 1,061 cells. The layout of R12 then adds 233 buffers
+that keep the new loads off reused nets and 1,417 repair cells (4 of them
+hold buffers), resizes 170 start cells in place, moves none and reroutes
+7,175 nets. The layout trials all started from release 1.2's database:
 
 ====  ===========  ============================================  ==================================
 Run   Commit       Change                                        Result
@@ -83,6 +95,10 @@ X5    ceaaef2      buffers on reused nets from three new loads   setup -61.4 ps,
 X6    3043edd      proved patch, renamed registers, escaped      setup -36.9 ps, every other check
                    names                                         that it reached passed
 R10   0fe76ea      X6 from a clean checkout                      setup -36.9 ps, SIGNOFF OPEN
+X7    fff097e      delay cells for hold only, hold steps to the  setup +0.05 ps, frozen, clock and
+                   release's own worst, SLVT swaps at 15 ps      electrical checks passed
+X8    fff097e      X7 with the swaps at 30 ps                    setup +20.3 ps
+R12   de1f075      X8 from a clean checkout                      setup +20.3 ps, SIGNOFF PASS
 ====  ===========  ============================================  ==================================
 
 The slacks of X1 to X3 are the ECO's own estimates after repair, and the
@@ -94,15 +110,10 @@ state, its request valid registers kept release 1.2's names, which the
 equivalence check could not pair, and bare brackets in the new registers'
 names cost the extraction their pins. X6 fixed the three, and no longer
 buys any slack with wrong logic. The setup miss stayed after three attempts
-(X2 to X4) without moving a start cell. The patch adds logic levels and
-wire to the readers' issue paths into the bank's valid bits, which release
-1.2 closed with about 40 ps to spare, and the repair may size and buffer
-only the patch's own cells, because it ran with every start cell locked.
-Closing it would need a patch that rebuilds the issue logic next to its
-registers, or a repair that changes start cells. The frozen placement check
-would allow a start cell's master to be swapped in place for a faster one
-of the same footprint, which none of the three attempts tried; it would be
-a fourth attempt and was not made.
+(X2 to X4) without moving a start cell, all with every start cell's master
+kept. Reading X6's failing paths (record ECO 1 closure) showed delay cells
+on them worth more than the miss, put there by the repair and by the
+shift-mode hold step, and X7 with its setting X8 closed it as listed above.
 
 The layout holds no spare cells, so a metal-only ECO is not possible on it.
 The record ECO 1 on release 1.2 describes each trial, and the record ECO 1

@@ -399,6 +399,42 @@ SRAM macros (12,449 um2).
      - not run
      - not run
      - not run
+   * - X7 (ECO 1, SLVT swaps at 15 ps)
+     - fff097e (v)
+     - GDS, sign-off's frozen, slack, clock and electrical checks
+     - +0.05 (p)
+     - 0.0
+     - +9.5, both modes
+     - not read
+     - 0 router
+     - not read
+   * - X8 (ECO 1, SLVT swaps at 30 ps)
+     - fff097e
+     - GDS, sign-off's frozen and slack checks
+     - +20.3 (p)
+     - 0.0
+     - +10.7, both modes
+     - not read
+     - 0 router
+     - not read
+   * - S4 (ECO copy, seeds to 20,000)
+     - de1f075 (w)
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R12 (releases 1.2 and 1.3)
+     - de1f075
+     - GDS, whole sign-off of both, SIGNOFF PASS twice
+     - +20.3 (p) for ECO 1, +48.4 for 1.2
+     - 0.0
+     - +10.7, both modes
+     - not read
+     - 0 router, 0 sign-off
+     - 20,638.9 um2 (ECO 1)
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -467,6 +503,12 @@ Run R10 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout.
 Seed 12107 fails on a scoreboard fault of the locked bench; no design fault
 was found.
 
+(v) X7 ran with the goal of 15 ps that commit fff097e sets to 30 ps; its
+other scripts and settings are those of fff097e.
+
+(w) The ECO copy of the tree of commit de1f075, with the scoreboard fix of
+the ECO's bench patch; all 20,000 seeds passed.
+
 (n) Worst setup slack in func mode at SS from the flow's own final report
 on the flow's extraction, not from sign-off, for the routed trials; the
 record gives each trial's clock and hold figures.
@@ -492,4 +534,5 @@ The records:
 * `Release 1.2 against releases 1.0 and 1.1 <release-1.2.rst>`_ (R8 against R5 and R7)
 * `ECO 1 bench runs <eco1-bench.rst>`_ (B1 to B5)
 * `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X6, R10, R11)
-* `Random seeds 5,001 to 20,000 <random-seeds-20000.rst>`_ (S3)
+* `Random seeds 5,001 to 20,000 <random-seeds-20000.rst>`_ (S3, S4)
+* `ECO 1 closure <eco-1-closure.rst>`_ (X7, X8, R12)

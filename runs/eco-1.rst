@@ -327,25 +327,19 @@ F = 8 but 8292 and 8983, which fail in the same way without the mutant
   skip flag on the next cell that that cell's write clears before any
   read (testbench guide, section Ingress skip mutant).
 
-Not closed
-----------
+Not closed, then closed
+-----------------------
 
 Three different attempts to close the ECO's setup without moving a start
 cell (X2 to X4, with X5 a setting of X4) missed, and X6, which fixed the
-patch and the names but not the timing, misses by 36.9 ps. The cause is the
-patch's structure on the readers' issue and slot paths: the copied cones
-and the cut points add two or three logic levels and wire to paths into
-the bank's valid bits and the readers' slot state that release 1.2 closed
-with about 40 ps to spare, and the repair may size and buffer only the
-patch's own cells. The miss stands in ``signoff/pending`` under the ECO's
-slack item with X6's figure. Closing it would need a patch that rebuilds
-the issue logic next to its registers, or a repair that may change start
-cells. The frozen placement check requires only that no start cell is moved
-or removed and counts resized cells as a figure, so it would allow a start
-cell's master to be swapped in place for a faster one of the same footprint
-(a lower threshold voltage). X2 to X4 repaired with every start cell
-locked and none of them tried that; it would be a fourth attempt, past the
-limit of three, and it is not made.
+patch and the names but not the timing, missed by 36.9 ps. All of them
+repaired with every start cell locked and kept every start cell's master.
+The record ECO 1 closure reads X6's failing paths: delay cells that the
+repair and the shift-mode hold step put on them take more than the miss,
+and the attempt that followed (X7, with its setting X8) kept the delay
+cells to hold and swapped start cells on the failing cones to SLVT masters
+of the same footprint in place. Run R12 rebuilt it from a clean checkout
+and signed both configurations off (record ECO 1 closure).
 
 Not checked
 -----------

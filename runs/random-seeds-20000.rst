@@ -61,11 +61,29 @@ runs of the bench list pass (its other three are random seeds 1 to 3). The compa
 where the bound is two cycles before the cut write's start; no run showed
 a change there.
 
+The ECO copy's bench (run S4)
+-----------------------------
+
+The ECO's bench patch (``eco/eco1/tb.patch``, commit de1f075) makes the
+comparison ``<=`` in the ECO copy's scoreboard, with a note in the copy's
+testbench guide; release 1.2's bench stays as it is. ``make
+eco-bench-seeds`` runs the seeds of ``eco/eco1/bench_seeds.txt`` (seed
+12107 at F = 8 in Verilator) on release 1.2's RTL and bench, where each
+must fail, and on the ECO copy, where each must pass; ``make ci`` runs it.
+On the tree of de1f075 seed 12107 failed on release 1.2's bench with the
+line above and passed on the copy. Given a list with seed 1, which passes
+on both, the target failed, as it should.
+
+Run S4 swept random seeds 1 to 20,000 at F = 8 in Verilator on the ECO
+copy with that patch (``make bench-sweep SWEEP_DESIGN=build/eco1/src/design.json
+SEEDS=1-20000``, 6 runs at a time, 1,408 s): all 20,000 passed.
+
 Not done
 --------
 
-* The bench is held fixed by the lock, so the comparison is not changed in
-  the project, and seed 12107 fails on release 1.2 and on the ECO copy.
+* The bench that the lock holds is not changed, so seed 12107 still fails
+  on release 1.2's bench; release 1.2 keeps that bench as it was signed
+  off.
 * The two failing seeds of the mutant bench were not traced; they are taken
   to be the same fault only because they fail the same check by one credit.
 * The four-state simulator was not run past seed 150.

@@ -23,7 +23,7 @@ tabor_bfu_eco1,bench_lost_cycles_h0,0
 tabor_bfu_eco1,bench_lost_cycles_h1,0
 tabor_bfu_eco1,bench_lost_cycles_h2,0
 tabor_bfu_eco1,bench_lost_cycles_h3,0
-tabor_bfu_eco1,cell_area_um2,20653.2
+tabor_bfu_eco1,cell_area_um2,20638.9
 tabor_bfu_eco1,core_area_um2,59999
 tabor_bfu_eco1,die_area_um2,62142.9
 tabor_bfu_eco1,excepted_endpoints,356
@@ -31,8 +31,8 @@ tabor_bfu_eco1,exceptions,18
 tabor_bfu_eco1,hold_slack_ns,0.010659
 tabor_bfu_eco1,max_delays_ns,0.833
 tabor_bfu_eco1,period_ns,0.833
-tabor_bfu_eco1,power_mw,79.3692
-tabor_bfu_eco1,setup_slack_ns,-0.036934
+tabor_bfu_eco1,power_mw,79.4157
+tabor_bfu_eco1,setup_slack_ns,0.02033
 tabor_bfu_eco1,synth_cells,105921
 tabor_bfu_eco1,timed_endpoints,91963
-tabor_bfu_eco1,wire_length_um,1.49084e+06
+tabor_bfu_eco1,wire_length_um,1.4903e+06
