@@ -61,7 +61,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
     eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views eco-picture \
-    eco-paths eco-bench-sim eco-bench-directed eco-bench-seeds eco-directed-faults eco-grant-paths
+    eco-paths eco-bench-sim eco-grant-paths bench-named
 
 all: place
 
@@ -440,7 +440,7 @@ bench-sim:
 	@rm -rf $(BENCH_DIR)
 	@mkdir -p $(BENCH_DIR)
 	@realpath $(BENCH_FILES) > $(BENCH_DIR)/bench.f
-	@if [ -n "$(BENCH_RUN_LIST)" ]; then cp $(BENCH_RUN_LIST) $(BENCH_DIR)/runs.txt; else \
+	@if [ -n "$(BENCH_RUN_LIST)" ]; then grep -v -e '^#' -e '^$$' $(BENCH_RUN_LIST) > $(BENCH_DIR)/runs.txt; else \
 	    $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN) \
 	    > $(BENCH_DIR)/runs.txt; fi
 	@status=0; run=0; \
@@ -479,14 +479,20 @@ bench-sweep:
 bench-directed:
 	@$(SWEEP) --list $(DIRECTED_LIST) --logs $(DIRECTED_DIR)
 
+# Named runs of the queued bank request, in the four-state simulator
+bench-named:
+	@$(MAKE) --no-print-directory bench-sim BENCH_RUN_LIST=tests/cases/bench_runs/named.txt BENCH_DIR=$(BUILD_DIR)/bench_named
+
 # The sweep, on broken runs and inputs, must fail
 bench-sweep-faults:
 	BUILD_DIR=$(BUILD_DIR) bash tests/run_bench_sweep_faults.sh
 
-# ECO 1 on release 1.2
-# The release's RTL and bench stay as they are. The ECO's patches apply to a
-# copy under the build folder, which its sign-off configuration reads.
-ECO_NAME := eco1
+# ECOs on the released layout
+# The release's RTL and bench stay as they are. An ECO's patches in
+# eco/ECO_NAME/ apply to a copy under the build folder, which its sign-off
+# configuration signoff/tabor_bfu_ECO_NAME.toml reads. The layout scripts
+# in eco/ serve every ECO.
+ECO_NAME ?= eco2
 ECO_DIR := $(BUILD_DIR)/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
@@ -496,6 +502,7 @@ TB_FILES := $(sort $(wildcard tb/*.sv tb/*.rst tb/models/*.sv))
 eco-copy: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(RTL) $(TB_FILES) $(ECO_PATCHES) $(ECO_RUNS) design.json scripts/eco_design.py
+	@test -n "$(ECO_PATCHES)" || { echo "eco copy: FAIL no patch in eco/$(ECO_NAME)"; exit 1; }
 	@echo "eco copy: $(ECO_PATCHES) on rtl/ and tb/"
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
@@ -506,8 +513,8 @@ $(ECO_SRC)/design.json: $(RTL) $(TB_FILES) $(ECO_PATCHES) $(ECO_RUNS) design.jso
 	@$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $(if $(ECO_RUNS),--runs $(ECO_RUNS)) > $@.part
 	@mv $@.part $@
 
-# ECO 1 synthesis
-# The patched copy is synthesized with release 1.2's script and settings.
+# ECO synthesis
+# The patched copy is synthesized with the release's script and settings.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
@@ -522,8 +529,8 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json $(FUNC_SDC) tools/synth.tcl tools/f
 	    $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "$(SYNTH_SUMMARY)" $(ECO_SYNTH_DIR)/synth.log
 
-# ECO 1 patch
-# The patch against release 1.2's routed netlist is what the layout scripts
+# ECO patch
+# The patch against the release's routed netlist is what the layout scripts
 # apply. The patch against its synthesized netlist is the change's own size,
 # which sets the ECO's cell goals.
 ECO_PATCH_DIR := $(ECO_DIR)/patch
@@ -548,10 +555,10 @@ $(ECO_PATCH_DIR)/synth_patch.json: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts
 	@$(PYTHON) scripts/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) $(ECO_PATCH_ARGS) \
 	    --out $@ --report $(ECO_PATCH_DIR)/synth_patch.txt
 
-include eco/$(ECO_NAME)/settings.mk
+include eco/settings.mk
 
-# ECO 1 layout
-# The scripts work on release 1.2's routed database and the sign-off's
+# ECO layout
+# The scripts work on the release's routed database and the sign-off's
 # extraction of it, and write the ECO's database as the fill stage of a
 # flow variant of its own, whose final report and GDS the flow then makes.
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/$(ECO_NAME)
@@ -578,21 +585,21 @@ ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=$(ECO_NAME),$(ORFS))
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/eco_1_apply.odb: $(ECO_PATCH_DIR)/patch.tcl $(FLOW_RESULTS)/6_final.odb eco/$(ECO_NAME)/apply.tcl eco/$(ECO_NAME)/settings.mk
+$(ECO_RESULTS)/eco_1_apply.odb: $(ECO_PATCH_DIR)/patch.tcl $(FLOW_RESULTS)/6_final.odb eco/apply.tcl eco/settings.mk
 	@test -s $(ECO_SPEF_DIR)/SS.spef -a -s $(ECO_SPEF_DIR)/FF.spef || { echo "eco: FAIL no sign-off parasitics in $(ECO_SPEF_DIR)"; exit 1; }
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	@echo "eco: patch and repair into $@"
-	@$(ECO_ENV) $(PNR) eco/$(ECO_NAME)/apply.tcl > $(ECO_LOGS)/eco_1_apply.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_1_apply.log; exit 1; }
+	@$(ECO_ENV) $(PNR) eco/apply.tcl > $(ECO_LOGS)/eco_1_apply.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_1_apply.log; exit 1; }
 	@grep -E '^eco:|^worst slack|^tns' $(ECO_LOGS)/eco_1_apply.log
 
-$(ECO_RESULTS)/eco_2_shift_hold.odb: $(ECO_RESULTS)/eco_1_apply.odb eco/$(ECO_NAME)/shift_hold.tcl
+$(ECO_RESULTS)/eco_2_shift_hold.odb: $(ECO_RESULTS)/eco_1_apply.odb eco/shift_hold.tcl
 	@echo "eco: shift-mode hold into $@"
-	@$(ECO_ENV) $(PNR) eco/$(ECO_NAME)/shift_hold.tcl > $(ECO_LOGS)/eco_2_shift_hold.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_2_shift_hold.log; exit 1; }
+	@$(ECO_ENV) $(PNR) eco/shift_hold.tcl > $(ECO_LOGS)/eco_2_shift_hold.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_2_shift_hold.log; exit 1; }
 	@grep -E '^eco shift hold:|^worst slack' $(ECO_LOGS)/eco_2_shift_hold.log
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_shift_hold.odb eco/$(ECO_NAME)/route.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_shift_hold.odb eco/route.tcl
 	@echo "eco: routing into $@"
-	@$(ECO_ENV) $(PNR) eco/$(ECO_NAME)/route.tcl > $(ECO_LOGS)/eco_3_route.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_3_route.log; exit 1; }
+	@$(ECO_ENV) $(PNR) eco/route.tcl > $(ECO_LOGS)/eco_3_route.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_3_route.log; exit 1; }
 	@grep -E '^eco route:|DRT-0199|violations' $(ECO_LOGS)/eco_3_route.log | tail -5
 	@cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
@@ -600,7 +607,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report HOLD_DELAY_CELLS=1
 	$(ORFS_ECO) do-gds HOLD_DELAY_CELLS=1
 
-# ECO 1 sign-off
+# ECO sign-off
 # The own checks, the equivalence of the ECO's netlist with the patched RTL
 # and the hand-off views all come from the ECO's database.
 ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
@@ -624,7 +631,7 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 # Failing setup paths of the ECO at func SS on the sign-off's extraction
 # The worst path of each endpoint group, its cells by kind and how far its
 # new cells were legalized from where they were wanted, and the delay of its
-# start cells against the same cells in release 1.2.
+# start cells against the same cells in the release.
 ECO_PATHS_DIR := $(ECO_DIR)/paths
 ECO_PATHS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PATHS_SDC=$(FUNC_SDC) PATHS_COUNT=5000
 
@@ -641,7 +648,7 @@ eco-paths: $(ECO_RESULTS)/6_final.gds
 	@$(PYTHON) scripts/eco_paths.py $(ECO_PATHS_DIR)/paths.log --places $(ECO_RESULTS)/new_cell_places.tsv \
 	    --through-start $(ECO_PATHS_DIR)/start.log | tee $(ECO_PATHS_DIR)/paths.rst
 
-# ECO 1 picture
+# ECO picture
 # The instance table writes the places, and its sorting into units is not
 # judged here, because the ECO's cells belong to no unit's cone list.
 ECO_PICTURE_DIR := $(ECO_DIR)/picture
@@ -657,7 +664,7 @@ eco-picture: $(ECO_RESULTS)/6_final.gds
 	@$(PYTHON) scripts/eco_picture.py --places $(ECO_PICTURE_DIR)/instance_places.csv \
 	    --outline $(ECO_PICTURE_DIR)/layout_outline.csv --table $(ECO_PICTURE_DIR)/instance_table.csv \
 	    --marked $(ECO_RESULTS)/new_cells.txt --image $(ECO_PICTURE_DIR)/$(TOP)_$(ECO_NAME).png \
-	    --title "$(TOP) ECO 1 on release 1.2, its cells in red"
+	    --title "$(TOP) $(ECO_NAME), its cells in red"
 
 # Grant and steering paths of the ECO at SS, on the sign-off's extraction
 eco-grant-paths: $(ECO_RESULTS)/6_final.gds
@@ -673,57 +680,18 @@ eco-bench-sim: $(ECO_SRC)/design.json
 	    BENCH_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) $(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) \
 	    $(addprefix $(ECO_SRC)/tb/,tabor_bfu_tb_pkg.sv tabor_bfu_scoreboard.sv tabor_bfu_tb.sv)"
 
-# Named seeds of the ECO's bench
-# Each listed random seed fails on release 1.2's bench, whose scoreboard has
-# the fault that the ECO's bench patch fixes, and passes on the ECO's copy.
-ECO_SEEDS ?= eco/$(ECO_NAME)/bench_seeds.txt
-
-eco-bench-seeds: SIM_THREADS = 1
-eco-bench-seeds: $(ECO_SRC)/design.json
-	@mkdir -p $(ECO_DIR)
-	@$(SWEEP) --list $(ECO_SEEDS) --build $(ECO_DIR)/seeds_build/old --logs $(ECO_DIR)/seeds/old \
-	    > $(ECO_DIR)/seeds_old.log 2>&1; \
-	tail -2 $(ECO_DIR)/seeds_old.log; \
-	$(PYTHON) -c 'import csv, sys; rows = list(csv.DictReader(open(sys.argv[1]))); \
-	    sys.exit(0 if rows and all(row["verdict"] == "fail" for row in rows) else 1)' $(ECO_DIR)/seeds/old/results.csv \
-	    || { echo "eco bench seeds: FAIL not every listed seed fails on release 1.2's bench"; exit 1; }
-	@$(SWEEP) --list $(ECO_SEEDS) --design $(ECO_SRC)/design.json --build $(ECO_DIR)/seeds_build/new \
-	    --logs $(ECO_DIR)/seeds/new > $(ECO_DIR)/seeds_new.log 2>&1 \
-	    || { tail -5 $(ECO_DIR)/seeds_new.log; echo "eco bench seeds: FAIL a listed seed fails on the ECO's copy"; exit 1; }
-	@tail -2 $(ECO_DIR)/seeds_new.log
-	@echo "eco bench seeds: every listed seed fails on release 1.2's bench and passes on the ECO's copy, PASS"
-
-# Directed runs of the ECO
-# Each run of the list goes through the patched bench on release 1.2's RTL
-# and on the copy's, in Verilator and in the four-state simulator.
-ECO_DIRECTED_RUNS ?= eco/$(ECO_NAME)/directed_runs.txt
-ECO_DIRECTED_SIMS ?= verilator four-state
-ECO_DIRECTED_DIR ?= $(ECO_DIR)/directed
-
-eco-bench-directed: SIM_THREADS = 1
-eco-bench-directed: $(ECO_SRC)/design.json
-	@SIM="$(SIM)" $(PYTHON) scripts/eco_directed.py --old design.json --new $(ECO_SRC)/design.json \
-	    --runs $(ECO_DIRECTED_RUNS) --names "1.2 1.3" --simulators "$(ECO_DIRECTED_SIMS)" --jobs $(SWEEP_JOBS) \
-	    --build $(ECO_DIRECTED_DIR)/build --logs $(ECO_DIRECTED_DIR)/logs
-
-# The directed runs, on broken runs and inputs, must fail
-eco-directed-faults: $(ECO_SRC)/design.json
-	BUILD_DIR=$(BUILD_DIR) ECO_SRC=$(ECO_SRC) bash tests/run_eco_directed_faults.sh
-
 # Continuous integration
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
-	$(MAKE) --no-print-directory eco-copy
-	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-$(ECO_NAME)
 	BUILD_DIR=$(BUILD_DIR) tests/run_eco_script_faults.sh
 	BUILD_DIR=$(BUILD_DIR) tests/run_eco_patch_faults.sh
-	$(MAKE) --no-print-directory eco-bench-seeds
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
 	$(MAKE) --no-print-directory bench-directed
+	$(MAKE) --no-print-directory bench-named
 	$(MAKE) --no-print-directory bench-sweep-faults
 	$(MAKE) --no-print-directory gate-check
 	$(MAKE) --no-print-directory gate-check-faults
@@ -765,16 +733,12 @@ SIGNOFF_ARGS ?=
 
 signoff: $(FLOW_RESULTS)/6_final.gds $(RELEASE_START)
 	@status=0; \
-	echo "signoff: release 1.2 into $(SIGNOFF_DIR)"; \
+	echo "signoff: whole run into $(SIGNOFF_DIR)"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D release=$(RELEASE_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	echo "signoff: ECO 1 into $(ECO_SIGNOFF_DIR)"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(MAKE) --no-print-directory eco-picture || status=1; \
-	$(MAKE) --no-print-directory eco-grant-paths || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: every step passed, each configuration with the verdict above"; \
+	$(MAKE) --no-print-directory own-checks OWN_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed, with the verdict above"; \
 	else echo "signoff: FAIL"; fi; \
 	exit $$status
 

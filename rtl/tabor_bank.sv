@@ -27,6 +27,8 @@ module tabor_bank #(
     logic [255:0] write_high;
     logic [3:0]   request_valid;
     logic [5:0]   request_address [4];
+    logic [3:0]   queued_valid;
+    logic [5:0]   queued_address [4];
     logic [1:0]   turn;
     logic [3:0]   winner;
     logic [3:0]   grant;
@@ -51,19 +53,29 @@ module tabor_bank #(
         write_high    <= write_data[511:256];
     end
 
-    // Hold each reader request until granted
-    // A reader issues here only while its request register is empty, so the
-    // address loads whenever it is empty and only the valid bit waits for
-    // the late issue signal.
+    // Hold two requests of each reader in order
+    // Only the older request takes part in the arbitration. The younger one
+    // moves up on the older one's grant, so the grant and steering logic
+    // sees the same registers as with one request. A reader issues only
+    // while it has a free register here, so the address registers load
+    // whenever they are free and only the valid bits wait for the late issue
+    // signal.
     always_ff @(posedge clk) begin
         for (int host = 0; host < 4; host++) begin
             if (reset) begin
                 request_valid[host] <= 1'b0;
+                queued_valid[host]  <= 1'b0;
+            end else if (request_valid[host] && !grant[host]) begin
+                queued_valid[host] <= queued_valid[host] || read_issue[host];
             end else begin
-                request_valid[host] <= (request_valid[host] && !grant[host]) || read_issue[host];
+                request_valid[host] <= queued_valid[host] || read_issue[host];
+                queued_valid[host]  <= queued_valid[host] && read_issue[host];
             end
-            if (!request_valid[host]) begin
-                request_address[host] <= read_address[6*host +: 6];
+            if (!request_valid[host] || grant[host]) begin
+                request_address[host] <= queued_valid[host] ? queued_address[host] : read_address[6*host +: 6];
+            end
+            if (!queued_valid[host] || grant[host]) begin
+                queued_address[host] <= read_address[6*host +: 6];
             end
         end
     end
@@ -174,7 +186,8 @@ module tabor_bank #(
             for (int host = 0; host < 4; host++) begin
                 assert (!grant[host] || request_address[host] == sram_address);
             end
-            assert ((read_issue & request_valid) == 4'd0);
+            assert ((read_issue & queued_valid) == 4'd0);
+            assert ((queued_valid & ~request_valid) == 4'd0);
         end
     end
 

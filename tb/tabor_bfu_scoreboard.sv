@@ -410,7 +410,9 @@ package tabor_bfu_scoreboard_pkg;
       for (int j = cur_frame[host]; j < frames.size(); j++) begin
         if (!frames[j].accepted || frames[j].accept_cycle >= write_start[host]) break;
         if (frames[j].abandoned || frames[j].enable[host] == HOST_OFF) continue;
-        if (frames[j].accept_cycle < flushed_before[host]) continue;
+        // A frame taken in the cycle that the disable's flush is noted in
+        // is emptied with the queue as well
+        if (frames[j].accept_cycle <= flushed_before[host]) continue;
         if (!frames[j].mask[host][f] || frames[j].taken[host][f]) continue;
         if (!credit_seen[j][host][f]) continue;
         if (frames[j].delivered != write_length[host]) continue;

@@ -18,11 +18,12 @@ run_clean sweep "${sweep[@]}" SWEEP_DIR="$work/clean" BENCH_SIM=four-state
 grep '^bench sweep: all:' "$work/clean_sweep.out"
 grep -q '^bench sweep: all: 1 runs, 1 pass, .*, PASS$' "$work/clean_sweep.out" || stop "the unbroken sweep does not pass"
 
-# Run seed 1 on the ECO's patched copy, which must pass and name the copy's RTL
-make --no-print-directory eco-copy BUILD_DIR="$work/eco" > "$work/eco_copy.out" 2>&1 || stop "make eco-copy failed"
-run_clean copy "${sweep[@]}" SWEEP_DIR="$work/copy" BENCH_SIM=four-state SWEEP_DESIGN="$work/eco/eco1/src/design.json"
+# Run seed 1 on a copy of the sources, which must pass and name the copy's RTL
+rm -rf "$work/src" && mkdir -p "$work/src" && cp -r rtl tb "$work/src/" || stop "cannot copy the sources"
+python3 scripts/eco_design.py design.json "$work/src" > "$work/src/design.json" || stop "cannot describe the copy"
+run_clean copy "${sweep[@]}" SWEEP_DIR="$work/copy" BENCH_SIM=four-state SWEEP_DESIGN="$work/src/design.json"
 grep '^bench sweep: \(design\|all:\)' "$work/clean_copy.out"
-grep -q "^bench sweep: design .*, RTL from $work/eco/eco1/src/rtl," "$work/clean_copy.out" || stop "the sweep of the copy does not read the copy's RTL"
+grep -q "^bench sweep: design .*, RTL from $work/src/rtl," "$work/clean_copy.out" || stop "the sweep of the copy does not read the copy's RTL"
 grep -q '^bench sweep: all: 1 runs, 1 pass, .*, PASS$' "$work/clean_copy.out" || stop "the sweep of the copy does not pass"
 
 # Break the run: a real run past its time-out, and stand-ins for the simulator

@@ -1,4 +1,4 @@
-# ECO 1 patch and repair
+# ECO patch and repair
 
 # Read both corners and the released layout
 define_corners slow fast

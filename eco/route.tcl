@@ -1,4 +1,4 @@
-# ECO 1 routing
+# ECO routing
 
 # Read the repaired layout
 read_db $::env(ECO_SHIFT_DB)

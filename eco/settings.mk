@@ -1,4 +1,4 @@
-# ECO 1 settings
+# ECO settings
 
 # New flops share the clock leaves of their sibling's regional gate
 ECO_LEAF_SINKS := 2

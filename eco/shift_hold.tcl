@@ -1,4 +1,4 @@
-# ECO 1 shift-mode hold
+# ECO shift-mode hold
 
 # Read both corners and the patched layout
 define_corners slow fast
