@@ -12,6 +12,7 @@
     "rtl/tabor_ingress.sv",
     "rtl/tabor_admit.sv",
     "rtl/tabor_bank.sv",
+    "rtl/tabor_return.sv",
     "rtl/tabor_host.sv",
     "rtl/tabor_bfu.sv"
   ],

@@ -150,6 +150,10 @@ module tabor_bfu #(
     logic [4*F-1:0]     abort_rest;
     logic [3:0]         abort_done;
 
+    logic [3:0][3:0]    sram_grant;
+    logic [4*512-1:0]   sram_data;
+    logic [3:0]         sram_skip;
+    logic [3:0]         sram_bad;
     logic [3:0][3:0]    bank_grant;
     logic [4*512-1:0]   bank_data;
     logic [3:0]         bank_skip;
@@ -321,10 +325,10 @@ module tabor_bfu #(
         .bad_value   (bad_value),
         .read_issue  ({host_issue[3][0], host_issue[2][0], host_issue[1][0], host_issue[0][0]}),
         .read_address(host_address),
-        .read_grant  (bank_grant[0]),
-        .read_data   (bank_data[512*0 +: 512]),
-        .read_skip   (bank_skip[0]),
-        .read_bad    (bank_bad[0])
+        .read_grant  (sram_grant[0]),
+        .read_data   (sram_data[512*0 +: 512]),
+        .read_skip   (sram_skip[0]),
+        .read_bad    (sram_bad[0])
     );
 
     tabor_bank #(.BANK(1)) u_bank1 (
@@ -340,10 +344,10 @@ module tabor_bfu #(
         .bad_value   (bad_value),
         .read_issue  ({host_issue[3][1], host_issue[2][1], host_issue[1][1], host_issue[0][1]}),
         .read_address(host_address),
-        .read_grant  (bank_grant[1]),
-        .read_data   (bank_data[512*1 +: 512]),
-        .read_skip   (bank_skip[1]),
-        .read_bad    (bank_bad[1])
+        .read_grant  (sram_grant[1]),
+        .read_data   (sram_data[512*1 +: 512]),
+        .read_skip   (sram_skip[1]),
+        .read_bad    (sram_bad[1])
     );
 
     tabor_bank #(.BANK(2)) u_bank2 (
@@ -359,10 +363,10 @@ module tabor_bfu #(
         .bad_value   (bad_value),
         .read_issue  ({host_issue[3][2], host_issue[2][2], host_issue[1][2], host_issue[0][2]}),
         .read_address(host_address),
-        .read_grant  (bank_grant[2]),
-        .read_data   (bank_data[512*2 +: 512]),
-        .read_skip   (bank_skip[2]),
-        .read_bad    (bank_bad[2])
+        .read_grant  (sram_grant[2]),
+        .read_data   (sram_data[512*2 +: 512]),
+        .read_skip   (sram_skip[2]),
+        .read_bad    (sram_bad[2])
     );
 
     tabor_bank #(.BANK(3)) u_bank3 (
@@ -378,10 +382,63 @@ module tabor_bfu #(
         .bad_value   (bad_value),
         .read_issue  ({host_issue[3][3], host_issue[2][3], host_issue[1][3], host_issue[0][3]}),
         .read_address(host_address),
-        .read_grant  (bank_grant[3]),
-        .read_data   (bank_data[512*3 +: 512]),
-        .read_skip   (bank_skip[3]),
-        .read_bad    (bank_bad[3])
+        .read_grant  (sram_grant[3]),
+        .read_data   (sram_data[512*3 +: 512]),
+        .read_skip   (sram_skip[3]),
+        .read_bad    (sram_bad[3])
+    );
+
+    // Register each bank's read return at its face
+    tabor_return u_return0 (
+        .clk       (buffer_clk),
+        .reset     (core_reset),
+        .bank_grant(sram_grant[0]),
+        .bank_data (sram_data[512*0 +: 512]),
+        .bank_skip (sram_skip[0]),
+        .bank_bad  (sram_bad[0]),
+        .read_grant(bank_grant[0]),
+        .read_data (bank_data[512*0 +: 512]),
+        .read_skip (bank_skip[0]),
+        .read_bad  (bank_bad[0])
+    );
+
+    tabor_return u_return1 (
+        .clk       (buffer_clk),
+        .reset     (core_reset),
+        .bank_grant(sram_grant[1]),
+        .bank_data (sram_data[512*1 +: 512]),
+        .bank_skip (sram_skip[1]),
+        .bank_bad  (sram_bad[1]),
+        .read_grant(bank_grant[1]),
+        .read_data (bank_data[512*1 +: 512]),
+        .read_skip (bank_skip[1]),
+        .read_bad  (bank_bad[1])
+    );
+
+    tabor_return u_return2 (
+        .clk       (buffer_clk),
+        .reset     (core_reset),
+        .bank_grant(sram_grant[2]),
+        .bank_data (sram_data[512*2 +: 512]),
+        .bank_skip (sram_skip[2]),
+        .bank_bad  (sram_bad[2]),
+        .read_grant(bank_grant[2]),
+        .read_data (bank_data[512*2 +: 512]),
+        .read_skip (bank_skip[2]),
+        .read_bad  (bank_bad[2])
+    );
+
+    tabor_return u_return3 (
+        .clk       (buffer_clk),
+        .reset     (core_reset),
+        .bank_grant(sram_grant[3]),
+        .bank_data (sram_data[512*3 +: 512]),
+        .bank_skip (sram_skip[3]),
+        .bank_bad  (sram_bad[3]),
+        .read_grant(bank_grant[3]),
+        .read_data (bank_data[512*3 +: 512]),
+        .read_skip (bank_skip[3]),
+        .read_bad  (bank_bad[3])
     );
 
     // Copy frames to the hosts
@@ -418,6 +475,7 @@ module tabor_bfu #(
         .busy               (host_busy[0]),
         .read_issue         (host_issue[0]),
         .read_address       (host_address[6*0 +: 6]),
+        .read_taken         ({sram_grant[3][0], sram_grant[2][0], sram_grant[1][0], sram_grant[0][0]}),
         .read_grant         ({bank_grant[3][0], bank_grant[2][0], bank_grant[1][0], bank_grant[0][0]}),
         .read_data          (bank_data),
         .read_skip          (bank_skip),
@@ -457,6 +515,7 @@ module tabor_bfu #(
         .busy               (host_busy[1]),
         .read_issue         (host_issue[1]),
         .read_address       (host_address[6*1 +: 6]),
+        .read_taken         ({sram_grant[3][1], sram_grant[2][1], sram_grant[1][1], sram_grant[0][1]}),
         .read_grant         ({bank_grant[3][1], bank_grant[2][1], bank_grant[1][1], bank_grant[0][1]}),
         .read_data          (bank_data),
         .read_skip          (bank_skip),
@@ -496,6 +555,7 @@ module tabor_bfu #(
         .busy               (host_busy[2]),
         .read_issue         (host_issue[2]),
         .read_address       (host_address[6*2 +: 6]),
+        .read_taken         ({sram_grant[3][2], sram_grant[2][2], sram_grant[1][2], sram_grant[0][2]}),
         .read_grant         ({bank_grant[3][2], bank_grant[2][2], bank_grant[1][2], bank_grant[0][2]}),
         .read_data          (bank_data),
         .read_skip          (bank_skip),
@@ -535,6 +595,7 @@ module tabor_bfu #(
         .busy               (host_busy[3]),
         .read_issue         (host_issue[3]),
         .read_address       (host_address[6*3 +: 6]),
+        .read_taken         ({sram_grant[3][3], sram_grant[2][3], sram_grant[1][3], sram_grant[0][3]}),
         .read_grant         ({bank_grant[3][3], bank_grant[2][3], bank_grant[1][3], bank_grant[0][3]}),
         .read_data          (bank_data),
         .read_skip          (bank_skip),

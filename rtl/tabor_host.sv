@@ -35,6 +35,7 @@ module tabor_host #(
     output logic             busy,
     output logic [3:0]       read_issue,
     output logic [5:0]       read_address,
+    input  logic [3:0]       read_taken,
     input  logic [3:0]       read_grant,
     input  logic [4*512-1:0] read_data,
     input  logic [3:0]       read_skip,
@@ -69,6 +70,8 @@ module tabor_host #(
     logic [511:0] slot_data      [SLOTS];
     logic         slot_skip      [SLOTS];
     logic         slot_bad       [SLOTS];
+    logic [SLOTS-1:0] slot_taken;
+    logic [SLOTS-1:0] slot_granted;
     logic [SLOTS-1:0] slot_capture;
     logic [SLOTS-1:0] slot_waiting;
     logic [SLOTS-1:0] slot_used;
@@ -153,6 +156,8 @@ module tabor_host #(
     logic         cell_end;
     logic         cell_free;
     logic         zero_now;
+    logic [1:0]   beat_bank;
+    logic         beat_full;
     logic         space;
     logic         blocked;
     logic         send_header;
@@ -218,7 +223,7 @@ module tabor_host #(
 
     // Reuse a slot and a bank as early as is safe
     // A slot whose last beat leaves this cycle can take a request now, since
-    // its new data lands two edges later. A bank whose return is taken this
+    // its new data lands three edges later. A bank whose grant is taken this
     // cycle has already cleared that request. The bank holds two requests
     // of this reader, so it is busy only while a second one waits behind
     // the first.
@@ -228,8 +233,8 @@ module tabor_host #(
         fetch_bank_pending = 1'b0;
         fetch_bank_busy    = 1'b0;
         for (int slot = 0; slot < SLOTS; slot++) begin
-            if (slot / PARITY_SLOTS == int'(fetch_cell[0]) && slot_waiting[slot] && !slot_capture[slot]
-                && slot_bank_high[slot] == fetch_cell[1]) begin
+            if (slot / PARITY_SLOTS == int'(fetch_cell[0]) && slot_waiting[slot] && !slot_granted[slot]
+                && !slot_taken[slot] && slot_bank_high[slot] == fetch_cell[1]) begin
                 fetch_bank_pending = 1'b1;
             end
             if (slot / PARITY_SLOTS == int'(fetch_cell[0]) && slot_queued[slot]
@@ -313,7 +318,9 @@ module tabor_host #(
     // Each slot waits on one bank of its parity, and a reader keeps at most
     // two requests at a bank, which the bank grants in order. A slot issued
     // while another one waits on its bank is behind it and takes the second
-    // return, so every return has exactly one slot to go to.
+    // grant. The bank's grant reaches the reader a cycle ahead of the cell,
+    // which the return register holds, so the slot that took the grant is
+    // the only one of that bank to take the next return.
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
         localparam int PARITY = slot / PARITY_SLOTS;
 
@@ -324,8 +331,9 @@ module tabor_host #(
         assign bank               = {slot_bank_high[slot], 1'(PARITY)};
         assign slot_waiting[slot] = slot_state[slot] == SLOT_WAIT;
         assign slot_used[slot]    = slot_state[slot] != SLOT_EMPTY;
-        assign slot_capture[slot] = slot_waiting[slot] && read_grant[bank] && !slot_behind[slot];
-        assign slot_queued[slot]  = slot_waiting[slot] && slot_behind[slot] && !read_grant[bank];
+        assign slot_taken[slot]   = slot_waiting[slot] && !slot_granted[slot] && read_taken[bank] && !slot_behind[slot];
+        assign slot_capture[slot] = slot_granted[slot] && read_grant[bank];
+        assign slot_queued[slot]  = slot_waiting[slot] && slot_behind[slot] && !read_taken[bank];
 
         // Load the cell on a copy of the bank bit
         // The copy drives the 512-bit select and load enable, so that the
@@ -352,10 +360,10 @@ module tabor_host #(
                 end
             end else if (issue && fetch_slot == 3'(slot)) begin
                 slot_state[slot] <= SLOT_WAIT;
-            end else if (slot_capture[slot]) begin
-                slot_state[slot] <= SLOT_FULL;
             end else if (send_payload && cell_free && beat_slot == 3'(slot)) begin
                 slot_state[slot] <= SLOT_EMPTY;
+            end else if (slot_capture[slot]) begin
+                slot_state[slot] <= SLOT_FULL;
             end
         end
 
@@ -372,8 +380,19 @@ module tabor_host #(
         always_ff @(posedge clk) begin
             if (issue && fetch_slot == 3'(slot)) begin
                 slot_behind[slot] <= fetch_bank_pending;
-            end else if (read_grant[bank]) begin
+            end else if (read_taken[bank]) begin
                 slot_behind[slot] <= 1'b0;
+            end
+        end
+
+        // Mark a granted request until its cell returns
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                slot_granted[slot] <= 1'b0;
+            end else if (slot_taken[slot]) begin
+                slot_granted[slot] <= 1'b1;
+            end else if (slot_capture[slot]) begin
+                slot_granted[slot] <= 1'b0;
             end
         end
 
@@ -407,18 +426,19 @@ module tabor_host #(
     // Decide the next beat
     // A header waits until no cell of its copy can arrive late. Cell i
     // leaves 2i - 1 cycles after the header, and a request waits at most
-    // WAIT_BOUND cycles at its bank, so cell 1 must be arriving, cells 2 and
-    // 3 arriving or waiting for WAIT_BOUND and WAIT_BOUND - 2 cycles, and
-    // cell 4 requested.
+    // WAIT_BOUND cycles at its bank, so cell 1 must be granted, cells 2 and
+    // 3 granted or waiting for WAIT_BOUND and WAIT_BOUND - 2 cycles, and
+    // cell 4 requested. A cell's first beat can leave in the cycle in which
+    // its slot takes it from the return register.
     assign header_slot  = slot_number(active_odd, take_turn[active_odd]);
     assign second_slot  = slot_number(!active_odd, take_turn[!active_odd]);
     assign third_slot   = slot_number(active_odd, turn_after(take_turn[active_odd]));
     assign fourth_slot  = slot_number(!active_odd, turn_after(take_turn[!active_odd]));
-    assign first_ready  = slot_state[header_slot] == SLOT_FULL || slot_capture[header_slot];
-    assign second_ready = !active_two_cells || slot_state[second_slot] == SLOT_FULL || slot_capture[second_slot]
-                       || (slot_waiting[second_slot] && slot_age[second_slot] >= 3'(WAIT_BOUND));
-    assign third_ready  = !active_three_cells || slot_state[third_slot] == SLOT_FULL || slot_capture[third_slot]
-                       || (slot_waiting[third_slot] && slot_age[third_slot] >= 3'(WAIT_BOUND - 2));
+    assign first_ready  = slot_state[header_slot] == SLOT_FULL || slot_granted[header_slot] || slot_taken[header_slot];
+    assign second_ready = !active_two_cells || slot_state[second_slot] == SLOT_FULL || slot_granted[second_slot]
+                       || slot_taken[second_slot] || (slot_waiting[second_slot] && slot_age[second_slot] >= 3'(WAIT_BOUND));
+    assign third_ready  = !active_three_cells || slot_state[third_slot] == SLOT_FULL || slot_granted[third_slot]
+                       || slot_taken[third_slot] || (slot_waiting[third_slot] && slot_age[third_slot] >= 3'(WAIT_BOUND - 2));
     assign fourth_ready = !active_four_cells || slot_used[fourth_slot];
     assign header_ready = active_empty || (first_ready && second_ready && third_ready && fourth_ready);
     assign beat_parity  = active_odd ^ write_beat[1];
@@ -426,11 +446,13 @@ module tabor_host #(
     assign last_beat    = write_beat == active_last_beat;
     assign cell_end     = write_beat[0] || last_beat;
     assign cell_free    = cell_end && (!active_kept || active_left == '0);
-    assign zero_now     = zero_fill || (!write_beat[0] && slot_skip[beat_slot]);
+    assign beat_bank    = {slot_data_high[beat_slot], beat_parity};
+    assign beat_full    = slot_state[beat_slot] == SLOT_FULL;
+    assign zero_now     = zero_fill || (!write_beat[0] && (beat_full ? slot_skip[beat_slot] : read_skip[beat_bank]));
     assign space        = !hold_valid;
     assign blocked      = drain || aborting || term_pending;
     assign send_header  = active_valid && !writing && space && !blocked && header_ready;
-    assign send_payload = active_valid && writing && space && !blocked && slot_state[beat_slot] == SLOT_FULL;
+    assign send_payload = active_valid && writing && space && !blocked && (beat_full || slot_capture[beat_slot]);
     assign push         = send_header || send_payload;
     assign copy_end     = (send_header && active_empty) || (send_payload && last_beat);
     assign frame_end    = copy_end && (send_header ? active_single : active_left == '0);
@@ -440,7 +462,10 @@ module tabor_host #(
     // The beat is used only when it is pushed, and a header is pushed only
     // outside a write, so the registered writing bit picks its kind. This
     // keeps the header's late ready off the select of the 256 data bits.
-    assign payload_half = write_beat[0] ? slot_data[beat_slot][511:256] : slot_data[beat_slot][255:0];
+    // Only a cell's first beat can leave in its capture cycle, so the return
+    // register's bypass carries the low half alone.
+    assign payload_half = write_beat[0] ? slot_data[beat_slot][511:256]
+                        : beat_full ? slot_data[beat_slot][255:0] : read_data[512*beat_bank +: 256];
 
     always_comb begin
         if (!writing) begin
@@ -455,7 +480,7 @@ module tabor_host #(
             beat_data     = zero_now ? 256'd0 : payload_half;
             beat_keep     = last_beat ? {active_last_keep, 1'b1} : 32'hffff_ffff;
             beat_last     = last_beat;
-            beat_user     = last_beat && (active_bad || slot_bad[beat_slot]);
+            beat_user     = last_beat && (active_bad || (beat_full ? slot_bad[beat_slot] : read_bad[beat_bank]));
             beat_function = write_function;
         end
     end
@@ -714,6 +739,21 @@ module tabor_host #(
         if (!reset) begin
             assert (!issue || (issue_margin != 9'd0 && !issue_margin[8]));
             assert ({1'b0, push_count} < 6'(F));
+        end
+    end
+
+    // Check that every return has its granted slot
+    always_ff @(posedge clk) begin
+        if (!reset) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                automatic int granted = 0;
+                for (int slot = 0; slot < SLOTS; slot++) begin
+                    if (slot_granted[slot] && slot / PARITY_SLOTS == bank % 2 && int'(slot_bank_high[slot]) == bank / 2) begin
+                        granted++;
+                    end
+                end
+                assert (granted == (read_grant[bank] ? 1 : 0));
+            end
         end
     end
 
