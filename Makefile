@@ -61,7 +61,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
     eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views eco-picture \
-    eco-paths eco-bench-sim eco-grant-paths bench-named
+    eco-paths eco-bench-sim eco-grant-paths bench-named spare-cell-faults
 
 all: place
 
@@ -262,6 +262,10 @@ FLOORPLAN_DEF ?= $(FLOW_RESULTS)/3_place.def
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_DEF) --config flow/config.mk
+
+# Spare cells, on broken settings and floorplans, must fail
+spare-cell-faults:
+	BUILD_DIR=$(BUILD_DIR) SPARE_DB=$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb PNR="$(PNR)" bash tests/run_spare_cell_faults.sh
 
 # Placement figures for comparing floorplans
 METRICS_DB ?= $(FLOW_RESULTS)/3_place.odb
@@ -696,6 +700,9 @@ ci:
 	$(MAKE) --no-print-directory gate-check
 	$(MAKE) --no-print-directory gate-check-faults
 	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory spare-cell-faults
+	$(MAKE) --no-print-directory placement-metrics METRICS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory placement-metrics-faults METRICS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF) --out $(BUILD_DIR)/signoff/early
 	$(MAKE) --no-print-directory check-floorplan

@@ -565,3 +565,101 @@ planted faults of the new logic. It did not see a reader try a third request
 at a bank, so that guard rests on reading, and it did not model the clock
 gates, the reset synchronizers, early tlast, the cell flags or F other than
 8, or time the ECO's database.
+
+Release 1.4 review
+------------------
+
+Release 1.4 registers each bank's read return at its face, fences the host
+readers into bands along the east edge and adds spare cells. The changed
+plan was reviewed by one reviewer who had only the requirements and the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - With each host gate at the centre of its band on the trunk's last
+       net, that net runs 81 um east and up to 100.6 um north or south of
+       the hub. At the minimum width that the sign-off prices, the far host
+       gates' clock arrives 30 to 58 ps after the hub gates', against the
+       20 ps target, and the insertion delay loses most of its margin.
+     - high
+     - The host gates stay at the hub with the ingress and buffer gates,
+       and each host's tree moves into its band. Run C1 measured the gates
+       at the band centres at 53 to 60 ps after the hub gates on the
+       placement's estimate.
+     - Run C1, and the clock report of the release run.
+   * - R6-2
+     - The budget table still held the SRAM-to-host path that run P6 had
+       missed by 160.8 ps, and had no row for the new register's paths,
+       the longest of which, the bypass from bank 0's face to host 3's
+       output registers, runs about 340 um.
+     - high
+     - Three rows replace it: SRAM to the return register, return register
+       to the slots, and return register through the bypass to the DMA
+       output and hold registers. The bypass's bank select and the beat
+       multiplexer's selects come from registers.
+     - Setup at func SS after the clock tree's repair (runs C1 to C3) and
+       in the sign-off of the release run.
+   * - R6-3
+     - A band starts at 61% and the spare groups and taps inside it add
+       about 2 points, which leaves little room under the density of 0.65
+       for the repair buffers that join the band.
+     - medium
+     - None in the plan. The legalizer places every band's cells, and the
+       routed layout is judged by its overflow and DRC.
+     - Detailed placement and global route of the release run.
+   * - R6-4
+     - A repeater on a bus that serves several bands joins no band, so the
+       legalizer keeps it in the 35 um column, whose vertical tracks
+       (about 1,900 after straps) are fewer than the 2,048 bus wires.
+     - medium
+     - None in the plan. The buses' repeaters stand where the placer puts
+       them, in the column or in the channel of its loads, and the global
+       route's congestion decides.
+     - Global route overflow of the release run.
+   * - R6-5
+     - The latency paragraph placed the first payload beat in cycle 10
+       from the return register. The first cell is in its slot at the end
+       of cycle 7, and only a frame of one cell sends its payload beat
+       from the return register.
+     - low
+     - The paragraph is corrected.
+     - +test=latency (9 cycles), and run D1, whose traces of the port beats
+       equal those of release 1.3 cycle for cycle.
+   * - R6-6
+     - A grid at multiples of 10 um would leave the top rows 8.1 to 8.4 um
+       from a group, over the script's limit, and a group at the band's
+       west edge straddles it.
+     - low
+     - The grid is centred on the core and the script measures the
+       distance (7.55 um), failing over 8 um. A straddling group belongs to
+       no band and stays where it is, because it is FIXED.
+     - ``flow/spare_cells.tcl`` and its fault cases.
+   * - R6-7
+     - The four bands of 67.095 um end in the middle of rows.
+     - low
+     - The bands end on row edges: 249, 248, 248 and 249 rows from north
+       to south, each spanning its host's pins.
+     - ``make placement-metrics`` band boxes.
+   * - R6-8
+     - The buffer gate's rule did not name a waiting request or a return
+       in flight.
+     - note
+     - Both are covered: a reader's busy flag, which wakes the buffer
+       region, holds while any slot waits for a grant or a return.
+     - ``make gate-check``.
+
+The reviewer found sound the flip-flop counts (518 a bank, 2,072 in all,
+8,288 and 10,360 for the other places), the track counts, the band and
+column areas, the latency table from cycle 6 to 8, the granted-slot rule,
+the setup and hold of the SRAM into the return register, the enable path
+with its register beside the gate, the spare mix and area, and the data
+register without reset.
+

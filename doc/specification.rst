@@ -42,6 +42,8 @@ bank                           ``u_bank0..3``    buffer gate       arbiter for f
                                                                    merge, address steering, write registers at
                                                                    both macro faces, cell flags, two SRAM
                                                                    wrappers
+read return                    ``u_return0..3``  buffer gate       one register of each bank's read cell,
+                                                                   grants and flags, at the bank face
 host reader                    ``u_host0..3``    host h gate       crossbar mux, eight-cell buffer, fetch and
                                                                    copy sides, header and beat formatting, DMA
                                                                    output and hold registers
@@ -157,14 +159,19 @@ beats per payload cell, less one when the length leaves the second half of
 the last cell empty.
 
 A read takes three cycles from the request decision to the cell being
-usable. The request is registered at the bank, the grant is registered with
-the macro read, and the cell is then captured into the reader's buffer. A
-request that waits w cycles at the head of its bank is captured 2 + w cycles
-after it reaches the head, and section Bank arbitration bounds w at 5. A
-request that finds no other request of its reader at the bank reaches the
-head as it arrives, so it is in the buffer at most 7 cycles after its
-decision. A request issued behind another one reaches the head in the cycle
-after the other one's grant.
+usable, as in release 1.3. The request is registered at the bank, and the
+grant is registered with the macro read and reaches the reader in the next
+cycle. The bank's read return register (``u_return``) holds the cell for
+that cycle, and the reader's slot takes it at the end of the cycle after
+(section Read return). The first beat of a cell can leave in that cycle,
+straight from the return register, so a cell whose grant the reader sees
+in cycle t is usable from cycle t + 1, as a captured cell was in release
+1.3. A request that waits w cycles at the head of its bank is granted 2 + w
+cycles after it reaches the head, and section Bank arbitration bounds w at
+5. A request that finds no other request of its reader at the bank reaches
+the head as it arrives, so its grant reaches the reader at most 7 cycles
+after its decision. A request issued behind another one reaches the head in
+the cycle after the other one's grant.
 
 The reader holds eight cells. Four slots take even-numbered cells and four
 take odd-numbered cells, and each slot selects between the two banks of its
@@ -188,20 +195,24 @@ as in release 1.2, the first cell of the next copy waited for the fifth to
 arrive (two waits in a row, 14 cycles), which is more than the copy lasts.
 Keeping these frames removes that case.
 
-Returns from one bank come back in the order of the reader's requests there.
+Grants from one bank come in the order of the reader's requests there.
 Each slot keeps a behind bit, set when its request is issued while another
 slot of the reader still waits on the same bank. A slot that is behind does
-not take the next return of that bank, which belongs to the other slot, and
-its bit clears with that return. A slot behind another one may load the
-other's cell into its data register, because its own return overwrites it
-before the cell is used.
+not take the next grant of that bank, which belongs to the other slot, and
+its bit clears with that grant. A slot that takes a grant is marked granted
+until its cell comes from the return register in the next cycle, and it is
+then the only granted slot of that bank, so every return has exactly one
+slot to go to. A slot behind another one may load the other's cell into its
+data register, because its own return overwrites it before the cell is
+used.
 
 The header of a write waits until no cell of the copy can arrive late. Cell
-i of the copy leaves 2i - 1 cycles after the header, so it must be captured
-by 2i - 2 cycles after it. Cell 1 must therefore be in the buffer or
-arriving, cell 2 arriving or at the head of its bank for at least 5 cycles,
-cell 3 arriving or at the head for at least 3 cycles, and cell 4 requested
-in an earlier cycle. Each slot counts the cycles that its request has waited
+i of the copy leaves 2i - 1 cycles after the header, so its grant must reach
+the reader by 2i - 2 cycles after it. Cell 1 must therefore be in the buffer,
+in the return register or granted, cell 2 granted or at the head of its bank
+for at least 5 cycles, cell 3 granted or at the head for at least 3 cycles,
+and cell 4 requested in an earlier cycle. The rule counts grants, not
+returns, so the return register adds no cycle to it. Each slot counts the cycles that its request has waited
 at the head of its bank, and the rule counts only the cells that the copy
 has. When the header is sent, every cell of the copies before has been sent,
 so none of cells 1 to 4 waits behind another request. A fifth cell or later,
@@ -212,8 +223,8 @@ from cell 4, which was requested before the header, so cell j is requested
 by max(2j - 16, j - 5) cycles after the header. It reaches the head of its
 bank by the cycle after the grant of cell j - 4 and is granted at most 5
 cycles later. From cells 1 to 4, which the header rule places, it follows
-step by step that cell j is captured by 2j - 3 cycles after the header, one
-cycle before it is needed. Cell 5 is the tightest, and later cells come
+step by step that the grant of cell j reaches the reader by 2j - 3 cycles
+after the header, one cycle before the cell is needed. Cell 5 is the tightest, and later cells come
 earlier still. The rule replaces the rule of release 1.0, which
 let a header that followed a beat wait for its first cell alone on the
 grounds that the frame was prefetched. A frame taken while the previous
@@ -386,6 +397,61 @@ bank lengthened past the bound by frames whose tlast comes on the metadata
 beat (the first case), because within the bound the writer's spacing keeps
 two full waits in a row from happening.
 
+Read return
+~~~~~~~~~~~
+
+Every read cell goes to the slots of all four readers, and each reader
+sits in a band of its own beside its pins (section Regions), so the cell
+crosses up to 200 um of the east strip. In releases 1.0 to 1.3 that run
+followed the macro's clock-to-output time (218 ps in its typical view, 240
+ps with the 10% derate) in the same cycle. Fences for the bands then missed
+setup by 160.8 ps at placement (run P6, record Host bands in the east
+strip).
+
+Each bank therefore registers its return once, at its face, in
+``u_return``: the 512-bit cell, the four hosts' grants and the skip and bad
+flags, 518 flip-flops a bank and 2,072 in all, on the buffer region's
+clock. The macro's read cycle then ends at a register beside the macro,
+and the cell has the whole next cycle (808 ps less the register's
+clock-to-output time) to reach the slots of all four bands. The data
+register has no reset, because a cell is used only under its grant. The
+other places were counted and not taken:
+
+* One register per band at the band's entry would hold every bank's cell
+  in each band, 4 x 2,072 = 8,288 flip-flops, four times the clock load,
+  and would leave the 240 ps of the macro plus the run to the farthest
+  band in the read cycle, which is the path that failed in run P6.
+* Both places would add a second cycle to every read and 10,360
+  flip-flops, for no path that the bank-face register leaves short.
+
+The reader sees the bank's registered grant as before, one cycle ahead of
+the cell, and counts its requests and the header rule by it, so the
+schedule of requests, grants and beats is that of release 1.3. The reader's
+slot takes the cell from the return register a cycle after the grant,
+where release 1.3 took it from the macro. So that the first beat of a cell
+is not a cycle later, a payload beat may come from the return register in
+the cycle in which its slot takes the cell. Only a cell's first beat can
+leave in that cycle, so the bypass carries the low 256 bits of the four
+banks, with the skip and bad flags, into each host's output multiplexer.
+It adds 8 granted flags to each reader (32 flip-flops). Because a slot is
+freed by its last beat, as before, and that beat leaves in the same cycle
+as in release 1.3, each slot is held for the same cycles and a host still
+reads one cell every two cycles with eight slots.
+
+The crossbar's wires were counted again for the bands. A bank's bus of 512
+bits leaves its return register at the east face of the macro block and
+must reach all four bands, so each of the three band boundaries is crossed
+by all four buses, 2,048 wires. Over the band strip, 91.56 um wide, M3, M5
+and M7 have 2,543 + 1,907 + 1,430 = 5,880 vertical tracks, about 5,000
+after the M5 straps and pin access (15%), so the buses take about 41%
+there, and about 30% over the whole east strip of 126.56 um. A band is
+67.1 um high, and M4 and M6 have 1,398 + 1,048 = 2,446 horizontal tracks
+across its west edge, about 2,080 after straps and pin access. The 2,048
+wires cannot all enter a band across that edge, so the buses must run
+north and south over the bands themselves and drop into each band at its
+loads. M1 and M2 serve the cells and are not counted. The global route's
+congestion map judges this (record Release 1.4 layout).
+
 Bad frames
 ~~~~~~~~~~
 
@@ -514,12 +580,21 @@ Cycle  Ingress, u_admit and banks                            Host h
 4      first payload cell written into its macro at the      read request decided and registered at the bank
        end                                                   at the end, descriptor made active
 5      grant and macro read at the end                       second request decided
-6                                                            first cell arriving, third request decided
-7                                                            second cell arriving, fourth request decided
-8                                                            third cell arriving, header loaded into the
+6                                                            first grant seen, third request decided
+7                                                            second grant seen, fourth request decided
+8                                                            third grant seen, header loaded into the
                                                              DMA output register at the end
 9                                                            dmaH_tvalid high with the header beat
 =====  ====================================================  ================================================
+
+The first cell's grant, seen in cycle 6, puts the cell in the return
+register in cycle 7 and in its slot at the end of that cycle, so on an idle
+block the cells are in their slots before the header leaves. Only a frame
+of one payload cell sends its header in the cycle in which it sees the
+grant (cycle 6, header beat in cycle 7), and its payload beat then leaves
+straight from the return register in cycle 7 (section Read return). The
+return register therefore leaves the latency at 9 cycles, the figure of
+release 1.3.
 
 The host wakes from the registered not-empty flag of its queue, not from the
 admission cycle itself. Waking a cycle earlier would not help, because the
@@ -621,7 +696,20 @@ wire (99.1 ps to the hub at SS in run R8, against
 because two stages at minimum width were slower (run R7), and two stages on
 wide wires were not tried. All six regional gates (ingress, buffer and
 four hosts) sit together at the hub on the last net of the trunk, so their
-arrivals agree within a few picoseconds. An ungated branch from the hub
+arrivals agree within a few picoseconds. Each host's tree, every buffer
+below its gate, stands inside the host's band (section Regions), so the
+only wire of a host region outside its band is the gate's output net
+across the buffer column. In releases 1.0 to 1.3 each host tree reached
+across the others' over the whole east strip.
+
+A host gate at the centre of its band was tried (run C1, record Release 1.4
+layout). On the trunk's last net, 81 um east and up to 100.6 um north or
+south of the hub, the host gates' clock arrived 53 to 60 ps after the
+ingress and buffer gates' on the placement's estimate, against the 20 ps
+of the target. A buffered spine to the band centres, balanced against the
+gates at the hub, would add two stages, about 40 to 60 ps, to an insertion
+delay that is held to release 1.3's 284.9 ps. The gates therefore stay at
+the hub, and their trees move into the bands. An ungated branch from the hub
 clocks what must run while the regions sleep: reset synchronizers, the
 clk_core side of synchronizers, the gate enable registers and the clk_core
 side of the register block. At least 85% of clk_core flip-flops are behind
@@ -689,7 +777,8 @@ dmaH_tready is seen only through a register and the beat would be taken
 twice. A host that is down or out of credits gets no descriptor, so its
 region idles once its last beat is taken. The buffer gate opens whenever a
 cell is held, a beat is in flight, a credit update waits or a register
-access is pending.
+access is pending, and whenever a reader is busy, which covers a request
+waiting at a bank and a cell in the return register.
 
 clk_pcie and clk_reg have their own trees from the south pins. Every
 crossing is bounded by set_max_delay of at most one clk_core period
@@ -917,17 +1006,49 @@ macro block             x from 25 to 97 um, as above
 buffer logic            against the macro faces, with write registers, steering
                         and hold cells for lo on the west face and for hi on the
                         east face, and u_admit beside the hub
-hosts and crossbar      east strip, the rest of the core east of the macro
-                        block, with the four readers interleaved bit by bit
-                        (section Placement)
+buffer column           x from 97 to 132 um, the 35 um east of the macro block,
+                        with u_admit, the bank logic, the return registers,
+                        u_regs and the ingress and buffer gates at the hub
+host bands              x from 132 um to the east edge of the core, four bands
+                        of 67.1 um from north to south for hosts 0 to 3, each
+                        with its reader and credit FIFO, fenced
 register block          north end of the east strip, under the register pins
 clock hub               middle of the east face of the macro block, fed from
                         the south clock pins
 ======================  =======================================================
 
-Only the macros, their halos and the channel blockages are fixed. The other
-regions describe where the data flow puts the logic, and the placer is free
-to move it (section Placement).
+The macros, their halos, the channel blockages and the four host bands are
+fixed. The other regions describe where the data flow puts the logic, and
+the placer is free to move it (section Placement).
+
+Each band spans the height of its host's pins. The DMA and credit pins of
+host h occupy one quarter of the east edge (host 0 from y = 203.5 to 270.4
+um, host 3 from 2.3 to 69.2 um), so the four bands are equal, a quarter of
+the core's 268.38 um each, with their boundaries in the gaps between the
+hosts' pin groups. A band is 91.56 um wide and holds 6,143 um2. The host's
+reader and credit FIFO took 3,570 um2 in run R8 (section Placed instances)
+and the bypass of the return register adds about 200 um2, so a band starts
+at 61% standard-cell utilization, under the placement density of 0.65. The
+buffer column holds 9,394 um2 for u_admit (2,156 um2), the bank logic
+(1,366 um2), the return registers (about 770 um2) and u_regs (215 um2), 48%
+before repair. A narrower column left u_admit and the bank logic no room in
+run P4, and a wider one left the bands too dense in run P6.
+
+``flow/regions.tcl`` draws the bands from the core's outline and the macro
+block's east edge and makes each an odb region, to which it adds the
+host's registers, its credit FIFO's registers and the logic cells that
+serve that host alone. The repairs and the tree builder add cells that join
+no region, and the legalizer keeps a cell out of a region that it does not
+belong to. ``flow/region_members.tcl`` therefore runs before every
+legalization of the placement, clock tree and routing stages, and puts each
+cell outside the regions whose loads all lie in one band (a host's DMA and
+credit output ports count as in its band) into that band, moving it inside
+if it stands outside. The tree builder also keeps its buffers out of every
+region, so that a host's tree would line its band's west edge. The bands
+are therefore lifted while the trees are built and put back, with their
+members, before the next legalization, where each tree buffer that stands
+inside a band and drives only that band joins it. The trunk, the gates and
+their enable registers stay outside.
 
 The pins follow the data flow. Ingress is on the west edge, with the low
 half of ing_tdata south of the middle, the controls at the middle, level
@@ -985,18 +1106,75 @@ capacity, by 156 tracks in all, and every one of them still has free tracks.
 The tightest is at 102%, at (101.5, 133.4) um, where the middle channel
 meets the east face of the hi macros. The overflow is mostly horizontal.
 
-The placer does not keep the hosts in their bands. Every bit of an SRAM's
-read data feeds the reader slots of all four hosts, so the timing-driven
-placer puts bit n of the four hosts side by side near the bank face that
-drives it, and the four host readers end up in thin alternating stripes
-through the middle and south of the east strip. Fences for the bands were
-tried three ways (runs P4 to P6, record Host bands in the east strip): each
-brought the DMA output registers near their pins but sent the read data to
-four places up to 200 um apart or pushed u_admit away from the hosts, and
-the worst setup path at placement went from -21.2 ps to between -160.8 and
--372.9 ps. The flow therefore leaves the hosts unfenced. The clock margin
-that compact regions were to give comes from the clock cells instead
-(section Clock structure).
+Left to itself, the placer does not keep the hosts in their bands. Every
+bit of a read cell feeds the reader slots of all four hosts, so the
+timing-driven placer puts bit n of the four hosts side by side near the
+bank face that drives it, and in releases 1.0 to 1.3 the four readers lay
+in thin alternating stripes through the middle and south of the east
+strip. Fences for the bands were tried three ways on release 1.0's RTL
+(runs P4 to P6, record Host bands in the east strip), and the worst setup
+path at placement went from -21.2 ps to between -160.8 and -372.9 ps,
+because the macro's read cycle then had to reach four places up to 200 um
+apart. Release 1.4 registers the read cell at the bank face (section Read
+return) and fences each host into its band. The placement figures of each
+band are those of ``make placement-metrics`` (record Release 1.4 layout).
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a later functional change can be
+made in the metal layers alone. A spare group is a row of 16 spare cells with one
+tie-low cell in its middle. Its mix follows ECO 1 on release 1.2, whose
+patch and new registers came to 2,109 cells: 1,078 AO and OA cells, 458
+inverters (580 with the repair's), 304 AND and OR cells, 95 AOI, OAI, NAND and NOR cells, 30 XOR
+and majority cells and 144 flip-flops. Shared over 14 places this gives 7
+AO or OA cells, 3 inverters, 2 AND or OR cells, 1 OAI cell and 1 flip-flop,
+and the XOR and majority cells round to none. Two buffers are added,
+because the patch's isolation step used one buffer for every eight patch
+cells. Each kind takes its most used master and drive:
+
+================================  =======  ====================================
+Master                            Count    Use in ECO 1's patch
+================================  =======  ====================================
+AO32x1                            3        451 cells
+AO21x1, OA33x2, AO33x2, AO221x1   1 each   198, 77, 69 and 61 cells
+AND2x2, OR3x1                     1 each   the AND and OR cells
+OAI21x1                           1        a NAND2 or NOR2 once tied
+INVx1                             3        545 of 580 inverters were x1
+BUFx3                             2        71% of the patch's buffers
+SDFHx1                            1        all 144 registers were x1
+TIELOx1                           1        ties every input of the group
+================================  =======  ====================================
+
+A group is 17 cells with the tie cell, 6.97 um long and 1.88 um2.
+``flow/spare_cells.tcl`` lays a 10 um grid centred on the core, moves each
+point to the nearest free row sites clear of the macros, their halos, the
+channels, taps and end caps, and marks the group there FIXED before global
+placement, so that the placer works round it. A grid point on a macro or a
+channel is moved beside it or dropped. The script samples the rows every
+micron and fails when a point lies more than 8 um from the nearest group.
+A grid alone would give 7.1 um (10 / sqrt 2). The shifts at the macros and
+the core's edge give 7.55 um on the floorplan of release 1.4 (run P7), with
+474 groups, 8,058 cells and 891.5 um2, 1.5% of the core. A group that lies
+wholly inside a host band belongs to that band's region (section Regions),
+and one that straddles a band's edge belongs to none, which the legalizer
+allows because the group is FIXED.
+
+Every input of a spare cell, the flip-flop's clock, scan enable and scan
+input among them, is tied low, and every output is left open. A tied clock
+adds no load to the clock tree and no clock power. The spare flip-flops
+are in no scan chain (``flow/scan_stitch.tcl`` passes them over), so a
+change that uses one gives an unscanned register unless it also restitches
+a chain. The spares drive nothing, so the equivalence check of the
+netlist against the RTL does not see them, and the instance table counts
+them as a class of their own.
+
+A metal-only change may rewire M1 to M7 and their vias. The cells and
+their places, the spare groups included, the power grid and the pins stay
+as they are. ECO 1's patch spread over about 90 x 92 um, which holds about
+83 groups (83 flip-flops and about 1,245 logic cells) against the 144
+flip-flops and 1,965 logic cells that it needed, so the spares serve a
+change of about half that size in one place.
 
 Power grid and IR analysis
 --------------------------
@@ -1120,9 +1298,17 @@ are budgeted as follows:
 ==========================  =========================================================
 Internal path at SS         Budget against 833 - 25 = 808 ps
 ==========================  =========================================================
-SRAM read to host capture   clock-to-output 218 ps plus 10% derate of the typical-only
-                            view (240 ps), 200 ps of wire, 40 ps of mux and 30 ps of
-                            setup, 510 ps in all, 298 ps to spare
+SRAM read to the return     clock-to-output 218 ps plus 10% derate of the typical-only
+register                    view (240 ps), about 75 ps of wire across the macro row
+                            from the lo face, and 30 ps of setup, about 345 ps, 460 ps
+                            to spare
+return register to the      770 ps after the register's output for up to 200 um of
+reader slots                wire and repeaters from the bank face to the farthest
+                            band, the slot's bank select and load enable, and setup
+return register to the DMA  770 ps after the register's output for up to 340 um from
+output and hold registers   the bank face to the far band's pins (bank 0 to host 3),
+                            the bank select of the low half and the beat multiplexer,
+                            whose selects all come from registers
 grant and steering          660 ps after the start register's output (833 ps less
                             25 ps of uncertainty, the clock-to-output delay and the
                             SRAM setup, with the launch and capture latencies) for

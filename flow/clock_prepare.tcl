@@ -1,5 +1,7 @@
 # Clock tree preparation
 
+source [file join [file dirname [info script]] region_members.tcl]
+
 set block [ord::get_db_block]
 source $::env(DESIGN_FLOW_DIR)/clock_cells.tcl
 
@@ -229,3 +231,6 @@ set ::env(CTS_ARGS) [list \
   -max_slew $::env(CTS_MAX_SLEW) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets $tree_nets]
+
+# Lift the host bands for the tree builder; the next legalization puts them back
+lift_bands

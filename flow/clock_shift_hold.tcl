@@ -1,5 +1,7 @@
 # Shift-mode hold repair
 
+source [file join [file dirname [info script]] region_members.tcl]
+
 # Read both corners
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {

@@ -68,7 +68,28 @@ export TAPCELL_TCL = $(DESIGN_FLOW_DIR)/taps.tcl
 export PDN_TCL = $(DESIGN_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_FLOW_DIR)/save_floorplan.tcl
 
+# Spare cells
+# One group is the patch of ECO 1 on release 1.2 in small: its 2,109 cells
+# shared over 14 places, with two buffers for isolation. A group every 10 um
+# puts one within 7.1 um of every point of the rows (section Spare cells of
+# the specification).
+export SPARE_CELL_MIX = SDFHx1_ASAP7_75t_R:1 INVx1_ASAP7_75t_R:3 BUFx3_ASAP7_75t_R:2 \
+    AO32x1_ASAP7_75t_R:3 AO21x1_ASAP7_75t_R:1 AO33x2_ASAP7_75t_R:1 OA33x2_ASAP7_75t_R:1 \
+    AO221x1_ASAP7_75t_R:1 AND2x2_ASAP7_75t_R:1 OR3x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1
+export SPARE_PITCH_X = 10
+export SPARE_PITCH_Y = 10
+export SPARE_MAX_DISTANCE = 8
+
 # Placement
+# Each host's reader and credit FIFO are fenced into the band beside its
+# pins. The bands start 35 um east of the macro block, which leaves the bank
+# faces, the return registers and u_admit a column beside the hub.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
+export HOST_BAND_GAP = 35
+# Buffers that the repairs add join the band of their loads before each
+# legalization, in this stage and in the clock tree and routing stages.
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/region_members.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/region_members.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

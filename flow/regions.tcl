@@ -141,10 +141,40 @@ proc make_region { name units boxes } {
 # A band holds the host's DMA reader and its credit FIFO, and starts
 # a channel east of the macro block, which keeps the hub, u_admit and the
 # hi write registers beside the macro faces.
+# The bands end on row edges. The rows that do not divide by four go to
+# the outer bands, so that each band still spans its host's pins.
 set band_x0 [expr { $core_x0 + [lindex $::env(MACRO_BLOCK_X) 1] + $::env(HOST_BAND_GAP) }]
-set band_height [expr { ($core_y1 - $core_y0) / 4.0 }]
+set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
+set rows [expr { round(($core_y1 - $core_y0) / $row_height) }]
+set band_rows [expr { $rows / 4 }]
+set extra_rows [expr { $rows - 4 * $band_rows }]
+set y1 $core_y1
 for { set host 0 } { $host < 4 } { incr host } {
-  set y1 [expr { $core_y1 - $host * $band_height }]
-  set y0 [expr { $y1 - $band_height }]
+  set count $band_rows
+  if { $host == 0 && $extra_rows > 0 } {
+    incr count
+  }
+  set y0 [expr { $host == 3 ? $core_y0 : $y1 - $count * $row_height }]
   make_region host_band_$host [list host$host credit$host] [list [list $band_x0 $y0 $core_x1 $y1]]
+  set y1 $y0
 }
+
+# Give each spare group inside a band to that band
+# The legalizer keeps cells that are not members out of a band, and the
+# spares stand FIXED where the floorplan put them.
+set spares 0
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if { [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] } {
+      $region addInst $inst
+      incr spares
+      break
+    }
+  }
+}
+puts "regions: $spares spare cells joined a band"

@@ -1,5 +1,10 @@
 # Floorplan summary and DEF
 
+# Add the spare cells at the global level
+# The flow sources this hook inside a procedure, and the spare cell
+# script's procedures share its variables as globals.
+uplevel #0 [list source $::env(DESIGN_FLOW_DIR)/spare_cells.tcl]
+
 set block [ord::get_db_block]
 
 # Report what the floorplan holds

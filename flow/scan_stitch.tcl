@@ -111,6 +111,11 @@ set ::functional_clocks {clk_core clk_pcie clk_reg}
 set flops [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+
+  # Spare flops stay out of the chains, with every input tied low
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [regexp {^DFF} $master] } {
     utl::error FLW 604 "Flop [$inst getName] ($master) was not swapped for a scan flop."
   }

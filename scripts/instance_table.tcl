@@ -20,8 +20,8 @@ set dbu [$block getDefUnits]
 
 # Units and their ports
 # Bit 0 of a unit mask stands for sinks outside the units.
-set units {u_ingress u_admit u_bank0 u_bank1 u_bank2 u_bank3 u_host0 u_host1 u_host2 u_host3
-    u_credit0 u_credit1 u_credit2 u_credit3 u_regs u_clocks}
+set units {u_ingress u_admit u_bank0 u_bank1 u_bank2 u_bank3 u_return0 u_return1 u_return2 u_return3
+    u_host0 u_host1 u_host2 u_host3 u_credit0 u_credit1 u_credit2 u_credit3 u_regs u_clocks}
 set unit_bit [dict create]
 set bit 2
 foreach unit $units {
@@ -87,6 +87,7 @@ set name_rules {
     {^output[0-9]+$}                                 port_output
     {^scan_(in_buffer|in_drive|out_buffer)_[0-9]+$}  scan_buffer
     {^scan_lockup_[0-9]+$}                           scan_lockup
+    {^spare_}                                        spare
     {^_[0-9]+_$}                                     logic
 }
 
@@ -479,6 +480,7 @@ lappend rows {*}{
     {repair port_output "output port buffers (output*)"}
     {scan scan_buffer "scan port and drive buffers"}
     {scan scan_lockup "lock-up latches"}
+    {physical spare "spare cells and their tie cells (spare_*)"}
     {other other "other"}
 }
 

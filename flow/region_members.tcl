@@ -1,0 +1,168 @@
+# Band members for new cells
+
+# The repairs and the tree builder add buffers that join no region, and the
+# legalizer keeps every cell that is not a member out of a band. Before each
+# legalization, a cell outside the regions whose loads all lie in one band
+# joins that band and moves inside it. A host's DMA and credit output ports
+# count as loads in its band, and clock pins count as loads, so that the
+# host trees' buffers join too. Chains of new cells join over several passes.
+proc band_of_port { name } {
+  if { [regexp {^(dma|crd)([0-3])_} $name -> - host] } {
+    return host_band_$host
+  }
+  return ""
+}
+
+proc load_band { inst } {
+  set bands {}
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getIoType] ne "OUTPUT" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if { [[$sink getMTerm] getIoType] ne "INPUT" } {
+        continue
+      }
+      incr loads
+      set region [[$sink getInst] getRegion]
+      if { $region eq "NULL" } {
+        return ""
+      }
+      lappend bands [$region getName]
+    }
+    foreach bterm [$net getBTerms] {
+      incr loads
+      set band [band_of_port [$bterm getName]]
+      if { $band eq "" } {
+        return ""
+      }
+      lappend bands $band
+    }
+  }
+  set bands [lsort -unique $bands]
+  if { $loads == 0 || [llength $bands] != 1 } {
+    return ""
+  }
+  return [lindex $bands 0]
+}
+
+# Lift the bands while the tree builder runs
+# The builder keeps its new buffers out of every region, so a host's tree
+# would line its band's edge. The bands are taken away before the build and
+# put back, with their members, at the next legalization.
+proc lift_bands { } {
+  set block [ord::get_db_block]
+  set ::lifted_bands {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set members [lmap inst [$region getRegionInsts] { $inst getName }]
+    lappend ::lifted_bands [list [$region getName] [$region getRegionType] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+    odb::dbRegion_destroy $region
+  }
+  puts "region members: [llength $::lifted_bands] bands lifted for the tree"
+}
+
+proc restore_bands { } {
+  set block [ord::get_db_block]
+  foreach band $::lifted_bands {
+    lassign $band name type box members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region {*}$box
+    foreach name $members {
+      $region addInst [$block findInst $name]
+    }
+  }
+  puts "region members: [llength $::lifted_bands] bands put back"
+  set ::lifted_bands {}
+}
+
+proc join_bands { } {
+  set block [ord::get_db_block]
+  if { [info exists ::lifted_bands] && [llength $::lifted_bands] } {
+    restore_bands
+  }
+  if { [$block findRegion host_band_0] eq "NULL" } {
+    return
+  }
+  set joined 0
+  set moved 0
+  set tree {}
+
+  # Take the trunk, the regional gates and their enable registers out of the bands
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getRegion] ne "NULL" && ([string match u_clocks.* $name] || [string match clock_* $name]) } {
+      [$inst getRegion] removeInst $inst
+    }
+  }
+
+  for { set pass 0 } { $pass < 12 } { incr pass } {
+    set count 0
+    foreach inst [$block getInsts] {
+      if { [$inst getRegion] ne "NULL" || [[$inst getMaster] getType] ne "CORE" } {
+        continue
+      }
+
+      # Keep the trunk, the regional gates and their enable registers at the hub
+      set name [$inst getName]
+      if { [string match u_clocks.* $name] || [string match clock_* $name] } {
+        continue
+      }
+      set band [load_band $inst]
+      if { $band eq "" } {
+        continue
+      }
+      set region [$block findRegion $band]
+      set box [lindex [$region getBoundaries] 0]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      lassign [$inst getLocation] x y
+
+      # Leave a tree buffer where the builder put it, in its band or on the
+      # way to it
+      if { [string match clkbuf_* $name] } {
+        if { $x < [$box xMin] || $x > [$box xMax] - $width || $y < [$box yMin] || $y > [$box yMax] - $height } {
+          continue
+        }
+        lappend tree $inst
+      }
+      $region addInst $inst
+      incr count
+      if { [$inst getPlacementStatus] in {FIRM FIXED LOCKED} } {
+        continue
+      }
+
+      # Move the cell to the nearest place inside the band
+      set inside_x [expr { min(max($x, [$box xMin]), [$box xMax] - $width) }]
+      set inside_y [expr { min(max($y, [$box yMin]), [$box yMax] - $height) }]
+      if { $inside_x != $x || $inside_y != $y } {
+        $inst setLocation $inside_x $inside_y
+        incr moved
+      }
+    }
+    incr joined $count
+    if { $count == 0 } {
+      break
+    }
+  }
+
+  puts "region members: $joined cells joined a band, $moved of them moved inside it, [llength $tree] of them tree buffers"
+}
+
+# Join the bands before every legalization of this session
+# The flow's stages call the legalizer directly after their repairs, with
+# no hook between, so the command itself is wrapped.
+if { [info commands detailed_placement_unbanded] eq "" } {
+  rename detailed_placement detailed_placement_unbanded
+  proc detailed_placement { args } {
+    join_bands
+    detailed_placement_unbanded {*}$args
+  }
+}
