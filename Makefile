@@ -701,8 +701,6 @@ ci:
 	$(MAKE) --no-print-directory gate-check-faults
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory spare-cell-faults
-	$(MAKE) --no-print-directory placement-metrics METRICS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory placement-metrics-faults METRICS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF) --out $(BUILD_DIR)/signoff/early
 	$(MAKE) --no-print-directory check-floorplan

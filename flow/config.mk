@@ -81,11 +81,19 @@ export SPARE_PITCH_Y = 10
 export SPARE_MAX_DISTANCE = 8
 
 # Placement
-# Each host's reader and credit FIFO are fenced into the band beside its
-# pins. The bands start 35 um east of the macro block, which leaves the bank
-# faces, the return registers and u_admit a column beside the hub.
+# HOST_BANDS = 1 fences each host's reader and credit FIFO into the band
+# beside its pins. The bands start 35 um east of the macro block, which
+# leaves the bank faces and u_admit a column beside the hub. The fenced
+# layouts of release 1.4 did not route yet (record Release 1.4 layout), so
+# the bands are off by default and the hosts are placed freely.
+HOST_BANDS ?= 0
+ifeq ($(HOST_BANDS),1)
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
+endif
 export HOST_BAND_GAP = 35
+# The return registers stand in a spine down the middle of the bands, 6 um
+# wide, which their 2,072 flip-flops (760 um2) fill to 47%.
+export RETURN_SPINE_WIDTH = 6
 # Buffers that the repairs add join the band of their loads before each
 # legalization, in this stage and in the clock tree and routing stages.
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_FLOW_DIR)/region_members.tcl

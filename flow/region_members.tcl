@@ -51,6 +51,25 @@ proc load_band { inst } {
   return [lindex $bands 0]
 }
 
+# Return the nearest place for an instance inside one of a region's boxes
+proc nearest_inside { region inst } {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] x y
+  set best {}
+  set best_distance {}
+  foreach box [$region getBoundaries] {
+    set inside_x [expr { min(max($x, [$box xMin]), [$box xMax] - $width) }]
+    set inside_y [expr { min(max($y, [$box yMin]), [$box yMax] - $height) }]
+    set distance [expr { abs($inside_x - $x) + abs($inside_y - $y) }]
+    if { $best eq {} || $distance < $best_distance } {
+      set best [list $inside_x $inside_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Lift the bands while the tree builder runs
 # The builder keeps its new buffers out of every region, so a host's tree
 # would line its band's edge. The bands are taken away before the build and
@@ -59,10 +78,9 @@ proc lift_bands { } {
   set block [ord::get_db_block]
   set ::lifted_bands {}
   foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
     set members [lmap inst [$region getRegionInsts] { $inst getName }]
-    lappend ::lifted_bands [list [$region getName] [$region getRegionType] \
-      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+    lappend ::lifted_bands [list [$region getName] [$region getRegionType] $boxes $members]
     odb::dbRegion_destroy $region
   }
   puts "region members: [llength $::lifted_bands] bands lifted for the tree"
@@ -71,10 +89,12 @@ proc lift_bands { } {
 proc restore_bands { } {
   set block [ord::get_db_block]
   foreach band $::lifted_bands {
-    lassign $band name type box members
+    lassign $band name type boxes members
     set region [odb::dbRegion_create $block $name]
     $region setRegionType $type
-    odb::dbBox_create $region {*}$box
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
     foreach name $members {
       $region addInst [$block findInst $name]
     }
@@ -120,15 +140,13 @@ proc join_bands { } {
         continue
       }
       set region [$block findRegion $band]
-      set box [lindex [$region getBoundaries] 0]
-      set width [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
       lassign [$inst getLocation] x y
+      lassign [nearest_inside $region $inst] inside_x inside_y
 
       # Leave a tree buffer where the builder put it, in its band or on the
       # way to it
       if { [string match clkbuf_* $name] } {
-        if { $x < [$box xMin] || $x > [$box xMax] - $width || $y < [$box yMin] || $y > [$box yMax] - $height } {
+        if { $inside_x != $x || $inside_y != $y } {
           continue
         }
         lappend tree $inst
@@ -140,8 +158,6 @@ proc join_bands { } {
       }
 
       # Move the cell to the nearest place inside the band
-      set inside_x [expr { min(max($x, [$box xMin]), [$box xMax] - $width) }]
-      set inside_y [expr { min(max($y, [$box yMin]), [$box yMax] - $height) }]
       if { $inside_x != $x || $inside_y != $y } {
         $inst setLocation $inside_x $inside_y
         incr moved

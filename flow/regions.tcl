@@ -148,6 +148,16 @@ set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight])
 set rows [expr { round(($core_y1 - $core_y0) / $row_height) }]
 set band_rows [expr { $rows / 4 }]
 set extra_rows [expr { $rows - 4 * $band_rows }]
+
+# A spine down the middle of the bands holds the return registers
+# Each bank's bus then starts inside the bands and runs north and south
+# over them, and only the macro's read data crosses the bands' west edge,
+# at its own bank row. With the return registers in the column, every bus
+# crossed every band's west edge, and global routing overflowed there.
+set spine_x0 [expr { ($band_x0 + $core_x1 - $::env(RETURN_SPINE_WIDTH)) / 2.0 }]
+set spine_x1 [expr { $spine_x0 + $::env(RETURN_SPINE_WIDTH) }]
+make_region return_spine {return0 return1 return2 return3} [list [list $spine_x0 $core_y0 $spine_x1 $core_y1]]
+
 set y1 $core_y1
 for { set host 0 } { $host < 4 } { incr host } {
   set count $band_rows
@@ -155,11 +165,12 @@ for { set host 0 } { $host < 4 } { incr host } {
     incr count
   }
   set y0 [expr { $host == 3 ? $core_y0 : $y1 - $count * $row_height }]
-  make_region host_band_$host [list host$host credit$host] [list [list $band_x0 $y0 $core_x1 $y1]]
+  make_region host_band_$host [list host$host credit$host] \
+    [list [list $band_x0 $y0 $spine_x0 $y1] [list $spine_x1 $y0 $core_x1 $y1]]
   set y1 $y0
 }
 
-# Give each spare group inside a band to that band
+# Give each spare group inside a region to that region
 # The legalizer keeps cells that are not members out of a band, and the
 # spares stand FIXED where the floorplan put them.
 set spares 0
@@ -169,12 +180,16 @@ foreach inst [$block getInsts] {
   }
   set cell [$inst getBBox]
   foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    if { [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] } {
-      $region addInst $inst
-      incr spares
+    foreach box [$region getBoundaries] {
+      if { [$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] } {
+        $region addInst $inst
+        incr spares
+        break
+      }
+    }
+    if { [$inst getRegion] ne "NULL" } {
       break
     }
   }
 }
-puts "regions: $spares spare cells joined a band"
+puts "regions: $spares spare cells joined a region"
