@@ -86,11 +86,12 @@ export SPARE_MAX_DISTANCE = 8
 # leaves the bank faces and u_admit a column beside the hub. The fenced
 # layouts of release 1.4 did not route yet (record Release 1.4 layout), so
 # the bands are off by default and the hosts are placed freely.
-HOST_BANDS ?= 0
-ifeq ($(HOST_BANDS),1)
+export HOST_BANDS ?= 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_FLOW_DIR)/regions.tcl
-endif
 export HOST_BAND_GAP = 35
+# Without bands the return registers stand in a strip 8 um wide along the
+# macro block's east face, which their 2,072 flip-flops (760 um2) fill to 35%.
+export RETURN_FACE_WIDTH = 8
 # The return registers stand in a spine down the middle of the bands, 6 um
 # wide, which their 2,072 flip-flops (760 um2) fill to 47%.
 export RETURN_SPINE_WIDTH = 6

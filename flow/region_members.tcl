@@ -108,7 +108,7 @@ proc join_bands { } {
   if { [info exists ::lifted_bands] && [llength $::lifted_bands] } {
     restore_bands
   }
-  if { [$block findRegion host_band_0] eq "NULL" } {
+  if { [llength [$block getRegions]] == 0 } {
     return
   }
   set joined 0
@@ -140,6 +140,9 @@ proc join_bands { } {
         continue
       }
       set region [$block findRegion $band]
+      if { $region eq "NULL" } {
+        continue
+      }
       lassign [$inst getLocation] x y
       lassign [nearest_inside $region $inst] inside_x inside_y
 

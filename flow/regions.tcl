@@ -137,37 +137,47 @@ proc make_region { name units boxes } {
   puts [format "regions: %-12s %5d registers, %5d logic cells in %s" $name $registers $logic [join $corners ", "]]
 }
 
-# Host bands on the east strip, host 0 northmost, each beside its pins
-# A band holds the host's DMA reader and its credit FIFO, and starts
-# a channel east of the macro block, which keeps the hub, u_admit and the
-# hi write registers beside the macro faces.
-# The bands end on row edges. The rows that do not divide by four go to
-# the outer bands, so that each band still spans its host's pins.
-set band_x0 [expr { $core_x0 + [lindex $::env(MACRO_BLOCK_X) 1] + $::env(HOST_BAND_GAP) }]
-set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
-set rows [expr { round(($core_y1 - $core_y0) / $row_height) }]
-set band_rows [expr { $rows / 4 }]
-set extra_rows [expr { $rows - 4 * $band_rows }]
+# Return registers at the bank faces, without bands
+# Left free, the return registers spread over the whole core with the
+# readers, and the buffer region's tree took a fourth level (run R13). A
+# strip along the macro block's east face keeps them beside the banks.
+if { !$::env(HOST_BANDS) } {
+  set face_x0 [expr { $core_x0 + [lindex $::env(MACRO_BLOCK_X) 1] }]
+  set face_x1 [expr { $face_x0 + $::env(RETURN_FACE_WIDTH) }]
+  make_region return_face {return0 return1 return2 return3} [list [list $face_x0 $core_y0 $face_x1 $core_y1]]
+} else {
+  # Host bands on the east strip, host 0 northmost, each beside its pins
+  # A band holds the host's DMA reader and its credit FIFO, and starts
+  # a channel east of the macro block, which keeps the hub, u_admit and the
+  # hi write registers beside the macro faces.
+  # The bands end on row edges. The rows that do not divide by four go to
+  # the outer bands, so that each band still spans its host's pins.
+  set band_x0 [expr { $core_x0 + [lindex $::env(MACRO_BLOCK_X) 1] + $::env(HOST_BAND_GAP) }]
+  set row_height [expr { double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu }]
+  set rows [expr { round(($core_y1 - $core_y0) / $row_height) }]
+  set band_rows [expr { $rows / 4 }]
+  set extra_rows [expr { $rows - 4 * $band_rows }]
 
-# A spine down the middle of the bands holds the return registers
-# Each bank's bus then starts inside the bands and runs north and south
-# over them, and only the macro's read data crosses the bands' west edge,
-# at its own bank row. With the return registers in the column, every bus
-# crossed every band's west edge, and global routing overflowed there.
-set spine_x0 [expr { ($band_x0 + $core_x1 - $::env(RETURN_SPINE_WIDTH)) / 2.0 }]
-set spine_x1 [expr { $spine_x0 + $::env(RETURN_SPINE_WIDTH) }]
-make_region return_spine {return0 return1 return2 return3} [list [list $spine_x0 $core_y0 $spine_x1 $core_y1]]
+  # A spine down the middle of the bands holds the return registers
+  # Each bank's bus then starts inside the bands and runs north and south
+  # over them, and only the macro's read data crosses the bands' west edge,
+  # at its own bank row. With the return registers in the column, every bus
+  # crossed every band's west edge, and global routing overflowed there.
+  set spine_x0 [expr { ($band_x0 + $core_x1 - $::env(RETURN_SPINE_WIDTH)) / 2.0 }]
+  set spine_x1 [expr { $spine_x0 + $::env(RETURN_SPINE_WIDTH) }]
+  make_region return_spine {return0 return1 return2 return3} [list [list $spine_x0 $core_y0 $spine_x1 $core_y1]]
 
-set y1 $core_y1
-for { set host 0 } { $host < 4 } { incr host } {
-  set count $band_rows
-  if { $host == 0 && $extra_rows > 0 } {
-    incr count
+  set y1 $core_y1
+  for { set host 0 } { $host < 4 } { incr host } {
+    set count $band_rows
+    if { $host == 0 && $extra_rows > 0 } {
+      incr count
+    }
+    set y0 [expr { $host == 3 ? $core_y0 : $y1 - $count * $row_height }]
+    make_region host_band_$host [list host$host credit$host] \
+      [list [list $band_x0 $y0 $spine_x0 $y1] [list $spine_x1 $y0 $core_x1 $y1]]
+    set y1 $y0
   }
-  set y0 [expr { $host == 3 ? $core_y0 : $y1 - $count * $row_height }]
-  make_region host_band_$host [list host$host credit$host] \
-    [list [list $band_x0 $y0 $spine_x0 $y1] [list $spine_x1 $y0 $core_x1 $y1]]
-  set y1 $y0
 }
 
 # Give each spare group inside a region to that region

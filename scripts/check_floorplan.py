@@ -542,7 +542,9 @@ def check_scan(check, layout):
     plain = [name for name, c in components.items() if NON_SCAN_FLOP.match(c["master"])]
     if plain:
         problems.append(f"{len(plain)} flops have no scan, such as {plain[0]}")
-    scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
+    # Spare flops have every input tied low and stay out of scan
+    scan_flops = {name for name, c in components.items()
+                  if SCAN_FLOP.match(c["master"]) and not name.startswith("spare_")}
     if not scan_flops:
         problems.append("the layout has no scan flops")
     driven_by = {}
