@@ -44,11 +44,25 @@ proc load_band { inst } {
       lappend bands $band
     }
   }
-  set bands [lsort -unique $bands]
-  if { $loads == 0 || [llength $bands] != 1 } {
+  if { $loads == 0 } {
     return ""
   }
-  return [lindex $bands 0]
+
+  # A repeater whose loads lie in several bands joins the one with most of
+  # them, so that it stays among its loads instead of in the buffer column
+  set counts [dict create]
+  foreach band $bands {
+    dict incr counts $band
+  }
+  set best ""
+  set best_count 0
+  dict for {band count} $counts {
+    if { $count > $best_count } {
+      set best $band
+      set best_count $count
+    }
+  }
+  return $best
 }
 
 # Return the nearest place for an instance inside one of a region's boxes
