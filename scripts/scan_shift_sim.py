@@ -391,6 +391,40 @@ class Netlist:
         inversion = 1 - evaluate(tree, {inputs[0]: 1})
         return ("wire", name, pins[inputs[0]], inversion)
 
+    # Tell whether an instance is a spare: named as one, every input driven
+    # by a constant-0 output, and no output on a net that anything reads
+    def is_tied_spare(self, name):
+        if not name.startswith("spare_"):
+            return False
+        master, pins = self.instances[name]
+        cell = self.cells.get(master)
+        if cell is None:
+            return False
+        readers = self.readers()
+        for pin in cell["pins"]:
+            direction = self.direction(master, pin)
+            net = pins.get(pin)
+            if direction == "input":
+                if net is None or self.net(net) not in self.driver:
+                    return False
+                source, source_pin = self.driver[self.net(net)]
+                source_master = self.instances[source][0]
+                if self.cells[source_master]["pins"][source_pin].get("function") != "0":
+                    return False
+            elif direction == "output" and net is not None and self.net(net) in readers:
+                return False
+        return True
+
+    # Nets that an input pin or a port reads
+    def readers(self):
+        if not hasattr(self, "_readers"):
+            self._readers = set()
+            for name, (master, pins) in self.instances.items():
+                for pin, net in pins.items():
+                    if self.direction(master, pin) == "input":
+                        self._readers.add(self.net(net))
+        return self._readers
+
     # Tell whether a flop inverts its scan input in shift
     def flop_inversion(self, cell, pin):
         ff = cell["ff"]
@@ -502,9 +536,15 @@ def check_chains(netlist, chains):
             raise ScanError(f"chain {chain}: lock-up latches {sorted(seen_latches)} in the netlist, "
                             f"{sorted(expected_latches)} in the chain file")
         figures.append((len(flops), inversion))
+    # A spare flip-flop stays off the chains: every input of it is tied low
+    # and no output drives a net (Tabor-BFU specification, section Spare cells)
     missing = scan_flops - listed
+    spares = {name for name in missing if netlist.is_tied_spare(name)}
+    missing -= spares
     if missing:
         raise ScanError(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    print(f"scan shift: {len(spares)} spare flops on no chain, every input tied low and every output open",
+          flush=True)
     print(f"scan shift: {resized} flops were resized after stitching", flush=True)
     return figures
 

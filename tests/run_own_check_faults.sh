@@ -41,6 +41,9 @@ awk -f "$cases/scan_chain_order.awk" "$chains" > "$work/scan_chain_order.tsv"
 flop=$(awk -F'\t' '$1 == 3 && $2 == 10 { print $3 }' "$chains")
 awk -v flop="$flop" -f "$cases/scan_enable_cut.awk" "$work/layout.v" > "$work/scan_enable_cut.v" \
     || stop "scan_enable_cut finds no scan enable on $flop"
+spare=$(grep -o -m1 'spare_[a-z0-9]*_sdfh_0' "$work/layout.v") || stop "no spare flip-flop in $work/layout.v"
+awk -v flop="$spare" -f "$cases/spare_untied.awk" "$work/layout.v" > "$work/spare_untied.v" \
+    || stop "spare_untied finds no scan input on $spare"
 routed_def=${OWN_ROUTED_DEF:-$results/6_final.def}
 [ -s "$routed_def" ] || stop "no routed DEF at $routed_def"
 for fault in scan_enable_inverted scan_enable_moved; do
@@ -91,6 +94,8 @@ run_case scan_chain_order scan "chain 3: $(awk -F'\t' '$1 == 3 && $2 == 11 { pri
     "${scan_shift[@]}" --netlist "$work/layout.v" --chains "$work/scan_chain_order.tsv" --work "$work/scan_chain_order"
 run_case scan_enable_cut scan "scan shift: chain 3 FAIL" \
     "${scan_shift[@]}" --netlist "$work/scan_enable_cut.v" --chains "$chains" --work "$work/scan_enable_cut"
+run_case spare_untied scan "scan shift: FAIL 1 scan flops are on no chain, such as $spare" \
+    "${scan_shift[@]}" --netlist "$work/spare_untied.v" --chains "$chains" --work "$work/spare_untied"
 
 # Scan enable and chains of the routed layout
 run_clean routed_scan python3 scripts/check_floorplan.py "$routed_def" --scan-only
