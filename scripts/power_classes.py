@@ -12,6 +12,7 @@ COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 
 # Rules in order, the first match wins: (class, instance pattern, cell pattern)
 RULES = [
+    ("spare cells", r"^spare_", None),
     ("SRAM macros", None, r"^fakeram"),
     ("taps and fill", None, r"^(TAP|FILLER|DECAP)"),
     ("clock network", r"^(clkbuf|clknet|clock_)", None),
@@ -28,7 +29,7 @@ RULES = [
     ("other logic", None, None),
 ]
 ORDER = ["clock network", "registers", "SRAM macros", "func hold buffers", "shift hold buffers", "rebuffering",
-         "repair buffers", "other logic", "taps and fill"]
+         "repair buffers", "other logic", "spare cells", "taps and fill"]
 LOGIC = ["func hold buffers", "shift hold buffers", "rebuffering", "repair buffers", "other logic"]
 TOLERANCE_MW = 0.05
 
