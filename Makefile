@@ -61,7 +61,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
     eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views eco-picture \
-    eco-paths eco-bench-sim eco-grant-paths bench-named spare-cell-faults
+    eco-paths eco-bench-sim eco-grant-paths bench-named spare-cell-faults timing-correlation timing-correlation-faults
 
 all: place
 
@@ -418,6 +418,22 @@ power-classes:
 power-classes-faults:
 	BUILD_DIR=$(BUILD_DIR) bash tests/run_power_classes_faults.sh
 
+# Flow against sign-off timing
+# The routed database is timed at SS and FF with the flow's SPEF and with
+# the sign-off's, one corner a session, and the worst slack of each path
+# group is tabled beside the sign-off's own figures.
+CORRELATION_OUT ?= $(BUILD_DIR)/reports/timing_correlation.rst
+
+timing-correlation: $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/timing_correlation.py --database $(FLOW_RESULTS)/6_final.odb \
+	    --flow-spef $(FLOW_RESULTS)/6_final.spef --signoff-dir $(SIGNOFF_DIR) --sdc $(FUNC_SDC) \
+	    --platform $(PLATFORM_DIR) --pnr "$(PNR)" --work $(BUILD_DIR)/timing_correlation \
+	    --out $(CORRELATION_OUT) --run "$(VIEW_RUN)"
+
+# The correlation table, on broken inputs, must fail
+timing-correlation-faults:
+	BUILD_DIR=$(BUILD_DIR) PNR="$(PNR)" bash tests/run_timing_correlation_faults.sh
+
 # Rebuffering by load and source
 REBUFFER_DB ?= $(FLOW_RESULTS)/6_final.odb
 REBUFFER_OUT ?= $(BUILD_DIR)/reports/rebuffer_loads.tsv
@@ -701,6 +717,7 @@ ci:
 	$(MAKE) --no-print-directory gate-check-faults
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory spare-cell-faults
+	$(MAKE) --no-print-directory timing-correlation-faults
 	$(MAKE) --no-print-directory equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(CHECK_DEF) --out $(BUILD_DIR)/signoff/early
 	$(MAKE) --no-print-directory check-floorplan
