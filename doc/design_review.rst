@@ -591,10 +591,10 @@ plan.
        20 ps target, and the insertion delay loses most of its margin.
      - high
      - The host gates stay at the hub with the ingress and buffer gates,
-       and each host's tree moves into its band. Run C1 measured the gates
+       and each host's tree moves into its band. Run N1 measured the gates
        at the band centres at 53 to 60 ps after the hub gates on the
        placement's estimate.
-     - Run C1, and the clock report of the release run.
+     - Run N1, and the clock report of the release run.
    * - R6-2
      - The budget table still held the SRAM-to-host path that run P6 had
        missed by 160.8 ps, and had no row for the new register's paths,
@@ -605,7 +605,7 @@ plan.
        to the slots, and return register through the bypass to the DMA
        output and hold registers. The bypass's bank select and the beat
        multiplexer's selects come from registers.
-     - Setup at func SS after the clock tree's repair (runs C1 to C3) and
+     - Setup at func SS after the clock tree's repair (runs N1 to N5) and
        in the sign-off of the release run.
    * - R6-3
      - A band starts at 61% and the spare groups and taps inside it add
@@ -622,8 +622,12 @@ plan.
      - medium
      - None in the plan. The buses' repeaters stand where the placer puts
        them, in the column or in the channel of its loads, and the global
-       route's congestion decides.
-     - Global route overflow of the release run.
+       route's congestion decides. Run G3 then let such a repeater join
+       the band of most of its loads (``flow/region_members.tcl``): the
+       repeaters piled up at the nearest band edges, and the placement's
+       routing estimate still overflowed by 579,343 tracks.
+     - Runs G2 and G3 (record Release 1.4 layout); the release is built
+       without bands.
    * - R6-5
      - The latency paragraph placed the first payload beat in cycle 10
        from the return register. The first cell is in its slot at the end

@@ -501,86 +501,86 @@ must fail.
 ECOs
 ----
 
-ECO 1 (release 1.3) changes the bank arbitration on release 1.2's routed
-database. ``make signoff`` builds release 1.2, signs it off, and then runs
-the ECO's targets in order, each of which you can also run alone:
+ECO 1 (release 1.3) changed the bank arbitration on release 1.2's routed
+database. Release 1.4 takes its RTL and bench into ``rtl/`` and ``tb/``,
+so ECO 1's own patches and configuration are gone from the tree, and
+release 1.3 is rebuilt from commit de1f075. The layout scripts of an ECO
+stay in ``eco/`` for the next one, and the targets take the ECO's name
+from ``ECO_NAME`` (``eco2`` by default):
 
 ==========================  ==============================================================
 Target                      What it does
 ==========================  ==============================================================
-``make eco-copy``           applies ``eco/eco1/*.patch`` to a copy of ``rtl/`` and ``tb/``
-                            under ``build/eco1/src`` with its own design.json
-``make eco-synth``          synthesizes the copy with release 1.2's script and settings
+``make eco-copy``           applies ``eco/ECO_NAME/*.patch`` to a copy of ``rtl/`` and
+                            ``tb/`` under ``build/ECO_NAME/src`` with its own design.json,
+                            and fails when the folder holds no patch
+``make eco-synth``          synthesizes the copy with the release's script and settings
 ``make eco-patch``          finds the patch against the routed netlist, and against the
                             synthesized one for the change's own size
 ``make eco-layout``         applies the patch to the routed database with the sign-off's
-                            extraction, repairs, routes and writes flow variant eco1
-``make eco-signoff``        signs off ``signoff/tabor_bfu_eco1.toml``
+                            extraction, repairs, routes and writes a flow variant of the
+                            ECO's name
+``make eco-signoff``        signs off ``signoff/tabor_bfu_ECO_NAME.toml``
 ``make eco-own-checks``     runs the own checks on the ECO's database and extraction
 ``make eco-equivalence``    proves the ECO's netlist equal to the patched RTL
-``make eco-views``          writes the hand-off views of the ECO into ``build/eco1/views``
+``make eco-views``          writes the hand-off views of the ECO
 ``make eco-picture``        draws the layout with the ECO's cells marked
 ``make eco-grant-paths``    reports the worst grant and steering paths of the ECO at SS
 ``make eco-paths``          tables the worst failing setup path of each endpoint group at
                             func SS, with its cells by kind and its start cells' delay
-                            against release 1.2
-``make eco-bench-seeds``    runs the seeds of ``eco/eco1/bench_seeds.txt``, which must fail
-                            on release 1.2's bench and pass on the ECO's copy
+                            against the release
 ==========================  ==============================================================
 
 The patch finder matches the nets of the routed netlist with those of the
 patched RTL's synthesis by random simulation, and then proves every endpoint
 of the patched netlist equal to the synthesis with a SAT solver, with ports,
-registers, latches and SRAM outputs as free inputs. A case that tells an
-endpoint apart goes back into the matching, and the patch is found again.
-It needs the Python package python-sat. A register that the patched
-synthesis names differently (an enable flop where release 1.2 has a plain
-one) is renamed in the layout, so that the equivalence check pairs it.
+registers, latches and SRAM outputs as free inputs. It needs the Python
+package python-sat. The layout step (``eco/apply.tcl``) holds every start
+cell and every unchanged net from the repair, keeps the delay cells for
+hold, stops its hold repair at the released layout's own worst hold, and
+swaps start cells on paths short of ``ECO_VT_SLACK`` (``eco/settings.mk``)
+to the SLVT master of the same footprint in place. Shift-mode hold
+(``eco/shift_hold.tcl``) delays a new scan input alone. An ECO's sign-off
+configuration includes the same limits and adds a frozen check whose start
+is the released routed DEF, with the new and removed cells listed as
+exceptions (``scripts/eco_frozen_except.py``).
 
-The ECO's sign-off configuration includes the same limits and adds a
-frozen check whose start is release 1.2's routed DEF from the same build.
-It keeps ports, pins, pin order, outline, placement and clock tree, with
-the new registers, the renamed registers and the removed cells listed as
-exceptions. The list is
-generated from the patch by ``scripts/eco_frozen_except.py``, and ``make
-eco-patch`` fails when the committed list differs from the patch.
+Spare cells and metal-only changes
+----------------------------------
 
-The layout step (``eco/eco1/apply.tcl``) holds every start cell and every
-unchanged net from the repair, which may buffer and size only the patch's
-cells and the changed nets. The delay cells HB1xp67 to HB4xp67 are kept
-out of its slew and setup repair and serve hold only, and its hold repair
-stops at the released layout's own worst hold slack. Shift-mode hold
-(``eco/eco1/shift_hold.tcl``) puts a delay cell in front of a new scan
-input alone, on a net of its own, never at a driver that also has
-functional loads.
+Release 1.4 carries 474 spare groups on a 10 um grid, each a row of 16
+spare cells and a tie-low cell (Tabor-BFU specification, section Spare
+cells). Every point of the rows is within 8 um of a group. Their instances
+are named ``spare_cCCrRR_KIND_N`` by grid column and row, with the tie
+cell's net ``spare_cCCrRR_low_0``:
 
-Resizing in place: after the repair, each cell on a path whose estimated
-setup slack is below ``ECO_VT_SLACK`` (30 ps, ``eco/eco1/settings.mk``)
-takes the SLVT master of the same name and footprint (``_R`` or ``_L`` to
-``_SL``, same width and height), with ``swapMaster``; its place,
-orientation and pin shapes stay, so no neighbour moves and its wires
-stay. It may not touch a clock cell (a clock buffer, gate or the clock
-mux), which is never among a data path's points, and it may not change a
-start cell's footprint, function or drive: a stronger drive would need
-free sites beside the cell and is not done. A swapped register's output net
-joins the changed nets, so that shift-mode hold can delay the scan input
-that it drives. ``resized_cells.tsv`` in the ECO's results lists each
-start cell with both masters, and the frozen check counts them as
-cells_resized, which the ECO's configuration bounds at 252. The estimate
-runs about 15 ps above the sign-off's slack, which is why the goal is
-30 ps.
+=========================  =====  ==============================================
+Cell                       Count  Pins as released
+=========================  =====  ==============================================
+SDFHx1_ASAP7_75t_R         1      CLK, D, SE and SI tied low, QN open, in no
+                                  scan chain (the scan shift check passes it
+                                  off the chains only so)
+AO32x1, AO21x1, AO33x2,    7      inputs tied low, output open
+OA33x2, AO221x1
+AND2x2, OR3x1, OAI21x1     3      inputs tied low, output open
+INVx1                      3      input tied low, output open
+BUFx3                      2      input tied low, output open
+TIELOx1_ASAP7_75t_R        1      drives every input of the group
+=========================  =====  ==============================================
 
-To make the next ECO on the released database, write its RTL and bench
-changes as ``eco/eco2/*.patch`` against ``rtl/`` and ``tb/``, copy the eco1
-settings and scripts, set ``ECO_NAME`` and start the layout from the ECO
-before it, whose routed database and sign-off extraction are then the
-released ones. Keep the frozen check's start at the released DEF.
-
-A metal-only ECO is not possible on this layout, because it holds no spare
-cells. It would need spare gates and flops placed after global placement,
-with tied inputs and no clock, in the next full release, and a routing
-script that reconnects them and leaves the base layers as they are. This
-stays open.
+A metal-only change disconnects the spare inputs that it needs from the
+tie net and connects them, and the outputs, to the logic that it changes.
+It may change the wires and vias of M1 to M7. The cells and their places,
+the spare groups, the power grid, the pins and the base layers stay as they
+are, so the change needs new masks for the metal layers alone. A spare
+flip-flop that is used needs its clock pin on a leaf net of its region's
+tree and its SE pin on scan_en, and it then joins no scan chain unless the
+change restitches one. A change of about half ECO 1's size fits in one
+place (the specification gives the arithmetic). The flow's scripts for such
+a change are not written: ``eco/route.tcl`` reroutes only the nets that an
+ECO changes, which is the routing step such a change needs, but the patch
+finder places new cells and does not yet map a patch onto the spare
+groups.
 
 Make targets
 ------------
@@ -588,81 +588,86 @@ Make targets
 Besides ``make ci`` and ``make signoff``, which the README describes, the
 Makefile has these targets:
 
-=================================  ================================================
-Target                             What it does
-=================================  ================================================
-``make bench-sim``                 runs every bench entry in the four-state
-                                   simulator
-``make bench-sweep``               runs ``+test=random`` for every seed of
-                                   ``SEEDS`` (``1-1000``) at ``F`` functions per
-                                   host (8, 16 or 32) in ``BENCH_SIM``
-                                   (``verilator`` or ``four-state``), on the RTL
-                                   and bench of ``SWEEP_DESIGN``
-                                   (``design.json``)
-``make bench-directed``            reruns the random seeds of
-                                   ``tests/cases/bench_seeds/directed.txt``,
-                                   which miss a beat on release 1.0
-``make bench-sweep-faults``        runs the sweep on broken runs and inputs, each
-                                   of which must fail
-``make eco-copy``                  applies the patches of ``eco/eco1`` to a copy
-                                   of ``rtl/`` and ``tb/`` under
-                                   ``build/eco1/src``, with its own
-                                   ``design.json``
-``make eco-bench-sim``             runs every bench entry of the copy in the
-                                   four-state simulator
-``make eco-bench-directed``        runs the ECO's directed runs
-                                   (``eco/eco1/directed_runs.txt``) on release
-                                   1.2's RTL and on the copy, both with the
-                                   patched bench, and tables the lost cycles
-``make eco-directed-faults``       runs the directed runs on broken runs and
-                                   inputs, each of which must fail
-``make synth``                     synthesizes the RTL
-``make place``                     runs the flow to detailed placement
-``make gds``                       runs every stage to the routed GDS
-``make views``                     writes the hand-off views of the routed layout
-                                   and its sign-off into ``build/views``, as the
-                                   Tabor-BFU integration notes, section Hand-off
-                                   views, describe
-``make signoff``                   runs the whole sign-off, the own checks and the
-                                   equivalence check on a rebuilt layout, then
-                                   writes the views (``SIGNOFF_ARGS=--record``
-                                   records the figures in ``runs/signoff.csv``)
-``make release-start``             rebuilds the floorplan of release 1.0 from its
-                                   commit into ``build/release-1.0``, for the
-                                   sign-off's frozen check (``make signoff`` builds
-                                   it first)
-``make own-checks``                runs the clock report, gate enables, cell mix,
-                                   scan shift, the scan enable and chain trace of
-                                   the routed DEF, the four-state simulation and
-                                   the gate check
-``make own-check-faults``          runs the own checks on broken inputs, each of
-                                   which must fail
-``make gate-check``                runs four bench entries with a checker bound to
-                                   the regional clock gates, which fails a region
-                                   clocked while it must idle and a test pin high
-                                   in func mode
-``make gate-check-faults``         runs the gate check on three RTL copies with a
-                                   gate fault each, each of which must fail
-``make handoff-faults``            runs the hand-off scripts on broken inputs, each
-                                   of which must fail
-``make picture``                   draws the placement
-``make instance-table``            sorts every placed instance of the routed layout
-                                   into units, clock tree, repair and scan cells
-                                   (``TABLE_DB`` names another database)
-``make instance-table-faults``     runs the instance table on broken databases,
-                                   each of which must fail
-``make unit-picture``              draws the placement with every unit in its own
-                                   colour (``PICTURE_DB`` names another database)
-``make unit-picture-faults``       runs the picture on broken inputs, each of which
-                                   must fail
-``make hold-buffers``              sorts the func-mode hold buffers by endpoint and
-                                   clock region (``HOLD_RESULTS`` names another
-                                   layout)
-``make hold-buffer-faults``        runs the hold tables on broken inputs, each of
-                                   which must fail
-``make placement-metrics``         prints the wire length, the DMA register to pin
-                                   distances and each region's reach of a placement
-                                   (``METRICS_DB``)
-``make placement-metrics-faults``  runs the placement figures on broken databases,
-                                   each of which must fail
-=================================  ================================================
+===================================  ================================================
+Target                               What it does
+===================================  ================================================
+``make bench-sim``                   runs every bench entry in the four-state
+                                     simulator
+``make bench-sweep``                 runs ``+test=random`` for every seed of
+                                     ``SEEDS`` (``1-1000``) at ``F`` functions per
+                                     host (8, 16 or 32) in ``BENCH_SIM``
+                                     (``verilator`` or ``four-state``), on the RTL
+                                     and bench of ``SWEEP_DESIGN``
+                                     (``design.json``)
+``make bench-directed``              reruns the random seeds of
+                                     ``tests/cases/bench_seeds/directed.txt``,
+                                     which miss a beat on release 1.0
+``make bench-sweep-faults``          runs the sweep on broken runs and inputs, each
+                                     of which must fail
+``make bench-named``                 runs the named runs of the queued bank request
+                                     (``tests/cases/bench_runs/named.txt``) in the
+                                     four-state simulator
+``make eco-bench-sim``               runs every bench entry of an ECO's copy in the
+                                     four-state simulator
+``make synth``                       synthesizes the RTL
+``make place``                       runs the flow to detailed placement
+``make gds``                         runs every stage to the routed GDS
+``make views``                       writes the hand-off views of the routed layout
+                                     and its sign-off into ``build/views``, as the
+                                     Tabor-BFU integration notes, section Hand-off
+                                     views, describe
+``make signoff``                     runs the whole sign-off, the own checks and the
+                                     equivalence check on a rebuilt layout, then
+                                     writes the views (``SIGNOFF_ARGS=--record``
+                                     records the figures in ``runs/signoff.csv``)
+``make release-start``               rebuilds the floorplan of release 1.0 from its
+                                     commit into ``build/release-1.0``, for the
+                                     sign-off's frozen check (``make signoff`` builds
+                                     it first)
+``make own-checks``                  runs the clock report, gate enables, cell mix,
+                                     scan shift, the scan enable and chain trace of
+                                     the routed DEF, the four-state simulation and
+                                     the gate check
+``make own-check-faults``            runs the own checks on broken inputs, each of
+                                     which must fail
+``make gate-check``                  runs four bench entries with a checker bound to
+                                     the regional clock gates, which fails a region
+                                     clocked while it must idle and a test pin high
+                                     in func mode
+``make gate-check-faults``           runs the gate check on three RTL copies with a
+                                     gate fault each, each of which must fail
+``make handoff-faults``              runs the hand-off scripts on broken inputs, each
+                                     of which must fail
+``make picture``                     draws the placement
+``make instance-table``              sorts every placed instance of the routed layout
+                                     into units, clock tree, repair and scan cells
+                                     (``TABLE_DB`` names another database)
+``make instance-table-faults``       runs the instance table on broken databases,
+                                     each of which must fail
+``make unit-picture``                draws the placement with every unit in its own
+                                     colour (``PICTURE_DB`` names another database)
+``make unit-picture-faults``         runs the picture on broken inputs, each of which
+                                     must fail
+``make hold-buffers``                sorts the func-mode hold buffers by endpoint and
+                                     clock region (``HOLD_RESULTS`` names another
+                                     layout)
+``make hold-buffer-faults``          runs the hold tables on broken inputs, each of
+                                     which must fail
+``make placement-metrics``           prints the wire length, the DMA register to pin
+                                     distances, each region's reach and, for a layout
+                                     built with ``HOST_BANDS=1``, each host's share
+                                     of registers and clock leaf buffers inside its
+                                     band (``METRICS_DB``), and fails when a host has
+                                     less than ``BAND_SHARE_MIN`` percent (95) of its
+                                     registers in its band or the bands are missing
+``make placement-metrics-faults``    runs the placement figures on broken databases,
+                                     each of which must fail
+``make spare-cell-faults``           runs the spare cell script on broken settings
+                                     and floorplans, each of which must fail
+``make timing-correlation``          tables the worst setup and hold slack of each
+                                     path group at func SS and FF on the routed
+                                     database, with the flow's SPEF and with the
+                                     sign-off's, beside the sign-off's own figures
+``make timing-correlation-faults``   runs the correlation table on broken sessions
+                                     and inputs, each of which must fail
+===================================  ================================================

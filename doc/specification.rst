@@ -400,9 +400,9 @@ two full waits in a row from happening.
 Read return
 ~~~~~~~~~~~
 
-Every read cell goes to the slots of all four readers, and each reader
-sits in a band of its own beside its pins (section Regions), so the cell
-crosses up to 200 um of the east strip. In releases 1.0 to 1.3 that run
+Every read cell goes to the slots of all four readers. The plan puts each
+reader in a band of its own beside its pins (section Host bands), where the
+cell crosses up to 200 um of the east strip. In releases 1.0 to 1.3 that run
 followed the macro's clock-to-output time (218 ps in its typical view, 240
 ps with the 10% derate) in the same cycle. Fences for the bands then missed
 setup by 160.8 ps at placement (run P6, record Host bands in the east
@@ -449,8 +449,14 @@ there, and about 30% over the whole east strip of 126.56 um. A band is
 across its west edge, about 2,080 after straps and pin access. The 2,048
 wires cannot all enter a band across that edge, so the buses must run
 north and south over the bands themselves and drop into each band at its
-loads. M1 and M2 serve the cells and are not counted. The global route's
-congestion map judges this (record Release 1.4 layout).
+loads. M1 and M2 serve the cells and are not counted. Nothing in the
+layout made the buses do so: with the return registers in the buffer
+column the buses ran in the column and entered every band across its west
+edge, where global routing overflowed (run G1, record Release 1.4 layout).
+Without bands, as release 1.4 is built, the placer puts each reader's
+slots where their inputs and outputs pull them, and the global route of
+that layout asked for 37.6% of the resources with 178 tracks of overflow
+(run R17).
 
 Bad frames
 ~~~~~~~~~~
@@ -696,13 +702,13 @@ wire (99.1 ps to the hub at SS in run R8, against
 because two stages at minimum width were slower (run R7), and two stages on
 wide wires were not tried. All six regional gates (ingress, buffer and
 four hosts) sit together at the hub on the last net of the trunk, so their
-arrivals agree within a few picoseconds. Each host's tree, every buffer
-below its gate, stands inside the host's band (section Regions), so the
-only wire of a host region outside its band is the gate's output net
-across the buffer column. In releases 1.0 to 1.3 each host tree reached
-across the others' over the whole east strip.
+arrivals agree within a few picoseconds. With the bands, each host's
+tree, every buffer below its gate, stands inside the host's band (section
+Host bands), so the only wire of a host region outside its band is the
+gate's output net across the buffer column. Without them, as in release
+1.4, each host tree reaches across the others' over the east strip.
 
-A host gate at the centre of its band was tried (run C1, record Release 1.4
+A host gate at the centre of its band was tried (run N1, record Release 1.4
 layout). On the trunk's last net, 81 um east and up to 100.6 um north or
 south of the hub, the host gates' clock arrived 53 to 60 ps after the
 ingress and buffer gates' on the placement's estimate, against the 20 ps
@@ -1006,20 +1012,29 @@ macro block             x from 25 to 97 um, as above
 buffer logic            against the macro faces, with write registers, steering
                         and hold cells for lo on the west face and for hi on the
                         east face, and u_admit beside the hub
-buffer column           x from 97 to 132 um, the 35 um east of the macro block,
-                        with u_admit, the bank logic, the return registers,
-                        u_regs and the ingress and buffer gates at the hub
-host bands              x from 132 um to the east edge of the core, four bands
-                        of 67.1 um from north to south for hosts 0 to 3, each
-                        with its reader and credit FIFO, fenced
+hosts and crossbar      east strip, the rest of the core east of the macro
+                        block, with the four readers interleaved bit by bit
+                        (section Placement)
 register block          north end of the east strip, under the register pins
 clock hub               middle of the east face of the macro block, fed from
                         the south clock pins
 ======================  =======================================================
 
-The macros, their halos, the channel blockages and the four host bands are
-fixed. The other regions describe where the data flow puts the logic, and
-the placer is free to move it (section Placement).
+Only the macros, their halos and the channel blockages are fixed. The other
+regions describe where the data flow puts the logic, and the placer is free
+to move it (section Placement).
+
+Host bands
+~~~~~~~~~~
+
+The plan puts each host's reader and credit FIFO in a band beside its pins,
+which the flow builds with ``HOST_BANDS=1``. Release 1.4's layouts with the
+bands overflowed global routing (section Placement), so the release is
+built without them, and this section describes the bands as the flow draws
+them for the next attempt. A buffer column, x from 97 to 132 um (the 35 um
+east of the macro block), holds u_admit, the bank logic, u_regs and the
+gates at the hub, and the bands fill the strip from 132 um to the east
+edge of the core.
 
 Each band spans the height of its host's pins. The DMA and credit pins of
 host h occupy one quarter of the east edge (host 0 from y = 203.5 to 270.4
@@ -1030,8 +1045,11 @@ reader and credit FIFO took 3,570 um2 in run R8 (section Placed instances)
 and the bypass of the return register adds about 200 um2, so a band starts
 at 61% standard-cell utilization, under the placement density of 0.65. The
 buffer column holds 9,394 um2 for u_admit (2,156 um2), the bank logic
-(1,366 um2), the return registers (about 770 um2) and u_regs (215 um2), 48%
-before repair. A narrower column left u_admit and the bank logic no room in
+(1,366 um2), the return registers (about 760 um2) and u_regs (215 um2), 48%
+before repair. In the second layout with bands the return registers stand
+instead in a spine 6 um wide down the middle of the bands
+(``RETURN_SPINE_WIDTH``), which splits each band into a west and an east
+box. A narrower column left u_admit and the bank logic no room in
 run P4, and a wider one left the bands too dense in run P6.
 
 ``flow/regions.tcl`` draws the bands from the core's outline and the macro
@@ -1116,8 +1134,17 @@ strip. Fences for the bands were tried three ways on release 1.0's RTL
 path at placement went from -21.2 ps to between -160.8 and -372.9 ps,
 because the macro's read cycle then had to reach four places up to 200 um
 apart. Release 1.4 registers the read cell at the bank face (section Read
-return) and fences each host into its band. The placement figures of each
-band are those of ``make placement-metrics`` (record Release 1.4 layout).
+return) and fenced each host into its band. Every host then had all of
+its registers inside its band (``make placement-metrics``), and the clock
+trees closed inside the bands, but global routing overflowed by 355,689
+tracks along the bands' west edge, where every bank's bus entered every
+band (run G1). The layout with the return registers in a spine inside the
+bands asked for more still (run G2), and so did the one in which each
+repeater of a bus joined the band of most of its loads (run G3, record
+Release 1.4 layout): with the bands the placed wire grows by about 60%,
+because each bank's 512 bits reach four bands that lie one above the other
+over the core's height. The layout after release 1.3 therefore places the
+hosts freely, as releases 1.0 to 1.3 did, and the bands stay open.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1155,10 +1182,11 @@ channel is moved beside it or dropped. The script samples the rows every
 micron and fails when a point lies more than 8 um from the nearest group.
 A grid alone would give 7.1 um (10 / sqrt 2). The shifts at the macros and
 the core's edge give 7.55 um on the floorplan of release 1.4 (run P7), with
-474 groups, 8,058 cells and 891.5 um2, 1.5% of the core. A group that lies
-wholly inside a host band belongs to that band's region (section Regions),
+474 groups, 8,058 cells and 891.5 um2, 1.5% of the core. With the bands, a group that lies
+wholly inside a host band belongs to that band's region (section Host bands),
 and one that straddles a band's edge belongs to none, which the legalizer
-allows because the group is FIXED.
+allows because the group is FIXED. Without bands, as in release 1.4, every
+group stands alone.
 
 Every input of a spare cell, the flip-flop's clock, scan enable and scan
 input among them, is tied low, and every output is left open. A tied clock
