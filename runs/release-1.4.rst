@@ -46,6 +46,21 @@ Run                           Trace lines     Lines that differ
 +test=boundary                131,040         0
 ============================  ==============  ==================
 
+Run M1 put the sign-off's surviving control mutant 93 (``read_taken[bank]``
+inverted in ``slot_queued`` of ``rtl/tabor_host.sv``) into a scratch clone
+of commit d468fd1 and ran 19 bench entries with ``+trace_beats`` in the
+four-state simulator on it and on the unchanged RTL (``make bench-sim
+BENCH_RUN_LIST=...``): ``+test=latency``, ``+test=boundary`` alone and at
+530, 560 and 1,040 bytes, ``+test=random`` with seeds 1 to 12,
+``+test=workload`` and ``+test=review``. All passed on both, and their
+2,227,353 trace lines were the same line for line, so no trace comparison
+of these runs would catch the mutant either. The mutant stays a listed
+survivor.
+
+Run S5 swept ``+test=random`` seeds 1 to 20,000 at F = 8 in Verilator on
+the RTL and bench of commit b237caa (``make bench-sweep SEEDS=1-20000
+SWEEP_JOBS=6``, 1,377 s beside a sign-off run): all 20,000 passed.
+
 Placement
 ---------
 
