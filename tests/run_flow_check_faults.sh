@@ -33,7 +33,7 @@ run_case() {
 
 # Build the faulty layouts from the clean one
 for fault in macro_overlap unconnected_supply; do
-    patch --quiet -o "$work/$fault.def" "$cases/tiny.def" "$cases/$fault.patch" || exit 1
+    patch --quiet -o - "$cases/tiny.def" "$cases/$fault.patch" > "$work/$fault.def" || exit 1
 done
 
 run_case clean "$cases/tiny.def" "$cases/tiny.sdc" pass ""
