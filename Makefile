@@ -61,7 +61,7 @@ EQUIV_DIR := $(BUILD_DIR)/equivalence
     hold-buffers hold-buffer-faults shift-hold-buffers power-classes power-classes-faults rebuffer-loads rebuffer-loads-faults \
     placement-metrics placement-metrics-faults clock-levels clock-levels-faults release-start gate-check gate-check-faults clean \
     eco-copy eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-equivalence eco-views eco-picture \
-    eco-paths eco-bench-sim eco-grant-paths bench-named spare-cell-faults timing-correlation timing-correlation-faults
+    eco-paths eco-bench-sim eco-grant-paths bench-named spare-cell-faults timing-correlation timing-correlation-faults route-slew-faults
 
 all: place
 
@@ -429,6 +429,11 @@ timing-correlation: $(FLOW_RESULTS)/6_final.odb
 	    --flow-spef $(FLOW_RESULTS)/6_final.spef --signoff-dir $(SIGNOFF_DIR) --sdc $(FUNC_SDC) \
 	    --platform $(PLATFORM_DIR) --pnr "$(PNR)" --work $(BUILD_DIR)/timing_correlation \
 	    --out $(CORRELATION_OUT) --run "$(VIEW_RUN)"
+
+# The routed slew step, on broken constraints and rules, must fail
+route-slew-faults: $(FLOW_RESULTS)/5_route.odb
+	BUILD_DIR=$(BUILD_DIR) FLOW_RESULTS=$(FLOW_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) PNR="$(PNR)" \
+	    bash tests/run_route_slew_faults.sh
 
 # The correlation table, on broken inputs, must fail
 timing-correlation-faults:

@@ -143,6 +143,12 @@ export SLEW_MARGIN = 10
 # in run R4, and the SRAM's typical-only hold check may need 5 ps more.
 export HOLD_SLACK_MARGIN = 12
 
+# Routed slews
+# After detailed routing, a cell that drives a pin over its slew limit on
+# the routed extraction takes the faster master of its footprint in place
+# (run R17's sign-off found one delay cell's output 6 ps over its limit).
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_FLOW_DIR)/route_slew.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
