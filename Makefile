@@ -421,7 +421,7 @@ power-classes-faults:
 # Flow against sign-off timing
 # The routed database is timed at SS and FF with the flow's SPEF and with
 # the sign-off's, one corner a session, and the worst slack of each path
-# group is tabled beside the sign-off's own figures.
+# group is tabled beside the sign-off's own path reports.
 CORRELATION_OUT ?= $(BUILD_DIR)/reports/timing_correlation.rst
 
 timing-correlation: $(FLOW_RESULTS)/6_final.odb

@@ -667,7 +667,7 @@ Target                               What it does
 ``make timing-correlation``          tables the worst setup and hold slack of each
                                      path group at func SS and FF on the routed
                                      database, with the flow's SPEF and with the
-                                     sign-off's, beside the sign-off's own figures
+                                     sign-off's, beside the sign-off's path reports
 ``make timing-correlation-faults``   runs the correlation table on broken sessions
                                      and inputs, each of which must fail
 ===================================  ================================================

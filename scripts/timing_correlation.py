@@ -4,11 +4,11 @@
 Times the routed database of the flow in func mode at SS and at FF, one
 corner a session, twice: with the flow's own SPEF and with the sign-off's
 SPEF of the same corner. Each session prints the worst setup and hold slack
-of every path group (scripts/timing_groups.tcl). The table sets the two
-side by side, and checks the own worst slack on the sign-off's extraction
-against the sign-off's own figure of the same check, so that a difference
-between the flow and the sign-off splits into the extraction's part and the
-rest.
+of every path group (scripts/timing_groups.tcl). The table sets these
+beside the worst slack of each group in the sign-off's own path reports
+(timing/func/CORNER/setup.rpt and hold.rpt), so that a difference between
+the flow and the sign-off splits into the extraction's part (flow's SPEF
+against the sign-off's, same timer and constraints) and the rest.
 """
 
 import argparse
@@ -23,11 +23,13 @@ CHECKS = ("setup", "hold")
 # The sign-off's figure of each check, by corner
 SIGNOFF_FIGURES = {("setup", "SS"): "setup_slack_func_SS_ns", ("hold", "SS"): "hold_slack_func_SS_ns",
                    ("setup", "FF"): "setup_slack_func_FF_ns", ("hold", "FF"): "hold_slack_func_FF_ns"}
-# The own worst slack on the sign-off's extraction must match the sign-off's
-# own figure within this, or the own session does not time what it timed
-MATCH_PS = 1.0
+# The worst slack read from the sign-off's path reports must match its own
+# figure of the check within this, or the reports were not read right
+MATCH_PS = 0.1
 # A difference over this is one to trace
 TRACE_PS = 5.0
+PATH_GROUP = re.compile(r"^Path Group: (.+)$")
+PATH_SLACK = re.compile(r"^\s*(-?[0-9]+\.[0-9]+)\s+slack \((?:MET|VIOLATED)\)\s*$")
 LINE = re.compile(r"^groups: (?:(setup|hold) (\S+) (-?[0-9]+\.[0-9]+)|worst (setup|hold) (-?[0-9]+\.[0-9]+)"
                   r"|corner .*|done|error (.*))$")
 
@@ -82,6 +84,37 @@ def run_session(args, corner, database, spef, log):
         if not any(kind == check for kind, _ in groups):
             fail(f"the {corner} session gives no {check} group (log {log})")
     return groups, worst
+
+
+def read_signoff_report(path):
+    """Worst slack in ps of each path group in one of the sign-off's path reports"""
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        fail(f"missing sign-off report {path}")
+    groups = {}
+    group = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            line = line.rstrip("\n")
+            match = PATH_GROUP.match(line)
+            if match:
+                if group is not None:
+                    fail(f"{path}:{number}: a path of group {group} has no slack line")
+                group = match.group(1).replace(" ", "_")
+                continue
+            if "slack (" in line:
+                match = PATH_SLACK.match(line)
+                if not match:
+                    fail(f"{path}:{number}: cannot read the slack line '{line.strip()}'")
+                if group is None:
+                    fail(f"{path}:{number}: a slack line with no path group")
+                slack = float(match.group(1)) * 1000.0
+                groups[group] = min(slack, groups.get(group, slack))
+                group = None
+    if group is not None:
+        fail(f"{path}: the last path of group {group} has no slack line")
+    if not groups:
+        fail(f"{path} holds no path")
+    return groups
 
 
 def read_signoff(path):
@@ -143,38 +176,48 @@ def main():
                  f"{sorted(set(flow_groups) ^ set(own_groups))}")
         for check in CHECKS:
             figure = signoff[(check, corner)]
-            if abs(own_worst[check] - figure) > MATCH_PS:
-                fail(f"the own worst {check} slack at {corner} on the sign-off's SPEF is {own_worst[check]:.2f} ps, "
-                     f"the sign-off's figure {figure:.2f} ps: the sessions do not time the same thing")
-            for kind, group in sorted(flow_groups, key=lambda key: (key[0] != check, key[1])):
+            report = read_signoff_report(os.path.join(args.signoff_dir, "timing", "func", corner, f"{check}.rpt"))
+            if abs(min(report.values()) - figure) > MATCH_PS + 0.05:
+                fail(f"the worst {check} slack at {corner} in the sign-off's path report is "
+                     f"{min(report.values()):.2f} ps, its figure {figure:.2f} ps")
+            unknown = sorted(set(report) - {group for kind, group in flow_groups if kind == check})
+            if unknown:
+                fail(f"the sign-off's {check} report at {corner} has groups that the own sessions lack: {unknown}")
+            for kind, group in sorted(flow_groups, key=lambda key: key[1]):
                 if kind != check:
                     continue
                 flow = flow_groups[(kind, group)]
                 own = own_groups[(kind, group)]
-                difference = flow - own
-                rows.append((group, check, corner, flow, own, difference))
-                if abs(difference) > TRACE_PS:
-                    notes.append(f"{group} {check} at {corner}: the flow reads {difference:+.2f} ps against "
-                                 f"the sign-off's extraction")
-            rows.append(("worst, sign-off's own figure", check, corner, flow_worst[check], figure,
-                         flow_worst[check] - figure))
+                signed = report.get(group)
+                rows.append((group, check, corner, flow, own, signed))
+                if signed is None:
+                    notes.append(f"{group} {check} at {corner}: no path of the group in the sign-off's report")
+                elif abs(flow - signed) > TRACE_PS:
+                    notes.append(f"{group} {check} at {corner}: the flow reads {flow - signed:+.2f} ps against the "
+                                 f"sign-off, {flow - own:+.2f} ps of it from the extraction and "
+                                 f"{own - signed:+.2f} ps from the rest")
+            rows.append(("worst", check, corner, flow_worst[check], own_worst[check], figure))
 
     title = "Flow against sign-off timing, func mode" + (f", run {args.run}" if args.run else "")
     lines = [title, "=" * len(title), "",
-             "Written by scripts/timing_correlation.py. Slacks in ps. The flow column times the routed",
-             "database with the flow's SPEF, the sign-off column with the sign-off's SPEF of the corner,",
-             "each corner in a session of its own; the last row of each check is the sign-off's own figure.",
+             "Written by scripts/timing_correlation.py. Worst slack of each path group in ps. Flow: the",
+             "routed database with the flow's SPEF; own on SO SPEF: the same with the sign-off's SPEF",
+             "of the corner, each corner in a session of its own with the func constraints; sign-off:",
+             "the sign-off's path reports, and in the rows 'worst' its own figures.",
              ""]
-    widths = (30, 6, 6, 10, 10, 10)
-    header = ("Path group", "Check", "Corner", "Flow", "Sign-off", "Flow - SO")
+    widths = (12, 6, 6, 9, 15, 9, 10)
+    header = ("Path group", "Check", "Corner", "Flow", "Own on SO SPEF", "Sign-off", "Flow - SO")
     rule = "  ".join("=" * width for width in widths)
     lines += [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
-    for group, check, corner, flow, own, difference in rows:
-        cells = (group, check, corner, f"{flow:+.2f}", f"{own:+.2f}", f"{difference:+.2f}")
+    for group, check, corner, flow, own, signed in rows:
+        cells = (group, check, corner, f"{flow:+.2f}", f"{own:+.2f}",
+                 "none" if signed is None else f"{signed:+.2f}",
+                 "" if signed is None else f"{flow - signed:+.2f}")
         lines.append("  ".join(text.ljust(width) for text, width in zip(cells, widths)).rstrip())
     lines += [rule, ""]
     if notes:
-        lines += [f"Differences over {TRACE_PS:.0f} ps:", ""] + [f"* {note}" for note in notes] + [""]
+        lines += [f"Differences over {TRACE_PS:.0f} ps and groups missing from a report:", ""]
+        lines += [f"* {note}" for note in notes] + [""]
     else:
         lines += [f"No difference over {TRACE_PS:.0f} ps.", ""]
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)

@@ -26,6 +26,12 @@ make_case() {
         echo "stand-in SPEF" > "$dir/signoff/parasitics/$corner.spef"
     done
     cp "$cases/report.json" "$dir/signoff/report.json"
+    for corner in SS FF; do
+        mkdir -p "$dir/signoff/timing/func/$corner"
+        for check in setup hold; do
+            cp "$cases/reports/${corner}_$check.rpt" "$dir/signoff/timing/func/$corner/$check.rpt"
+        done
+    done
     cp -r "$cases/sessions" "$dir/sessions"
 }
 
@@ -95,9 +101,25 @@ make_case group_twice
 echo 'groups: setup clk_core 1.00' >> "$work/group_twice/sessions/flow_SS.txt"
 run_case group_twice "gives the setup group clk_core twice"
 
-make_case signoff_mismatch
-sed -i 's/"setup_slack_func_SS_ns": [0-9.]*/"setup_slack_func_SS_ns": 0.0150/' "$work/signoff_mismatch/signoff/report.json"
-run_case signoff_mismatch "the sessions do not time the same thing"
+make_case report_mismatch
+sed -i 's/"setup_slack_func_SS_ns": [0-9.]*/"setup_slack_func_SS_ns": 0.0150/' "$work/report_mismatch/signoff/report.json"
+run_case report_mismatch "the worst setup slack at SS in the sign-off's path report is 20.50 ps, its figure 15.00 ps"
+
+make_case missing_report
+rm "$work/missing_report/signoff/timing/func/FF/hold.rpt"
+run_case missing_report "missing sign-off report $work/missing_report/signoff/timing/func/FF/hold.rpt"
+
+make_case unparsed_slack
+sed -i '0,/0.0205   slack (MET)/s//0,0205   slack (MET)/' "$work/unparsed_slack/signoff/timing/func/SS/setup.rpt"
+run_case unparsed_slack "cannot read the slack line '0,0205   slack (MET)'"
+
+make_case path_without_slack
+sed -i '0,/0.0117   slack (MET)/{/0.0117   slack (MET)/d}' "$work/path_without_slack/signoff/timing/func/FF/hold.rpt"
+run_case path_without_slack "a path of group clk_core has no slack line"
+
+make_case unknown_group
+sed -i 's/^Path Group: clk_pcie$/Path Group: clk_other/' "$work/unknown_group/signoff/timing/func/SS/hold.rpt"
+run_case unknown_group "has groups that the own sessions lack: ['clk_other']"
 
 # The real session on a database that is not one must stop
 make_case real_session
