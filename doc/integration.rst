@@ -10,11 +10,15 @@ needed inside it. The behaviour at the ports and registers is specified in
 the Tabor-BFU interface, and the structure, floorplan and budgets in the
 Tabor-BFU specification.
 
-The views are those of run R7, the routed layout of release 1.1 (commit
-8452125), which the whole sign-off passed (SIGNOFF PASS) in both modes at
-SS, TT and FF.
-You do not need the RTL to integrate the block. Everything below is read
-from the views or from the sign-off of that run.
+The released block is release 1.3, ECO 1 on release 1.2's routed
+database, which the whole sign-off passed (SIGNOFF PASS) in both modes at
+SS, TT and FF in run R12 (commit de1f075). The port and figure tables below
+were written from the views of run R8, release 1.2, and were not rewritten
+for ECO 1. The layout that the current tree builds, release 1.4's (run R18,
+commit 8fbc5f6), passes the sign-off too but is not released (Tabor-BFU
+release notes, section Release 1.4, not released), and its views are not
+tabled here. You do not need the RTL to integrate the block. Everything
+below is read from the views or from the sign-off of the run named.
 
 Outline
 -------

@@ -5,7 +5,11 @@ Tabor-BFU, the broadcast fan-out unit of a four-host DPU, is released as
 the routed layout of one commit, rebuilt from a clean checkout by ``make
 signoff``. Every release keeps the outline, pins and pin order of release
 1.0. Release 1.3, ECO 1 on release 1.2's routed database, is the latest
-release and is signed off, and release 1.2 stays signed off.
+release and stays the signed-off one, and release 1.2 stays signed off.
+Release 1.4 was to place each host's reader in a band beside its pins; its
+new layout registers the read return and carries spare cells, but three
+layouts with the bands did not route, and the layout without them misses
+release targets (section Release 1.4, not released).
 
 Figures
 -------
@@ -14,35 +18,87 @@ Each column names the run that made its figures, and every slack is the
 sign-off's. Release 1.3 is ECO 1 on release 1.2's database, built and
 signed off by run R12.
 
-==============================  ===================  =================  ==============  ====================
-Figure                          1.0, run R5          1.1, run R7        1.2, run R8     1.3, run R12 (ECO 1)
-==============================  ===================  =================  ==============  ====================
-random seeds losing a beat      19 of 1,000 (F = 8)  none of 7,450      RTL of 1.1      none of 7,476 (e)
-header latency, idle block      8 cycles             9 cycles           9 cycles        9 cycles
-first header, busy block        not bounded          12 cycles at most  RTL of 1.1      10 cycles at most
-synthesized cells               89,236               104,772            netlist of 1.1  105,921
-placed instances                111,894              131,749            130,835         133,533
-cell area                       17,222.4 um2         20,531.9 um2       20,352.1 um2    20,638.9 um2
-wire length                     1.234 m              1.441 m            1.441 m         1.490 m
-setup slack                     +11.3 ps             +28.1 ps           +48.4 ps        +20.3 ps
-hold slack                      +8.6 ps              +2.3 ps            +10.7 ps        +10.7 ps
-func and shift hold buffers     3,908 and 244        4,172 and 227      3,379 and 217   4 and 0 added
-trunk and mux at SS             109.9 ps             105.4 ps           99.1 ps         99.1 ps
-regional gate and tree at SS    176.9 ps             227.1 ps           185.8 ps        185.8 ps
-clk_core insertion at SS        286.8 ps             332.5 ps           284.9 ps        284.9 ps
-skew at SS and FF               28.4, 29.0 ps        35.9, 38.4 ps      29.0, 27.6 ps   27.3, 26.7 ps
-regional mean split, SS and FF  12.3, 7.5 ps         18.9, 12.6 ps      10.4, 7.1 ps    8.6, 7.1 ps
-power on the workload           76.0 mW              79.9 mW            78.9 mW         79.4 mW
-static IR drop, VDD and VSS     1.70, 1.55%          1.78, 1.55%        1.77, 1.55%     1.77, 1.55%
-==============================  ===================  =================  ==============  ====================
+==============================  ===================  =================  ==============  ====================  =====================
+Figure                          1.0, run R5          1.1, run R7        1.2, run R8     1.3, run R12 (ECO 1)  1.4 layout, run R18
+==============================  ===================  =================  ==============  ====================  =====================
+random seeds losing a beat      19 of 1,000 (F = 8)  none of 7,450      RTL of 1.1      none of 7,476 (e)     none of 20,000 (f)
+header latency, idle block      8 cycles             9 cycles           9 cycles        9 cycles              9 cycles
+first header, busy block        not bounded          12 cycles at most  RTL of 1.1      10 cycles at most     10 cycles at most
+synthesized cells               89,236               104,772            netlist of 1.1  105,921               115,369
+placed instances                111,894              131,749            130,835         133,533               148,920
+cell area                       17,222.4 um2         20,531.9 um2       20,352.1 um2    20,638.9 um2          23,256.1 um2
+wire length                     1.234 m              1.441 m            1.441 m         1.490 m               1.667 m
+setup slack                     +11.3 ps             +28.1 ps           +48.4 ps        +20.3 ps              +25.1 ps
+hold slack                      +8.6 ps              +2.3 ps            +10.7 ps        +10.7 ps              +7.3 ps
+func and shift hold buffers     3,908 and 244        4,172 and 227      3,379 and 217   4 and 0 added         3,605 and 193
+trunk and mux at SS             109.9 ps             105.4 ps           99.1 ps         99.1 ps               97.5 ps
+regional gate and tree at SS    176.9 ps             227.1 ps           185.8 ps        185.8 ps              204.6 ps
+clk_core insertion at SS        286.8 ps             332.5 ps           284.9 ps        284.9 ps              302.1 ps
+skew at SS and FF               28.4, 29.0 ps        35.9, 38.4 ps      29.0, 27.6 ps   27.3, 26.7 ps         42.6, 36.0 ps
+regional mean split, SS and FF  12.3, 7.5 ps         18.9, 12.6 ps      10.4, 7.1 ps    8.6, 7.1 ps           18.8, 9.7 ps
+power on the workload           76.0 mW              79.9 mW            78.9 mW         79.4 mW               82.7 mW
+static IR drop, VDD and VSS     1.70, 1.55%          1.78, 1.55%        1.77, 1.55%     1.77, 1.55%           1.85, 1.56%
+==============================  ===================  =================  ==============  ====================  =====================
 
 The 1.3 sweeps (e) ran on the patched copy (record ECO 1 bench runs), and
-its hold buffer row counts only what the ECO added.
+its hold buffer row counts only what the ECO added. The 1.4 sweep (f) is
+run S5 on release 1.4's RTL (record Release 1.4 layout); release 1.4 is
+not released, and its column is the layout that the tree builds.
 Release 1.2 keeps the RTL and the synthesis netlist of release 1.1, so the
 rows marked "RTL of 1.1" and "netlist of 1.1" hold release 1.1's figures.
 The cell area and wire length of run R8 are from the record Release 1.2
 against releases 1.0 and 1.1. The IR figures are estimates, because they
 rest on an assumed 3 mW for each SRAM macro.
+
+Release 1.4, not released
+-------------------------
+
+Release 1.4 was to be a new layout from synthesis on release 1.3's
+function, with release 1.0's outline, pins and pin order, each host's
+reader in a band beside its pins, the read return registered per band and
+spare cells. The tree builds that layout without the bands. Run R18
+(``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+8fbc5f6) gives SIGNOFF PASS on it, with the own checks, the equivalence
+check and the views passing, but it is not released: the bands did not route in three attempts, and it misses the
+release's clock targets (README, Targets and results). Release 1.3 stays
+the latest release. Against release 1.3 the layout changes:
+
+* RTL. ECO 1's patches are part of ``rtl/`` and ``tb/``, and each bank's
+  read return is registered at its face (``u_return0..3``, 2,072
+  flip-flops; Tabor-BFU specification, section Read return). Readers count
+  their requests by the bank's grant as before, take the cell from the
+  return register a cycle later, and may send a cell's first beat straight
+  from it, so the beats at the ports equal release 1.3's cycle for cycle
+  (run D1) and the header latency stays 9 cycles.
+* Testbench. The bench of release 1.3, with the scoreboard fix of ECO 1,
+  is the locked bench. Random seed 12107, which failed on release 1.2's
+  bench, is a directed seed, and the ECO's directed runs are ``make
+  bench-named``, all passing. The capacity run is not among them, because
+  its hosts lose the cycles that the specification allows (section Bank
+  capacity). Random seeds 1 to 20,000 at F = 8 pass (run S5).
+* Spare cells. 474 groups of 16 spare cells and a tie cell stand on a 10 um
+  grid, for changes in the metal layers alone (specification, section Spare
+  cells; integration notes, section Spare cells and metal-only changes).
+  The scan shift check leaves a spare flip-flop off the chains only while
+  every input of it is tied low and no output is read.
+* Floorplan. The return registers stand in a strip 8 um wide along the
+  macro block's east face. The host readers are placed freely, as before:
+  three layouts with the readers fenced into bands beside their pins did
+  not route (runs G1 to G3, record Release 1.4 layout), and the bands stay
+  open.
+
+Against release 1.3, setup improves to +25.1 ps at func SS, and IR, DRC
+and the 18 exceptions stay within their targets. These get worse, and the
+record Release 1.4 layout (section Release run R18) gives each cause:
+clk_core insertion 302.1 ps against 284.9 ps and skew 42.6 ps against 27.3
+ps at SS, since the return registers join the buffer region's tree and the
+balancing lifts every region towards its latest sinks; hold at func FF
++7.3 ps against +10.7 ps; power 82.7 mW against 79.4 mW, the clock network
+10.58 mW and the registers 23.48 mW with the 2,072 return registers. The
+flow now moves a cell whose routed output breaks its slew limit to a
+faster threshold voltage in place, after run R17 failed the sign-off's
+slew check on one delay cell by 6 ps. Mutants 93 and 102 of the control
+draw survive, as release 1.3's 92 and 101 did (README, Closed and open).
 
 Release 1.3
 -----------

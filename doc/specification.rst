@@ -456,7 +456,7 @@ edge, where global routing overflowed (run G1, record Release 1.4 layout).
 Without bands, as release 1.4 is built, the placer puts each reader's
 slots where their inputs and outputs pull them, and the global route of
 that layout asked for 37.6% of the resources with 178 tracks of overflow
-(run R17).
+(run R18).
 
 Bad frames
 ~~~~~~~~~~

@@ -435,6 +435,168 @@ SRAM macros (12,449 um2).
      - not read
      - 0 router, 0 sign-off
      - 20,638.9 um2 (ECO 1)
+   * - B6 (return register, grant delayed)
+     - uncommitted (x)
+     - RTL, locked bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - B7 (return register)
+     - a748d22
+     - RTL, sign-off's lock to mutant checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - D1 (beat traces, B7 against release 1.3)
+     - a748d22 and 31fbaa6
+     - RTL, five bench entries
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - P7 (bands)
+     - uncommitted (y)
+     - detailed placement
+     - -345.5
+     - -72,597.0
+     - not run
+     - not read
+     - not run
+     - not read
+   * - P8 (bands, repair cells join)
+     - uncommitted (y)
+     - detailed placement
+     - -308.2
+     - -42,001.9
+     - not run
+     - not read
+     - not run
+     - not read
+   * - P9 (bands, spare cells)
+     - uncommitted (y)
+     - detailed placement
+     - -258.1
+     - -51,407.1
+     - not run
+     - not read
+     - not run
+     - not read
+   * - N1 to N5 (host trees in the bands)
+     - uncommitted (y)
+     - clock tree and its repair
+     - +0.8 to -63.1 (z)
+     - not read
+     - +6.3 to +11.7 (z)
+     - not read
+     - not run
+     - not read
+   * - G1 (bands, N5's layout)
+     - uncommitted (y)
+     - global route, GRT-0116
+     - not read
+     - not read
+     - not read
+     - 278,477 tracks; 355,689 at global route
+     - not run
+     - not read
+   * - G2 (return spine in the bands)
+     - d62f10d (HOST_BANDS=1)
+     - global route, GRT-0116
+     - not read
+     - not read
+     - not read
+     - 605,823 tracks; 650,722 at global route
+     - not run
+     - not read
+   * - G3 (repeaters in their main band)
+     - 2392ce0 (HOST_BANDS=1)
+     - detailed placement
+     - -459.4
+     - -212,957.5
+     - not run
+     - 579,343 tracks
+     - not run
+     - not read
+   * - R13 (no bands, return registers free)
+     - d62f10d
+     - clock tree, stopped (j)
+     - -229.7
+     - not read
+     - not run
+     - 126 tracks
+     - not run
+     - not read
+   * - R14 (return registers at the bank faces)
+     - d151c7a
+     - GDS; sign-off stopped by a machine restart
+     - +20.5 (aa)
+     - 0.0 (aa)
+     - not read
+     - 158 tracks
+     - 0 router
+     - not read
+   * - M1 (mutant 93 in beat traces)
+     - a176643 (scratch mutant)
+     - RTL, 19 bench entries
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - S5 (random seeds to 20,000)
+     - b237caa
+     - RTL simulation, all 20,000 pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R15 (release run)
+     - 2392ce0
+     - GDS, sign-off stopped by the out-of-memory killer; own checks failed on the spare flip-flops
+     - +21.1 (n)
+     - 0.0
+     - not read
+     - 158 tracks
+     - 0 router
+     - not read
+   * - R16 (release run)
+     - 2392ce0
+     - stopped in its sign-off (j)
+     - not read
+     - not read
+     - not read
+     - 158 tracks
+     - not read
+     - not read
+   * - R17 (release run)
+     - b237caa
+     - GDS, whole sign-off, SIGNOFF FAIL on one slew
+     - +25.1 (p)
+     - 0.0
+     - +7.3, func FF
+     - 158 tracks
+     - 0 router, 0 sign-off
+     - 23,256 um2
+   * - R18 (release 1.4 layout)
+     - 8fbc5f6
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +25.1 (p)
+     - 0.0
+     - +7.3, func FF
+     - 158 tracks
+     - 0 router, 0 sign-off
+     - 23,256.1 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -509,6 +671,19 @@ other scripts and settings are those of fff097e.
 (w) The ECO copy of the tree of commit de1f075, with the scoreboard fix of
 the ECO's bench patch; all 20,000 seeds passed.
 
+(x) A scratch edit of commit a748d22's parent that delayed the bank's grant
+with the cell; the record Release 1.4 layout gives its failing case.
+
+(y) Scratch clones of the tree, whose changes are all in commit c077144 but
+settings that the record names as dropped.
+
+(z) Setup and hold in func mode at SS and FF after the clock tree's repair,
+from the flow's report on the placement's estimate: setup +0.8 in N1 and
+-63.1 in N5, hold +6.3 in N3 to +11.7 in N5. The record gives each run.
+
+(aa) Setup at func SS after the global route's repair, from the flow's
+report; the sign-off of R14 did not end.
+
 (n) Worst setup slack in func mode at SS from the flow's own final report
 on the flow's extraction, not from sign-off, for the routed trials; the
 record gives each trial's clock and hold figures.
@@ -536,3 +711,4 @@ The records:
 * `ECO 1 on release 1.2 <eco-1.rst>`_ (R9, X1 to X6, R10, R11)
 * `Random seeds 5,001 to 20,000 <random-seeds-20000.rst>`_ (S3, S4)
 * `ECO 1 closure <eco-1-closure.rst>`_ (X7, X8, R12)
+* `Release 1.4 layout <release-1.4.rst>`_ (B6, B7, D1, M1, S5, P7 to P9, N1 to N5, G1 to G3, R13 to R18)
