@@ -218,7 +218,7 @@ that the rule put into host 3's band: the legalizer moves a joining cell
 to the nearest point inside its band, so the repeaters that came from the
 middle of the core piled up along band 3's north-west corner (x = 136 to
 153 um, y = 63 to 65 um), and so did the slot logic that they drive. The
-placed wire grew to 2.32 mm against 1.46 mm without bands (run R18), so
+placed wire grew to 2.32 m against 1.46 m without bands (run R18), so
 the bands ask for about 60% more wire than the core routes without them,
 and no placement of the repeaters takes that back: each bank's 512 bits go
 to four bands that lie one above the other over the whole height of the
