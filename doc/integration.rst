@@ -177,12 +177,13 @@ three resets low together, with every clock running, for at least 80 ns.
 
 The resets need no order. Each may be asserted alone at any time, also in
 traffic, and what it does then is given in the Tabor-BFU interface, section
-Resets. No port takes a transfer while the logic behind it is in reset, and
-crdH_tready stays low until both the clk_pcie and the clk_core sides are out
-of reset. After rst_core_n every host is disabled. Software then sets
-ENABLE, and each host posts all of its ring credits. After rst_pcie_n alone
-a host cannot know which of its returned credits were counted, so software
-disables it, enables it again, and the host posts all of its credits.
+Resets. Reset or flush the clk_core side of each host's DMA write queue
+with rst_core_n, because the queue would otherwise read the next header as
+payload of the write that the reset abandoned. After rst_core_n every host
+is disabled. Software then sets ENABLE, and each host posts all of its ring
+credits. After rst_pcie_n alone a host cannot know which of its returned
+credits were counted, so software disables it, enables it again, and the
+host posts all of its credits.
 
 Port budgets
 ------------

@@ -109,10 +109,12 @@ payload beat ``P - 1`` (payload beats count from 0). Every other frame is
 In every case the next beat after ``ing_tlast`` is the next frame's metadata
 beat, and the delivered length is ``min(length, L_MAX)``.
 
-``ing_tready`` is low while the block is idle or in reset. It rises within
-four cycles after ``ing_tvalid`` rises, and then stays high for as long as
-``ing_tvalid`` is high. Ingress never waits for a host: a slow, stopped,
-disabled or cut-off host does not lower ``ing_tready``.
+``ing_tready`` is low in reset and in every cycle that follows a cycle with
+``ing_tvalid`` low. After ``ing_tvalid`` rises, a beat is taken by the fourth
+clk_core edge at which ``ing_tvalid`` is high, so a gap in ``ing_tvalid``
+costs up to three cycles more than its length. ``ing_tready`` then stays
+high for as long as ``ing_tvalid`` is high. Ingress never waits for a host:
+a slow, stopped, disabled or cut-off host does not lower ``ing_tready``.
 
 Admission
 ---------
@@ -165,10 +167,12 @@ cut short.
 
 A host's writes leave in frame order. The copies of one frame all leave
 before any copy of the next frame, in a function order that rotates by one
-place for each frame. The rotation keeps a repeated cut-off from always
-falling on the same functions. When ``dmaH_tready`` is high and the host has
-admitted work, the host sends one beat every cycle, with no idle cycle
-between the writes of one frame or between frames.
+place for each frame that the host admits. The first function is
+``n mod F``, where ``n`` counts the frames that the host has admitted for at
+least one function since ``rst_core_n``. The rotation keeps a repeated
+cut-off from always falling on the same functions. When ``dmaH_tready`` is
+high and the host has admitted work, the host sends one beat every cycle,
+with no idle cycle between the writes of one frame or between frames.
 
 Cut-off and disable
 -------------------
@@ -176,11 +180,13 @@ Cut-off and disable
 A host is cut off when its lag reaches ``C``, and the same steps follow when
 software clears its enable bit:
 
-* A beat shown on ``dmaH_tdata`` stays there until it is taken.
-* If a write has shown its header beat and not yet its ``dmaH_tlast`` beat,
-  one terminating beat follows, with ``dmaH_tlast`` and ``dmaH_tuser`` high,
-  ``dmaH_tkeep`` zero and ``dmaH_tdata`` zero. No terminating beat is sent
-  at any other time, so no beat follows a finished write.
+* A beat shown on ``dmaH_tdata`` stays there until it is taken, and the
+  next beat is the terminating beat if one is owed. A beat not yet shown is
+  never sent.
+* A terminating beat is owed when a write has shown its header beat and not
+  yet its ``dmaH_tlast`` beat. It has ``dmaH_tlast`` and ``dmaH_tuser``
+  high, ``dmaH_tkeep`` zero and ``dmaH_tdata`` zero. No terminating beat is
+  sent at any other time, so no beat follows a finished write.
 * The write cut short and every admitted copy not yet started are dropped,
   and each is counted in its function's drop counter.
 * On a cut-off, the credits that those copies took return to their rings.
@@ -190,9 +196,9 @@ software clears its enable bit:
 Each cut-off adds one to ``CUTOFFS_h``. A disable is not a cut-off.
 
 While a host is disabled, credits that arrive for it are taken and
-discarded, and its ring counters stay at zero. After you set its enable bit
-again, the host must post all of its ring credits anew, as it does after
-reset.
+discarded, and its ring counters stay at zero. You may set the enable bit
+again at any time after clearing it. After you set it, the host must post
+all of its ring credits anew, as it does after reset.
 
 Every subscribed copy of a frame for an enabled host therefore ends in
 exactly one of three ways: a complete write, a write cut short with
@@ -212,20 +218,22 @@ all others                      ignored
 ==============================  ============================================
 
 A beat whose ring number is ``F`` or more is taken and ignored. A ring
-counter saturates at 4095. The credits reach the ring counter a few clk_core
-cycles after the beat is taken. ``crdH_tready`` is high while the host's
-credit FIFO has room and both the clk_pcie and the clk_core logic are out of
-reset.
+counter saturates at 4095. The credits reach the ring counter 3 to 6
+clk_core cycles after the clk_pcie edge that takes the beat.
+``crdH_tready`` is high while the host's credit FIFO has room and both the
+clk_pcie and the clk_core logic are out of reset.
 
 Register port
 -------------
 
 A register access is a four-phase handshake on clk_reg. You raise
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` set and held.
-The block performs the access and raises ``reg_ack``. For a read,
-``reg_rdata`` is valid while ``reg_ack`` is high. You then lower
-``reg_req``, and the block lowers ``reg_ack``. You raise ``reg_req`` again
-only after ``reg_ack`` is low. An access takes about ten clk_reg cycles.
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` set, and hold
+them until ``reg_ack`` rises. The block performs the access and raises
+``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+You then lower ``reg_req``, and the block lowers ``reg_ack``. You raise
+``reg_req`` again only after ``reg_ack`` is low. At the rated clocks
+``reg_ack`` rises at most six clk_reg cycles after ``reg_req`` rises and
+falls at most six clk_reg cycles after ``reg_req`` falls.
 
 Addresses are byte addresses of 32-bit registers, and ``reg_addr[1:0]`` is
 ignored. A read of an unused address returns zero. A write to an unused
@@ -252,8 +260,9 @@ Address                  Access  Reset  Register
                                         of host h dropped or cut short
 =======================  ======  =====  ==================================
 
-``CREDIT_h_f`` and ``DROPS_h_f`` exist for ``f < F``. Counters are 32 bits
-wide, wrap at 2^32 and are cleared only through ``CLEAR`` or by
+Bits that a register does not list read as zero and are ignored by a
+write. ``CREDIT_h_f`` and ``DROPS_h_f`` exist for ``f < F``. Counters are
+32 bits wide, wrap at 2^32 and are cleared only through ``CLEAR`` or by
 ``rst_core_n``.
 
 Requests that meet
@@ -289,13 +298,15 @@ by it, and ingress never waits on it.
 Resets
 ------
 
-Each reset is active low and may be asserted at any time. Hold it low for at
-least 16 cycles of its own clock and of clk_core, with those clocks running, because every flip-flop resets synchronously. While a reset is low, and
-for a few cycles after it rises, no port behind it takes a transfer:
-``ing_tready``, every ``dmaH_tvalid`` and ``reg_ack`` are low while the
-clk_core logic is in reset, every ``crdH_tready`` is low while either the
-clk_core or the clk_pcie logic is in reset, and ``reg_ack`` is low while the
-clk_reg logic is in reset.
+Each reset is active low and may be asserted at any time. Hold it low for
+at least 16 cycles of its own clock and of clk_core, with those clocks
+running, because every flip-flop resets synchronously. A reset acts within
+four edges of each of its clocks after it falls, and a port can still take a
+transfer until then. From then until a few cycles after it rises, no port
+behind it takes a transfer: ``ing_tready``, every ``dmaH_tvalid`` and
+``reg_ack`` are low while the clk_core logic is in reset, every
+``crdH_tready`` is low while either the clk_core or the clk_pcie logic is in
+reset, and ``reg_ack`` is low while the clk_reg logic is in reset.
 
 ===============  ============================================================
 Reset            Effect when asserted alone
@@ -304,8 +315,12 @@ Reset            Effect when asserted alone
                  reader, every register to its reset value (all hosts
                  disabled), every counter, and both sides of every credit
                  FIFO. A frame or DMA write in progress is abandoned with no
-                 further beat. A register access in progress is completed
-                 after the reset ends if ``reg_req`` is still high.
+                 further beat. The first beat that ingress takes after the
+                 reset is read as a metadata beat. A register access whose
+                 ``reg_req`` is still high when the reset ends is performed
+                 after it, even if it was performed before, so a write sets
+                 the register anew and a read returns the value after the
+                 reset.
 ``rst_pcie_n``   Clears every credit FIFO, both sides. Credits taken but not
                  yet counted are lost. Ring counters, registers and DMA
                  writes are not touched.
@@ -330,10 +345,9 @@ the header of a frame shows by cycle 12, or right after the host's previous
 write where that write ends later. Both bounds take the payload beats to
 follow the metadata beat without a gap.
 
-Ingress takes one beat every cycle for as long as ``ing_tvalid`` is high. A
-host is backlogged from cycle 12 of each frame that it has admitted until it
-has sent the frame's last write. A backlogged host sends one beat every
-cycle that its ``dmaH_tready`` is high.
+A host is backlogged from cycle 12 of each frame that it has admitted
+until it has sent the frame's last write. A backlogged host sends one beat
+every cycle that its ``dmaH_tready`` is high.
 
 A frame whose ``ing_tlast`` comes early can delay a host by up to one cycle,
 because the write pointer skips its missing cells and the buffer's writer

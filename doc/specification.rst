@@ -121,12 +121,13 @@ reservation still in flight therefore needs two credits to admit the next
 frame. This happens only after a frame of one beat, whose tlast is on its
 metadata beat.
 
-The first function of a frame is n mod F, where n counts the descriptors
-pushed for that host since rst_core_n. The reader visits the admitted
-functions in increasing number from the first function and wraps at F. A
-stream of frames that all F functions take is sent in the order 0 to F-1,
-then 1 to F-1 and 0, and so on, so that repeated cut-offs do not always fall
-on the same functions. The first function is not stored in the descriptor.
+A host gets one descriptor for each frame that it admits, so the count n of
+the first function (Tabor-BFU interface, section DMA write stream) is the
+number of descriptors pushed for that host since rst_core_n. The reader
+visits the admitted functions in increasing number from the first function
+and wraps at F. A stream of frames that all F functions take is sent in the
+order 0 to F-1, then 1 to F-1 and 0, and so on. The first function is not
+stored in the descriptor.
 u_admit counts the pushes, and the reader keeps its own count, which steps
 as it starts each frame. After a cut-off or disable the reader takes the
 count from u_admit again, because the dropped descriptors were never started.
@@ -485,25 +486,16 @@ Cut-off and disable
 ~~~~~~~~~~~~~~~~~~~
 
 u_admit compares W - R_h with the cut-off C = 248 in every cycle, not only
-at admission. When the lag of host h reaches C, the host is cut off in these
-steps:
-
-1. The beat in the DMA output register stays there until it is taken.
-2. If the reader has loaded the header of a write and not yet its tlast
-   beat, one terminating beat follows it, with tlast and tuser high and
-   tkeep and tdata zero. At any other time no terminating beat is sent, so
-   nothing ever follows a finished write or an earlier terminating beat.
-3. The write cut short and all admitted copies not yet started are counted
-   in their drop counters, and the credits they reserved return to their
-   rings.
-4. The queue is emptied, so R_h = W, and CUTOFFS_h is incremented.
+at admission. When the lag of host h reaches C, the host is cut off, with
+the steps that the Tabor-BFU interface gives in its section Cut-off and
+disable.
 
 The reader stops issuing requests and discards every cell that it holds.
 Requests already waiting at a bank are not withdrawn. They complete, and
 their data is discarded. u_admit then empties the queue, one entry per
-cycle, and counts the drops as it goes. The drain does not wait for the held
-beat to be taken. An owed terminating beat stays owed and blocks every later
-beat of that host until it has been sent.
+cycle, so that R_h = W, and counts the drops as it goes. The drain does not
+wait for the held beat to be taken. An owed terminating beat stays owed and
+blocks every later beat of that host until it has been sent.
 
 A host whose tready stays low can be cut off again. Frames admitted after
 the first cut-off wait behind the held beat without a header, so a second
@@ -607,11 +599,12 @@ admission cycle itself. Waking a cycle earlier would not help, because the
 reader can request the first payload cell no earlier than cycle 4. The
 latency is the same for every host, because one read serves every host that
 asks for the cell in the same cycle. A frame of one or two payload cells
-needs fewer cells before its header, which then shows in cycle 7 or 8. The
-ingress and buffer gates open together on a registered ing_tvalid, so
-ing_tready stays low until the ingress region is clocked, and the count
-starts at the accept. The 9 cycles leave 1 cycle of margin against the
-limit, and the bench's latency run measures 9.
+needs fewer cells before its header, which then shows in cycle 7 or 8, while
+a frame of three cells shows its header in cycle 9, and a frame of length 0
+in cycle 6. The ingress and buffer gates open together on a registered
+ing_tvalid, so ing_tready stays low until the ingress region is clocked,
+and the count starts at the accept. The 9 cycles leave 1 cycle of margin
+against the limit, and the bench's latency run measures 9.
 
 On a busy block, other hosts and the writer take the banks, and the first
 header of a frame for a host with no other admitted frame shows by cycle
