@@ -36,7 +36,7 @@ module tabor_admit #(
     input  logic [4*F-1:0]    credit_nonzero,
     input  logic [4*F*12-1:0] credit_count,
     output logic [4*F-1:0]    reserve,
-    output logic [4*F-1:0]    refund,
+    output logic [4*F*5-1:0]  refund,
     input  logic [4*5-1:0]    copy_index,
     output logic [3:0]        copy_meta_odd,
     output logic [4*11-1:0]   copy_length,
@@ -47,14 +47,13 @@ module tabor_admit #(
     output logic [4*11-1:0]   fetch_length,
     output logic [4*F-1:0]    fetch_mask,
     output logic [4*5-1:0]    queue_tail,
-    output logic [4*5-1:0]    push_count,
+    output logic [4*5-1:0]    queue_base,
+    output logic [4*5-1:0]    base_functions,
     input  logic [3:0]        frame_done,
-    input  logic [3:0]        abort_valid,
     input  logic [3:0]        abort_held,
     input  logic [4*5-1:0]    abort_held_function,
     input  logic [3:0]        abort_rest_valid,
     input  logic [4*F-1:0]    abort_rest,
-    input  logic [3:0]        abort_done,
     output logic [3:0]        drain,
     output logic [3:0]        host_wake,
     output logic              buffer_wake
@@ -75,14 +74,6 @@ module tabor_admit #(
     localparam logic [8:0]  LAG_LIMIT   = 9'd252;
     localparam logic [8:0]  LAG_SLACK   = 9'd32;
 
-    typedef enum logic [2:0] {
-        DRAIN_IDLE,
-        DRAIN_REPORT,
-        DRAIN_HELD,
-        DRAIN_HEAD,
-        DRAIN_QUEUE
-    } drain_step_t;
-
     logic [8:0]   span_end;
     logic         frame_stored;
     logic [3:0]   host_admits;
@@ -96,8 +87,8 @@ module tabor_admit #(
     logic [4*F-1:0] admit;
     logic [4*F-1:0] drop;
     logic [4*F-1:0] drop_staged;
-    logic [4*F-1:0] drain_staged;
-    logic [4*F-1:0] drain_count;
+    logic [4*F*5-1:0] drain_staged;
+    logic [4*F*5-1:0] drain_count;
     logic [3:0]     cutoff_staged;
     logic [3:0]     cutoff_event;
     logic           bad_staged;
@@ -120,8 +111,8 @@ module tabor_admit #(
         logic [4:0]       head;
         logic [4:0]       tail;
         logic [4:0]       count;
-        logic [3:0]       copy_pointer;
         logic [3:0]       second;
+        logic [3:0]       copy_pointer;
         logic [3:0]       fetch_pointer;
         logic [8:0]       read_pointer;
         logic [8:0]       lag;
@@ -134,21 +125,37 @@ module tabor_admit #(
         logic             pop;
         logic             cutoff;
         logic             disable_fall;
-        drain_step_t      drain_step;
-        logic             drain_cutoff;
-        logic [F-1:0]     drain_vector;
-        logic             drain_pop;
-        logic [FUNCTION_BITS-1:0] first_function;
+        logic             drain_event;
+        logic             drain_start;
+        logic [F-1:0]     head_mask;
+        logic [F-1:0]     second_mask;
+        logic [QUEUE_DEPTH-1:0] dropped_entry;
+        logic [4:0]       dropped_count [F];
+        logic [4:0]       flushed       [F];
+        logic             flushed_refund;
+        logic             saved_valid;
+        logic [F-1:0]     saved_mask;
+        logic             refund_ok;
+        logic             report_pending;
+        logic             report_now;
+        logic [F-1:0]     report_vector;
         logic [F-1:0]     held_onehot;
+        logic [FUNCTION_BITS-1:0] first_function;
+        logic [FUNCTION_BITS-1:0] base_function;
 
         assign count = tail - head;
         assign work  = count != 5'd0;
         assign lag   = write_pointer - read_pointer;
 
         // Compare the lag with the threshold and the cut-off
-        assign lag_over = work && lag > threshold[9*host +: 9];
-        assign host_open = host_enable[host] && !lag_over && !count[4] && !draining;
-        assign cutoff    = work && !draining && lag >= CUTOFF;
+        // A cut-off empties the queue at the end of its own cycle, so the
+        // frame admitted in that cycle is judged as if the queue were empty.
+        assign lag_over     = work && lag > threshold[9*host +: 9];
+        assign cutoff       = work && lag >= CUTOFF;
+        assign disable_fall = enable_seen[host] && !host_enable[host];
+        assign drain_event  = cutoff || disable_fall;
+        assign drain_start  = drain_event && !draining;
+        assign host_open    = host_enable[host] && (cutoff || (!lag_over && !count[4]));
 
         // Check ring credits
         // A reservation staged last cycle has not reached its ring counter
@@ -165,13 +172,14 @@ module tabor_admit #(
         assign host_admits[host]  = admit[host*F +: F] != '0;
 
         assign push = store_meta && host_admits[host];
-        assign pop  = frame_done[host] || drain_pop;
+        assign pop  = frame_done[host];
 
         // Write the descriptor at the tail
         // Every metadata beat writes the free entry at the tail, and only the
-        // tail waits for the admission result. A full queue has no free entry.
+        // tail waits for the admission result. A full queue has a free entry
+        // only in the cycle of a cut-off, which empties it.
         always_ff @(posedge clk) begin
-            if (meta_valid && !count[4]) begin
+            if (meta_valid && (!count[4] || drain_event)) begin
                 queue_start[tail[3:0]]  <= write_pointer;
                 queue_length[tail[3:0]] <= meta_length;
                 queue_error[tail[3:0]]  <= meta_length_bad || meta_last;
@@ -179,16 +187,23 @@ module tabor_admit #(
             end
         end
 
+        // Empty the queue on a cut-off or a disable
+        // Entries pushed in the same cycle stay, and the copy order goes on
+        // from them.
         always_ff @(posedge clk) begin
             if (reset) begin
                 head           <= 5'd0;
                 tail           <= 5'd0;
                 first_function <= '0;
+                base_function  <= '0;
             end else begin
-                head <= head + {4'd0, pop};
+                head <= drain_event ? tail : head + {4'd0, pop};
                 tail <= tail + {4'd0, push};
                 if (push) begin
                     first_function <= (first_function == FUNCTION_BITS'(F - 1)) ? '0 : first_function + 1'b1;
+                end
+                if (drain_event) begin
+                    base_function <= first_function;
                 end
             end
         end
@@ -199,6 +214,10 @@ module tabor_admit #(
         always_ff @(posedge clk) begin
             if (reset) begin
                 read_pointer <= 9'd0;
+            end else if (drain_event) begin
+                if (push) begin
+                    read_pointer <= write_pointer;
+                end
             end else if (pop && count > 5'd1) begin
                 read_pointer <= queue_start[second];
             end else if (push && (count == 5'd0 || (count == 5'd1 && pop))) begin
@@ -207,8 +226,10 @@ module tabor_admit #(
         end
 
         // Read entries for the reader
+        // A drain cycle shows the head, so that the reader can restart from
+        // it as it aborts.
         assign copy_pointer  = draining ? head[3:0] : copy_index[5*host +: 4];
-        assign fetch_pointer = fetch_index[5*host +: 4];
+        assign fetch_pointer = draining ? head[3:0] : fetch_index[5*host +: 4];
 
         assign copy_meta_odd[host]        = queue_start[copy_pointer][0];
         assign copy_length[11*host +: 11] = queue_length[copy_pointer];
@@ -219,11 +240,55 @@ module tabor_admit #(
         assign fetch_length[11*host +: 11] = queue_length[fetch_pointer];
         assign fetch_mask[host*F +: F]     = queue_mask[fetch_pointer];
 
-        assign queue_tail[5*host +: 5] = tail;
-        assign push_count[5*host +: 5] = 5'(first_function);
+        assign queue_tail[5*host +: 5]     = tail;
+        assign queue_base[5*host +: 5]     = head;
+        assign base_functions[5*host +: 5] = 5'(base_function);
 
-        // Start a drain on a cut-off or a disable
-        assign disable_fall = enable_seen[host] && !host_enable[host];
+        // Count the entries that the event drops
+        // The head entry is the reader's active frame, or the next entry when
+        // the reader finishes the head in the same cycle. Its copies are
+        // counted from the reader's report, and every other entry is counted
+        // from its mask. Within a drain the reader starts nothing, so a second
+        // event drops every entry.
+        assign head_mask   = queue_mask[head[3:0]];
+        assign second_mask = queue_mask[second];
+
+        always_comb begin
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+                automatic logic [3:0] offset = 4'(slot) - head[3:0];
+                dropped_entry[slot] = {1'b0, offset} < count && (draining || offset >= 4'd2);
+            end
+            for (int function_number = 0; function_number < F; function_number++) begin
+                dropped_count[function_number] = 5'd0;
+                for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+                    dropped_count[function_number] += {4'd0, dropped_entry[slot] && queue_mask[slot][function_number]};
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                flushed_refund <= 1'b0;
+                for (int function_number = 0; function_number < F; function_number++) begin
+                    flushed[function_number] <= 5'd0;
+                end
+            end else begin
+                flushed_refund <= cutoff && !disable_fall && (refund_ok || drain_start);
+                for (int function_number = 0; function_number < F; function_number++) begin
+                    flushed[function_number] <= !drain_event ? 5'd0
+                        : dropped_count[function_number]
+                          + {4'd0, drain_start && count > 5'd1 && !frame_done[host] && second_mask[function_number]};
+                end
+            end
+        end
+
+        // Hold the reader's active frame until its report
+        always_ff @(posedge clk) begin
+            if (drain_start) begin
+                saved_valid <= count > {4'd0, frame_done[host]};
+                saved_mask  <= frame_done[host] ? second_mask : head_mask;
+            end
+        end
 
         always_comb begin
             for (int function_number = 0; function_number < F; function_number++) begin
@@ -231,92 +296,68 @@ module tabor_admit #(
             end
         end
 
-        // Count and drop one entry per cycle
-        // The reader reports the copy held at its output and the copies of
-        // its active frame not yet started. The active frame is the head
-        // entry. The held copy can be of an earlier frame and of the same
-        // function, so it is counted in a cycle of its own.
-        always_comb begin
-            drain_vector = '0;
-            drain_pop    = 1'b0;
-            case (drain_step)
-                DRAIN_HELD: begin
-                    drain_vector = held_onehot;
-                end
-                DRAIN_HEAD: begin
-                    drain_vector = abort_rest_valid[host] ? abort_rest[host*F +: F] : copy_mask[host*F +: F];
-                    drain_vector = work ? drain_vector : '0;
-                    drain_pop    = work;
-                end
-                DRAIN_QUEUE: begin
-                    drain_vector = work ? copy_mask[host*F +: F] : '0;
-                    drain_pop    = work;
-                end
-                default: begin
-                    drain_vector = '0;
-                end
-            endcase
-        end
+        // Count the reader's report in the drain's first cycle
+        // The reader reports in the cycle in which it aborts. The held copy
+        // can be of an earlier frame and of the same function as a copy not
+        // yet started, so both count.
+        assign report_now    = draining && report_pending;
+        assign report_vector = abort_rest_valid[host] ? abort_rest[host*F +: F] : saved_valid ? saved_mask : '0;
 
+        // Drain for one cycle after each event
+        // The flag stops the reader's requests and makes it abort. A second
+        // event in that cycle drops every entry, because the reader has
+        // started none of them.
         always_ff @(posedge clk) begin
             if (reset) begin
-                drain_step   <= DRAIN_IDLE;
-                draining     <= 1'b0;
-                drain_cutoff <= 1'b0;
+                draining       <= 1'b0;
+                report_pending <= 1'b0;
+                refund_ok      <= 1'b0;
             end else begin
-                case (drain_step)
-                    DRAIN_IDLE: begin
-                        if (cutoff || disable_fall) begin
-                            drain_step   <= DRAIN_REPORT;
-                            draining     <= 1'b1;
-                            drain_cutoff <= !disable_fall;
-                        end
-                    end
-                    DRAIN_REPORT: begin
-                        if (abort_valid[host]) begin
-                            drain_step <= DRAIN_HELD;
-                        end
-                    end
-                    DRAIN_HELD: begin
-                        drain_step <= DRAIN_HEAD;
-                    end
-                    DRAIN_HEAD: begin
-                        drain_step <= DRAIN_QUEUE;
-                    end
-                    default: begin
-                        if (!work && abort_done[host]) begin
-                            drain_step <= DRAIN_IDLE;
-                            draining   <= 1'b0;
-                        end
-                    end
-                endcase
+                draining <= drain_event;
+                if (drain_start) begin
+                    report_pending <= 1'b1;
+                    refund_ok      <= !disable_fall;
+                end else if (report_now) begin
+                    report_pending <= 1'b0;
+                end
             end
         end
 
-        assign drain_count[host*F +: F] = drain_vector;
-        assign cutoff_event[host]       = drain_step == DRAIN_IDLE && cutoff && !disable_fall;
-        assign drain[host]              = draining;
-        assign host_wake[host]          = work || draining;
+        for (genvar function_number = 0; function_number < F; function_number++) begin : g_drain
+            logic [1:0] reported;
+            logic [4:0] total;
 
-        // Return the credits of copies dropped by a cut-off
-        // A disable clears the ring counters instead.
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                refund[host*F +: F] <= '0;
-            end else begin
-                refund[host*F +: F] <= drain_cutoff ? drain_vector : '0;
+            assign reported = report_now ? {1'b0, held_onehot[function_number]} + {1'b0, report_vector[function_number]} : 2'd0;
+            assign total    = flushed[function_number] + {3'd0, reported};
+
+            assign drain_count[5*(host*F + function_number) +: 5] = total;
+
+            // Return the credits of copies dropped by a cut-off
+            // A disable clears the ring counters instead.
+            always_ff @(posedge clk) begin
+                if (reset) begin
+                    refund[5*(host*F + function_number) +: 5] <= 5'd0;
+                end else begin
+                    refund[5*(host*F + function_number) +: 5] <= (flushed_refund ? flushed[function_number] : 5'd0)
+                        + ((refund_ok && !disable_fall) ? {3'd0, reported} : 5'd0);
+                end
             end
         end
+
+        assign cutoff_event[host] = cutoff && !disable_fall;
+        assign drain[host]        = draining;
+        assign host_wake[host]    = work || draining;
 
         // Check the queue and the lag bound
         // A host given work has its read pointer at W, a few cells past the
         // written end, so the lag is read with some slack below zero.
         always_ff @(posedge clk) begin
             if (!reset) begin
-                assert (!(push && count[4]));
-                assert (5'(copy_index[5*host +: 5] - head) <= count);
-                assert (5'(fetch_index[5*host +: 5] - head) <= count);
-                assert (!work || draining || 9'(written_end - read_pointer + LAG_SLACK) <= LAG_LIMIT + LAG_SLACK);
+                assert (!(push && count[4] && !drain_event));
+                assert (draining || 5'(copy_index[5*host +: 5] - head) <= count);
+                assert (draining || 5'(fetch_index[5*host +: 5] - head) <= count);
+                assert (!(draining && cutoff && !refund_ok));
+                assert (!work || 9'(written_end - read_pointer + LAG_SLACK) <= LAG_LIMIT + LAG_SLACK);
             end
         end
     end
@@ -394,24 +435,24 @@ module tabor_admit #(
     end
 
     // Count drops, cut-offs and bad frames
-    // A drop at admission and one in a drain can meet, so a drop counter may
-    // step by two. The late clear pulse selects after the adder, and the
-    // upper bits are incremented beside the low byte's sum.
+    // A drop at admission and the drops of a cut-off can meet, so a drop
+    // counter may step by up to 19. The late clear pulse selects after the
+    // adder, and the upper bits are incremented beside the low byte's sum.
     for (genvar counter = 0; counter < 4*F; counter++) begin : g_drop
         logic [31:0] value;
-        logic [1:0]  step;
+        logic [4:0]  step;
         logic [8:0]  low_sum;
         logic [23:0] high_next;
 
-        assign step      = {1'b0, drop_staged[counter]} + {1'b0, drain_staged[counter]};
-        assign low_sum   = {1'b0, value[7:0]} + {7'd0, step};
+        assign step      = {4'd0, drop_staged[counter]} + drain_staged[5*counter +: 5];
+        assign low_sum   = {1'b0, value[7:0]} + {4'd0, step};
         assign high_next = low_sum[8] ? value[31:8] + 24'd1 : value[31:8];
 
         always_ff @(posedge clk) begin
             if (reset) begin
                 value <= 32'd0;
             end else if (clear_drops[counter / F]) begin
-                value <= {30'd0, step};
+                value <= {27'd0, step};
             end else begin
                 value <= {high_next, low_sum[7:0]};
             end

@@ -128,7 +128,7 @@ module tabor_bfu #(
     logic [4*F-1:0]     credit_nonzero;
     logic [4*F*12-1:0]  credit_count;
     logic [4*F-1:0]     reserve;
-    logic [4*F-1:0]     refund;
+    logic [4*F*5-1:0]   refund;
 
     logic [4*5-1:0]     copy_index;
     logic [3:0]         copy_meta_odd;
@@ -140,15 +140,14 @@ module tabor_bfu #(
     logic [4*11-1:0]    fetch_length;
     logic [4*F-1:0]     fetch_mask;
     logic [4*5-1:0]     queue_tail;
-    logic [4*5-1:0]     push_count;
+    logic [4*5-1:0]     queue_base;
+    logic [4*5-1:0]     base_functions;
     logic [3:0]         frame_done;
     logic [3:0]         drain;
-    logic [3:0]         abort_valid;
     logic [3:0]         abort_held;
     logic [4*5-1:0]     abort_held_function;
     logic [3:0]         abort_rest_valid;
     logic [4*F-1:0]     abort_rest;
-    logic [3:0]         abort_done;
 
     logic [3:0][3:0]    sram_grant;
     logic [4*512-1:0]   sram_data;
@@ -298,14 +297,13 @@ module tabor_bfu #(
         .fetch_length       (fetch_length),
         .fetch_mask         (fetch_mask),
         .queue_tail         (queue_tail),
-        .push_count         (push_count),
+        .queue_base         (queue_base),
+        .base_functions     (base_functions),
         .frame_done         (frame_done),
-        .abort_valid        (abort_valid),
         .abort_held         (abort_held),
         .abort_held_function(abort_held_function),
         .abort_rest_valid   (abort_rest_valid),
         .abort_rest         (abort_rest),
-        .abort_done         (abort_done),
         .drain              (drain),
         .host_wake          (admit_host_wake),
         .buffer_wake        (admit_buffer_wake)
@@ -454,7 +452,8 @@ module tabor_bfu #(
         .write_pointer      (write_pointer),
         .committed_pointer  (committed_pointer),
         .queue_tail         (queue_tail[5*0 +: 5]),
-        .push_count         (push_count[5*0 +: 5]),
+        .queue_base         (queue_base[5*0 +: 5]),
+        .base_function      (base_functions[5*0 +: 5]),
         .drain              (drain[0]),
         .copy_index         (copy_index[5*0 +: 5]),
         .copy_meta_odd      (copy_meta_odd[0]),
@@ -466,12 +465,10 @@ module tabor_bfu #(
         .fetch_length       (fetch_length[11*0 +: 11]),
         .fetch_mask         (fetch_mask[F*0 +: F]),
         .frame_done         (frame_done[0]),
-        .abort_valid        (abort_valid[0]),
         .abort_held         (abort_held[0]),
         .abort_held_function(abort_held_function[5*0 +: 5]),
         .abort_rest_valid   (abort_rest_valid[0]),
         .abort_rest         (abort_rest[F*0 +: F]),
-        .abort_done         (abort_done[0]),
         .busy               (host_busy[0]),
         .read_issue         (host_issue[0]),
         .read_address       (host_address[6*0 +: 6]),
@@ -494,7 +491,8 @@ module tabor_bfu #(
         .write_pointer      (write_pointer),
         .committed_pointer  (committed_pointer),
         .queue_tail         (queue_tail[5*1 +: 5]),
-        .push_count         (push_count[5*1 +: 5]),
+        .queue_base         (queue_base[5*1 +: 5]),
+        .base_function      (base_functions[5*1 +: 5]),
         .drain              (drain[1]),
         .copy_index         (copy_index[5*1 +: 5]),
         .copy_meta_odd      (copy_meta_odd[1]),
@@ -506,12 +504,10 @@ module tabor_bfu #(
         .fetch_length       (fetch_length[11*1 +: 11]),
         .fetch_mask         (fetch_mask[F*1 +: F]),
         .frame_done         (frame_done[1]),
-        .abort_valid        (abort_valid[1]),
         .abort_held         (abort_held[1]),
         .abort_held_function(abort_held_function[5*1 +: 5]),
         .abort_rest_valid   (abort_rest_valid[1]),
         .abort_rest         (abort_rest[F*1 +: F]),
-        .abort_done         (abort_done[1]),
         .busy               (host_busy[1]),
         .read_issue         (host_issue[1]),
         .read_address       (host_address[6*1 +: 6]),
@@ -534,7 +530,8 @@ module tabor_bfu #(
         .write_pointer      (write_pointer),
         .committed_pointer  (committed_pointer),
         .queue_tail         (queue_tail[5*2 +: 5]),
-        .push_count         (push_count[5*2 +: 5]),
+        .queue_base         (queue_base[5*2 +: 5]),
+        .base_function      (base_functions[5*2 +: 5]),
         .drain              (drain[2]),
         .copy_index         (copy_index[5*2 +: 5]),
         .copy_meta_odd      (copy_meta_odd[2]),
@@ -546,12 +543,10 @@ module tabor_bfu #(
         .fetch_length       (fetch_length[11*2 +: 11]),
         .fetch_mask         (fetch_mask[F*2 +: F]),
         .frame_done         (frame_done[2]),
-        .abort_valid        (abort_valid[2]),
         .abort_held         (abort_held[2]),
         .abort_held_function(abort_held_function[5*2 +: 5]),
         .abort_rest_valid   (abort_rest_valid[2]),
         .abort_rest         (abort_rest[F*2 +: F]),
-        .abort_done         (abort_done[2]),
         .busy               (host_busy[2]),
         .read_issue         (host_issue[2]),
         .read_address       (host_address[6*2 +: 6]),
@@ -574,7 +569,8 @@ module tabor_bfu #(
         .write_pointer      (write_pointer),
         .committed_pointer  (committed_pointer),
         .queue_tail         (queue_tail[5*3 +: 5]),
-        .push_count         (push_count[5*3 +: 5]),
+        .queue_base         (queue_base[5*3 +: 5]),
+        .base_function      (base_functions[5*3 +: 5]),
         .drain              (drain[3]),
         .copy_index         (copy_index[5*3 +: 5]),
         .copy_meta_odd      (copy_meta_odd[3]),
@@ -586,12 +582,10 @@ module tabor_bfu #(
         .fetch_length       (fetch_length[11*3 +: 11]),
         .fetch_mask         (fetch_mask[F*3 +: F]),
         .frame_done         (frame_done[3]),
-        .abort_valid        (abort_valid[3]),
         .abort_held         (abort_held[3]),
         .abort_held_function(abort_held_function[5*3 +: 5]),
         .abort_rest_valid   (abort_rest_valid[3]),
         .abort_rest         (abort_rest[F*3 +: F]),
-        .abort_done         (abort_done[3]),
         .busy               (host_busy[3]),
         .read_issue         (host_issue[3]),
         .read_address       (host_address[6*3 +: 6]),
@@ -616,7 +610,7 @@ module tabor_bfu #(
         .pcie_reset_core(pcie_reset_core),
         .host_enable    (host_enable[0]),
         .reserve        (reserve[F*0 +: F]),
-        .refund         (refund[F*0 +: F]),
+        .refund         (refund[F*5*0 +: F*5]),
         .credit_nonzero (credit_nonzero[F*0 +: F]),
         .credit_count   (credit_count[12*F*0 +: 12*F]),
         .credit_wake    (credit_wake[0])
@@ -635,7 +629,7 @@ module tabor_bfu #(
         .pcie_reset_core(pcie_reset_core),
         .host_enable    (host_enable[1]),
         .reserve        (reserve[F*1 +: F]),
-        .refund         (refund[F*1 +: F]),
+        .refund         (refund[F*5*1 +: F*5]),
         .credit_nonzero (credit_nonzero[F*1 +: F]),
         .credit_count   (credit_count[12*F*1 +: 12*F]),
         .credit_wake    (credit_wake[1])
@@ -654,7 +648,7 @@ module tabor_bfu #(
         .pcie_reset_core(pcie_reset_core),
         .host_enable    (host_enable[2]),
         .reserve        (reserve[F*2 +: F]),
-        .refund         (refund[F*2 +: F]),
+        .refund         (refund[F*5*2 +: F*5]),
         .credit_nonzero (credit_nonzero[F*2 +: F]),
         .credit_count   (credit_count[12*F*2 +: 12*F]),
         .credit_wake    (credit_wake[2])
@@ -673,7 +667,7 @@ module tabor_bfu #(
         .pcie_reset_core(pcie_reset_core),
         .host_enable    (host_enable[3]),
         .reserve        (reserve[F*3 +: F]),
-        .refund         (refund[F*3 +: F]),
+        .refund         (refund[F*5*3 +: F*5]),
         .credit_nonzero (credit_nonzero[F*3 +: F]),
         .credit_count   (credit_count[12*F*3 +: 12*F]),
         .credit_wake    (credit_wake[3])

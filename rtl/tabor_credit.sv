@@ -17,7 +17,7 @@ module tabor_credit #(
     input  logic            pcie_reset_core,
     input  logic            host_enable,
     input  logic [F-1:0]    reserve,
-    input  logic [F-1:0]    refund,
+    input  logic [F*5-1:0]  refund,
     output logic [F-1:0]    credit_nonzero,
     output logic [F*12-1:0] credit_count,
     output logic            credit_wake
@@ -139,7 +139,7 @@ module tabor_credit #(
         logic [11:0] saturated;
 
         assign addend    = (popped_valid && popped_returned[ring]) ? popped_count : 12'd0;
-        assign total     = {2'b00, counter[ring]} + {2'b00, addend} + {13'd0, refund[ring]} - {13'd0, reserve[ring]};
+        assign total     = {2'b00, counter[ring]} + {2'b00, addend} + {9'd0, refund[5*ring +: 5]} - {13'd0, reserve[ring]};
 
         // Clamp to 0 through 4095
         // A negative total has bit 12 set as well as bit 13.

@@ -14,7 +14,8 @@ module tabor_host #(
     input  logic [8:0]       write_pointer,
     input  logic [8:0]       committed_pointer,
     input  logic [4:0]       queue_tail,
-    input  logic [4:0]       push_count,
+    input  logic [4:0]       queue_base,
+    input  logic [4:0]       base_function,
     input  logic             drain,
     output logic [4:0]       copy_index,
     input  logic             copy_meta_odd,
@@ -26,12 +27,10 @@ module tabor_host #(
     input  logic [10:0]      fetch_length,
     input  logic [F-1:0]     fetch_mask,
     output logic             frame_done,
-    output logic             abort_valid,
     output logic             abort_held,
     output logic [4:0]       abort_held_function,
     output logic             abort_rest_valid,
     output logic [F-1:0]     abort_rest,
-    output logic             abort_done,
     output logic             busy,
     output logic [3:0]       read_issue,
     output logic [5:0]       read_address,
@@ -74,6 +73,8 @@ module tabor_host #(
     logic [SLOTS-1:0] slot_granted;
     logic [SLOTS-1:0] slot_capture;
     logic [SLOTS-1:0] slot_waiting;
+    logic [SLOTS-1:0] slot_stale;
+    logic [SLOTS-1:0] slot_live;
     logic [SLOTS-1:0] slot_used;
     logic         slot_behind    [SLOTS];
     logic [SLOTS-1:0] slot_queued;
@@ -194,8 +195,7 @@ module tabor_host #(
     logic         term_pending;
     logic         term_due;
 
-    logic         aborting;
-    logic         abort_start;
+    logic         base_ready;
 
     function automatic logic [2:0] slot_number(logic parity, logic [1:0] turn);
         return parity ? 3'(PARITY_SLOTS) + {1'b0, turn} : {1'b0, turn};
@@ -245,7 +245,7 @@ module tabor_host #(
     end
 
     assign issue = fetch_active && fetch_cells_left && fetch_readable && fetch_slot_free && !fetch_bank_busy
-                && !drain && !aborting;
+                && !drain;
 
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
@@ -266,7 +266,7 @@ module tabor_host #(
     assign fetch_more         = !fetch_kept && fetch_copies_after != '0;
     assign fetch_reload       = fetch_last_issue && fetch_more;
     assign fetch_load         = (!fetch_active || ((fetch_pass_end || fetch_last_issue) && !fetch_more))
-                             && fetch_index != queue_tail && !drain && !aborting;
+                             && fetch_index != queue_tail && !drain;
     assign fetch_entry_cells  = fetch_length[10:6] + {4'd0, fetch_length[5:0] != 6'd0};
 
     always_ff @(posedge clk) begin
@@ -275,11 +275,9 @@ module tabor_host #(
             fetch_index   <= 5'd0;
             fetch_turn[0] <= 2'd0;
             fetch_turn[1] <= 2'd0;
-        end else if (abort_start || aborting) begin
-            fetch_active  <= 1'b0;
-            fetch_index   <= queue_tail;
-            fetch_turn[0] <= 2'd0;
-            fetch_turn[1] <= 2'd0;
+        end else if (drain) begin
+            fetch_active <= base_ready;
+            fetch_index  <= queue_base + {4'd0, base_ready};
         end else begin
             if (issue) begin
                 fetch_turn[fetch_cell[0]] <= turn_after(fetch_turn[fetch_cell[0]]);
@@ -294,7 +292,7 @@ module tabor_host #(
     end
 
     always_ff @(posedge clk) begin
-        if (fetch_load) begin
+        if (fetch_load || drain) begin
             fetch_first      <= fetch_start + 9'd1;
             fetch_cell       <= fetch_start + 9'd1;
             fetch_cells      <= fetch_entry_cells;
@@ -330,6 +328,7 @@ module tabor_host #(
 
         assign bank               = {slot_bank_high[slot], 1'(PARITY)};
         assign slot_waiting[slot] = slot_state[slot] == SLOT_WAIT;
+        assign slot_live[slot]    = !slot_stale[slot];
         assign slot_used[slot]    = slot_state[slot] != SLOT_EMPTY;
         assign slot_taken[slot]   = slot_waiting[slot] && !slot_granted[slot] && read_taken[bank] && !slot_behind[slot];
         assign slot_capture[slot] = slot_granted[slot] && read_grant[bank];
@@ -354,7 +353,7 @@ module tabor_host #(
         always_ff @(posedge clk) begin
             if (reset) begin
                 slot_state[slot] <= SLOT_EMPTY;
-            end else if (abort_start || aborting) begin
+            end else if (drain) begin
                 if (slot_state[slot] == SLOT_FULL || slot_capture[slot]) begin
                     slot_state[slot] <= SLOT_EMPTY;
                 end
@@ -363,7 +362,20 @@ module tabor_host #(
             end else if (send_payload && cell_free && beat_slot == 3'(slot)) begin
                 slot_state[slot] <= SLOT_EMPTY;
             end else if (slot_capture[slot]) begin
-                slot_state[slot] <= SLOT_FULL;
+                slot_state[slot] <= slot_stale[slot] ? SLOT_EMPTY : SLOT_FULL;
+            end
+        end
+
+        // Mark the requests left waiting by an abort
+        // Their cells return to this slot and are discarded, while the
+        // reader goes on with the next frame in its other slots.
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                slot_stale[slot] <= 1'b0;
+            end else if (drain && slot_waiting[slot] && !slot_capture[slot]) begin
+                slot_stale[slot] <= 1'b1;
+            end else if (slot_capture[slot]) begin
+                slot_stale[slot] <= 1'b0;
             end
         end
 
@@ -434,12 +446,15 @@ module tabor_host #(
     assign second_slot  = slot_number(!active_odd, take_turn[!active_odd]);
     assign third_slot   = slot_number(active_odd, turn_after(take_turn[active_odd]));
     assign fourth_slot  = slot_number(!active_odd, turn_after(take_turn[!active_odd]));
-    assign first_ready  = slot_state[header_slot] == SLOT_FULL || slot_granted[header_slot] || slot_taken[header_slot];
-    assign second_ready = !active_two_cells || slot_state[second_slot] == SLOT_FULL || slot_granted[second_slot]
-                       || slot_taken[second_slot] || (slot_waiting[second_slot] && slot_age[second_slot] >= 3'(WAIT_BOUND));
-    assign third_ready  = !active_three_cells || slot_state[third_slot] == SLOT_FULL || slot_granted[third_slot]
-                       || slot_taken[third_slot] || (slot_waiting[third_slot] && slot_age[third_slot] >= 3'(WAIT_BOUND - 2));
-    assign fourth_ready = !active_four_cells || slot_used[fourth_slot];
+    assign first_ready  = slot_state[header_slot] == SLOT_FULL
+                       || (slot_live[header_slot] && (slot_granted[header_slot] || slot_taken[header_slot]));
+    assign second_ready = !active_two_cells || slot_state[second_slot] == SLOT_FULL
+                       || (slot_live[second_slot] && (slot_granted[second_slot] || slot_taken[second_slot]
+                           || (slot_waiting[second_slot] && slot_age[second_slot] >= 3'(WAIT_BOUND))));
+    assign third_ready  = !active_three_cells || slot_state[third_slot] == SLOT_FULL
+                       || (slot_live[third_slot] && (slot_granted[third_slot] || slot_taken[third_slot]
+                           || (slot_waiting[third_slot] && slot_age[third_slot] >= 3'(WAIT_BOUND - 2))));
+    assign fourth_ready = !active_four_cells || (slot_used[fourth_slot] && slot_live[fourth_slot]);
     assign header_ready = active_empty || (first_ready && second_ready && third_ready && fourth_ready);
     assign beat_parity  = active_odd ^ write_beat[1];
     assign beat_slot    = slot_number(beat_parity, take_turn[beat_parity]);
@@ -450,9 +465,9 @@ module tabor_host #(
     assign beat_full    = slot_state[beat_slot] == SLOT_FULL;
     assign zero_now     = zero_fill || (!write_beat[0] && (beat_full ? slot_skip[beat_slot] : read_skip[beat_bank]));
     assign space        = !hold_valid;
-    assign blocked      = drain || aborting || term_pending;
+    assign blocked      = drain || term_pending;
     assign send_header  = active_valid && !writing && space && !blocked && header_ready;
-    assign send_payload = active_valid && writing && space && !blocked && (beat_full || slot_capture[beat_slot]);
+    assign send_payload = active_valid && writing && space && !blocked && (beat_full || (slot_capture[beat_slot] && slot_live[beat_slot]));
     assign push         = send_header || send_payload;
     assign copy_end     = (send_header && active_empty) || (send_payload && last_beat);
     assign frame_end    = copy_end && (send_header ? active_single : active_left == '0);
@@ -495,7 +510,7 @@ module tabor_host #(
             writing       <= 1'b0;
             active_left   <= '0;
             active_single <= 1'b0;
-        end else if (abort_start || aborting) begin
+        end else if (drain) begin
             writing <= 1'b0;
         end else if (next_take) begin
             writing       <= 1'b0;
@@ -533,10 +548,15 @@ module tabor_host #(
         end
     end
 
+    // Restart the copy side at the fetch side's turn
+    // The slots behind that turn may still wait for cells of the frames
+    // dropped, and the next frame's cells go to the slots after them.
     always_ff @(posedge clk) begin
-        if (reset || abort_start || aborting) begin
+        if (reset) begin
             take_turn[0] <= 2'd0;
             take_turn[1] <= 2'd0;
+        end else if (drain) begin
+            take_turn <= fetch_turn;
         end else begin
             take_turn <= take_turn_next;
         end
@@ -544,17 +564,20 @@ module tabor_host #(
 
     // Prefetch the next descriptor
     // The queue read only feeds this register, and the frame is decoded on
-    // its way to the active registers.
-    assign next_take = (!active_valid || frame_end) && next_valid && !drain && !aborting;
-    assign next_fill = (!next_valid || next_take) && copy_index != queue_tail && !drain && !aborting;
+    // its way to the active registers. In a drain cycle the queue shows its
+    // new head, so the reader takes the first frame kept by a cut-off or
+    // disable in the same cycle as it aborts.
+    assign base_ready = queue_base != queue_tail;
+    assign next_take = (!active_valid || frame_end) && next_valid && !drain;
+    assign next_fill = (!next_valid || next_take) && copy_index != queue_tail && !drain;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             next_valid <= 1'b0;
             copy_index <= 5'd0;
-        end else if (abort_start || aborting) begin
-            next_valid <= 1'b0;
-            copy_index <= queue_tail;
+        end else if (drain) begin
+            next_valid <= base_ready;
+            copy_index <= queue_base + {4'd0, base_ready};
         end else if (next_fill) begin
             next_valid <= 1'b1;
             copy_index <= copy_index + 5'd1;
@@ -564,7 +587,7 @@ module tabor_host #(
     end
 
     always_ff @(posedge clk) begin
-        if (next_fill) begin
+        if (next_fill || drain) begin
             next_odd    <= !copy_meta_odd;
             next_length <= copy_length;
             next_bad    <= copy_error;
@@ -580,9 +603,9 @@ module tabor_host #(
         if (reset) begin
             active_valid   <= 1'b0;
             first_function <= '0;
-        end else if (abort_start || aborting) begin
+        end else if (drain) begin
             active_valid   <= 1'b0;
-            first_function <= push_count[FUNCTION_BITS-1:0];
+            first_function <= base_function[FUNCTION_BITS-1:0];
         end else if (next_take) begin
             active_valid   <= 1'b1;
             first_function <= (first_function == FUNCTION_BITS'(F - 1)) ? '0 : first_function + 1'b1;
@@ -617,11 +640,10 @@ module tabor_host #(
     // dmaH_tready. Everything else pushes on the registered hold state, so a
     // beat is never taken twice.
     assign output_free = !dma_tvalid || dma_tready;
-    assign abort_start = drain && !aborting;
-    assign term_due    = term_pending || (abort_start && output_open);
+    assign term_due    = term_pending || (drain && output_open);
 
     always_comb begin
-        output_from_hold = hold_valid && !abort_start;
+        output_from_hold = hold_valid && !drain;
         output_valid     = output_from_hold || push || term_due;
         if (output_from_hold) begin
             output_last     = hold_last;
@@ -664,12 +686,12 @@ module tabor_host #(
             if (output_free) begin
                 dma_tvalid <= output_valid;
             end
-            if (abort_start) begin
+            if (drain) begin
                 output_open <= 1'b0;
             end else if (output_free && output_valid) begin
                 output_open <= !output_last;
             end
-            hold_valid   <= !abort_start && !output_free && (hold_valid || push);
+            hold_valid   <= !drain && !output_free && (hold_valid || push);
             term_pending <= term_due && !output_free;
         end
     end
@@ -702,35 +724,17 @@ module tabor_host #(
     end
 
     // Report what a cut-off or disable drops
-    // The held copy is either the write cut short in the output register or
-    // a header still behind it, never both. The rest are the active frame's
-    // functions not started.
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            aborting    <= 1'b0;
-            abort_valid <= 1'b0;
-        end else if (abort_start) begin
-            aborting    <= 1'b1;
-            abort_valid <= 1'b1;
-        end else if (aborting && !drain) begin
-            aborting    <= 1'b0;
-            abort_valid <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (abort_start) begin
-            abort_held          <= output_open || (hold_valid && hold_header);
-            held_function       <= output_open ? output_function : hold_function;
-            abort_rest_valid    <= active_valid;
-            abort_rest          <= active_left;
-        end
-    end
-
+    // The report is read in the cycle of the abort. The held copy is either
+    // the write cut short in the output register or a header still behind
+    // it, never both. The rest are the active frame's functions not started.
+    assign abort_held          = output_open || (hold_valid && hold_header);
+    assign held_function       = output_open ? output_function : hold_function;
     assign abort_held_function = 5'(held_function);
-    assign abort_done          = aborting && slot_waiting == '0;
+    assign abort_rest_valid    = active_valid;
+    assign abort_rest          = active_left;
+
     assign busy       = active_valid || next_valid || fetch_active || slot_used != '0 || dma_tvalid || hold_valid
-                     || term_pending || aborting;
+                     || term_pending;
 
     // Check requests against the committed pointer
     assign issue_margin = committed_pointer - fetch_cell;
@@ -738,7 +742,7 @@ module tabor_host #(
     always_ff @(posedge clk) begin
         if (!reset) begin
             assert (!issue || (issue_margin != 9'd0 && !issue_margin[8]));
-            assert ({1'b0, push_count} < 6'(F));
+            assert ({1'b0, base_function} < 6'(F));
         end
     end
 
