@@ -517,9 +517,11 @@ package tabor_bfu_scoreboard_pkg;
 
       // Outcome of the copy
       if (cut) begin
-        // The cut came after this write started, and it emptied the queue of
-        // every frame admitted by then.
-        flushed_before[host] = write_start[host] - 2;
+        // The cut came no earlier than the cycle before this write's header
+        // was shown, and it emptied the queue of every frame admitted before
+        // its own cycle. A frame taken two cycles before the header is
+        // admitted in that cycle at the earliest, so it may be kept.
+        flushed_before[host] = write_start[host] - 3;
         cut_writes[host]++;
         if (frames[j].must[host])
           fail($sformatf("host %0d cut short its copy for function %0d of frame %0d", host, f, j));

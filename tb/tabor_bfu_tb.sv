@@ -839,6 +839,124 @@ module tabor_bfu_tb;
     check_counters("cutoff, slow host", 1'b1);
   endtask
 
+  // One frame for host 0 right after its cut-off
+  // Host 0 holds the header of a 1,536-byte frame A with `queued` - 1 frames
+  // of two cells behind it, and frames for host 1 alone then carry W - R_0
+  // to C. Frame X for host 0 follows, its metadata beat taken k cycles after
+  // the beat that brought the lag to C, while the block still empties the
+  // old queue. The cut-off has emptied the queue, so X must be admitted.
+  task automatic drain_admission_episode(input int queued, input int k);
+    string episode;
+    int first;
+    int frame_x;
+    int cells;
+    int longest;
+    int rings;
+    longint reach_cycle;
+    longint beats_before;
+    int cut_before;
+    int complete_before;
+    logic [31:0] cutoffs;
+    logic [31:0] drops [MAX_FUNCTIONS];
+    logic [31:0] credits [MAX_FUNCTIONS];
+    int expected_drops [MAX_FUNCTIONS];
+    int posted = 3000;
+    episode = $sformatf("%0d queued, k = %0d", queued, k);
+
+    // Start from fresh rings and counters
+    set_enable(4'b1100);
+    set_enable(4'hF);
+    post_all_rings(0, posted);
+    post_all_rings(1, posted);
+    wait_credits_landed();
+    clear_counters(32'h3);
+    tready_mode[0] = TREADY_LOW;
+    beats_before = sb.host_beats[0];
+    cut_before = sb.cut_writes[0];
+    complete_before = sb.complete_writes[0];
+
+    // Queue A and the short frames behind it
+    first = add_frame(L_MAX, GOOD, mask_of(0, one_function(0)) | mask_of(1, one_function(0)), 0, 4'b0010);
+    longest = 1 + ceil_div(L_MAX, 64);
+    cells = longest;
+    for (int i = 1; i < queued; i++) begin
+      void'(add_frame(64, GOOD, mask_of(0, one_function(i % F)) | mask_of(1, one_function(i % F)), 0, 4'b0010));
+      cells += 2;
+    end
+
+    // Fill with host 1 frames up to X
+    // Every beat is taken back to back, so the lag reaches C with cell C - 1
+    // counted from A, and X's metadata beat is cell C - 1 + k.
+    while (cells < CUTOFF - 1 + k) begin
+      int span;
+      span = CUTOFF - 1 + k - cells;
+      if (span > longest) span = (span == longest + 1) ? longest - 1 : longest;
+      void'(add_frame(64 * (span - 1) - rand_main(64), GOOD, mask_of(1, one_function(rand_main(F))), 0, 4'b0010));
+      cells += span;
+    end
+    frame_x = add_frame(64, GOOD, mask_of(0, one_function(0)), 0, '0);
+    wait_ingress_idle(2000);
+    reach_cycle = sb.frames[first].accept_cycle + CUTOFF - 1;
+    if (sb.frames[frame_x].accept_cycle != reach_cycle + k)
+      fail($sformatf("drain: %s: X taken at cycle %0d, expected %0d, so ingress paused", episode,
+                     sb.frames[frame_x].accept_cycle, reach_cycle + k));
+
+    // Release host 0 behind the held header of A
+    core_wait(100);
+    if (dma_tvalid[0] !== 1'b1 || sb.in_write[0] || dma_tdata[0][20:0] !== 21'(L_MAX) || beat_first_cycle[0] >= reach_cycle)
+      fail($sformatf("drain: %s: host 0 does not hold the header of A", episode));
+    tready_mode[0] = TREADY_HIGH;
+    drain(5000);
+
+    // Read the counters of host 0
+    rings = min_int(F, queued);
+    reg_read_word(addr_cutoffs(0), cutoffs);
+    for (int f = 0; f < rings; f++) begin
+      reg_read_word(addr_drops(0, f), drops[f]);
+      reg_read_word(addr_credit(0, f), credits[f]);
+      expected_drops[f] = (f == 0) ? 1 : 0;
+    end
+    for (int i = 1; i < queued; i++) expected_drops[i % F]++;
+    $display("bench: drain: %s: host 0 sent %0d beats, %0d cut and %0d complete writes, CUTOFFS_0 %0d, DROPS_0_0 %0d, CREDIT_0_0 %0d",
+             episode, sb.host_beats[0] - beats_before, sb.cut_writes[0] - cut_before,
+             sb.complete_writes[0] - complete_before, cutoffs, drops[0], credits[0]);
+
+    // Expect A cut short and X complete
+    if (sb.frames[frame_x].complete[0] != one_function(0))
+      fail($sformatf("drain: %s: host 0 did not deliver X (frame %0d) after its cut-off", episode, frame_x));
+    if (sb.cut_writes[0] - cut_before != 1 || sb.complete_writes[0] - complete_before != 1 ||
+        sb.host_beats[0] - beats_before != 5)
+      fail($sformatf("drain: %s: host 0 made %0d cut and %0d complete writes in %0d beats, expected 1 and 1 in 5",
+                     episode, sb.cut_writes[0] - cut_before, sb.complete_writes[0] - complete_before,
+                     sb.host_beats[0] - beats_before));
+
+    // Expect exact counts
+    // Only X keeps its credit, because the cut-off refunds every copy that
+    // it drops.
+    if (cutoffs != 1) fail($sformatf("drain: %s: CUTOFFS_0 reads %0d, expected 1", episode, cutoffs));
+    for (int f = 0; f < rings; f++) begin
+      if (drops[f] != expected_drops[f])
+        fail($sformatf("drain: %s: DROPS_0_%0d reads %0d, expected %0d", episode, f, drops[f], expected_drops[f]));
+      if (credits[f] != posted - ((f == 0) ? 1 : 0))
+        fail($sformatf("drain: %s: CREDIT_0_%0d reads %0d, expected %0d", episode, f, credits[f], posted - ((f == 0) ? 1 : 0)));
+    end
+    sb.cutoff_exact[0] = 1;
+  endtask
+
+  // Admission while a cut-off empties the queue
+  task automatic test_drain_admission();
+    int steps [12] = '{1, 2, 3, 4, 5, 6, 8, 10, 12, 16, 20, 24};
+    int variants [2] = '{1, 15};
+    set_enable(4'hF);
+    sb.cutoff_exact = '{0, 0, 0, 0};
+    foreach (variants[v]) begin
+      $display("bench: drain: host 0 cut off with %0d %s queued, X at k = 1 to 24", variants[v],
+               (variants[v] == 1) ? "descriptor" : "descriptors");
+      foreach (steps[i]) drain_admission_episode(variants[v], steps[i]);
+      check_counters($sformatf("drain, %0d queued", variants[v]), 1'b0);
+    end
+  endtask
+
   // DR-3: back-to-back minimum frames spread over the hosts
   task automatic test_rotation();
     int copies [HOSTS][MAX_FUNCTIONS];
@@ -1982,8 +2100,8 @@ module tabor_bfu_tb;
   // Each test runs in a process of its own, started by name once the block
   // is out of reset. Separate processes keep the simulator's generated code
   // in pieces that compile quickly.
-  string test_names [13] = '{"workload", "latency", "cutoff", "rotation", "disable", "resets", "badframes",
-                             "registers", "review", "random", "copies", "capacity", "boundary"};
+  string test_names [14] = '{"workload", "latency", "cutoff", "rotation", "disable", "resets", "badframes",
+                             "registers", "review", "random", "copies", "capacity", "boundary", "drain"};
   int running = -1;
   int selected = -1;
   bit test_done = 1'b0;
@@ -2026,18 +2144,20 @@ module tabor_bfu_tb;
 
   initial begin wait (running == 0); test_workload(); test_done = 1'b1; end
   initial begin wait (running == 1); test_latency(); test_done = 1'b1; end
-  initial begin wait (running == 2); test_cutoff(); test_done = 1'b1; end
+  initial begin wait (running == 2); test_cutoff(); test_drain_admission(); test_done = 1'b1; end
   initial begin wait (running == 3); test_rotation(); test_done = 1'b1; end
   initial begin wait (running == 4); test_disable(); test_done = 1'b1; end
   initial begin wait (running == 5); test_resets(); test_done = 1'b1; end
   initial begin wait (running == 6); test_bad_frames(); test_done = 1'b1; end
   initial begin wait (running == 7); test_registers(); test_done = 1'b1; end
-  // The review run also takes the boundary and copies cases, because the
-  // sign-off runs at most 12 bench entries.
+  // The cutoff run also takes the drain case, and the review run the
+  // boundary and copies cases, because the sign-off runs at most 12 bench
+  // entries.
   initial begin wait (running == 8); test_review(); boundary_reset(); test_boundary(); test_copies(); test_done = 1'b1; end
   initial begin wait (running == 9); test_random(); test_done = 1'b1; end
   initial begin wait (running == 10); test_copies(); test_done = 1'b1; end
   initial begin wait (running == 11); test_capacity(); test_done = 1'b1; end
   initial begin wait (running == 12); test_boundary(); test_done = 1'b1; end
+  initial begin wait (running == 13); test_drain_admission(); test_done = 1'b1; end
 
 endmodule
