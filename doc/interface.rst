@@ -191,7 +191,12 @@ software clears its enable bit:
   and each is counted in its function's drop counter.
 * On a cut-off, the credits that those copies took return to their rings.
   On a disable, all of the host's ring counters are cleared instead.
-* The host's queue is emptied and its lag becomes zero.
+* The host's queue is emptied and its lag becomes zero at the end of the
+  cut-off's cycle, or of the cycle in which the cleared enable bit takes
+  effect. Admission then goes on
+  with the rules of section Admission against the empty queue. A frame
+  admitted in the cut-off's own cycle is judged as for an empty queue and
+  is kept.
 
 Each cut-off adds one to ``CUTOFFS_h``. A disable is not a cut-off.
 
@@ -276,12 +281,15 @@ Events in one cycle                         Outcome
 ==========================================  ==================================
 counter read and counter increment          the read returns the value before
                                             the increment
-counter clear and counter increment         the counter holds 1 afterwards
+counter clear and counter increment         the counter holds that cycle's
+                                            increment afterwards
 credit return and admission on one ring     admission sees the count before
                                             the return, and both apply
 credit return and cut-off refund on one     both apply
 ring
 credit arrival on a disabled host           the credit is discarded
+admission and cut-off of one host           the frame is judged as for an
+                                            empty queue and is kept
 write of ``ENABLE`` or ``THRESHOLD_h``      order free: a frame whose metadata
 while a frame is admitted                   beat is taken between ``reg_req``
                                             rising and ``reg_ack`` rising sees

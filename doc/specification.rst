@@ -315,13 +315,13 @@ next frame queued behind a write       its cells are requested in order behind
                                        latency bound of the Tabor-BFU
                                        interface, unless the fourth case
                                        below applies
-cut-off, disable and drain             the reader stops issuing, the requests
-                                       already at a bank, queued ones too,
-                                       are granted in order and their data is
-                                       discarded, and the reader starts again
-                                       like an idle one once no slot waits, so
-                                       that no request of it is left at any
-                                       bank
+cut-off, disable and drain             the reader stops issuing for the drain
+                                       cycle, the requests already at a bank,
+                                       queued ones too, are granted in order
+                                       and their stale slots discard the
+                                       data, and the reader starts the first
+                                       frame kept in its free slots in the
+                                       next cycle
 rst_core_n                             the head and queued registers and all
                                        slots are cleared
 =====================================  ========================================
@@ -329,8 +329,10 @@ rst_core_n                             the head and queued registers and all
 A queued request is handled like the head at every event. At a cut-off or a
 disable the drain flag stops the reader from issuing, and a queued request
 moves up and is granted after the head, at most 9 cycles after it arrived.
-The reader marks the drain done only when no slot waits, so it never starts
-again with a request of the old frames at a bank. The synchronized rst_core_n
+A slot left waiting by the drain is stale until its cell returns. The
+header rule and the beat rule treat a stale slot as empty, so a new frame
+never takes an old frame's cell, and a new request at the same bank queues
+behind the stale one like any second request. The synchronized rst_core_n
 reaches every bank and reader in the same cycle, with the regional gates
 held open (section Resets). It clears both
 valid bits of every request register and every slot state, so a queued
@@ -490,12 +492,35 @@ at admission. When the lag of host h reaches C, the host is cut off, with
 the steps that the Tabor-BFU interface gives in its section Cut-off and
 disable.
 
-The reader stops issuing requests and discards every cell that it holds.
-Requests already waiting at a bank are not withdrawn. They complete, and
-their data is discarded. u_admit then empties the queue, one entry per
-cycle, so that R_h = W, and counts the drops as it goes. The drain does not
-wait for the held beat to be taken. An owed terminating beat stays owed and
-blocks every later beat of that host until it has been sent.
+At the edge that ends the cut-off's cycle, u_admit moves the head of the
+host's queue to its tail, so the queue is empty from the next cycle on. A
+frame admitted in the cut-off's own cycle is judged as for an empty queue
+(it needs only the enable bit and its credits) and stays in the queue, so it
+is the first frame kept. Admission in the following cycles sees only the
+frames kept, and R_h follows the oldest of them.
+
+The next cycle is the drain cycle, in which the drain flag is high. It stops
+the reader's requests, empties its cells, makes it owe the terminating beat
+where a write is open, and loads the reader's next descriptor and its fetch
+from the new head of the queue, which the queue shows in that cycle. The
+reader therefore starts the first frame kept in the cycle after the drain,
+as it would start a frame admitted to an idle host. Requests already
+waiting at a bank are not withdrawn. Their slots are marked stale, their
+cells are discarded when they return, and the reader's other slots serve
+the new frames meanwhile (section Host readers). The held beat is not
+waited for. An owed terminating beat stays owed and blocks every later beat
+of that host until it has been sent.
+
+The copies that the cut-off drops are counted in the drain cycle. The
+reader's active frame is the head entry, or the next entry where the reader
+finishes the head in the cut-off's cycle, and its copies not yet started and
+the write cut short come from the reader's report of its own registers in
+the drain cycle. Every other entry is counted from its admitted mask, by
+one adder a function over the 16 entries. A drop counter can therefore step
+by up to 19 in one cycle: one drop at admission, up to 16 entries, the
+active frame's copy and the write cut short. A second cut-off or disable
+in the drain cycle drops every entry kept so far, because the reader has
+started none of them.
 
 A host whose tready stays low can be cut off again. Frames admitted after
 the first cut-off wait behind the held beat without a header, so a second
@@ -535,15 +560,17 @@ after that, so every cell that reaches the port was read before the compare.
 The writer also counts a cell at W two cycles before the cell reaches its
 macro. Both only add to the margin.
 
-The free pointer is the oldest R_h of the hosts that are not being drained.
-Because R_h = W for a host without work, the minimum needs no test of which
-hosts have work. The end of the written cells minus the free pointer stays
-at or below C + D = 252 cells, which is below 256, so ingress never waits
-for space. The bound holds for the end of the written cells and not for W
-itself, because an early tlast moves W by up to 24 cells over skipped cells
-that are never written. The next cell that is written comes after the
-cut-off has acted. An assertion in u_admit checks this bound for every host
-with work that is not being drained.
+The free pointer is the oldest R_h of all hosts. Because R_h = W for a host
+without work, the minimum needs no test of which hosts have work, and
+because a cut-off leaves in the queue only frames that start at W or later,
+the frames admitted in and after the cut-off's cycle are covered from their
+first cell, and the copies dropped hold no cell. The end of the written
+cells minus the free pointer stays at or below C + D = 252 cells, which is
+below 256, so ingress never waits for space. The bound holds for the end of
+the written cells and not for W itself, because an early tlast moves W by
+up to 24 cells over skipped cells that are never written. The next cell
+that is written comes after the cut-off has acted. An assertion in u_admit
+checks this bound in every cycle for every host with work.
 
 THRESHOLD_h ranges from 0 to C. A larger value could not be reached,
 because the cut-off sets the lag back to zero at C, so it is stored as 248.
@@ -654,9 +681,10 @@ domains, and both pointers stay at zero until both sides are out of reset.
 Counters
 --------
 
-Drop counters, CUTOFFS_h and BAD_FRAMES are 32 bits wide. A counter steps at
-most once per clk_core cycle, for length-0 frames of one beat each, so it
-wraps no sooner than 2^32 x 0.833 ns = 3.6 s. Software that reads each
+Drop counters, CUTOFFS_h and BAD_FRAMES are 32 bits wide. A counter counts
+at most one copy of each frame, and ingress takes at most one frame per
+clk_core cycle (length-0 frames of one beat each), so it wraps no sooner
+than 2^32 x 0.833 ns = 3.6 s. Software that reads each
 counter at intervals under 3 s can extend it without loss.
 
 Clocks
