@@ -166,6 +166,10 @@ module tabor_bfu_tb;
   longint ing_takes = 0;
   longint ing_last_beat = 0;
 
+  // Pauses inside frames, by frame index
+  int pause_beat [int];
+  int pause_cycles [int];
+
   // DMA ports
   int tready_mode [HOSTS] = '{default: TREADY_HIGH};
   int tready_percent [HOSTS] = '{default: 50};
@@ -308,8 +312,12 @@ module tabor_bfu_tb;
         ing_last_take = core_cycle;
         ing_takes++;
       end
-      if (sb.ingress_take(ing_frame, ing_beat, !rst_core_n)) ing_frame = -1;
-      else ing_beat++;
+      if (sb.ingress_take(ing_frame, ing_beat, !rst_core_n)) begin
+        ing_frame = -1;
+      end else begin
+        ing_beat++;
+        if (pause_beat.exists(ing_frame) && pause_beat[ing_frame] == ing_beat) ing_gap_left = pause_cycles[ing_frame];
+      end
       new_beat = 1'b1;
     end
     if (!rst_core_n && ing_frame >= 0 && ing_beat > 0) begin
@@ -2014,6 +2022,82 @@ module tabor_bfu_tb;
     for (int h = 0; h < HOSTS; h++) $display("FIGURE lost_cycles_h%0d %0d", h, sb.backlog_idle[h]);
   endtask
 
+  // Send one frame whose ingress stops for `cycles` before payload beat `beat`
+  // The frame starts on an idle block and must reach every host that it names.
+  task automatic paused_frame(input int length, input host_mask_t mask, input int beat, input int cycles);
+    int index;
+    logic [HOSTS-1:0] hosts;
+    for (int h = 0; h < HOSTS; h++) hosts[h] = mask[h] != '0;
+    index = add_frame(length, GOOD, mask, 0, hosts);
+    pause_beat[index] = beat + 1;
+    pause_cycles[index] = cycles;
+    wait_ingress_idle(2000);
+    while (dma_quiet < 16) @(posedge clk_core);
+  endtask
+
+  // Payload beats due before their cells
+  // Ingress stops inside a frame after the four cells that the header rule
+  // waits for, so the host sends its header and then reaches a payload beat
+  // whose cell is not yet written. It must wait for that cell and send the
+  // cell's own bytes. Each frame starts on an idle block, so that the short
+  // pauses put the fifth cell's return on either side of its first beat.
+  task automatic test_pause();
+    int failures;
+    string first_failure;
+    bit deferred;
+    longint earlier [HOSTS];
+    set_enable(4'hF);
+    for (int h = 0; h < HOSTS; h++) post_all_rings(h, 100);
+    wait_credits_landed();
+
+    // Report the lost cycles of this case without failing on them
+    // The latency and rate bounds take the payload beats to follow the
+    // metadata beat without a gap, so they bound nothing here.
+    failures = sb.rate_failures;
+    first_failure = sb.first_rate_failure;
+    deferred = sb.defer_rate_failures;
+    sb.defer_rate_failures = 1'b1;
+    for (int h = 0; h < HOSTS; h++) earlier[h] = sb.backlog_idle[h];
+
+    for (int host = 0; host < HOSTS; host++) begin
+      $display("bench: pause: host %0d, 40-cycle pauses in frames of 5 and 24 cells", host);
+      paused_frame(320, mask_of(host, function_run(rand_main(F), 2)), 4, 40);
+      paused_frame(L_MAX, mask_of(host, function_run(rand_main(F), 2)), 12, 40);
+      paused_frame(L_MAX, mask_of(host, one_function(rand_main(F))), 23, 40);
+
+      // Sweep short pauses before the fifth cell
+      $display("bench: pause: host %0d, pauses of 1 to 12 cycles before the fifth cell", host);
+      for (int cycles = 1; cycles <= 12; cycles++)
+        paused_frame(257 + rand_main(256), mask_of(host, function_run(rand_main(F), 1 + rand_main(2))), 4, cycles);
+      drain(5000);
+
+      // Expect the host to have waited
+      // The first frame's fifth cell is taken 45 cycles after its metadata
+      // beat at the earliest, while both copies would end by cycle 33 at one
+      // beat a cycle from cycle 12, so every design must wait. A host that
+      // never waits shows that the case no longer reaches a beat before its
+      // cell.
+      $display("bench: pause: host %0d lost %0d cycles to the pauses", host, sb.backlog_idle[host] - earlier[host]);
+      if (sb.backlog_idle[host] == earlier[host]) fail($sformatf("pause: host %0d never waited for a cell", host));
+    end
+
+    // Pause a frame that every host takes
+    $display("bench: pause: one frame of 24 cells for every host, 40-cycle pause before the fifth cell");
+    begin
+      host_mask_t mask;
+      for (int h = 0; h < HOSTS; h++) mask[h] = function_run(rand_main(F), 1 + h);
+      paused_frame(L_MAX, mask, 4, 40);
+    end
+    drain(5000);
+
+    // Restore the run's rate failures
+    $display("bench: pause: %0d rate failures reported and not counted", sb.rate_failures - failures);
+    sb.rate_failures = failures;
+    sb.first_rate_failure = first_failure;
+    sb.defer_rate_failures = deferred;
+    check_counters("pause", 1'b0);
+  endtask
+
   // Random frames, masks, credits, ready patterns and register writes
   task automatic test_random();
     set_enable(4'hF);
@@ -2100,8 +2184,8 @@ module tabor_bfu_tb;
   // Each test runs in a process of its own, started by name once the block
   // is out of reset. Separate processes keep the simulator's generated code
   // in pieces that compile quickly.
-  string test_names [14] = '{"workload", "latency", "cutoff", "rotation", "disable", "resets", "badframes",
-                             "registers", "review", "random", "copies", "capacity", "boundary", "drain"};
+  string test_names [15] = '{"workload", "latency", "cutoff", "rotation", "disable", "resets", "badframes",
+                             "registers", "review", "random", "copies", "capacity", "boundary", "drain", "pause"};
   int running = -1;
   int selected = -1;
   bit test_done = 1'b0;
@@ -2151,13 +2235,14 @@ module tabor_bfu_tb;
   initial begin wait (running == 6); test_bad_frames(); test_done = 1'b1; end
   initial begin wait (running == 7); test_registers(); test_done = 1'b1; end
   // The cutoff run also takes the drain case, and the review run the
-  // boundary and copies cases, because the sign-off runs at most 12 bench
-  // entries.
-  initial begin wait (running == 8); test_review(); boundary_reset(); test_boundary(); test_copies(); test_done = 1'b1; end
+  // boundary, copies and pause cases, because the sign-off runs at most 12
+  // bench entries.
+  initial begin wait (running == 8); test_review(); boundary_reset(); test_boundary(); test_copies(); test_pause(); test_done = 1'b1; end
   initial begin wait (running == 9); test_random(); test_done = 1'b1; end
   initial begin wait (running == 10); test_copies(); test_done = 1'b1; end
   initial begin wait (running == 11); test_capacity(); test_done = 1'b1; end
   initial begin wait (running == 12); test_boundary(); test_done = 1'b1; end
   initial begin wait (running == 13); test_drain_admission(); test_done = 1'b1; end
+  initial begin wait (running == 14); test_pause(); test_done = 1'b1; end
 
 endmodule
