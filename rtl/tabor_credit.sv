@@ -135,15 +135,16 @@ module tabor_credit #(
     // Count credits per ring
     for (genvar ring = 0; ring < F; ring++) begin : g_ring
         logic [11:0] addend;
-        logic [13:0] total;
+        logic [14:0] total;
         logic [11:0] saturated;
 
         assign addend    = (popped_valid && popped_returned[ring]) ? popped_count : 12'd0;
-        assign total     = {2'b00, counter[ring]} + {2'b00, addend} + {9'd0, refund[5*ring +: 5]} - {13'd0, reserve[ring]};
+        assign total     = {3'b000, counter[ring]} + {3'b000, addend} + {10'd0, refund[5*ring +: 5]} - {14'd0, reserve[ring]};
 
         // Clamp to 0 through 4095
-        // A negative total has bit 12 set as well as bit 13.
-        assign saturated = (total[11:0] | {12{total[12]}}) & {12{!total[13]}};
+        // A full counter, a full credit beat and a refund add up to more
+        // than 8191, so the sign is bit 14.
+        assign saturated = total[14] ? 12'd0 : (total[13:12] != 2'd0) ? 12'hfff : total[11:0];
 
         always_ff @(posedge buffer_clk) begin
             if (core_reset || !host_enable) begin
