@@ -137,6 +137,7 @@ module tabor_bfu_tb;
   int unsigned seed = 1;
   int F = 16;
   longint core_cycle = 0;
+  realtime core_edge_ns = 0.0;
   longint watchdog_cycle = 400000;
   int unsigned rng_main = 32'h1;
   int unsigned rng_core = 32'h2;
@@ -189,6 +190,7 @@ module tabor_bfu_tb;
   longint credit_last_take = 0;
   credit_record_t credit_log [$];
   int crd_low_run [HOSTS] = '{default: 0};
+  realtime pcie_edge_ns = 0.0;
 
   // Register port
   longint reg_req_cycle = 0;
@@ -274,6 +276,7 @@ module tabor_bfu_tb;
   always @(posedge clk_core) begin
     bit new_beat;
     core_cycle++;
+    core_edge_ns = $realtime;
     sb.cycle = core_cycle;
     if (core_cycle > watchdog_cycle) fail($sformatf("watchdog: test %s still running", test_name));
 
@@ -401,6 +404,7 @@ module tabor_bfu_tb;
   // ---------------------------------------------------------------------
 
   always @(posedge clk_pcie) begin
+    pcie_edge_ns = $realtime;
     if (!rst_pcie_n) begin
       pcie_low_edges++;
       pcie_high_edges = 0;
@@ -847,19 +851,38 @@ module tabor_bfu_tb;
     check_counters("cutoff, slow host", 1'b1);
   endtask
 
+  // Frames for host 1 alone from cell `cells` up to cell `target`, counted
+  // from the metadata cell of the first frame, back to back
+  task automatic fill_for_host1(input int cells, input int target);
+    int longest;
+    longest = 1 + ceil_div(L_MAX, 64);
+    while (cells < target) begin
+      int span;
+      span = target - cells;
+      if (span > longest) span = (span == longest + 1) ? longest - 1 : longest;
+      void'(add_frame(64 * (span - 1) - rand_main(64), GOOD, mask_of(1, one_function(rand_main(F))), 0, 4'b0010));
+      cells += span;
+    end
+  endtask
+
   // One frame for host 0 right after its cut-off
   // Host 0 holds the header of a 1,536-byte frame A with `queued` - 1 frames
   // of two cells behind it, and frames for host 1 alone then carry W - R_0
   // to C. Frame X for host 0 follows, its metadata beat taken k cycles after
   // the beat that brought the lag to C, while the block still empties the
   // old queue. The cut-off has emptied the queue, so X must be admitted.
-  task automatic drain_admission_episode(input int queued, input int k);
+  // With `one_credit` set, ring 0 of host 0 holds a single credit, which A
+  // takes. The refund of A lands at the end of cycle t + 2, where t is the
+  // cut-off's cycle, and X is judged in cycle t + k - 1. X is therefore
+  // dropped for k up to 3 and admitted from k = 4 on.
+  task automatic drain_admission_episode(input int queued, input int k, input bit one_credit = 1'b0);
     string episode;
     int first;
     int frame_x;
     int cells;
-    int longest;
     int rings;
+    bit admit_x;
+    int ring_zero;
     longint reach_cycle;
     longint beats_before;
     int cut_before;
@@ -868,13 +891,17 @@ module tabor_bfu_tb;
     logic [31:0] drops [MAX_FUNCTIONS];
     logic [31:0] credits [MAX_FUNCTIONS];
     int expected_drops [MAX_FUNCTIONS];
+    int expected_credits [MAX_FUNCTIONS];
     int posted = 3000;
-    episode = $sformatf("%0d queued, k = %0d", queued, k);
+    episode = $sformatf("%0d queued, k = %0d%s", queued, k, one_credit ? ", one credit in ring 0" : "");
+    admit_x = !one_credit || k >= 4;
 
     // Start from fresh rings and counters
     set_enable(4'b1100);
     set_enable(4'hF);
-    post_all_rings(0, posted);
+    ring_zero = one_credit ? 1 : posted;
+    post_credit(0, 0, ring_zero);
+    for (int f = 1; f < F; f++) post_credit(0, f, posted);
     post_all_rings(1, posted);
     wait_credits_landed();
     clear_counters(32'h3);
@@ -885,8 +912,7 @@ module tabor_bfu_tb;
 
     // Queue A and the short frames behind it
     first = add_frame(L_MAX, GOOD, mask_of(0, one_function(0)) | mask_of(1, one_function(0)), 0, 4'b0010);
-    longest = 1 + ceil_div(L_MAX, 64);
-    cells = longest;
+    cells = 1 + ceil_div(L_MAX, 64);
     for (int i = 1; i < queued; i++) begin
       void'(add_frame(64, GOOD, mask_of(0, one_function(i % F)) | mask_of(1, one_function(i % F)), 0, 4'b0010));
       cells += 2;
@@ -895,13 +921,7 @@ module tabor_bfu_tb;
     // Fill with host 1 frames up to X
     // Every beat is taken back to back, so the lag reaches C with cell C - 1
     // counted from A, and X's metadata beat is cell C - 1 + k.
-    while (cells < CUTOFF - 1 + k) begin
-      int span;
-      span = CUTOFF - 1 + k - cells;
-      if (span > longest) span = (span == longest + 1) ? longest - 1 : longest;
-      void'(add_frame(64 * (span - 1) - rand_main(64), GOOD, mask_of(1, one_function(rand_main(F))), 0, 4'b0010));
-      cells += span;
-    end
+    fill_for_host1(cells, CUTOFF - 1 + k);
     frame_x = add_frame(64, GOOD, mask_of(0, one_function(0)), 0, '0);
     wait_ingress_idle(2000);
     reach_cycle = sb.frames[first].accept_cycle + CUTOFF - 1;
@@ -923,20 +943,25 @@ module tabor_bfu_tb;
       reg_read_word(addr_drops(0, f), drops[f]);
       reg_read_word(addr_credit(0, f), credits[f]);
       expected_drops[f] = (f == 0) ? 1 : 0;
+      expected_credits[f] = posted;
     end
     for (int i = 1; i < queued; i++) expected_drops[i % F]++;
+    expected_drops[0] += admit_x ? 0 : 1;
+    expected_credits[0] = ring_zero - (admit_x ? 1 : 0);
     $display("bench: drain: %s: host 0 sent %0d beats, %0d cut and %0d complete writes, CUTOFFS_0 %0d, DROPS_0_0 %0d, CREDIT_0_0 %0d",
              episode, sb.host_beats[0] - beats_before, sb.cut_writes[0] - cut_before,
              sb.complete_writes[0] - complete_before, cutoffs, drops[0], credits[0]);
 
-    // Expect A cut short and X complete
-    if (sb.frames[frame_x].complete[0] != one_function(0))
+    // Expect A cut short, then X complete or dropped
+    if (admit_x && sb.frames[frame_x].complete[0] != one_function(0))
       fail($sformatf("drain: %s: host 0 did not deliver X (frame %0d) after its cut-off", episode, frame_x));
-    if (sb.cut_writes[0] - cut_before != 1 || sb.complete_writes[0] - complete_before != 1 ||
-        sb.host_beats[0] - beats_before != 5)
-      fail($sformatf("drain: %s: host 0 made %0d cut and %0d complete writes in %0d beats, expected 1 and 1 in 5",
+    if (!admit_x && sb.frames[frame_x].complete[0] != '0)
+      fail($sformatf("drain: %s: host 0 delivered X (frame %0d) before the refund landed", episode, frame_x));
+    if (sb.cut_writes[0] - cut_before != 1 || sb.complete_writes[0] - complete_before != int'(admit_x) ||
+        sb.host_beats[0] - beats_before != (admit_x ? 5 : 2))
+      fail($sformatf("drain: %s: host 0 made %0d cut and %0d complete writes in %0d beats, expected 1 and %0d in %0d",
                      episode, sb.cut_writes[0] - cut_before, sb.complete_writes[0] - complete_before,
-                     sb.host_beats[0] - beats_before));
+                     sb.host_beats[0] - beats_before, admit_x, admit_x ? 5 : 2));
 
     // Expect exact counts
     // Only X keeps its credit, because the cut-off refunds every copy that
@@ -945,9 +970,132 @@ module tabor_bfu_tb;
     for (int f = 0; f < rings; f++) begin
       if (drops[f] != expected_drops[f])
         fail($sformatf("drain: %s: DROPS_0_%0d reads %0d, expected %0d", episode, f, drops[f], expected_drops[f]));
-      if (credits[f] != posted - ((f == 0) ? 1 : 0))
-        fail($sformatf("drain: %s: CREDIT_0_%0d reads %0d, expected %0d", episode, f, credits[f], posted - ((f == 0) ? 1 : 0)));
+      if (credits[f] != expected_credits[f])
+        fail($sformatf("drain: %s: CREDIT_0_%0d reads %0d, expected %0d", episode, f, credits[f], expected_credits[f]));
     end
+    sb.cutoff_exact[0] = 1;
+  endtask
+
+  // Wait for a clk_core edge that comes `lag_ns` to `lag_ns` + 0.17 ns after
+  // a clk_pcie edge, and return its cycle and that clk_pcie edge
+  // At the default periods the phase moves by 0.167 ns a cycle, so the wait
+  // takes at most six cycles. The edge times are read 0.05 ns after the
+  // edge, once both clock processes have run.
+  task automatic align_to_pcie(input real lag_ns, output longint cycle, output realtime pcie_ns);
+    realtime phase;
+    int tries;
+    tries = 0;
+    do begin
+      @(posedge clk_core);
+      #0.05;
+      phase = core_edge_ns - pcie_edge_ns;
+      tries++;
+    end while ((phase < lag_ns || phase >= lag_ns + 0.17) && tries < 64);
+    cycle = core_cycle;
+    pcie_ns = pcie_edge_ns;
+  endtask
+
+  // Refund of a cut-off into a full ring beside a full credit beat
+  // Ring 0 of host 0 is saturated, A and three 64-byte frames for function 0
+  // take four credits, and a beat taken before the cut-off fills the ring
+  // again. A beat of 4,095 credits is then taken 4 to 5 ns before the
+  // cut-off's cycle t, one clk_pcie cycle later for each `step`. Where it
+  // lands with the refund of four, the counter sums to 8,194 and must still
+  // read 4,095. X, sent once both have landed, must be admitted.
+  task automatic refund_saturation_episode(input real lag_ns, input int step);
+    string episode;
+    int first;
+    int third;
+    int last_fill;
+    int frame_x;
+    longint cutoff_cycle;
+    longint align_cycle;
+    realtime align_pcie_ns;
+    realtime queue_ns;
+    longint beats_before;
+    int cut_before;
+    int complete_before;
+    logic [31:0] cutoffs;
+    logic [31:0] drops;
+    logic [31:0] credits;
+    episode = $sformatf("full ring, phase %0.1f ns, step %0d", lag_ns, step);
+
+    // Start from a saturated ring 0
+    set_enable(4'b1100);
+    set_enable(4'hF);
+    post_credit(0, 0, CREDIT_MAX);
+    post_credit(0, 0, CREDIT_MAX);
+    post_all_rings(1, 3000);
+    wait_credits_landed();
+    clear_counters(32'h3);
+    tready_mode[0] = TREADY_LOW;
+    beats_before = sb.host_beats[0];
+    cut_before = sb.cut_writes[0];
+    complete_before = sb.complete_writes[0];
+
+    // Queue A, three frames on ring 0 and host 1 frames past the cut-off
+    align_to_pcie(lag_ns, align_cycle, align_pcie_ns);
+    first = add_frame(L_MAX, GOOD, mask_of(0, one_function(0)) | mask_of(1, one_function(0)), 0, 4'b0010);
+    for (int i = 0; i < 3; i++) third = add_frame(64, GOOD, mask_of(0, one_function(0)) | mask_of(1, one_function(0)), 0, 4'b0010);
+    fill_for_host1(1 + ceil_div(L_MAX, 64) + 3 * 2, CUTOFF + 8);
+    last_fill = sb.frames.size() - 1;
+
+    // Fill ring 0 again after the four admissions
+    while (!sb.frames[third].accepted) @(posedge clk_core);
+    core_wait(2);
+    post_credit(0, 0, CREDIT_MAX);
+
+    // Queue the full beat around the refund
+    // The beat is queued halfway between two clk_pcie edges, so it is shown
+    // at the next edge and taken at the one after. Its edge is counted from
+    // the clk_pcie edge before the aligned cycle and not from cycle t, because
+    // t lies anywhere in a 0.17 ns window and a count from it could move the
+    // beat by a whole clk_pcie cycle from one step to the next.
+    cutoff_cycle = sb.frames[first].accept_cycle + CUTOFF + 1;
+    while (core_cycle < cutoff_cycle - 12) @(posedge clk_core);
+    queue_ns = align_pcie_ns + 0.5 + $floor((cutoff_cycle - align_cycle) * core_period_ns + lag_ns - 6.0) + step;
+    if (queue_ns > $realtime) #(queue_ns - $realtime);
+    post_credit(0, 0, CREDIT_MAX);
+    while (credit_queue[0].size() > 0 || crd_tvalid[0]) @(posedge clk_core);
+    $display("bench: drain: %s: beat taken in cycle t %s %0d", episode, (credit_last_take < cutoff_cycle) ? "-" : "+",
+             (credit_last_take < cutoff_cycle) ? cutoff_cycle - credit_last_take : credit_last_take - cutoff_cycle);
+    wait_ingress_idle(2000);
+    if (sb.frames[last_fill].end_cycle != sb.frames[first].accept_cycle + CUTOFF + 7)
+      fail($sformatf("drain: %s: ingress paused before the cut-off", episode));
+
+    // Expect a full ring once the refund and the beat have landed
+    core_wait(20);
+    reg_read_word(addr_credit(0, 0), credits);
+    if (credits != CREDIT_MAX)
+      fail($sformatf("drain: %s: CREDIT_0_0 reads %0d after the refund, expected %0d", episode, credits, CREDIT_MAX));
+
+    // Send X and release host 0 behind the held header of A
+    frame_x = add_frame(64, GOOD, mask_of(0, one_function(0)), 0, '0);
+    wait_ingress_idle(2000);
+    core_wait(100);
+    if (dma_tvalid[0] !== 1'b1 || sb.in_write[0] || dma_tdata[0][20:0] !== 21'(L_MAX))
+      fail($sformatf("drain: %s: host 0 does not hold the header of A", episode));
+    tready_mode[0] = TREADY_HIGH;
+    drain(5000);
+
+    // Expect A cut short, the three frames dropped and X complete
+    reg_read_word(addr_cutoffs(0), cutoffs);
+    reg_read_word(addr_drops(0, 0), drops);
+    reg_read_word(addr_credit(0, 0), credits);
+    $display("bench: drain: %s: host 0 sent %0d beats, %0d cut and %0d complete writes, CUTOFFS_0 %0d, DROPS_0_0 %0d, CREDIT_0_0 %0d",
+             episode, sb.host_beats[0] - beats_before, sb.cut_writes[0] - cut_before,
+             sb.complete_writes[0] - complete_before, cutoffs, drops, credits);
+    if (sb.frames[frame_x].complete[0] != one_function(0))
+      fail($sformatf("drain: %s: host 0 did not deliver X (frame %0d) after its cut-off", episode, frame_x));
+    if (sb.cut_writes[0] - cut_before != 1 || sb.complete_writes[0] - complete_before != 1 ||
+        sb.host_beats[0] - beats_before != 5)
+      fail($sformatf("drain: %s: host 0 made %0d cut and %0d complete writes in %0d beats, expected 1 and 1 in 5",
+                     episode, sb.cut_writes[0] - cut_before, sb.complete_writes[0] - complete_before,
+                     sb.host_beats[0] - beats_before));
+    if (cutoffs != 1) fail($sformatf("drain: %s: CUTOFFS_0 reads %0d, expected 1", episode, cutoffs));
+    if (drops != 4) fail($sformatf("drain: %s: DROPS_0_0 reads %0d, expected 4", episode, drops));
+    if (credits != CREDIT_MAX - 1)
+      fail($sformatf("drain: %s: CREDIT_0_0 reads %0d, expected %0d", episode, credits, CREDIT_MAX - 1));
     sb.cutoff_exact[0] = 1;
   endtask
 
@@ -955,6 +1103,7 @@ module tabor_bfu_tb;
   task automatic test_drain_admission();
     int steps [12] = '{1, 2, 3, 4, 5, 6, 8, 10, 12, 16, 20, 24};
     int variants [2] = '{1, 15};
+    real phases [2] = '{0.0, 0.5};
     set_enable(4'hF);
     sb.cutoff_exact = '{0, 0, 0, 0};
     foreach (variants[v]) begin
@@ -962,6 +1111,25 @@ module tabor_bfu_tb;
                (variants[v] == 1) ? "descriptor" : "descriptors");
       foreach (steps[i]) drain_admission_episode(variants[v], steps[i]);
       check_counters($sformatf("drain, %0d queued", variants[v]), 1'b0);
+    end
+
+    // Refund timing with one credit in ring 0
+    foreach (variants[v]) begin
+      $display("bench: drain: ring 0 of host 0 with one credit before A, %0d queued, X at k = 1 to 6", variants[v]);
+      for (int k = 1; k <= 6; k++) drain_admission_episode(variants[v], k, 1'b1);
+      check_counters($sformatf("drain, one credit, %0d queued", variants[v]), 1'b0);
+    end
+
+    // Refund into a full ring beside a full credit beat
+    // The beat lands with the refund only if it is taken in one particular
+    // clk_core cycle. One clk_core cycle in six holds no clk_pcie edge, so
+    // the sweep runs at two phases half a clk_pcie cycle apart, which cannot
+    // both miss that cycle.
+    foreach (phases[p]) begin
+      $display("bench: drain: refund of four credits into a full ring 0, clk_core %0.1f ns after clk_pcie, a beat of 4095 credits taken from t - 6 to t + 2",
+               phases[p]);
+      for (int step = 0; step < 7; step++) refund_saturation_episode(phases[p], step);
+      check_counters("drain, full ring", 1'b0);
     end
   endtask
 
@@ -2207,6 +2375,8 @@ module tabor_bfu_tb;
       "random": watchdog_cycle = 200000;
       "review": watchdog_cycle = 300000;
       "copies": watchdog_cycle = 200000;
+      "cutoff": watchdog_cycle = 200000;
+      "drain": watchdog_cycle = 200000;
       default: watchdog_cycle = 120000;
     endcase
     $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);
