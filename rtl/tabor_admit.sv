@@ -436,7 +436,7 @@ module tabor_admit #(
 
     // Count drops, cut-offs and bad frames
     // A drop at admission and the drops of a cut-off can meet, so a drop
-    // counter may step by up to 19. The late clear pulse selects after the
+    // counter may step by up to 18. The late clear pulse selects after the
     // adder, and the upper bits are incremented beside the low byte's sum.
     for (genvar counter = 0; counter < 4*F; counter++) begin : g_drop
         logic [31:0] value;
