@@ -667,3 +667,74 @@ the setup and hold of the SRAM into the return register, the enable path
 with its register beside the gate, the spare mix and area, and the data
 register without reset.
 
+
+Release 1.5 review
+------------------
+
+Release 1.5 changes how a cut-off or disable empties a host's queue
+(Tabor-BFU specification, section Cut-off and disable). The queue is
+emptied in one edge, admission goes on by its three rules from the
+cut-off's own cycle, the drops are counted in the next cycle, and the
+reader restarts from the frames kept with its waiting requests marked
+stale. One reviewer, who had no part in the change, had the requirements,
+the interface, the specification and the RTL change, and worked the cases
+cycle by cycle in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - Ring 0 of host 0 holds one credit, which frame A takes. After the
+       cut-off a 64-byte frame X for that ring is dropped when its
+       admission falls in the cut-off's cycle or the two cycles after it,
+       because the refund of A's copy reaches the ring counter only at the
+       end of the second cycle after the cut-off. The interface did not
+       say so.
+     - medium
+     - The interface states when the refunds reach the ring counters and
+       that admission before then sees the counters without them.
+     - The refund case of ``+test=drain``.
+   * - R7-2
+     - A ring counter saturated at 4095 that takes a 4095-credit beat and
+       a refund in the same cycle sums to 8,192 or more, which set the
+       bit that the clamp read as the sign, so the counter fell to 0 and
+       the next copy was dropped.
+     - medium
+     - The sum is one bit wider and the clamp saturates on any carry above
+       4095.
+     - The saturation case of ``+test=drain``.
+   * - R7-3
+     - The specification gave a drop counter's largest step as 19. The
+       16 entries include the active frame, so the largest step is 18 and
+       the largest refund 17.
+     - note
+     - The text says 18 and 17. The 5-bit widths hold both.
+     - Reading.
+   * - R7-4
+     - The specification said that R_h = W for a host without work. After
+       a cut-off that keeps no frame, W - R_h read 249 to 251 with an
+       empty queue. Every use of the lag is gated by the host's work.
+     - note
+     - The text says that R_h is read only while its host has work.
+     - The lag assertion in u_admit, in every bench run.
+
+The reviewer found sound the count of every dropped copy in these cases:
+the reader finishing the head in the cut-off's cycle, a frame admitted in
+that cycle, with 16 entries queued too, a header held under a low ready, a
+write cut short whose function also has a copy not started, kept frames in
+the middle of their copies, frames of length 0, a second cut-off or a
+disable in the drain cycle, and a disable that cancels later refunds. It
+also found sound the reader's restart from the queue's head, the stale
+slots, the copy side's turn, a new request behind a stale one at a bank,
+the function rotation over the frames pushed in the cut-off's cycle and
+C's derivation. Its simulations were the bench's cutoff, disable,
+registers and review runs, random seeds 1 to 2,000, a stress case of
+repeated cut-offs under bank load over 1,700 seeds, and disables placed 0
+to 14 cycles from a cut-off. A clear of the counters in the cycles around
+a cut-off was not tried.

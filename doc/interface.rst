@@ -177,8 +177,9 @@ with no idle cycle between the writes of one frame or between frames.
 Cut-off and disable
 -------------------
 
-A host is cut off when its lag reaches ``C``, and the same steps follow when
-software clears its enable bit:
+A host is cut off when its lag reaches ``C``, in the second cycle after the
+one in which ingress takes the beat that brings the lag to ``C``. The same
+steps follow when software clears its enable bit:
 
 * A beat shown on ``dmaH_tdata`` stays there until it is taken, and the
   next beat is the terminating beat if one is owed. A beat not yet shown is
@@ -190,6 +191,9 @@ software clears its enable bit:
 * The write cut short and every admitted copy not yet started are dropped,
   and each is counted in its function's drop counter.
 * On a cut-off, the credits that those copies took return to their rings.
+  They reach the ring counters at the end of the second cycle after the
+  cut-off's cycle, so admission in the cut-off's cycle and in the two
+  cycles after it sees the counters without them.
   On a disable, all of the host's ring counters are cleared instead.
 * The host's queue is emptied and its lag becomes zero at the end of the
   cut-off's cycle, or of the cycle in which the cleared enable bit takes
@@ -285,8 +289,9 @@ counter clear and counter increment         the counter holds that cycle's
                                             increment afterwards
 credit return and admission on one ring     admission sees the count before
                                             the return, and both apply
-credit return and cut-off refund on one     both apply
-ring
+credit return, cut-off refund and           all apply to the count before the
+admission on one ring                       cycle, and the sum is held to 0
+                                            to 4095
 credit arrival on a disabled host           the credit is discarded
 admission and cut-off of one host           the frame is judged as for an
                                             empty queue and is kept
@@ -351,7 +356,9 @@ in cycle 0 gives the first header beat on ``dmaH_tvalid`` of every
 subscribed host by cycle 10. On a busy block, where other hosts are sending,
 the header of a frame shows by cycle 12, or right after the host's previous
 write where that write ends later. Both bounds take the payload beats to
-follow the metadata beat without a gap.
+follow the metadata beat without a gap. When ``ing_tvalid`` falls inside a
+frame, a host can reach a cell that is not yet written, and its write then
+waits for that cell, so the write pauses as well.
 
 A host is backlogged from cycle 12 of each frame that it has admitted
 until it has sent the frame's last write. A backlogged host sends one beat

@@ -517,8 +517,11 @@ finishes the head in the cut-off's cycle, and its copies not yet started and
 the write cut short come from the reader's report of its own registers in
 the drain cycle. Every other entry is counted from its admitted mask, by
 one adder a function over the 16 entries. A drop counter can therefore step
-by up to 19 in one cycle: one drop at admission, up to 16 entries, the
-active frame's copy and the write cut short. A second cut-off or disable
+by up to 18 in one cycle: one drop at admission, up to 15 entries besides
+the active frame, the active frame's copy and the write cut short. The
+refunds of these copies, up to 17 for one ring, are staged through a
+register and reach the ring counters at the end of the second cycle after
+the cut-off's cycle. A second cut-off or disable
 in the drain cycle drops every entry kept so far, because the reader has
 started none of them.
 
@@ -560,10 +563,10 @@ after that, so every cell that reaches the port was read before the compare.
 The writer also counts a cell at W two cycles before the cell reaches its
 macro. Both only add to the margin.
 
-The free pointer is the oldest R_h of all hosts. Because R_h = W for a host
-without work, the minimum needs no test of which hosts have work, and
-because a cut-off leaves in the queue only frames that start at W or later,
-the frames admitted in and after the cut-off's cycle are covered from their
+The free pointer is the oldest R_h of the hosts with work. R_h is read only
+while its host has work, and a host without work holds no cell. Because a
+cut-off leaves in the queue only frames that start at W or later, the
+frames admitted in and after the cut-off's cycle are covered from their
 first cell, and the copies dropped hold no cell. The end of the written
 cells minus the free pointer stays at or below C + D = 252 cells, which is
 below 256, so ingress never waits for space. The bound holds for the end of
