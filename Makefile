@@ -512,11 +512,13 @@ bench-named:
 bench-sweep-faults:
 	BUILD_DIR=$(BUILD_DIR) bash tests/run_bench_sweep_faults.sh
 
-# ECOs on the released layout
+# ECOs on a released layout
 # The release's RTL and bench stay as they are. An ECO's patches in
 # eco/ECO_NAME/ apply to a copy under the build folder, which its sign-off
 # configuration signoff/tabor_bfu_ECO_NAME.toml reads. The layout scripts
-# in eco/ serve every ECO.
+# in eco/ serve every ECO. The current layout needs no ECO, so neither make
+# ci nor make signoff runs these targets. They last ran for ECO 1 at commit
+# de1f075.
 ECO_NAME ?= eco2
 ECO_DIR := $(BUILD_DIR)/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
@@ -710,8 +712,6 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci
-	BUILD_DIR=$(BUILD_DIR) tests/run_eco_script_faults.sh
-	BUILD_DIR=$(BUILD_DIR) tests/run_eco_patch_faults.sh
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) --no-print-directory bench-sim
 	tests/run_bench_sim_faults.sh
