@@ -75,6 +75,7 @@ module tabor_host #(
     logic [SLOTS-1:0] slot_waiting;
     logic [SLOTS-1:0] slot_stale;
     logic [SLOTS-1:0] slot_live;
+    logic             aborting;
     logic [SLOTS-1:0] slot_used;
     logic         slot_behind    [SLOTS];
     logic [SLOTS-1:0] slot_queued;
@@ -733,8 +734,11 @@ module tabor_host #(
     assign abort_rest_valid    = active_valid;
     assign abort_rest          = active_left;
 
+    // Flag the requests left waiting by an abort
+    assign aborting = (slot_stale & slot_waiting) != '0;
+
     assign busy       = active_valid || next_valid || fetch_active || slot_used != '0 || dma_tvalid || hold_valid
-                     || term_pending;
+                     || term_pending || aborting;
 
     // Check requests against the committed pointer
     assign issue_margin = committed_pointer - fetch_cell;
