@@ -258,7 +258,8 @@ def main():
     parser = argparse.ArgumentParser(description="refresh the figure and port tables of the integration notes")
     parser.add_argument("--views", required=True, help="hand-off views folder")
     parser.add_argument("--doc", default="doc/integration.rst")
-    parser.add_argument("--settings", nargs="+", default=["signoff/tabor_bfu.limits.toml", "signoff/tabor_bfu.toml"])
+    parser.add_argument("--settings", nargs="+",
+                        default=["signoff/tabor_bfu.limits.toml", "signoff/tabor_bfu.common.toml", "signoff/tabor_bfu.toml"])
     args = parser.parse_args()
 
     views = Path(args.views)
