@@ -597,6 +597,42 @@ SRAM macros (12,449 um2).
      - 158 tracks
      - 0 router, 0 sign-off
      - 23,256.1 um2
+   * - B8 (drain case on release 1.4's RTL)
+     - 864736d bench, 13a1a2d RTL
+     - RTL, ``+test=drain`` fails at k = 1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - S6 (random seeds at F = 8, 16, 32)
+     - 14ca7fc
+     - RTL simulation, all 3,000 pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - M2 (mutants on the new RTL)
+     - 14ca7fc
+     - sign-off lock to mutants, mutant 96 survives
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - R19 (release 1.5)
+     - b8fb257
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +22.6 (p)
+     - 0.0
+     - +7.5, func FF
+     - 130 tracks
+     - 0 router, 0 sign-off
+     - 24,404.9 um2
 
 (a) Hold with ideal clocks into an SRAM data pin, before any hold repair.
 
@@ -712,3 +748,4 @@ The records:
 * `Random seeds 5,001 to 20,000 <random-seeds-20000.rst>`_ (S3, S4)
 * `ECO 1 closure <eco-1-closure.rst>`_ (X7, X8, R12)
 * `Release 1.4 layout <release-1.4.rst>`_ (B6, B7, D1, M1, S5, P7 to P9, N1 to N5, G1 to G3, R13 to R18)
+* `Release 1.5: admission after a cut-off <release-1.5.rst>`_ (B8, S6, M2, R19)

@@ -7,19 +7,19 @@ tabor_bfu,bench_lost_cycles_h0,0
 tabor_bfu,bench_lost_cycles_h1,0
 tabor_bfu,bench_lost_cycles_h2,0
 tabor_bfu,bench_lost_cycles_h3,0
-tabor_bfu,cell_area_um2,23256.1
+tabor_bfu,cell_area_um2,24404.9
 tabor_bfu,core_area_um2,59999
 tabor_bfu,die_area_um2,62142.9
 tabor_bfu,excepted_endpoints,356
 tabor_bfu,exceptions,18
-tabor_bfu,hold_slack_ns,0.007284
+tabor_bfu,hold_slack_ns,0.007472
 tabor_bfu,max_delays_ns,0.833
 tabor_bfu,period_ns,0.833
-tabor_bfu,power_mw,82.7004
-tabor_bfu,setup_slack_ns,0.025143
-tabor_bfu,synth_cells,115369
-tabor_bfu,timed_endpoints,98275
-tabor_bfu,wire_length_um,1.66729e+06
+tabor_bfu,power_mw,84.09
+tabor_bfu,setup_slack_ns,0.022609
+tabor_bfu,synth_cells,121552
+tabor_bfu,timed_endpoints,99571
+tabor_bfu,wire_length_um,1.70962e+06
 tabor_bfu_eco1,bench_busy_header_latency_cycles,10
 tabor_bfu_eco1,bench_header_latency_cycles,9
 tabor_bfu_eco1,bench_host_beats_per_cycle,1
