@@ -10,15 +10,12 @@ needed inside it. The behaviour at the ports and registers is specified in
 the Tabor-BFU interface, and the structure, floorplan and budgets in the
 Tabor-BFU specification.
 
-The released block is release 1.3, ECO 1 on release 1.2's routed
-database, which the whole sign-off passed (SIGNOFF PASS) in both modes at
-SS, TT and FF in run R12 (commit de1f075). The port and figure tables below
-were written from the views of run R8, release 1.2, and were not rewritten
-for ECO 1. The layout that the current tree builds, release 1.4's (run R18,
-commit 8fbc5f6), passes the sign-off too but is not released (Tabor-BFU
-release notes, section Release 1.4, not released), and its views are not
-tabled here. You do not need the RTL to integrate the block. Everything
-below is read from the views or from the sign-off of the run named.
+The released block is release 1.5, the layout of commit b8fb257, which
+the whole sign-off passed (SIGNOFF PASS) in both modes at SS, TT and FF in
+run R19. The port and figure tables below were written from R19's views by
+``scripts/handoff_tables.py``. You do not need the RTL to integrate the
+block. Everything below is read from the views or from the sign-off of the
+run named.
 
 Outline
 -------
@@ -232,24 +229,22 @@ disagree the budget holds, because the sign-off timed the block against it.
 
 .. ports: begin
 
-.. Written by scripts/handoff_tables.py from the views of an unnamed run of commit 1b9cd05-dirty.
+.. Written by scripts/handoff_tables.py from the views of an unnamed run of commit b8fb257.
 
-These figures come from the views of run R8 of commit 1b9cd05. The views
-name it an unnamed run of 1b9cd05-dirty, because the sign-off's record had
-written ``runs/signoff.csv`` in that checkout during the run.
+These figures come from the views of an unnamed run of commit b8fb257.
 
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 Interface          Dir  Pins  Clock     Budget  Latest by budget  Model setup  Latest by model  Model hold or earliest
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
-ingress            in   578   clk_core  375     647               72           761              hold 209
-ingress            out  1     clk_core  375     730                            470              earliest 442
-DMA write streams  in   4     clk_core  415     687               66           767              hold 192
-DMA write streams  out  1164  clk_core  415     690                            569              earliest 398
-credit streams     in   260   clk_pcie  500     708               165          835              hold 109
-credit streams     out  4     clk_pcie  500     708                            502              earliest 350
-register port      in   50    clk_reg   2000    2180              260          4740             hold 92
-register port      out  33    clk_reg   2000    3180                           478              earliest 366
-scan outputs       out  16    clk_core  100     1005                           672              earliest 419
+ingress            in   578   clk_core  375     663               40           793              hold 243
+ingress            out  1     clk_core  375     746                            487              earliest 449
+DMA write streams  in   4     clk_core  415     703               63           770              hold 207
+DMA write streams  out  1164  clk_core  415     706                            588              earliest 363
+credit streams     in   260   clk_pcie  500     736               175          825              hold 168
+credit streams     out  4     clk_pcie  500     736                            604              earliest 408
+register port      in   50    clk_reg   2000    2190              186          4814             hold 128
+register port      out  33    clk_reg   2000    3190                           494              earliest 395
+scan outputs       out  16    clk_core  100     1021                           717              earliest 433
 =================  ===  ====  ========  ======  ================  ===========  ===============  ======================
 
 .. ports: end
@@ -411,33 +406,31 @@ the port budgets.
 
 .. figures: begin
 
-.. Written by scripts/handoff_tables.py from the views of an unnamed run of commit 1b9cd05-dirty.
+.. Written by scripts/handoff_tables.py from the views of an unnamed run of commit b8fb257.
 
-These figures come from the views of run R8 of commit 1b9cd05. The views
-name it an unnamed run of 1b9cd05-dirty, because the sign-off's record had
-written ``runs/signoff.csv`` in that checkout during the run.
+These figures come from the views of an unnamed run of commit b8fb257.
 
 ==============================  =================================================  =============
 Figure                          Value                                              Limit
 ==============================  =================================================  =============
-clk_core trunk, pin to hub      99.1 ps at SS, 68.7 ps at FF                       100 ps budget
-clk_core gate arrival spread    0.9 ps at SS, 1.0 ps at FF                         20 ps
-clk_core insertion delay        284.9 ps at SS, 198.9 ps at FF                     350 ps
-clk_core skew, every sink       29.0 ps at SS, 27.6 ps at FF                       80 ps
-clk_core mean arrival           272.4 ps at SS, 182.7 ps at FF
-SRAM clock pins, latest         279.1 ps at SS, 196.6 ps at FF
-clk_pcie insertion, skew        210.0 and 5.9 ps at SS, 144.6 and 6.0 ps at FF
-clk_reg insertion, skew         187.0 and 16.2 ps at SS, 130.8 and 11.0 ps at FF
-scan_clk insertion, skew        307.2 and 114.4 ps at SS, 212.4 and 79.1 ps at FF
-clk_core tree in the SS model   247.8 to 294.7 ps, minimum period 785.8 ps
-static IR drop, VDD (estimate)  12.4 mV (1.77%) at (79.8, 55.7) um                 14 mV
-static IR drop, VSS (estimate)  10.9 mV (1.55%) at (26.5, 99.4) um                 14 mV
-power for the IR analysis       78.9 mW at TT, SRAMs 38.1 mW (8 x 3 mW assumed)
+clk_core trunk, pin to hub      94.4 ps at SS, 65.1 ps at FF                       100 ps budget
+clk_core gate arrival spread    0.3 ps at SS, 0.4 ps at FF                         20 ps
+clk_core insertion delay        302.7 ps at SS, 204.1 ps at FF                     350 ps
+clk_core skew, every sink       30.1 ps at SS, 26.8 ps at FF                       80 ps
+clk_core mean arrival           287.8 ps at SS, 189.3 ps at FF
+SRAM clock pins, latest         284.8 ps at SS, 192.1 ps at FF
+clk_pcie insertion, skew        238.6 and 5.8 ps at SS, 165.6 and 6.0 ps at FF
+clk_reg insertion, skew         199.8 and 12.5 ps at SS, 140.4 and 9.5 ps at FF
+scan_clk insertion, skew        324.9 and 115.6 ps at SS, 217.4 and 73.1 ps at FF
+clk_core tree in the SS model   266.1 to 313.4 ps, minimum period 801.4 ps
+static IR drop, VDD (estimate)  13.2 mV (1.88%) at (79.8, 55.7) um                 14 mV
+static IR drop, VSS (estimate)  11.6 mV (1.65%) at (27.0, 211.7) um                14 mV
+power for the IR analysis       84.1 mW at TT, SRAMs 37.9 mW (8 x 3 mW assumed)
 ==============================  =================================================  =============
 
 .. figures: end
 
-The clk_core trunk takes 99.1 ps at SS of its 100 ps share of the insertion
+The clk_core trunk takes 94.4 ps at SS of its 100 ps share of the insertion
 budget of the Tabor-BFU specification, section Clock budget. The sign-off's
 extraction prices the trunk's 0.16 um wires at the minimum width, so this
 figure leaves out their lower resistance. The trunk's vias and the hub net
@@ -453,7 +446,7 @@ from a host's dmaH_tready into its output register). The sign-off's slacks are t
 What is not signed off
 ----------------------
 
-The sign-off passed on run R7, and these parts stand outside it or rest on
+The sign-off passed on run R19, and these parts stand outside it or rest on
 an estimate:
 
 * SRAM timing and power rest on the typical-only view and the assumed 3 mW,
@@ -465,12 +458,17 @@ an estimate:
   antenna rules.
 * The crossing check is structural. Gray coding and the stability of held
   data are covered by the testbench, not by the sign-off.
+* The sign-off's own comparison of the RTL with the netlist rests, for 99
+  of its 96,140 compare points (the drop counts of a cut-off in u_admit),
+  on 20,000 random cycles and not on a proof. The project's equivalence
+  check, run by ``make signoff``, proves the final netlist equal to the
+  RTL (exit 0 in R19).
 * The timing models, the LEF abstract and both netlists are written from
   the signed-off database but are not themselves checked by the sign-off.
   The timing models have no shift mode.
-* The layout holds 131,749 placed instances against the first estimate of
-  about 50,000. The Tabor-BFU specification, section Outline, corrects the
-  plan to about 132,000 and gives the causes.
+* The layout holds 159,127 placed instances against the first estimate of
+  about 50,000. The Tabor-BFU specification, section Outline, gives the
+  causes.
 * A host sends one beat a cycle under bank contention in every seed of the
   testbench's sweeps. The Tabor-BFU interface (section Latency and
   throughput) names the cases that the block does not bound: an early
@@ -507,11 +505,13 @@ ECOs
 ----
 
 ECO 1 (release 1.3) changed the bank arbitration on release 1.2's routed
-database. Release 1.4 takes its RTL and bench into ``rtl/`` and ``tb/``,
+database. Release 1.4 took its RTL and bench into ``rtl/`` and ``tb/``,
 so ECO 1's own patches and configuration are gone from the tree, and
-release 1.3 is rebuilt from commit de1f075. The layout scripts of an ECO
-stay in ``eco/`` for the next one, and the targets take the ECO's name
-from ``ECO_NAME`` (``eco2`` by default):
+release 1.3 is rebuilt from commit de1f075. Release 1.5 is built from
+synthesis and needs no ECO. The layout scripts of an ECO stay in ``eco/``
+for a later one and last ran for ECO 1 at commit de1f075. Neither ``make
+ci`` nor ``make signoff`` runs them. The targets take the ECO's name from
+``ECO_NAME`` (``eco2`` by default):
 
 ==========================  ==============================================================
 Target                      What it does

@@ -4,12 +4,13 @@ Tabor-BFU release notes
 Tabor-BFU, the broadcast fan-out unit of a four-host DPU, is released as
 the routed layout of one commit, rebuilt from a clean checkout by ``make
 signoff``. Every release keeps the outline, pins and pin order of release
-1.0. Release 1.3, ECO 1 on release 1.2's routed database, is the latest
-release and stays the signed-off one, and release 1.2 stays signed off.
-Release 1.4 was to place each host's reader in a band beside its pins; its
-new layout registers the read return and carries spare cells, but three
-layouts with the bands did not route, and the layout without them misses
-release targets (section Release 1.4, not released).
+1.0. Release 1.5 is the latest release and is signed off. It mends
+admission in the cycles right after a cut-off or a disable, on release
+1.4's layout flow. Releases 1.0 to 1.3 stay signed off. Release 1.4 was to
+place each host's reader in a band beside its pins; its new layout
+registers the read return and carries spare cells, but three layouts with
+the bands did not route, and the layout without them misses release
+targets (section Release 1.4, not released).
 
 Figures
 -------
@@ -18,29 +19,32 @@ Each column names the run that made its figures, and every slack is the
 sign-off's. Release 1.3 is ECO 1 on release 1.2's database, built and
 signed off by run R12.
 
-==============================  ===================  =================  ==============  ====================  =====================
-Figure                          1.0, run R5          1.1, run R7        1.2, run R8     1.3, run R12 (ECO 1)  1.4 layout, run R18
-==============================  ===================  =================  ==============  ====================  =====================
-random seeds losing a beat      19 of 1,000 (F = 8)  none of 7,450      RTL of 1.1      none of 7,476 (e)     none of 20,000 (f)
-header latency, idle block      8 cycles             9 cycles           9 cycles        9 cycles              9 cycles
-first header, busy block        not bounded          12 cycles at most  RTL of 1.1      10 cycles at most     10 cycles at most
-synthesized cells               89,236               104,772            netlist of 1.1  105,921               115,369
-placed instances                111,894              131,749            130,835         133,533               148,920
-cell area                       17,222.4 um2         20,531.9 um2       20,352.1 um2    20,638.9 um2          23,256.1 um2
-wire length                     1.234 m              1.441 m            1.441 m         1.490 m               1.667 m
-setup slack                     +11.3 ps             +28.1 ps           +48.4 ps        +20.3 ps              +25.1 ps
-hold slack                      +8.6 ps              +2.3 ps            +10.7 ps        +10.7 ps              +7.3 ps
-func and shift hold buffers     3,908 and 244        4,172 and 227      3,379 and 217   4 and 0 added         3,605 and 193
-trunk and mux at SS             109.9 ps             105.4 ps           99.1 ps         99.1 ps               97.5 ps
-regional gate and tree at SS    176.9 ps             227.1 ps           185.8 ps        185.8 ps              204.6 ps
-clk_core insertion at SS        286.8 ps             332.5 ps           284.9 ps        284.9 ps              302.1 ps
-skew at SS and FF               28.4, 29.0 ps        35.9, 38.4 ps      29.0, 27.6 ps   27.3, 26.7 ps         42.6, 36.0 ps
-regional mean split, SS and FF  12.3, 7.5 ps         18.9, 12.6 ps      10.4, 7.1 ps    8.6, 7.1 ps           18.8, 9.7 ps
-power on the workload           76.0 mW              79.9 mW            78.9 mW         79.4 mW               82.7 mW
-static IR drop, VDD and VSS     1.70, 1.55%          1.78, 1.55%        1.77, 1.55%     1.77, 1.55%           1.85, 1.56%
-==============================  ===================  =================  ==============  ====================  =====================
+==============================  ===================  =================  ==============  ====================  =====================  =====================
+Figure                          1.0, run R5          1.1, run R7        1.2, run R8     1.3, run R12 (ECO 1)  1.4 layout, run R18    1.5, run R19
+==============================  ===================  =================  ==============  ====================  =====================  =====================
+random seeds losing a beat      19 of 1,000 (F = 8)  none of 7,450      RTL of 1.1      none of 7,476 (e)     none of 20,000 (f)     none of 3,000 (g)
+header latency, idle block      8 cycles             9 cycles           9 cycles        9 cycles              9 cycles               9 cycles
+first header, busy block        not bounded          12 cycles at most  RTL of 1.1      10 cycles at most     10 cycles at most      10 cycles at most
+synthesized cells               89,236               104,772            netlist of 1.1  105,921               115,369                121,552
+placed instances                111,894              131,749            130,835         133,533               148,920                159,127
+cell area                       17,222.4 um2         20,531.9 um2       20,352.1 um2    20,638.9 um2          23,256.1 um2           24,404.9 um2
+wire length                     1.234 m              1.441 m            1.441 m         1.490 m               1.667 m                1.710 m
+setup slack                     +11.3 ps             +28.1 ps           +48.4 ps        +20.3 ps              +25.1 ps               +22.6 ps
+hold slack                      +8.6 ps              +2.3 ps            +10.7 ps        +10.7 ps              +7.3 ps                +7.5 ps
+func and shift hold buffers     3,908 and 244        4,172 and 227      3,379 and 217   4 and 0 added         3,605 and 193          not counted
+trunk and mux at SS             109.9 ps             105.4 ps           99.1 ps         99.1 ps               97.5 ps                94.4 ps
+regional gate and tree at SS    176.9 ps             227.1 ps           185.8 ps        185.8 ps              204.6 ps               208.3 ps
+clk_core insertion at SS        286.8 ps             332.5 ps           284.9 ps        284.9 ps              302.1 ps               302.7 ps
+skew at SS and FF               28.4, 29.0 ps        35.9, 38.4 ps      29.0, 27.6 ps   27.3, 26.7 ps         42.6, 36.0 ps          30.1, 26.8 ps
+regional mean split, SS and FF  12.3, 7.5 ps         18.9, 12.6 ps      10.4, 7.1 ps    8.6, 7.1 ps           18.8, 9.7 ps           15.1, 9.1 ps
+power on the workload           76.0 mW              79.9 mW            78.9 mW         79.4 mW               82.7 mW                84.1 mW
+static IR drop, VDD and VSS     1.70, 1.55%          1.78, 1.55%        1.77, 1.55%     1.77, 1.55%           1.85, 1.56%            1.88, 1.65%
+==============================  ===================  =================  ==============  ====================  =====================  =====================
 
-The 1.3 sweeps (e) ran on the patched copy (record ECO 1 bench runs), and
+The 1.5 sweep (g) is run S6, random seeds 1 to 1,000 at F = 8, 16 and 32
+in Verilator on release 1.5's RTL (record Release 1.5: admission after a
+cut-off), and release 1.5's hold buffers were not counted. The 1.3 sweeps
+(e) ran on the patched copy (record ECO 1 bench runs), and
 its hold buffer row counts only what the ECO added. The 1.4 sweep (f) is
 run S5 on release 1.4's RTL (record Release 1.4 layout); release 1.4 is
 not released, and its column is the layout that the tree builds.
@@ -49,6 +53,61 @@ rows marked "RTL of 1.1" and "netlist of 1.1" hold release 1.1's figures.
 The cell area and wire length of run R8 are from the record Release 1.2
 against releases 1.0 and 1.1. The IR figures are estimates, because they
 rest on an assumed 3 mW for each SRAM macro.
+
+Release 1.5
+-----------
+
+Release 1.5 is the layout of commit b8fb257, built and signed off by run
+R19 (``make signoff SIGNOFF_ARGS=--record`` from a clean clone with an
+empty HOME, 2 hours 38 minutes, with CI beside it for 28 of them). Its sign-off gives SIGNOFF PASS in both modes at SS,
+TT and FF, with the frozen check of release 1.0's outline and pins, and
+the own checks, the equivalence check and the views pass. The layout is
+built from synthesis with release 1.4's floorplan, clock and repair
+scripts. Against release 1.4 it changes:
+
+* Admission after a cut-off or disable. The queue is emptied at the end of
+  the cut-off's cycle, and a frame admitted in that cycle or later is
+  judged by the three rules of admission against the emptied queue and
+  kept (Tabor-BFU interface, section Cut-off and disable). Release 1.4
+  closed admission for up to 20 cycles while it emptied the queue one
+  entry a cycle, and dropped and counted every frame taken meanwhile. The
+  drops are now counted in the cycle after the cut-off, by one adder a
+  function over the queue and by the reader's report, so a drop counter
+  can step by up to 18 in one cycle, and the refunds reach the ring
+  counters at the end of the second cycle after the cut-off. The reader
+  loads its next descriptor and its fetch from the new head as it aborts
+  and goes on in the next cycle, and requests that it left waiting at a
+  bank return into stale slots that discard their cells.
+* Ring counters. A counter at 4095 that takes a refund and a full credit
+  beat in one cycle stays at 4095; the wider refund had made it fall to 0.
+* Testbench. ``+test=drain`` (also in ``+test=cutoff``) places a frame in
+  each of 24 cycles around a cut-off with 1 and 15 descriptors queued, with
+  one credit in the ring, and with a saturated ring meeting a refund and a
+  full credit beat. ``+test=pause`` (also in ``+test=review``) stops
+  ingress inside frames, which catches mutant 96 of the control draw. The
+  scoreboard's cut rule moved by one cycle for the frame admitted in the
+  cut-off's own cycle. The bench is no longer locked.
+* Documents. The interface states what was open or misstated at the ports
+  and registers (the resets' first edges, unlisted register bits, the
+  ingress handshake after a gap, the register access bound, the credit
+  delay, the beat after a shown one, the rotation over admitted frames),
+  and the integration notes ask for each host's DMA write queue to be
+  reset with rst_core_n.
+* CI. ``make ci`` no longer runs the fault cases of the ECO scripts and of
+  the patch finder, which last ran for ECO 1 at commit de1f075.
+
+Against release 1.4's layout (run R18), setup is +22.6 ps at func SS
+against +25.1 ps, hold +7.5 ps at func FF against +7.3 ps, clk_core
+insertion 302.7 ps against 302.1 ps and skew 30.1 ps against 42.6 ps at
+SS, power 84.1 mW against 82.7 mW, and the static IR drop 1.88% against
+1.85% on VDD. The new logic of u_admit and the readers adds 6,183 cells
+in synthesis (121,552 against 115,369) and 10,207 placed instances. The
+mutant check catches 86.7% over all modules and 90.0% in control logic,
+with the survivors of release 1.4 (mutants 93 and 102 of the control
+draw). Against release 1.3 the clock insertion and skew, hold at func FF
+and power are worse, for the causes that the record Release 1.4 layout
+gives for the same layout flow, and every limit of the specification is
+met. The record Release 1.5: admission after a cut-off gives the runs.
 
 Release 1.4, not released
 -------------------------

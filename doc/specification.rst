@@ -456,10 +456,10 @@ loads. M1 and M2 serve the cells and are not counted. Nothing in the
 layout made the buses do so: with the return registers in the buffer
 column the buses ran in the column and entered every band across its west
 edge, where global routing overflowed (run G1, record Release 1.4 layout).
-Without bands, as release 1.4 is built, the placer puts each reader's
-slots where their inputs and outputs pull them, and the global route of
-that layout asked for 37.6% of the resources with 178 tracks of overflow
-(run R18).
+Without bands, as releases 1.4 and 1.5 are built, the placer puts each
+reader's slots where their inputs and outputs pull them, and the global
+route of those layouts asked for 37.6% of the resources with 178 tracks
+of overflow (run R18) and 38.2% with 113 tracks (run R19).
 
 Bad frames
 ~~~~~~~~~~
