@@ -41,7 +41,7 @@ power on the workload           76.0 mW              79.9 mW            78.9 mW 
 static IR drop, VDD and VSS     1.70, 1.55%          1.78, 1.55%        1.77, 1.55%     1.77, 1.55%           1.85, 1.56%            1.88, 1.65%
 ==============================  ===================  =================  ==============  ====================  =====================  =====================
 
-The 1.5 sweep (g) is run S6, random seeds 1 to 1,000 at F = 8, 16 and 32
+The 1.5 sweep (g) is run S7, random seeds 1 to 1,000 at F = 8, 16 and 32
 in Verilator on release 1.5's RTL (record Release 1.5: admission after a
 cut-off), and release 1.5's hold buffers were not counted. The 1.3 sweeps
 (e) ran on the patched copy (record ECO 1 bench runs), and

@@ -615,6 +615,15 @@ SRAM macros (12,449 um2).
      - not run
      - not run
      - not run
+   * - S7 (random seeds on release 1.5)
+     - e99a0f7
+     - RTL simulation, all 3,000 pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - M2 (mutants on the new RTL)
      - 14ca7fc
      - sign-off lock to mutants, mutant 96 survives
@@ -748,4 +757,4 @@ The records:
 * `Random seeds 5,001 to 20,000 <random-seeds-20000.rst>`_ (S3, S4)
 * `ECO 1 closure <eco-1-closure.rst>`_ (X7, X8, R12)
 * `Release 1.4 layout <release-1.4.rst>`_ (B6, B7, D1, M1, S5, P7 to P9, N1 to N5, G1 to G3, R13 to R18)
-* `Release 1.5: admission after a cut-off <release-1.5.rst>`_ (B8, S6, M2, R19)
+* `Release 1.5: admission after a cut-off <release-1.5.rst>`_ (B8, S6, S7, M2, R19)

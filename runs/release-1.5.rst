@@ -72,7 +72,9 @@ cut rule ruled out. The rule moved by one cycle (commit 864736d), and all
 22 seeds then passed.
 
 Run S6 is ``make bench-sweep SEEDS=1-1000 F="8 16 32"`` on the tree of
-commit 14ca7fc in Verilator: all 3,000 runs passed.
+commit 14ca7fc in Verilator: all 3,000 runs passed. Run S7 is the same
+sweep on commit e99a0f7, whose RTL and bench are release 1.5's (commit
+b8fb257): all 3,000 runs passed in 654 s.
 
 Run M2 is the sign-off's mutant check (``signoff run --only
 lock,design,bench,coverage,mutants``) on commit 14ca7fc. Every other check
