@@ -227,8 +227,8 @@ all others                      ignored
 ==============================  ============================================
 
 A beat whose ring number is ``F`` or more is taken and ignored. A ring
-counter saturates at 4095. The credits reach the ring counter 3 to 6
-clk_core cycles after the clk_pcie edge that takes the beat.
+counter saturates at 4095. At the rated clocks the credits reach the ring
+counter 3 to 6 clk_core cycles after the clk_pcie edge that takes the beat.
 ``crdH_tready`` is high while the host's credit FIFO has room and both the
 clk_pcie and the clk_core logic are out of reset.
 
